@@ -1,0 +1,169 @@
+Integration notes
+=================
+
+Each root port has its own Hekla-AOB between the port's transaction layer and its fabric stop, and one stop on the
+configuration ring that the eight ports share. The block keeps PCIe ordering only if its neighbours follow the rules below.
+The port rules themselves are specified in the chapter Interface.
+
+Resets
+------
+
+``rst_n`` is shared by the block, the root port's transaction layer and the fabric stop's port logic for this root port.
+
+- While ``rst_n`` is low the partners hold ``tl_hdr_valid``, ``tl_dat_valid``, ``fab_req_ready``, ``fab_own_ready`` and
+  ``fab_ack_valid`` low, as the block does with its own valid and ready outputs.
+- Each partner discards what it has in flight with the block, such as a write cut between beats, a partly received request
+  and acknowledgments still owed. An acknowledgment from before the reset would otherwise free a new range with the same
+  entry number, and an overlapping atomic could pass that range.
+- ``rst_n`` stays low for at least the block's minimum length (specification, section Resets), or longer if a partner needs
+  it, and ``clk`` keeps running during the reset.
+
+``cfg_rst_n`` is shared by every stop of the ring and by the ring's master, so the ring restarts as a whole. Words in flight
+when it is asserted are dropped, and the master sends again any request that was not answered. ``rst_n`` does not touch the
+ring, which keeps serving the other seven ports while one data path is reset.
+
+Both resets are asynchronous at the pins and need no alignment to ``clk``. The block synchronizes each one.
+
+Transaction layer
+-----------------
+
+The transaction layer honours the atomic credit of 64 (chapter Interface, section Channel rules). PCIe requires posted writes
+to be able to pass a stalled non-posted request. Writes and atomics share ``tl_hdr``, so if the atomic queue filled, an
+atomic that the fabric cannot yet take would hold back every write behind it. With the credit the queue never fills, and its
+back-pressure is only a safety net.
+
+It also presents each beat no earlier than the cycle after its header and in header order, marks the last beat with
+``tl_dat_last``, and leaves the reserved header bits at 0. Completions of atomics come from the fabric, never from the block.
+
+Fabric stop
+-----------
+
+Write ordering
+~~~~~~~~~~~~~~
+
+Writes that overlap leave the block in arrival order. Writes to different lines may leave in any order, and the fabric stop
+makes them globally visible in the order of the arrival sequence number in ``fab_req_hdr`` (bits 119:110).
+
+- The sequence number is 10 bits and wraps. Two writes that the fabric stop must order are at most 320 headers apart, so a
+  difference modulo 1024 below 512 means later.
+- The sequence number also counts atomics, and a write that arrived after an atomic may pass it. The fabric stop does not hold
+  a write for an atomic's sequence number.
+- Ordering is per root port, which ``fab_req_hdr`` names in bits 122:120.
+
+The drain may pass the oldest write not yet started, but never by more beats than ``CTRL.pass_limit`` (64 after reset, at most
+127). The fabric stop keeps room for that many beats of writes held behind an older write that it has not yet received, and
+does not lower ``fab_req_ready`` because such writes are waiting. The older write can then always follow. If it did lower
+ready, the block could not withdraw the younger beat it presents, and the older write would never be sent.
+
+Ownership
+~~~~~~~~~
+
+Ownership is a prefetch that can be taken back. The fabric stop may yield a line owned for an atomic to any other request, and
+takes it again when the atomic's operation arrives. It never holds a line waiting for the operation. Otherwise two ports with
+crossed traffic hang. Port 0 writes line Y and then sends an atomic to line X, while port 1 writes X and then sends an atomic
+to Y. Both atomics are disjoint from their own port's writes and take ownership early, and each write then waits for a line
+that the other port's atomic holds.
+
+The ownership handshake is also a reservation. After it accepts ``fab_own`` for slot k, the fabric stop accepts the atomic
+operation for slot k on ``fab_req`` without waiting for any completion or any other request. It therefore keeps buffer space
+for every accepted ownership request whose operation has not arrived, up to 64.
+
+Acknowledgments
+~~~~~~~~~~~~~~~
+
+The fabric stop acknowledges each sent write once, after global observation, naming the id from its ``fab_req_hdr``, and no
+earlier than the cycle after the transfer of its last beat. It never acknowledges a write twice or a write from before a
+reset. The block ignores and counts an acknowledgment for an entry that is not waiting for one, but a late duplicate that
+arrives after the entry has been reused would free the new write.
+
+Requests with hdr_err or page_err set are the fabric stop's to handle as errors. An atomic with hdr_err still makes its
+ownership request and is accepted like any other atomic.
+
+Configuration ring
+------------------
+
+- Each stop adds one cycle to the ring and answers requests for its own port in place.
+- ``cfg_id`` is a strap that differs between the eight ports and does not change while ``cfg_rst_n`` is high.
+- The ring has no back-pressure. A stop forwards every word it does not answer.
+- A broadcast write is taken by every stop, whether or not an earlier stop has set its response bit.
+
+Ports, budgets and loads
+------------------------
+
+The port budgets are counted from the mean clock arrival at the block's registers. An input budget is the time that the chip
+uses before the pin, and an output budget the time that it needs after the pin. The drivers and loads below match the sign-off
+configuration, and the flow may change them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 14 14 24
+
+   * - Interface
+     - Ports
+     - Input delay (ps)
+     - Output delay (ps)
+     - Driver and load
+   * - Transaction layer
+     - ``tl_*``
+     - 440 (min 0)
+     - 440 (min 0)
+     - BUFx4_ASAP7_75t_R, 10 fF
+   * - Fabric stop
+     - ``fab_*``
+     - 500 (min 0)
+     - 500 (min 0)
+     - BUFx4_ASAP7_75t_R, 10 fF
+   * - Configuration ring
+     - ``cfg_*``, including ``cfg_id``
+     - 625 (min 0)
+     - 625 (min 0)
+     - BUFx4_ASAP7_75t_R, 10 fF
+   * - Resets
+     - ``rst_n``, ``cfg_rst_n``
+     - asynchronous
+     -
+     - BUFx4_ASAP7_75t_R
+   * - Test
+     - ``scan_en``, ``scan_in``, ``scan_out``
+     - shift mode only
+     - shift mode only
+     - BUFx4_ASAP7_75t_R, 10 fF
+
+Every input is driven by a BUFx4_ASAP7_75t_R or an equivalent, and every output is loaded with 10 fF. The scan ports are
+timed in the shift mode at 100 MHz, with budgets set in the shift-mode constraints.
+
+Physical
+--------
+
+The block is a 4:1 rectangle with its long edges west and east, placed between the PCIe controller and the fabric stop. Its
+outline follows from the measured area (specification, section Floorplan and clocking).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Edge
+     - Pins
+   * - West
+     - ``tl_*``, with ``clk`` and ``rst_n`` at the middle of the edge
+   * - East
+     - ``fab_*``
+   * - North
+     - ``cfg_*``, including ``cfg_id`` and ``cfg_rst_n``
+   * - South
+     - ``scan_en``, ``scan_in``, ``scan_out``
+
+The 512-bit data pins on both long edges are spread along the height by 128-bit chunk, level with the banks that carry the
+chunk, and the header and control pins are at mid-height. The chip should bring each chunk in at its height to keep the
+wires straight.
+
+The clock enters at the middle of the west edge. The block's signals use M1 to M7, and M8 and M9 carry its power grid, so the
+chip routes no signals over the block on those layers.
+
+Power lands on the block's M9 straps. We take each rail's landing points 50 um apart in both directions, VDD and VSS offset by
+25 um, each bump centred on a strap of its own rail. The static drop inside the block stays within 3% per rail from these
+points, which is the block's share of the chip's budget. The flow may refine the positions, and the drop analysis uses the
+positions that the flow records.
+
+The 16 scan chains run from ``scan_in[i]`` to ``scan_out[i]`` with ``scan_en`` at 1, at up to 100 MHz. The six flops of the
+two reset synchronizers are not on any chain.

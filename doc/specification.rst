@@ -1,0 +1,488 @@
+Hekla-AOB specification
+=======================
+
+Hekla-AOB is the inbound ordering buffer of one PCIe root port. It sits between the root port's transaction layer and the
+processor's fabric stop, takes posted writes (MWr) and AtomicOps (FetchAdd, Swap and CAS up to 128 bits), and hands them to
+the fabric. Each of the eight x16 root ports has its own copy, and the copies share a configuration ring.
+
+PCIe does not allow an AtomicOp to pass an earlier posted write. Holding every atomic behind the whole write backlog would
+cost the device latency, so the block lets an atomic claim its line as soon as no earlier write overlaps it, and completes it
+once every earlier write has been acknowledged by the fabric. Posted writes leave out of order where that keeps the data
+banks busy, but never ahead of an older write to an overlapping range.
+
+The block is one flat level, ``hekla_aob``, in ASAP7 at 800 MHz. It holds about 50,000 cells and eleven SRAMs and moves one
+64-byte beat per cycle in each direction (51.2 GB/s). We keep it flat because the loop that sets the clock runs from the
+range-table flops through the head atomic and back, and a partition edge would cut it.
+
+Everything visible at the ports, including the ordering outcomes that the testbench checks, is specified in the chapter
+Interface. The chapter Pipeline follows a write and an atomic through the registers cycle by cycle.
+
+Units
+-----
+
+Every unit is one module in one file. SRAMs, clock gates and reset synchronizers are reached only through wrappers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 62 16
+
+   * - Unit
+     - Job
+     - Plan estimate (cells)
+   * - ``aob_ingress``
+     - Port registers, header decode and checks, page-tag hash, entry and slot allocation, back-pressure
+     - 3,000
+   * - ``aob_range_table``
+     - ``RANGE_ENTRIES`` range entries in flops, free list, arrival-order queue of entry indices, freeing on acknowledgment
+     - 24,000
+   * - ``aob_order_check``
+     - Head and next-head atomic registers, compare broadcast, OR tree, issue-or-hold, ownership requests, completion
+       condition
+     - 3,000
+   * - ``aob_atomic_queue``
+     - 64-deep atomic queue in the 128x64 and 64x256 SRAMs, loop fields in flops, pointers, next-head staging
+     - 3,500
+   * - ``aob_data_buffer``
+     - Eight 256x128 banks as two bank groups, write fan-out, read mux and read register
+     - 3,000
+   * - ``aob_header_store``
+     - 256x64 SRAM holding two ranges per row, row staging and the drain's prefetch buffer
+     - 1,500
+   * - ``aob_drain``
+     - Drain choice, pass limit, fabric request formatting, atomic send
+     - 5,000
+   * - ``aob_cfg``
+     - Ring stop, registers and counters
+     - 2,000
+   * - ``aob_sram_*``, ``aob_clock_gate``, ``aob_reset_sync``, ``hekla_aob``
+     - Wrappers and top level
+     - 500
+
+The estimates add to about 45,500 cells before ASAP7 mapping and hold repair. The measured count is recorded in the
+section Size.
+
+Normal operation
+----------------
+
+Posted writes
+~~~~~~~~~~~~~
+
+A write header is decoded in the cycle of its handshake. The ingress hashes the 36-bit page number into a 12-bit tag and
+loads the lowest free range entry at the same clock edge, so the write takes part in the order check from the next cycle
+on. The entry holds valid, tag, start line, end line, epoch, two sticky flags and the drain state, together with the header
+fields that the drain needs and the header store does not keep. The entry index joins the arrival-order queue, and 32 bits
+of the header go to the header store.
+
+Data beats follow on their own channel. Each accepted beat goes into the next slot of a 512-slot ring in the data buffer.
+The drain takes ranges from the arrival-order queue, reads their headers from the header store, and sends each range on
+``fab_req`` as one request, header with the first beat. A range's slots are released once its beats have been read. The
+fabric stop acknowledges each range on ``fab_ack`` after global observation, and the entry is freed.
+
+Atomics
+~~~~~~~
+
+An atomic header takes the next slot of the atomic queue in ring order. Its loop fields (tag, line and 7-bit sequence
+number) are kept in flops, the rest of its header in two rows of the 128x64, and its operand beat in one row of the
+64x256.
+
+The atomic at the head of the queue is compared in one cycle against every valid range that arrived before it. When no
+range hits, the head issues. It requests ownership of its line on ``fab_own`` and the next head is loaded. When a range
+hits, the head holds and is checked again in the next cycle. An issued atomic is sent on ``fab_req`` as one beat with its
+operands once its ownership handshake has taken place and every write that arrived before it has been acknowledged. Its
+slot is freed by the send.
+
+For a disjoint atomic with an empty queue the plan is the following, counted from the header handshake in cycle 0:
+
+- cycle 1, the next-head register is loaded through the staging bypass,
+- cycle 2, the head register is loaded,
+- cycle 3, the order check decides,
+- cycle 4, ``fab_own_valid`` is driven from a register.
+
+The interface allows up to 6 cycles.
+
+Ordering
+--------
+
+Epochs and sequence numbers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every atomic gets a 7-bit sequence number, the count of atomics accepted before it. Every range gets a 7-bit epoch, the count
+of atomics accepted before it. A range is earlier than an atomic when (sequence - epoch) mod 128 < 64.
+
+This test is exact because any valid range and any queued atomic lie within 64 sequence numbers of each other. An atomic that
+arrived after a range cannot be sent while that range is valid, so all such atomics are still in the 64-deep queue, and their
+sequence numbers lie in epoch to epoch + 63. An atomic that arrived before the range and is still queued lies among the queue's
+consecutive sequence numbers just below the epoch, so its difference lies in -64 to -1.
+
+Sticky flags and the overlap check
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each entry keeps two flags, "earlier than the head" and "earlier than the oldest incomplete atomic". A new write is later
+than every queued atomic, so both flags start at 0. When the head or the oldest incomplete atomic changes, the flags of
+every entry are set from the epoch test against the new atomic, which the next-head register makes available a cycle ahead.
+The loop therefore contains no magnitude compare of sequence numbers.
+
+The head hits an entry when the entry is valid, earlier than the head, has an equal tag, and its start line is at most the
+atomic's line and its end line at least that line. The OR of the hits over the table and the issue-or-hold decision that
+loads the next head close in one cycle. This is the loop that sets the clock (section Sizes and margins).
+
+The tag is an XOR fold of the page number, so two pages can share a tag. Such an alias can only make an atomic wait longer,
+never let it pass. With ``CTRL.own_enable`` at 0 the head issues only when no valid range is earlier than it.
+
+Completion condition
+~~~~~~~~~~~~~~~~~~~~
+
+An atomic may be sent when the OR over the table of "valid and earlier than the oldest incomplete atomic" is zero. This OR is
+not in the loop and is pipelined over two cycles. A stage that still holds the result for the previous atomic must not be
+used for the next one. Otherwise, with A1, a write W and A2 arriving in that order, A2 could be sent on A1's stale zero before
+W is acknowledged.
+
+A completion-valid bit therefore qualifies the OR. It is cleared whenever the oldest incomplete atomic changes and is set
+only once the OR for the new atomic has passed both stages. An atomic is sent only with completion-valid set, the OR at
+zero and its ownership handshake done. Atomics complete in arrival order.
+
+Ownership
+~~~~~~~~~
+
+Ownership is a prefetch that the fabric stop can take back. The fabric stop may yield an owned line to any other request and
+takes it again when the atomic operation arrives. It never holds a line while waiting for the operation. If it did, two root
+ports whose writes and atomics cross each other's lines would each hold the line that the other port's earlier write needs,
+and both would hang. The integration notes give the rule for the fabric stop.
+
+Every atomic gets exactly one ownership request, an overlapping one once it stops overlapping, and ownership requests leave
+in arrival order.
+
+Posted writes
+~~~~~~~~~~~~~
+
+Posted writes keep their order in two ways. The drain never sends a range ahead of an older unsent range that it overlaps by
+tag and line span. Writes to different lines may leave in any order, and the fabric stop makes them globally visible in the
+order of the arrival sequence number carried in ``fab_req_hdr``.
+
+A write that arrived after an atomic may leave and be acknowledged before it, as PCIe lets posted writes pass non-posted
+requests. The transaction layer keeps at most 64 atomics outstanding, so the atomic queue never fills and an atomic never
+blocks a write on the shared header channel. The atomic's ownership handshake reserves the fabric stop's acceptance of its
+operation, so a waiting atomic never blocks writes on ``fab_req`` either.
+
+Scheduling
+----------
+
+Bank groups
+~~~~~~~~~~~
+
+The eight banks form two groups, banks 0 to 3 and banks 4 to 7. One beat is one row across the four banks of a group. Slot s of
+the ring is in group s mod 2 at row s/2, so consecutive beats alternate groups. Each group takes one access per cycle, so the
+ingress write and the drain read of one cycle must be in different groups. While both stream their phase stays fixed, and a
+cycle in which only one side moves changes it.
+
+The drain works on the oldest unsent range first and may start it while its beats are still arriving, one slot behind
+ingress, which never collides. When the oldest range's next slot is in the group that ingress writes in that cycle, the drain
+may start a younger range from a window of the four oldest unsent ranges if all of the following hold:
+
+- its first slot is in the free group,
+- it is disjoint by tag and line span from every older unsent range that it passes,
+- ``CTRL.ooo_enable`` is 1 and the pass limit allows it.
+
+Otherwise one of the two accesses waits a cycle. The chapter Pipeline says which side waits and how the phase is restored.
+
+An atomic's operand beat takes a data-channel cycle without a ring write, and its send takes a fabric cycle without a ring
+read. Each can shift the phase, and the drain restores it at the next range boundary, so an atomic costs at most one further
+cycle in each direction.
+
+Header store
+~~~~~~~~~~~~
+
+The 256x64 holds 32 bits for each range, two ranges to a row, addressed as a ring of 512 half rows in the arrival order of
+writes. A range keeps page number bits 35:12, ``first_be`` and ``last_be`` there. The lower 12 page bits follow from the tag
+in the table, because tag = p[11:0] ^ p[23:12] ^ p[35:24]. The other fields that the drain needs stay in the range-table
+flops. The chapter Pipeline records the split actually built.
+
+Ingress writes a full row every other cycle, either a pair of headers or one header with the other half taken from a staging
+register that holds the row's current contents. The drain reads a row in the other cycles into a small prefetch buffer
+ahead of its window. Ingress needs at most one header per cycle and the drain at most one range per cycle, which is one row
+every two cycles on each side, so header traffic never holds up ingress, even after a long fabric stall.
+
+Drain and pass limit
+~~~~~~~~~~~~~~~~~~~~
+
+Passing by bank group can hold back the oldest range for a long time, and the fabric stop must keep every younger write that
+it receives until that range arrives. Without a bound a run of colliding one-beat and two-beat ranges can fill the table
+(191 ranges, 382 beats), and a fabric stop with less space lowers ``fab_req_ready`` while a younger beat is presented, so the
+oldest range can never be sent.
+
+The drain therefore limits the beats that pass the oldest range not yet started. A younger range may start only when the
+beats already sent of writes younger than that range, plus its own beat count, stay within ``CTRL.pass_limit`` (64 after reset, 0 means no
+passing). Otherwise the drain waits for the oldest range. The exact rule that the testbench checks is O8 in the chapter
+Interface, and the fabric stop reserves that much ordering space (integration notes).
+
+Atomic queue rates
+~~~~~~~~~~~~~~~~~~
+
+Each atomic costs two row writes of the 128x64 at acceptance and two row reads at its send, on one port, so the queue sustains
+one atomic every four cycles. The 64x256 takes one write and one read for each atomic. Because the loop fields of every queued
+atomic are in flops, staging the next head needs no SRAM read. The queue holds 64 atomics, so a burst of up to 64 is absorbed.
+
+Resets
+------
+
+Each reset has its own ``aob_reset_sync``. Two plain flops, with no asynchronous clear, take the raw reset and give the
+synchronous reset of all logic in that domain, timed normally from the second flop. A third flop, cleared asynchronously by the
+raw reset and fed from the second flop, gives ``port_enable``. It only gates the valid and ready outputs of its domain through
+an AND gate at each port, so they fall at once when the reset is asserted and rise one cycle after the logic leaves reset. No
+other flop sees the raw reset. Events from the data path into ``aob_cfg`` come from data-path flops.
+
+We keep the reset synchronous on both edges because the domains run beside each other. An asynchronous clear that reaches the
+logic directly could catch some configuration flops and miss others in a cycle in which the data path is using them, and the
+raw reset has no launching clock for timing analysis to check.
+
+``rst_n`` alone resets the data path (ingress, range table, atomic queue, data buffer, header store, drain and order check).
+The configuration registers and counters keep their values, and the ring keeps forwarding. The transaction layer and the
+fabric stop's port logic share ``rst_n`` with the block, so no transfer or acknowledgment from before the reset arrives after
+it. SRAM contents are not cleared, because every valid bit that points into them is.
+
+``cfg_rst_n`` alone resets the ring stop, the registers and the counters. The data path keeps running and uses the reset
+value of ``CTRL`` until the register is written again. The same signal resets every stop of the ring, so ring words caught by
+the reset are dropped.
+
+Minimum reset length
+~~~~~~~~~~~~~~~~~~~~
+
+Both ``rst_n`` and ``cfg_rst_n`` must stay low for at least 4 rising edges of ``clk``, and ``clk`` must run during reset. Two
+edges carry the reset through the synchronizer, the third resets every register, and the fourth covers a first synchronizer
+flop that goes metastable on the falling reset and settles to the old value. Every pipeline stage resets in that one edge, so
+no longer reset is needed for the block. A partner that shares ``rst_n`` and needs longer sets the chip's minimum.
+
+After the reset rises, the synchronous reset is released after the second rising edge. The registers load functional values
+from the third edge, and ``port_enable`` rises at that same edge, so the ready outputs can be high from the third edge on. A
+first flop that goes metastable on the rising reset can add one edge. The port-level timing is in the chapter Interface,
+section Resets.
+
+Clock and test
+--------------
+
+There is one clock, ``clk``, at 800 MHz in the functional mode and 100 MHz in the scan shift mode. The mode ``func`` holds
+``scan_en`` at 0 and the mode ``shift`` holds it at 1. ``cfg_id`` is a strap, timed like the ring. The only asynchronous
+inputs are the two resets, and their synchronizers are the only crossings.
+
+Clock gates are instantiated through ``aob_clock_gate``, which wraps the kit's ICG cell with its test enable on ``scan_en``.
+Each range entry has its own gate, because its load enable is one bit of the one-hot allocation.
+
+Every flop except the six in the two reset synchronizers is a scan flop. ASAP7 scan flops have no asynchronous reset, which
+is one more reason for the synchronous reset. The synchronizer flops stay out of the chains and are listed in the flow. The
+16 chains (``scan_in[15:0]`` to ``scan_out[15:0]``) are stitched by placement. The RTL drives ``scan_out`` low and leaves
+``scan_in`` unread until then.
+
+Floorplan and clocking
+----------------------
+
+Outline
+~~~~~~~
+
+The die is a 4:1 rectangle with its long edges west and east, between the PCIe controller on the west and the fabric stop on
+the east. The core is sized at 52% utilization, counted as cell area plus SRAM area over core area on the synthesized netlist.
+The eleven SRAMs take 13,855 um\ :sup:`2`, so for a cell area C the core width is W = sqrt((C + 13,855) / (4 x 0.52)) and
+the height is 4W. With the plan's 7,500 um\ :sup:`2` of cells this gives 101.3 by 405.3 um. The floorplan script derives the
+outline from the measured area with the same rule.
+
+Bands
+~~~~~
+
+The table spreads along the length so that the loop's OR tree runs north to south, while the 512-bit paths cross the width.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 64
+
+   * - Region
+     - x (um)
+     - Contents
+   * - West band
+     - 0 to 32
+     - Transaction-layer port registers, ingress, the range table as a column along the whole height, the order check and the
+       atomic loop fields at mid-height, drain choice beside the table, ``aob_cfg`` at the north end
+   * - Bank group 0
+     - 32 to 48.7
+     - Banks 0 to 3, mirrored so that their pins face east
+   * - Channel
+     - 48.7 to 64
+     - Bank addresses and enables, write fan-out, group read mux and read register, SRAM hold buffers
+   * - Bank group 1
+     - 64 to 80.7
+     - Banks 4 to 7, pins facing west
+   * - East band
+     - 80.7 to W
+     - Fabric output registers, request formatting, acknowledgment and ownership registers
+
+The west band and the bank columns keep their x positions when the measured area changes, and the east band takes the rest
+of the width.
+
+SRAM placement
+~~~~~~~~~~~~~~
+
+Every fakeram has its pins on one edge, on M4. Bank q of group 0 and bank q+4 of group 1 sit at the same height, so chunk q
+of a beat (bits 128q+127 to 128q) is written to both and read through one local mux. The positions below are for the plan's
+area.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 22 24 28
+
+   * - SRAM
+     - Size (um)
+     - Lower left (um)
+     - Orientation
+   * - Banks 0 to 3 (fakeram_256x128)
+     - 16.72 x 84
+     - (32, 84q)
+     - Mirrored, pins east
+   * - Banks 4 to 7 (fakeram_256x128)
+     - 16.72 x 84
+     - (64, 84(q-4))
+     - Pins west
+   * - Header store (fakeram_256x64)
+     - 16.72 x 42
+     - (32, 336)
+     - Mirrored, pins east
+   * - Atomic fields (fakeram7_128x64)
+     - 16.72 x 21.6
+     - (32, 378)
+     - Mirrored, pins east
+   * - Atomic operands (fakeram7_64x256)
+     - 33.25 x 46.8
+     - (W - 33.25, H - 46.8), north-east corner
+     - Pins west
+
+The bank columns stand flush with the south edge. The small SRAMs sit at the north end of group 0's column with their pins
+toward the channel, and the 64x256, twice as wide, takes the north-east corner with its pins toward the channel's mouth.
+
+A macro is flush with a core edge or leaves at least 14 um of rows to it and to its neighbours, because shorter rows get no
+taps. Group 1's column ends 22.5 um below the 64x256, and the channel is 15.3 um wide. Group 0's column is 399.6 um tall and
+leaves 5.7 um to the north edge at the plan's area, so that strip gets a hard placement blockage. The strip reaches 14 um, and
+takes rows and taps, once the cell area reaches about 8,400 um\ :sup:`2`. Below about 6,900 um\ :sup:`2` the column no
+longer fits in a 52% outline, and the SRAMs set the height.
+
+Pins
+~~~~
+
+The transaction-layer pins are on the west edge, the fabric-stop pins on the east edge, the ring pins on the north edge above
+the west band, and the test pins on the south edge outside the bank columns. ``clk`` and ``rst_n`` are at the middle of the
+west edge. The data pins on both long edges are spread along the height by 128-bit chunk, level with the bank pair that
+carries the chunk (``fab_req_be`` by its 16 bits per chunk), so the 512-bit paths run straight across the width. The header
+and control pins sit at mid-height beside the order check.
+
+Routing and power
+~~~~~~~~~~~~~~~~~
+
+Signals route on M1 to M7. The SRAMs block M1 to M4, so the 512-bit paths cross the bank columns on M6, the horizontal layer
+between M5 and M7, and the table's OR tree runs on the vertical M5 and M7.
+
+Power uses M1 and M2 rails and straps on M8 (horizontal) and M9 (vertical), joined by via stacks to the rails and to the SRAMs'
+M4 supply pins. We expect about 50 mW in total, of which 28.5 mW is in the SRAMs (3 mW for each 256x128 and 1.5 mW for each
+other SRAM). The bank columns are the hot spot at about 2.1 W/mm\ :sup:`2`. The static drop must stay within 3% per rail.
+
+The drop analysis is fed at the chip's landing points on M9 (50 um apart for each rail, as the integration notes state),
+never at every strap. M9 is thin, so one feed point for each bump would leave the bank columns close to the limit. Each bump
+is therefore taken as feeding every M9 strap that runs under its pad.
+
+Clock
+~~~~~
+
+The clock enters at the middle of the west edge. The tree is built from there along the table column, where most registers
+and all entry clock gates are, and across to the east band. The SRAM clock pins are hung on the register tree rather than on a
+separate macro tree, to keep the skew between SRAM and flop small and the hold repair at the SRAM inputs modest. Port budgets
+are counted from the mean clock arrival at the registers, so the port registers are kept close to that mean.
+
+Sizes and margins
+-----------------
+
+Range entries
+~~~~~~~~~~~~~
+
+An entry is held from the header to the acknowledgment, so the table sets how many writes can be in flight, not the beat rate.
+With single-beat writes one range is allocated per cycle, and the table covers an acknowledgment latency of about
+``RANGE_ENTRIES`` cycles less the few entries that slow acknowledgments hold (192 entries cover about 180 cycles, 225 ns).
+Longer writes need fewer entries for the same latency. Lowest-free allocation means that a slow acknowledgment holds only its
+own entry.
+
+The table is also the main part of the area, at about 125 cells an entry. ``RANGE_ENTRIES`` is a top-level parameter, planned
+at 192 and allowed from 128 to 256, and the entry id is 8 bits wide. It is set after trial synthesis to bring the block nearest
+50,000 cells.
+
+Buffers and queues
+~~~~~~~~~~~~~~~~~~
+
+- The data ring has 512 slots because eight 256x128 banks hold 512 beats (32 KB). That is eight maximum-size writes and covers
+  a fabric stall of 512 cycles at full input rate before ``tl_dat_ready`` falls.
+- The atomic queue is 64 deep, which matches the transaction layer's atomic credit. The 128x64 gives two rows to each slot and
+  the 64x256 one 256-bit row, the largest operand (a 128-bit CAS).
+- The header-ahead queue holds at least 8 accepted headers that await data, which covers the skew between the transaction
+  layer's header and data queues.
+- The header store's ring of 512 half rows is the SRAM's whole capacity. A header that the drain has not read belongs to a
+  range not yet started, and at most ``RANGE_ENTRIES`` + 127 writes (the table and the largest pass limit) can follow it, so
+  it is never overwritten.
+- The atomic sequence number and the epoch are 7 bits, twice the queue depth (section Ordering). The arrival sequence number is
+  10 bits. Two requests that the fabric stop must order lie at most 256 + 64 = 320 headers apart (the largest table and the
+  atomic queue), which is less than half of 1024.
+- The pass limit defaults to 64 beats, one maximum-size write, so any single younger range can pass once. The field is 7 bits
+  wide, up to 127 beats.
+
+Timing budgets
+~~~~~~~~~~~~~~
+
+The budgets are at SS, 0.63 V, 100 C. The last column adds 38 ps of setup uncertainty and a 5% derate on the internal part of
+the path, and for port paths 30 ps for a port register away from the mean clock arrival.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 10 10
+
+   * - Path
+     - Parts (ps)
+     - Sum (ps)
+     - With margins (ps)
+   * - The loop, head register to next head and entry flags
+     - clock to Q 90 (LVT scan flop), broadcast over the table 200, compare 110, hit and OR tree with its wire 220, decision
+       60, fan-out to the head and the flags 200, setup 25
+     - 905
+     - 990
+   * - ``tl_hdr_data`` to a table entry
+     - input delay 440, hash 100, broadcast 200, gate enable and setup 80
+     - 820
+     - 910
+   * - ``fab_ack_id`` to its port register
+     - input delay 500, wire 60, setup 25
+     - 585
+     - 655
+   * - Acknowledgment register to the freed entry
+     - clock to Q 90, decode 80, broadcast over the table 200, setup 25
+     - 395
+     - 455
+   * - Port register to a ``fab_*`` output
+     - clock to Q 90, port-enable gate and buffer 30, wire 60, output delay 500
+     - 680
+     - 760
+   * - ``cfg_in`` to the ring register
+     - input delay 625, wire 60, setup 25
+     - 710
+     - 780
+   * - Ring register to ``cfg_out``
+     - clock to Q 90, port-enable gate 20, wire 60, output delay 625
+     - 795
+     - 870
+   * - SRAM read to the read register
+     - clock to Q 240 (typical view with its 10% derate), mux 40, wire 60, setup 25
+     - 365
+     - 410
+
+The loop keeps about 260 ps at the slow corner, and B0's change lands in the same region, so long paths found in trial
+synthesis are fixed in the RTL until placed timing at SS, with scan flops, clock gates, derates and uncertainty, is within
+about 5% of the period. Every other path is pipelined for 800 MHz.
+
+Every SRAM input needs about 50 ps of hold, and we expect hold buffers on most of the 1,515 SRAM input pins. At up to five
+buffers a pin that is about 550 um\ :sup:`2`, which the 6,000 um\ :sup:`2` of channel rows take easily.
+
+Size
+----
+
+The cell count at first synthesis, the count after placement and hold repair, and the chosen ``RANGE_ENTRIES`` are recorded
+here after trial synthesis. They have not been measured yet.
