@@ -1,0 +1,265 @@
+Pipeline
+========
+
+The data path is eight modules under ``hekla_aob``. A write's header is loaded into a range-table entry at the clock edge of
+its handshake, its beats go through one input register into the ring of 512 slots, and the drain sends it from the ring
+once it is the best choice in a window of the four oldest unsent writes. An atomic's address goes into flops of the atomic
+queue at its handshake, and the order check compares it against the table one cycle before it reaches the head register.
+
+We count cycles from the handshake of the header (cycle 0). A register "in cycle n" holds its value between the edge that
+ends cycle n-1 and the edge that ends cycle n.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Module
+     - Contents
+   * - ``aob_ingress``
+     - Header decode from the port, header register and decoded range fields, header-ahead queue (8 entries), input register for beats, one hold
+       register per bank group, ring accept pointer and per-group write pointers, ready registers, event flops
+   * - ``aob_range_table``
+     - ``RANGE_ENTRIES`` entries of fields behind one clock gate each, valid and waiting-for-acknowledgment bits, head hit
+       bits, completion flags and their two OR stages, lowest-free allocation, acknowledgment register
+   * - ``aob_order_check``
+     - Next-head and head registers, issue-or-hold decision, ownership output register and skid register, ownership count,
+       completion-valid age counter
+   * - ``aob_atomic_queue``
+     - 64 slots of line address, op, size and DW offset behind one clock gate each, the 128x64 and 64x256, ring pointers
+   * - ``aob_header_store``
+     - The 256x64 ring of 512 half rows, four pending records, a copy of the last even half, a four-entry prefetch buffer
+       whose entries can carry range fields
+   * - ``aob_data_buffer``
+     - Eight 256x128 banks as two bank groups, write and read address select, read group register and read mux
+   * - ``aob_drain``
+     - Field stage, window of four ranges, current range, read metadata register, three-entry output buffer, captured
+       atomic address
+   * - ``hekla_aob``
+     - Reset synchronizers, ``aob_cfg``, port enable gates on valid and ready outputs
+
+Where the fields are kept
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Storage
+     - Fields
+   * - Range-table entry flops
+     - size, tag, start line, end line (63 for a page-crossing write), atomics accepted before it (10 bits, the low 7 are
+       the epoch), start DW, end DW, first_be, last_be (after truncation), tc, ns, ro, ep, page_err, hdr_err
+   * - 256x64 half row (32 bits)
+     - entry id [31:24], page number bits 35:12 [23:0]
+   * - Atomic queue slot flops
+     - line address (47:6), op, size, DW offset
+   * - 128x64 row, one per atomic
+     - rid [15:0], tag [25:16], first_be [29:26], last_be [33:30], tc, ns, ro, ep [39:34], len [49:40], sequence number
+       [59:50], hdr_err [60]
+   * - 64x256 row
+     - Bits 255:0 of the operand beat as received
+
+The header store carries the entry id, so it is also the arrival-order queue of write entries, and first_be and last_be
+move to the table flops. A record that passes the SRAM straight into the prefetch buffer also carries the range fields
+that ingress decoded, so it reaches the window without a table read. A record that went through the SRAM reads its
+entry's fields through the table read mux into a field stage register first, one cycle later, which costs nothing because
+older records are ahead of it. Page bits 11:0 follow from the tag. A write's arrival sequence number is not stored: the drain
+adds the count of writes before it, which it counts as records arrive in order, to the count of atomics before it.
+
+The 128x64 holds one row per atomic instead of two. With op, size and DW offset in the slot flops the rest fits in 61
+bits, and one row write per header is what lets the queue take atomics at one per cycle for a burst of 64. The upper 64
+rows are unused.
+
+A posted write
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Cycle
+     - Registers and actions
+   * - 0
+     - ``tl_hdr_data`` is decoded (tag, end line, page crossing, header errors). The entry at ``alloc_id`` is loaded through
+       its clock gate at the edge. The next allocation is the lowest free entry other than this one.
+   * - 1
+     - The entry is valid and takes part in every order check from this cycle. The header register drives the 32-bit record
+       into the header store and the event flops pulse ``event_write`` (and ``event_page_err``). With nothing queued in the
+       SRAM path the record goes straight into the prefetch buffer.
+   * - 2
+     - The drain pops the record with the range fields that ingress registered in cycle 0, and loads the next free window
+       position. The start slot is the running fill slot, and the sequence number is formed here.
+   * - b (at least 1)
+     - First beat handshake. The beat takes the next ring slot (``accept_slot``).
+   * - b+1
+     - Input register. The beat is written to its bank group, or to the group's hold register when the drain reads that
+       group in this cycle.
+   * - b+2
+     - The drain sees the slot written and issues the read, either continuing a range or starting one from the window.
+   * - b+3
+     - SRAM read data, registered into the output buffer at the end of the cycle with its byte enables and header.
+   * - b+4
+     - ``fab_req_valid`` with the beat. With nothing ahead this is the fourth cycle after the beat's handshake.
+
+Beats after a page-crossing write's line 63 are accepted and dropped and take no slot. The header's len is the truncated
+length, and last_be is 4'hF, or 0 when one DW is left.
+
+Bank groups and the hold registers
+----------------------------------
+
+Slot s is row s/2 of group s mod 2. Ingress writes slots in order and the drain reads them in order within a range, so
+while both stream their phase stays fixed. The drain always reads first. When its read takes the group of the beat in the
+input register, the beat moves to that group's hold register and is written in the next cycle, when the drain reads the
+other group. This delays the write stream by one cycle and flips its phase for good, so a collision costs no cycle on
+either port.
+
+A hold register that still holds a beat when the next beat of its group arrives is urgent: it takes its group in that
+cycle and the drain waits one cycle (or starts a younger range in the other group, see below). Every beat therefore
+leaves the input register in the cycle after its handshake, and ``tl_dat_ready`` is low only while the ring has no free
+slot. The ring is freed from the start slot of the oldest range not completely read, so a passing range keeps its slots
+until the ranges it passed are read.
+
+A slot is readable when it has been assigned (``accept_slot``) and its group's write pointer has passed it. At most two
+slots of a group wait in ingress, which keeps the check to a four-slot distance.
+
+Drain choice and the pass limit
+-------------------------------
+
+The window holds the four oldest unsent writes in arrival order and is filled one record per cycle. When no range is
+being sent and no atomic send is due, the drain starts:
+
+- the oldest range, as soon as its first beat is readable and its group is not urgent (it may still be receiving beats
+  and is then read one slot behind ingress),
+- otherwise the oldest younger range that is complete, whose first group is free, that overlaps no older window entry
+  (equal tag and shared line), and whose beats fit: the beats of started ranges younger than the oldest unsent range, plus
+  its own, at most ``CTRL.pass_limit``, and no range started in the previous cycle,
+- otherwise nothing in this cycle.
+
+Passing needs ``CTRL.ooo_enable``. Each window entry carries the beats of started ranges between it and the entry before
+it. When a range starts from position j > 0 its beats and its own carried count go to the entry behind it, and when the
+oldest range starts, the new oldest entry's count drops out of the total. The total is exact at every cycle. The choice
+reads it from a register one cycle old, which is why no range passes in the cycle after a start.
+
+A range is sent as consecutive beats. Once started, the drain reads one slot per cycle while the slot is readable, its
+group is not urgent and the output buffer has room.
+
+Output buffer and stalls
+------------------------
+
+Reads land in a three-entry output buffer that drives ``fab_req_*`` from the entry at its read pointer. A read is issued
+only when the entries in use plus the read in flight are at most two, so the issue decision reads registers only and never
+``fab_req_ready``. While streaming, one entry is on the port and one read is in flight, so a beat leaves every cycle.
+
+A disjoint atomic
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Cycle
+     - Registers and actions
+   * - 0
+     - Handshake. The slot at the queue tail is loaded through its clock gate with the line address, op, size and DW
+       offset. The table is not touched.
+   * - 1
+     - The header register writes the atomic's row of the 128x64. The shared slot mux reads the slot, the tag is folded,
+       and the next-head register is loaded at the end of the cycle.
+   * - 2
+     - Every entry compares its tag and line span with the next head and tests "earlier" on its epoch. The head register is
+       empty, so the head advances and the hit bits of all entries are loaded at the end of the cycle.
+   * - 3
+     - The order check ORs the hit bits. With no hit and the ownership skid empty, the head issues and the ownership output
+       register is loaded.
+   * - 4
+     - ``fab_own_valid``, ``fab_own_addr`` (the line address) and ``fab_own_id`` (the slot).
+
+This is the loop that closes in one cycle: hit flops, OR tree, issue, and the reload of the hit flops and the head. The
+compare itself sits one stage earlier, against the next-head register, because a later write can never be earlier than a
+queued atomic: an entry's hit bit can only fall while its atomic waits. A hit bit is cleared when its entry is freed. A
+write accepted in cycle t is in the compare of any atomic accepted after it, since that atomic's compare is two cycles
+after its own handshake.
+
+With ``CTRL.own_enable`` at 0 the compare ignores tag and line, so the head waits for every earlier write. A change of the
+setting applies from the next head load.
+
+An overlapping atomic
+---------------------
+
+The head holds while any hit bit is set. An acknowledgment handshake in cycle c is registered, frees its entry and clears
+its hit bit at the end of cycle c+1, and with no other hit the head issues in cycle c+2 and ``fab_own_valid`` rises in cycle
+c+3. Atomics issue in arrival order, so a later disjoint atomic waits behind the overlapping one.
+
+Completion and the atomic send
+------------------------------
+
+The oldest incomplete atomic is the oldest not yet sent (``send_seq``). In each cycle every entry registers "valid and
+earlier than ``send_seq``", the next stage ORs groups of 16, and the third stage ORs the groups. The completion-valid age
+counter is cleared by every send and counts to 3, so the OR is used only when all three stages were computed for the
+current ``send_seq``. Entries freed in the meantime only make the OR conservative, and new entries are later than every
+queued atomic.
+
+The drain sends the oldest atomic at a request boundary when:
+
+- its line address, op, size and DW offset have been captured through the shared slot mux (the capture takes the mux only
+  when the next-head register is full or nothing is left to fetch),
+- its ownership handshake has taken place,
+- its operand has been written,
+- completion-valid is set and the OR is 0,
+- neither the 128x64 nor the 64x256 is written by ingress in this cycle, and the output buffer has room.
+
+Both SRAMs are read in that cycle, and the request is formed from the read data in the next one. The age counter restarts
+with the send, so back-to-back atomics leave every four cycles. The slot is freed by the send.
+
+Header store
+------------
+
+The 256x64 is written only in even cycles and read only in odd ones. Records wait in four pending registers. A write
+cycle writes two pending records as one row, or one record as the even half, keeping a copy of it so that the row can be
+written again with the odd half later. A read cycle reads one row into the prefetch buffer when it has room for two
+records, and returns one or two of them. A record goes straight into the prefetch buffer when the SRAM path holds nothing
+that is not yet read. Both sides run at one record per cycle, so ``tl_hdr_ready`` never depends on the header store.
+
+Ready and resets
+----------------
+
+``tl_hdr_ready`` is a register, high when an entry is free for the next header, the atomic queue has space and the
+header-ahead queue has space. It is lowered for every header when any of the three is short. ``tl_dat_ready`` is a register
+that is low only while the ring is full. Both are 0 in reset and rise at the first edge after the logic leaves reset,
+which is also the edge at which the port enable rises.
+
+Every register of the data path takes ``rst_n`` through its synchronizer as a synchronous reset. Data registers behind
+clock gates (entry fields, slot fields, hold registers, output buffer entries) have no reset and are used only under a
+valid bit. An acknowledgment in the cycle of its range's last beat is stray, which the table enforces by masking the entry
+sent in the previous cycle.
+
+Assertions
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - Assertion
+     - Rule
+   * - ``one_access_per_group``
+     - No bank group is read and written in one cycle.
+   * - ``send_after_ownership_and_completion``
+     - An atomic is sent only after its ownership handshake, with completion-valid set and the OR at 0.
+   * - ``pass_within_limit``
+     - A younger range starts only with ``CTRL.ooo_enable`` and within the pass limit.
+   * - ``hold_never_overwritten``, ``urgent_group_not_read``
+     - A hold register is written only when empty or draining, and the drain never reads an urgent group.
+   * - ``range_read_available``
+     - The drain reads only written slots.
+   * - ``send_without_write``, ``load_with_space``
+     - An atomic's SRAM reads never meet an ingress write, and the atomic queue never overflows.
+   * - ``own_push_has_space``, ``output_space``
+     - The ownership skid and the output buffer never overflow.
+   * - ``pending_space``, ``ring_space``, ``prefetch_bound``
+     - The header store's pending registers, ring and prefetch buffer never overflow.
+   * - ``load_into_free_entry``, ``hit_only_on_valid``
+     - A write is loaded into exactly one free entry, and a hit bit is set only on a valid entry.

@@ -1,0 +1,165 @@
+// Atomic queue: 64 slots in ring order, addresses in flops, header rows and operands in SRAM.
+module aob_atomic_queue (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+
+  input  logic         load_valid,
+  input  logic [41:0]  load_line_address,
+  input  logic [1:0]   load_op,
+  input  logic [1:0]   load_size,
+  input  logic [3:0]   load_dw,
+  output logic         ready_next,
+  output logic [6:0]   occupancy,
+
+  input  logic         row_write_valid,
+  input  logic [63:0]  row_write_data,
+  input  logic         operand_write_valid,
+  input  logic [255:0] operand_write_data,
+
+  output logic         fetch_valid,
+  output logic [41:0]  fetch_line_address,
+  output logic [6:0]   fetch_seq,
+  input  logic         fetch_take,
+  input  logic         next_valid,
+
+  output logic         send_capture,
+  output logic [41:0]  send_line_address,
+  output logic [1:0]   send_op,
+  output logic [1:0]   send_size,
+  output logic [3:0]   send_dw,
+  input  logic         send_captured,
+  input  logic         send_issue,
+  output logic [6:0]   send_seq,
+  output logic         operand_ready,
+  output logic         sram_busy,
+  output logic [63:0]  row_read_data,
+  output logic [255:0] operand_read_data
+);
+
+  typedef struct packed {
+    logic [41:0] line_address;
+    logic [1:0]  op;
+    logic [1:0]  size;
+    logic [3:0]  dw;
+  } slot_fields_t;
+
+  // POINTERS
+  // Seven-bit pointers: the low six bits are the slot, and the value is the atomic's sequence number.
+  logic [6:0] tail_q;
+  logic [6:0] fetch_q;
+  logic [6:0] send_q;
+  logic [6:0] operand_q;
+  logic [5:0] row_slot_q;
+
+  logic [6:0] tail_next;
+  logic [6:0] send_next;
+
+  assign tail_next = tail_q + 7'(load_valid);
+  assign send_next = send_q + 7'(send_issue);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tail_q <= '0;
+      fetch_q <= '0;
+      send_q <= '0;
+      operand_q <= '0;
+      occupancy <= '0;
+    end else begin
+      tail_q <= tail_next;
+      fetch_q <= fetch_q + 7'(fetch_take);
+      send_q <= send_next;
+      operand_q <= operand_q + 7'(operand_write_valid);
+      occupancy <= tail_next - send_next;
+    end
+  end
+
+  assign ready_next = 7'(tail_next - send_next) < 7'd64;
+
+  always_ff @(posedge clk) begin
+    row_slot_q <= tail_q[5:0];
+  end
+
+  // SLOT FLOPS
+  slot_fields_t slot_fields [64];
+  slot_fields_t load_fields;
+
+  assign load_fields = '{line_address: load_line_address, op: load_op, size: load_size, dw: load_dw};
+
+  for (genvar slot = 0; slot < 64; slot++) begin : g_slot
+    logic         slot_clk;
+    slot_fields_t fields_q;
+
+    aob_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (load_valid & (tail_q[5:0] == 6'(slot))),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      fields_q <= load_fields;
+    end
+
+    assign slot_fields[slot] = fields_q;
+  end
+
+  logic send_pending;
+
+  // SHARED READ MUX
+  // The next-head fetch and the send address share one mux. The send takes it only while the fetch has nothing to load
+  // or the next head is already full, so a lone atomic still reaches the next head in the cycle after its header.
+  logic [5:0]   mux_slot;
+  slot_fields_t mux_fields;
+
+  assign send_pending = send_q != tail_q;
+  assign send_capture = send_pending & ~send_captured & ((fetch_q == tail_q) | next_valid);
+  assign fetch_valid = (fetch_q != tail_q) & ~send_capture;
+  assign mux_slot = send_capture ? send_q[5:0] : fetch_q[5:0];
+  assign mux_fields = slot_fields[mux_slot];
+
+  assign fetch_line_address = mux_fields.line_address;
+  assign fetch_seq = fetch_q;
+  assign send_line_address = mux_fields.line_address;
+  assign send_op = mux_fields.op;
+  assign send_size = mux_fields.size;
+  assign send_dw = mux_fields.dw;
+  assign send_seq = send_q;
+  assign operand_ready = operand_q != send_q;
+
+  // SRAMS
+  // Ingress writes have priority. The drain sends only in a cycle that has none.
+  assign sram_busy = row_write_valid | operand_write_valid;
+
+  aob_sram_128x64 u_header_rows (
+    .clk   (clk),
+    .ce    (row_write_valid | send_issue),
+    .we    (row_write_valid),
+    .addr  ({1'b0, row_write_valid ? row_slot_q : send_q[5:0]}),
+    .wdata (row_write_data),
+    .rdata (row_read_data)
+  );
+
+  aob_sram_64x256 u_operands (
+    .clk   (clk),
+    .ce    (operand_write_valid | send_issue),
+    .we    (operand_write_valid),
+    .addr  (operand_write_valid ? operand_q[5:0] : send_q[5:0]),
+    .wdata (operand_write_data),
+    .rdata (operand_read_data)
+  );
+
+  // CHECKS
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      send_without_write: assert (!(send_issue) || (!sram_busy && send_pending && operand_ready));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      load_with_space: assert (!(load_valid) || (7'(tail_q - send_q) < 7'd64));
+    end
+  end
+
+endmodule

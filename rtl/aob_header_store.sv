@@ -1,0 +1,185 @@
+// Header store: 32-bit write records in arrival order, through the 256x64 or past it into the prefetch buffer.
+module aob_header_store
+  import aob_pkg::*;
+(
+  input  logic          clk,
+  input  logic          rst_n,
+
+  input  logic          push_valid,
+  input  logic [31:0]   push_data,
+  input  range_fields_t push_fields,
+
+  output logic          head_valid,
+  output logic [31:0]   head_data,
+  output logic          head_carried,
+  output range_fields_t head_fields,
+  input  logic          pop
+);
+
+  // The SRAM is written only in even cycles and read only in odd ones, so neither side waits for the other.
+  logic phase_q;
+
+  // POINTERS
+  // Half-row counts with a wrap bit: records sent toward the SRAM, written into it, and read from it.
+  logic [9:0] sent_q;
+  logic [9:0] written_q;
+  logic [9:0] read_q;
+
+  // PENDING RECORDS
+  logic [31:0] pending_q [4];
+  logic [31:0] low_half_q;  // copy of an even half already written, for the row rewrite
+
+  // PREFETCH BUFFER
+  // A record that passes the SRAM carries its range fields, so the drain needs no table read for it.
+  logic [31:0]   prefetch_q [4];
+  logic [3:0]    prefetch_carried_q;
+  range_fields_t prefetch_fields_q [4];
+  logic [1:0]  prefetch_head_q;
+  logic [2:0]  prefetch_count_q;
+
+  // READ IN FLIGHT
+  logic        landing_q;
+  logic        landing_pair_q;
+  logic        landing_odd_q;
+
+  // SRAM PORT
+  logic        sram_write;
+  logic        sram_read;
+  logic [7:0]  sram_row;
+  logic [63:0] sram_wdata;
+  logic [63:0] sram_rdata;
+  logic [1:0]  write_count;
+  logic [9:0]  written_ahead;
+
+  assign written_ahead = sent_q - written_q;
+  assign sram_write = ~phase_q & (written_ahead != 10'd0);
+
+  always_comb begin
+    if (written_q[0]) begin
+      sram_wdata = {pending_q[written_q[1:0]], low_half_q};
+      write_count = 2'd1;
+    end else begin
+      sram_wdata = {pending_q[2'(written_q[1:0] + 2'd1)], pending_q[written_q[1:0]]};
+      write_count = (written_ahead >= 10'd2) ? 2'd2 : 2'd1;
+    end
+  end
+
+  logic [9:0] readable;
+  logic       read_pair;
+
+  assign readable = written_q - read_q;
+  assign sram_read = phase_q & (readable != 10'd0) & (prefetch_count_q <= 3'd2);
+  assign read_pair = ~read_q[0] & (readable >= 10'd2);
+  assign sram_row = sram_write ? written_q[8:1] : read_q[8:1];
+
+  aob_sram_256x64 u_sram (
+    .clk   (clk),
+    .ce    (sram_write | sram_read),
+    .we    (sram_write),
+    .addr  (sram_row),
+    .wdata (sram_wdata),
+    .rdata (sram_rdata)
+  );
+
+  // LANDING AND BYPASS
+  // A record goes straight to the prefetch buffer when nothing of the SRAM path is ahead of it.
+  logic [1:0]  landing_count;
+  logic [31:0] landing_first;
+  logic        bypass;
+  logic        to_sram;
+  logic [2:0]  push_count;
+  logic [2:0]  count_after_pop;
+
+  assign landing_count = landing_q ? (landing_pair_q ? 2'd2 : 2'd1) : 2'd0;
+  assign landing_first = landing_odd_q ? sram_rdata[63:32] : sram_rdata[31:0];
+  assign count_after_pop = prefetch_count_q - 3'(pop);
+  assign bypass = push_valid & (read_q == sent_q) & (count_after_pop + 3'(landing_count) <= 3'd3);
+  assign to_sram = push_valid & ~bypass;
+  assign push_count = 3'(landing_count) + 3'(bypass);
+
+  assign head_valid = prefetch_count_q != 3'd0;
+  assign head_data = prefetch_q[prefetch_head_q];
+  assign head_carried = prefetch_carried_q[prefetch_head_q];
+  assign head_fields = prefetch_fields_q[prefetch_head_q];
+
+  logic [1:0] fill_base;
+
+  assign fill_base = 2'(prefetch_head_q + prefetch_count_q[1:0]);
+
+  always_ff @(posedge clk) begin
+    if (landing_q) begin
+      prefetch_q[fill_base] <= landing_first;
+    end
+    if (landing_q && landing_pair_q) begin
+      prefetch_q[2'(fill_base + 2'd1)] <= sram_rdata[63:32];
+    end
+    if (bypass) begin
+      prefetch_q[2'(fill_base + landing_count)] <= push_data;
+      prefetch_fields_q[2'(fill_base + landing_count)] <= push_fields;
+    end
+    if (to_sram) begin
+      pending_q[sent_q[1:0]] <= push_data;
+    end
+    if (sram_write && !written_q[0]) begin
+      low_half_q <= pending_q[written_q[1:0]];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      phase_q <= 1'b0;
+      sent_q <= '0;
+      written_q <= '0;
+      read_q <= '0;
+      landing_q <= 1'b0;
+      landing_pair_q <= 1'b0;
+      landing_odd_q <= 1'b0;
+      prefetch_head_q <= '0;
+      prefetch_count_q <= '0;
+      prefetch_carried_q <= '0;
+    end else begin
+      if (landing_q) begin
+        prefetch_carried_q[fill_base] <= 1'b0;
+      end
+      if (landing_q && landing_pair_q) begin
+        prefetch_carried_q[2'(fill_base + 2'd1)] <= 1'b0;
+      end
+      if (bypass) begin
+        prefetch_carried_q[2'(fill_base + landing_count)] <= 1'b1;
+      end
+      phase_q <= ~phase_q;
+      sent_q <= sent_q + 10'(to_sram);
+      if (sram_write) begin
+        written_q <= written_q + 10'(write_count);
+      end
+      if (sram_read) begin
+        read_q <= read_q + (read_pair ? 10'd2 : 10'd1);
+      end
+      landing_q <= sram_read;
+      landing_pair_q <= read_pair;
+      landing_odd_q <= read_q[0];
+      prefetch_head_q <= prefetch_head_q + 2'(pop);
+      prefetch_count_q <= count_after_pop + push_count;
+    end
+  end
+
+  // CHECKS
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      pending_space: assert (!(to_sram) || (written_ahead < 10'd4));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      ring_space: assert (10'(sent_q - read_q) <= 10'd512);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      prefetch_bound: assert (prefetch_count_q <= 3'd4 && !(pop && !head_valid));
+    end
+  end
+
+endmodule

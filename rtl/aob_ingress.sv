@@ -1,0 +1,362 @@
+// Ingress: header decode and checks, header-ahead queue, beat routing into the ring and the operand store.
+module aob_ingress
+  import aob_pkg::*;
+(
+  input  logic                 clk,
+  input  logic                 rst_n,
+  input  logic                 scan_en,
+
+  input  logic                 tl_hdr_valid,
+  output logic                 tl_hdr_ready,
+  input  logic [127:0]         tl_hdr_data,
+  input  logic                 tl_dat_valid,
+  output logic                 tl_dat_ready,
+  input  logic [511:0]         tl_dat_data,
+  input  logic                 tl_dat_last,
+
+  output logic                 table_load,
+  output range_fields_t        table_fields,
+  input  logic [7:0]           table_alloc_id,
+  input  logic                 table_ready_next,
+
+  output logic                 atomic_load,
+  output logic [41:0]          atomic_line_address,
+  output logic [1:0]           atomic_op,
+  output logic [1:0]           atomic_size,
+  output logic [3:0]           atomic_dw,
+  input  logic                 atomic_ready_next,
+  output logic                 row_write_valid,
+  output logic [63:0]          row_write_data,
+  output logic                 operand_write_valid,
+  output logic [255:0]         operand_write_data,
+
+  output logic                 record_valid,
+  output logic [31:0]          record_data,
+  output range_fields_t        record_fields,
+
+  output logic [1:0]           bank_write,
+  output logic [1:0][7:0]      bank_write_row,
+  output logic [1:0][511:0]    bank_write_data,
+  input  logic [1:0]           drain_read,
+  output logic [1:0]           urgent,
+  output logic [9:0]           accept_slot,
+  output logic [1:0][9:0]      written_slot,
+  input  logic [9:0]           ring_tail,
+
+  output logic                 event_write,
+  output logic                 event_atomic,
+  output logic                 event_page_err,
+  output logic                 event_hdr_err,
+  output logic                 event_frame_err
+);
+
+  // HEADER DECODE
+  // Decoded straight from the port, because the write is loaded into its entry at the handshake edge.
+  logic [1:0]  op;
+  logic [1:0]  size;
+  logic [45:0] dw_address;
+  logic [10:0] length;
+  logic [10:0] end_index;
+  logic        is_atomic;
+  logic        crossing;
+  logic [5:0]  end_line;
+  logic [3:0]  end_dw;
+  logic [3:0]  last_be;
+  logic [10:0] line_offset;
+  logic [6:0]  last_beat;
+  logic [6:0]  last_stored;
+  logic        size_error;
+  logic        align_error;
+  logic        hdr_error;
+
+  assign op = tl_hdr_data[1:0];
+  assign size = tl_hdr_data[3:2];
+  assign dw_address = tl_hdr_data[49:4];
+  assign length = {tl_hdr_data[59:50] == 10'd0, tl_hdr_data[59:50]};
+  assign end_index = {1'b0, dw_address[9:0]} + length - 11'd1;
+  assign is_atomic = op != 2'd0;
+  assign crossing = ~is_atomic & end_index[10];
+  assign end_line = crossing ? 6'd63 : end_index[9:4];
+  assign end_dw = crossing ? 4'd15 : end_index[3:0];
+  assign line_offset = {7'd0, dw_address[3:0]} + length - 11'd1;
+  assign last_beat = line_offset[10:4];
+  assign last_stored = crossing ? {1'b0, ~dw_address[9:4]} : last_beat;
+
+  // A truncated write ends on a full DW at the page end, unless only one DW is left.
+  always_comb begin
+    if (!crossing) begin
+      last_be = tl_hdr_data[67:64];
+    end else if (dw_address[9:0] == 10'h3FF) begin
+      last_be = 4'h0;
+    end else begin
+      last_be = 4'hF;
+    end
+  end
+
+  assign size_error = is_atomic ? ((size == 2'd3) | ((size == 2'd2) & (op != 2'd3))) : (size != 2'd0);
+  assign align_error = is_atomic & (((size == 2'd1) & dw_address[0]) | ((size == 2'd2) & |dw_address[1:0]));
+  assign hdr_error = |tl_hdr_data[127:100] | size_error | align_error;
+
+  // HEADER HANDSHAKE
+  logic hdr_fire;
+  logic [9:0] header_count_q;
+  logic [9:0] atomic_count_q;
+
+  assign hdr_fire = tl_hdr_valid & tl_hdr_ready;
+  assign table_load = hdr_fire & ~is_atomic;
+  assign atomic_load = hdr_fire & is_atomic;
+
+  assign table_fields.size = size;
+  assign table_fields.tag = page_tag(dw_address[45:10]);
+  assign table_fields.start_line = dw_address[9:4];
+  assign table_fields.end_line = end_line;
+  assign table_fields.atomics_before = atomic_count_q;
+  assign table_fields.start_dw = dw_address[3:0];
+  assign table_fields.end_dw = end_dw;
+  assign table_fields.first_be = tl_hdr_data[63:60];
+  assign table_fields.last_be = last_be;
+  assign table_fields.tc = tl_hdr_data[70:68];
+  assign table_fields.ns = tl_hdr_data[71];
+  assign table_fields.ro = tl_hdr_data[72];
+  assign table_fields.ep = tl_hdr_data[73];
+  assign table_fields.page_err = crossing;
+  assign table_fields.hdr_err = hdr_error;
+
+  assign atomic_line_address = dw_address[45:4];
+  assign atomic_op = op;
+  assign atomic_size = size;
+  assign atomic_dw = dw_address[3:0];
+
+  // HEADER REGISTER
+  // Loaded every cycle; the fire bit says whether it holds a new header.
+  logic [99:26] header_q;
+  logic [7:0]   header_entry_q;
+  logic [9:0]   header_seq_q;
+  logic         header_error_q;
+  logic         header_write_q;
+  logic         header_atomic_q;
+
+  always_ff @(posedge clk) begin
+    header_q <= tl_hdr_data[99:26];
+    header_entry_q <= table_alloc_id;
+    record_fields <= table_fields;
+    header_seq_q <= header_count_q;
+    header_error_q <= hdr_error;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      header_write_q <= 1'b0;
+      header_atomic_q <= 1'b0;
+      header_count_q <= '0;
+      atomic_count_q <= '0;
+    end else begin
+      header_write_q <= table_load;
+      header_atomic_q <= atomic_load;
+      header_count_q <= header_count_q + 10'(hdr_fire);
+      atomic_count_q <= atomic_count_q + 10'(atomic_load);
+    end
+  end
+
+  // header store record and atomic header row, one cycle after the handshake
+  assign record_valid = header_write_q;
+  assign record_data = {header_entry_q, header_q[49:26]};
+
+  assign row_write_valid = header_atomic_q;
+  assign row_write_data = {3'd0, header_error_q, header_seq_q, header_q[59:50], header_q[73:68], header_q[67:64],
+                           header_q[63:60], header_q[99:90], header_q[89:74]};
+
+  // EVENTS
+  logic frame_error;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      event_write <= 1'b0;
+      event_atomic <= 1'b0;
+      event_page_err <= 1'b0;
+      event_hdr_err <= 1'b0;
+      event_frame_err <= 1'b0;
+    end else begin
+      event_write <= table_load;
+      event_atomic <= atomic_load;
+      event_page_err <= table_load & crossing;
+      event_hdr_err <= hdr_fire & hdr_error;
+      event_frame_err <= frame_error;
+    end
+  end
+
+  // HEADER-AHEAD QUEUE
+  // Beat framing of accepted headers whose beats have not all arrived.
+  localparam int AHEAD_DEPTH = 8;
+
+  // Beat indexes of the last beat and of the last beat kept in the ring.
+  typedef struct packed {
+    logic       atomic;
+    logic [6:0] last_beat;
+    logic [6:0] last_stored;
+  } frame_t;
+
+  frame_t     ahead_q [AHEAD_DEPTH];
+  logic [2:0] ahead_head_q;
+  logic [2:0] ahead_tail_q;
+  logic [3:0] ahead_count_q;
+  logic       ahead_pop;
+  logic [3:0] ahead_count_next;
+
+  always_ff @(posedge clk) begin
+    if (hdr_fire) begin
+      ahead_q[ahead_tail_q] <= '{atomic: is_atomic, last_beat: last_beat, last_stored: last_stored};
+    end
+  end
+
+  assign ahead_count_next = ahead_count_q + 4'(hdr_fire) - 4'(ahead_pop);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ahead_head_q <= '0;
+      ahead_tail_q <= '0;
+      ahead_count_q <= '0;
+    end else begin
+      ahead_head_q <= ahead_head_q + 3'(ahead_pop);
+      ahead_tail_q <= ahead_tail_q + 3'(hdr_fire);
+      ahead_count_q <= ahead_count_next;
+    end
+  end
+
+  // READY
+  // Both readies are registers: the header side from the table, the atomic queue and this queue, the data side from ring space.
+  logic [9:0] accept_slot_next;
+  logic [9:0] ring_used_next;
+  logic       ring_full_next;
+
+  assign ring_used_next = accept_slot_next - ring_tail;
+  assign ring_full_next = ring_used_next == 10'd512;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tl_hdr_ready <= 1'b0;
+      tl_dat_ready <= 1'b0;
+    end else begin
+      tl_hdr_ready <= table_ready_next & atomic_ready_next & (ahead_count_next < 4'(AHEAD_DEPTH));
+      tl_dat_ready <= ~ring_full_next;
+    end
+  end
+
+  // BEAT FRAMING
+  frame_t     frame;
+  logic [6:0] beat_index_q;
+  logic       dat_fire;
+  logic       expected_last;
+  logic       beat_stored;
+  logic       beat_operand;
+
+  assign frame = ahead_q[ahead_head_q];
+  assign dat_fire = tl_dat_valid & tl_dat_ready & (ahead_count_q != 4'd0);
+  assign expected_last = frame.atomic | (beat_index_q == frame.last_beat);
+  assign beat_stored = dat_fire & ~frame.atomic & (beat_index_q <= frame.last_stored);
+  assign beat_operand = dat_fire & frame.atomic;
+  assign ahead_pop = dat_fire & expected_last;
+  assign frame_error = dat_fire & (tl_dat_last != expected_last);
+  assign accept_slot_next = accept_slot + 10'(beat_stored);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat_index_q <= '0;
+      accept_slot <= '0;
+    end else begin
+      if (ahead_pop) begin
+        beat_index_q <= '0;
+      end else if (dat_fire) begin
+        beat_index_q <= beat_index_q + 7'd1;
+      end
+      accept_slot <= accept_slot_next;
+    end
+  end
+
+  // INPUT REGISTER
+  // Loaded every cycle. Its beat always leaves in the next cycle, to a bank, a hold register or the operand SRAM.
+  logic [511:0] input_data_q;
+  logic [9:0]   input_slot_q;
+  logic         input_stored_q;
+  logic         input_operand_q;
+
+  always_ff @(posedge clk) begin
+    input_data_q <= tl_dat_data;
+    input_slot_q <= accept_slot;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      input_stored_q <= 1'b0;
+      input_operand_q <= 1'b0;
+    end else begin
+      input_stored_q <= beat_stored;
+      input_operand_q <= beat_operand;
+    end
+  end
+
+  assign operand_write_valid = input_operand_q;
+  assign operand_write_data = input_data_q[255:0];
+
+  // BANK GROUP WRITES
+  // The drain reads first. A beat whose group is being read waits in its group's hold register, which flips the
+  // write phase; a hold register that would be needed twice is urgent and takes its group from the drain.
+  logic [1:0]         hold_valid_q;
+  logic [1:0]         input_group;
+  logic [1:0]         hold_write;
+  logic [1:0]         direct_write;
+  logic [1:0]         to_hold;
+
+  for (genvar group = 0; group < 2; group++) begin : g_group
+    logic         hold_clk;
+    logic [7:0]   hold_row_q;
+    logic [511:0] hold_data_q;
+
+    assign input_group[group] = input_stored_q & (input_slot_q[0] == 1'(group));
+    assign urgent[group] = hold_valid_q[group] & input_group[group];
+    assign hold_write[group] = hold_valid_q[group] & ~drain_read[group];
+    assign direct_write[group] = input_group[group] & ~hold_valid_q[group] & ~drain_read[group];
+    assign to_hold[group] = input_group[group] & ~direct_write[group];
+    assign bank_write[group] = hold_write[group] | direct_write[group];
+    assign bank_write_row[group] = hold_write[group] ? hold_row_q : input_slot_q[8:1];
+    assign bank_write_data[group] = hold_write[group] ? hold_data_q : input_data_q;
+
+    aob_clock_gate u_hold_gate (
+      .clk         (clk),
+      .enable      (to_hold[group]),
+      .test_enable (scan_en),
+      .gated_clk   (hold_clk)
+    );
+
+    always_ff @(posedge hold_clk) begin
+      hold_data_q <= input_data_q;
+      hold_row_q <= input_slot_q[8:1];
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        hold_valid_q[group] <= 1'b0;
+        written_slot[group] <= 10'(group);
+      end else begin
+        hold_valid_q[group] <= to_hold[group] | (hold_valid_q[group] & ~hold_write[group]);
+        if (bank_write[group]) begin
+          written_slot[group] <= written_slot[group] + 10'd2;
+        end
+      end
+    end
+
+    // CHECKS
+    always_ff @(posedge clk) begin
+      if (rst_n) begin
+        hold_never_overwritten: assert (!(to_hold[group]) || (!hold_valid_q[group] || hold_write[group]));
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst_n) begin
+        urgent_group_not_read: assert (!(urgent[group]) || (!drain_read[group]));
+      end
+    end
+  end
+
+endmodule
