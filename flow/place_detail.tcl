@@ -1,0 +1,45 @@
+source flow/libraries.tcl
+set build $::env(BUILD_DIR)
+read_db $build/4_gpl.odb
+read_sdc constraints/hekla_aob_func.sdc
+# scan_en is left free here, so that it gets a buffer tree and the shift paths are timed too
+unset_case_analysis [get_ports scan_en]
+source $platform/setRC.tcl
+set_thread_count $::env(THREADS)
+file mkdir $build/reports
+
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_SL}
+estimate_parasitics -placement
+
+# ELECTRICAL REPAIR
+# The clock net is left to the tree builder
+repair_design
+
+# TIMING REPAIR
+# SLVT becomes available here, for the paths that LVT cannot close
+unset_dont_use {*_SL}
+set_dont_use {*x1p*_SL* *xp*_SL* SDF* ICG* DFFHQx4*}
+repair_timing -setup -repair_tns 0 -max_passes 20
+
+# LEGALIZATION
+set_placement_padding -global -left 0 -right 0
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# SLOW-CORNER REPORT
+estimate_parasitics -placement
+set report $build/reports/place_timing.rpt
+report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded > $report
+report_tns -digits 1 >> $report
+report_wns -digits 1 >> $report
+report_worst_slack -max -digits 1 >> $report
+report_design_area >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+puts [exec tail -8 $report]
+
+# Buffers added by repair need their supply pins joined
+global_connect
+
+write_db $build/4_place.odb

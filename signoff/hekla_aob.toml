@@ -1,0 +1,79 @@
+include = "signoff/hekla_aob.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/1_synth.v"
+odb = "build/flow/6_final.odb"
+gds = "build/flow/6_final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/hekla_aob_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/hekla_aob_shift.sdc"]
+
+# SRAMS
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram_256x64"
+
+# The kit ships only an empty stub for these two
+[[macro]]
+name = "fakeram7_128x64"
+model = ["rtl/models/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/models/fakeram7_64x256.sv"]
+
+# SCAN PORTS
+# 30% of the period in either mode; the tester drives and strobes the chains at the shift clock
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.375]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.375]
+
+# SHIFT MODE
+# Every port gets 30% of the 10 ns shift period
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+# PORT ELECTRICAL
+# Every port faces a neighbouring block's BUFx4 across a short abutment wire, about 10 fF with the far pin
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and the 16 chains stitched after placement, so the RTL has scan_in unread and scan_out tied low"
+
+# RESETS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "cfg_rst_n"]
+modes = ["func"]
+reason = "asynchronous resets from outside, each through a two-flop synchronizer; the raw reset also clears the port-gate flop"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "cfg_rst_n"]
+modes = ["shift"]
+reason = "the synchronizer and port-gate flops stay out of the chains, so shift keeps the functional reset structure"

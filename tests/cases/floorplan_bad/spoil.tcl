@@ -1,0 +1,28 @@
+read_db $::env(PLACED_ODB)
+set block [ord::get_db_block]
+
+# TURNED BANK
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram_256x128" && [$inst getOrient] eq "MY"} {
+    set box [$inst getBBox]
+    $inst setPlacementStatus PLACED
+    $inst setOrient R0
+    $inst setLocation [$box xMin] [$box yMin]
+    $inst setPlacementStatus FIRM
+    puts "spoiled: [$inst getName] turned to R0"
+    break
+  }
+}
+
+# PIN ON THE WRONG EDGE
+set die [$block getDieArea]
+set pin [lindex [[$block findBTerm tl_hdr_valid] getBPins] 0]
+set box [lindex [$pin getBoxes] 0]
+set layer [$box getTechLayer]
+set height [expr {[$box yMax] - [$box yMin]}]
+set y [$box yMin]
+odb::dbBox_destroy $box
+odb::dbBox_create $pin $layer [expr {[$die xMax] - $height}] $y [$die xMax] [expr {$y + $height}]
+puts "spoiled: tl_hdr_valid moved to the east edge"
+
+write_db $::env(SPOILED_ODB)
