@@ -1,3 +1,4 @@
+SHELL := /bin/bash
 BUILD ?= build/flow
 THREADS ?= 8
 OPENROAD ?= openroad
@@ -11,7 +12,8 @@ LOGS = $(BUILD)/logs
 export BUILD_DIR = $(BUILD)
 export THREADS
 
-.PHONY: synth floorplan pdn scan gpl place check-floorplan test-check-floorplan early
+.PHONY: synth floorplan pdn scan gpl place check-floorplan test-check-floorplan check-placed test-check-placed early \
+	bench function test-cfg ci
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -48,12 +50,13 @@ $(BUILD)/4_place.odb: $(BUILD)/4_gpl.odb flow/place_detail.tcl $(LIBRARIES) $(SD
 	@tail -12 $(BUILD)/reports/place_timing.rpt
 
 # CHECKS
-check-floorplan: $(BUILD)/1_synth.v $(BUILD)/4_place.odb
-	SYNTH_NETLIST=$(BUILD)/1_synth.v PLACED_ODB=$(BUILD)/4_place.odb $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
+CHECK_STAGE ?= 4_place
+check-floorplan: $(BUILD)/1_synth.v $(BUILD)/$(CHECK_STAGE).odb
+	SYNTH_NETLIST=$(BUILD)/1_synth.v PLACED_ODB=$(BUILD)/$(CHECK_STAGE).odb $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
 
 # The check must fail on a floorplan with a turned SRAM and a moved pin
-test-check-floorplan: $(BUILD)/1_synth.v $(BUILD)/4_place.odb
-	PLACED_ODB=$(BUILD)/4_place.odb SPOILED_ODB=$(BUILD)/floorplan_bad.odb \
+test-check-floorplan: $(BUILD)/1_synth.v $(BUILD)/$(CHECK_STAGE).odb
+	PLACED_ODB=$(BUILD)/$(CHECK_STAGE).odb SPOILED_ODB=$(BUILD)/floorplan_bad.odb \
 	  $(OPENROAD) -no_init -exit tests/cases/floorplan_bad/spoil.tcl > $(LOGS)/floorplan_bad.log 2>&1 || (tail -20 $(LOGS)/floorplan_bad.log; exit 1)
 	@if SYNTH_NETLIST=$(BUILD)/1_synth.v PLACED_ODB=$(BUILD)/floorplan_bad.odb \
 	  $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl > $(LOGS)/check_floorplan_bad.log 2>&1; then \
@@ -62,3 +65,96 @@ test-check-floorplan: $(BUILD)/1_synth.v $(BUILD)/4_place.odb
 
 early: $(BUILD)/4_place.odb
 	signoff run signoff/hekla_aob.toml -j $(THREADS) --early $(BUILD)/4_place.odb --out $(BUILD)/signoff-early
+
+# Constraints that match nothing, unconstrained endpoints, illegal macros and open supplies, in each mode
+check-placed: $(BUILD)/4_gpl.odb
+	CHECK_SDC=constraints/hekla_aob_func.sdc $(OPENROAD) -no_init -exit flow/check_placed.tcl 2>&1 | grep "^check_placed"; test $${PIPESTATUS[0]} -eq 0
+	CHECK_SDC=constraints/hekla_aob_shift.sdc $(OPENROAD) -no_init -exit flow/check_placed.tcl 2>&1 | grep "^check_placed"; test $${PIPESTATUS[0]} -eq 0
+
+# The check must fail on constraints that name a missing port
+test-check-placed: $(BUILD)/4_gpl.odb
+	@if CHECK_SDC=tests/cases/check_placed_bad/unmatched.sdc $(OPENROAD) -no_init -exit flow/check_placed.tcl > $(LOGS)/check_placed_bad.log 2>&1; then \
+	  echo "check_placed passed constraints that match nothing"; exit 1; \
+	else grep "^check_placed: FAIL" $(LOGS)/check_placed_bad.log | head -3; echo "check_placed rejected the bad constraints as expected"; fi
+
+# FUNCTION
+# Lock, design description and every bench run, then mutants
+function:
+	signoff run signoff/hekla_aob.toml -j $(THREADS) --only lock,design,bench,mutants --out build/signoff/function
+
+bench:
+	signoff run signoff/hekla_aob.toml -j $(THREADS) --only lock,design,bench --out build/signoff/bench
+
+CFG_BENCH = build/cfg-bench
+test-cfg:
+	@mkdir -p $(CFG_BENCH)
+	verilator --binary --timing --timescale 1ns/1ps -j $(THREADS) -Mdir $(CFG_BENCH) --top-module aob_cfg_tb \
+	  rtl/aob_cfg.sv tests/cfg/aob_cfg_tb.sv > $(CFG_BENCH)/build.log 2>&1 || (tail -20 $(CFG_BENCH)/build.log; exit 1)
+	$(CFG_BENCH)/Vaob_cfg_tb > $(CFG_BENCH)/run.log 2>&1
+	grep -qx "BENCH PASS" $(CFG_BENCH)/run.log && ! grep -q "BENCH FAIL" $(CFG_BENCH)/run.log && echo "cfg bench passed"
+	@if $(CFG_BENCH)/Vaob_cfg_tb +wrong_expect > $(CFG_BENCH)/wrong.log 2>&1; then echo "cfg bench passed a wrong expectation"; exit 1; \
+	else echo "cfg bench failed on a wrong expectation, as it must"; fi
+
+# CONTINUOUS INTEGRATION
+# The flow runs through global placement, and the checks read that database
+ci: function test-cfg gpl check-placed test-check-placed early-gpl
+	$(MAKE) check-floorplan test-check-floorplan CHECK_STAGE=4_gpl
+
+early-gpl: $(BUILD)/4_gpl.odb
+	signoff run signoff/hekla_aob.toml -j $(THREADS) --early $(BUILD)/4_gpl.odb --out $(BUILD)/signoff-early
+
+# LAYOUT AFTER PLACEMENT
+HANDOFF = $(BUILD)/handoff
+PYTHON_EXE ?= python3
+SHIFT_SDC = constraints/hekla_aob_shift.sdc
+# Each stage prints its wall time, from the shell clock
+STAGE_START = start=$$(date +%s)
+STAGE_TIME = echo "$@: $$(( $$(date +%s) - start )) s"
+
+.PHONY: cts route final port-skew test-port-skew signoff
+
+cts: $(BUILD)/5_cts.odb
+route: $(BUILD)/6_route.odb
+final: $(BUILD)/6_final.odb $(BUILD)/6_final.gds $(HANDOFF)/hekla_aob_slow.lib $(HANDOFF)/hekla_aob_fast.lib
+
+# Functional repair on the new tree, then hold repair in shift mode in a session of its own
+$(BUILD)/5_cts.odb: $(BUILD)/4_place.odb flow/cts.tcl flow/cts_shift.tcl $(LIBRARIES) $(SDC) $(SHIFT_SDC)
+	@mkdir -p $(LOGS)
+	@$(STAGE_START); $(OPENROAD) -no_init -exit -threads $(THREADS) flow/cts.tcl > $(LOGS)/5_1_cts.log 2>&1 || { tail -20 $(LOGS)/5_1_cts.log; exit 1; }; $(STAGE_TIME)
+	@grep "^cts:" $(LOGS)/5_1_cts.log
+	@$(STAGE_START); $(OPENROAD) -no_init -exit -threads $(THREADS) flow/cts_shift.tcl > $(LOGS)/5_2_cts_shift.log 2>&1 || { tail -20 $(LOGS)/5_2_cts_shift.log; exit 1; }; $(STAGE_TIME)
+
+$(BUILD)/6_route.odb: $(BUILD)/5_cts.odb flow/route.tcl $(LIBRARIES) $(SDC)
+	@$(STAGE_START); $(OPENROAD) -no_init -exit -threads $(THREADS) flow/route.tcl > $(LOGS)/6_route.log 2>&1 || { tail -20 $(LOGS)/6_route.log; exit 1; }; $(STAGE_TIME)
+	@grep "^route:" $(LOGS)/6_route.log
+
+# Fill, the database and DEF, then the netlist, abstract, SPEF and SDC for the chip
+$(BUILD)/6_final.odb: $(BUILD)/6_route.odb flow/finish.tcl $(LIBRARIES) $(SDC)
+	@$(STAGE_START); $(OPENROAD) -no_init -exit -threads $(THREADS) flow/finish.tcl > $(LOGS)/6_final.log 2>&1 || { tail -20 $(LOGS)/6_final.log; exit 1; }; $(STAGE_TIME)
+
+$(BUILD)/6_final.gds: $(BUILD)/6_final.odb scripts/stream_gds.py
+	@$(STAGE_START); $(PYTHON_EXE) scripts/stream_gds.py --def $(BUILD)/6_final.def --out $@ > $(LOGS)/6_gds.log 2>&1 || { tail -20 $(LOGS)/6_gds.log; exit 1; }; $(STAGE_TIME)
+	@tail -1 $(LOGS)/6_gds.log
+
+# One timing model a session and a corner
+$(HANDOFF)/hekla_aob_%.lib: $(BUILD)/6_final.odb flow/views.tcl $(SDC)
+	@$(STAGE_START); VIEW_CORNER=$* $(OPENROAD) -no_init -exit flow/views.tcl > $(LOGS)/6_views_$*.log 2>&1 || { tail -20 $(LOGS)/6_views_$*.log; exit 1; }; $(STAGE_TIME)
+
+# Clock arrival at the registers on port paths, against the mean, at each corner and in each mode
+SKEW_INPUTS = SKEW_ODB=$(BUILD)/6_final.odb SKEW_SPEF_SLOW=$(HANDOFF)/hekla_aob_slow.spef SKEW_SPEF_FAST=$(HANDOFF)/hekla_aob_fast.spef
+port-skew: $(BUILD)/6_final.odb
+	$(SKEW_INPUTS) SKEW_SDC=$(SDC) $(OPENROAD) -no_init -exit scripts/port_skew.tcl 2>&1 | grep "^port_skew"; test $${PIPESTATUS[0]} -eq 0
+	$(SKEW_INPUTS) SKEW_SDC=$(SHIFT_SDC) $(OPENROAD) -no_init -exit scripts/port_skew.tcl 2>&1 | grep "^port_skew"; test $${PIPESTATUS[0]} -eq 0
+
+# The check must fail when the limit is tighter than the tree's spread
+test-port-skew: $(BUILD)/6_final.odb
+	@if $(SKEW_INPUTS) SKEW_SDC=$(SDC) SKEW_LIMIT_PS=1 $(OPENROAD) -no_init -exit scripts/port_skew.tcl > $(LOGS)/port_skew_bad.log 2>&1; then \
+	  echo "port_skew passed a 1 ps limit"; exit 1; \
+	else grep "^port_skew: FAIL" $(LOGS)/port_skew_bad.log; echo "port_skew rejected the 1 ps limit as expected"; fi
+
+# From a clean checkout to GDS, the project's own checks, then every sign-off check
+signoff: final
+	$(MAKE) check-floorplan check-placed test-check-placed port-skew test-port-skew
+	signoff run signoff/hekla_aob.toml -j $(THREADS) -D build=$(BUILD) --out build/signoff/full
+
+include model/model.mk

@@ -42,18 +42,20 @@ Write ordering
 ~~~~~~~~~~~~~~
 
 Writes that overlap leave the block in arrival order. Writes to different lines may leave in any order, and the fabric stop
-makes them globally visible in the order of the arrival sequence number in ``fab_req_hdr`` (bits 119:110).
+makes them globally visible in the order of the write sequence number in ``fab_req_hdr`` (bits 119:110).
 
-- The sequence number is 10 bits and wraps. Two writes that the fabric stop must order are at most 320 headers apart, so a
-  difference modulo 1024 below 512 means later.
-- The sequence number also counts atomics, and a write that arrived after an atomic may pass it. The fabric stop does not hold
-  a write for an atomic's sequence number.
+- The write sequence number counts accepted posted writes only. It is 10 bits and wraps. Two writes that the fabric stop must
+  order are at most 320 writes apart, so a difference modulo 1024 below 512 means later.
+- An atomic's header carries in the same field the number of writes accepted before it, so the fabric stop never waits for a
+  number that belongs to an atomic. A shared count of writes and atomics was found to hang the port in the message model
+  (chapter Models): the stop waited for an atomic's number while that atomic waited for a write behind it.
 - Ordering is per root port, which ``fab_req_hdr`` names in bits 122:120.
 
-The drain may pass the oldest write not yet started, but never by more beats than ``CTRL.pass_limit`` (64 after reset, at most
-127). The fabric stop keeps room for that many beats of writes held behind an older write that it has not yet received, and
-does not lower ``fab_req_ready`` because such writes are waiting. The older write can then always follow. If it did lower
-ready, the block could not withdraw the younger beat it presents, and the older write would never be sent.
+The drain may send younger writes ahead of the oldest write that it has not started, but the beats so sent never exceed
+``CTRL.pass_limit`` (64 after reset, at most 127) while that older write is still to come. The fabric stop keeps room for that
+many beats of writes held behind an older write that it has not yet received, and does not lower ``fab_req_ready`` because
+such writes are waiting. The older write can then always follow. If it did lower ready, the block could not withdraw the
+younger beat it presents, and the older write would never be sent.
 
 Ownership
 ~~~~~~~~~
@@ -165,5 +167,5 @@ Power lands on the block's M9 straps. We take each rail's landing points 50 um a
 points, which is the block's share of the chip's budget. The flow may refine the positions, and the drop analysis uses the
 positions that the flow records.
 
-The 16 scan chains run from ``scan_in[i]`` to ``scan_out[i]`` with ``scan_en`` at 1, at up to 100 MHz. The six flops of the
-two reset synchronizers are not on any chain.
+The 16 scan chains run from ``scan_in[i]`` to ``scan_out[i]`` with ``scan_en`` at 1, at up to 100 MHz. The three flops of each
+of the two reset synchronizers are not on any chain.

@@ -31,12 +31,12 @@ Units
      - 64 slots of line address, op, size and DW offset behind one clock gate each, the 128x64 and 64x256, ring pointers
    * - ``aob_header_store``
      - The 256x64 ring of 512 half rows, four pending records, a copy of the last even half, a four-entry prefetch buffer
-       whose entries can carry range fields
+       that moves down on each pop
    * - ``aob_data_buffer``
      - Eight 256x128 banks as two bank groups, write and read address select, read group register and read mux
    * - ``aob_drain``
-     - Field stage, window of four ranges, current range, read metadata register, three-entry output buffer, captured
-       atomic address
+     - Field stage, window of four ranges, pass count, current range, read metadata register, three-entry output buffer,
+       captured atomic address
    * - ``hekla_aob``
      - Reset synchronizers, ``aob_cfg``, port enable gates on valid and ready outputs
 
@@ -49,29 +49,35 @@ Where the fields are kept
 
    * - Storage
      - Fields
-   * - Range-table entry flops
-     - size, tag, start line, end line (63 for a page-crossing write), atomics accepted before it (10 bits, the low 7 are
-       the epoch), start DW, end DW, first_be, last_be (after truncation), tc, ns, ro, ep, page_err, hdr_err
+   * - Range-table entry flops, read by the drain (50 bits)
+     - size, tag, start line, end line (63 for a page-crossing write), start DW, end DW, first_be, last_be (as received),
+       tc, ns, ro, ep, page_err, hdr_err
+   * - Range-table entry flops, order checks only
+     - epoch (7 bits)
    * - 256x64 half row (32 bits)
      - entry id [31:24], page number bits 35:12 [23:0]
    * - Atomic queue slot flops
      - line address (47:6), op, size, DW offset
    * - 128x64 row, one per atomic
-     - rid [15:0], tag [25:16], first_be [29:26], last_be [33:30], tc, ns, ro, ep [39:34], len [49:40], sequence number
-       [59:50], hdr_err [60]
+     - rid [15:0], tag [25:16], first_be [29:26], last_be [33:30], tc, ns, ro, ep [39:34], len [49:40], write sequence
+       number of the next write [59:50], hdr_err [60]
    * - 64x256 row
      - Bits 255:0 of the operand beat as received
 
 The header store carries the entry id, so it is also the arrival-order queue of write entries, and first_be and last_be
-move to the table flops. A record that passes the SRAM straight into the prefetch buffer also carries the range fields
-that ingress decoded, so it reaches the window without a table read. A record that went through the SRAM reads its
-entry's fields through the table read mux into a field stage register first, one cycle later, which costs nothing because
-older records are ahead of it. Page bits 11:0 follow from the tag. A write's arrival sequence number is not stored: the drain
-adds the count of writes before it, which it counts as records arrive in order, to the count of atomics before it.
+move to the table flops. The drain reads its entry's fields through the table read mux into its field stage register. A
+write that finds nothing waiting on the SRAM path skips the store and goes from the ingress header register straight into
+the field stage with the fields that ingress decoded, which keeps the header-to-start latency. Page bits 11:0 follow from
+the tag.
 
-The 128x64 holds one row per atomic instead of two. With op, size and DW offset in the slot flops the rest fits in 61
-bits, and one row write per header is what lets the queue take atomics at one per cycle for a burst of 64. The upper 64
-rows are unused.
+We chose this split to keep the table small. Only the epoch is left out of the read mux, because the drain forms the
+write sequence number itself: records reach it in arrival order, so it counts them (``fab_req_hdr`` bits 119:110). The
+truncated last_be of a page-crossing write, the beat count and the length are formed on the way into the field stage, so
+the header decode at the port forms only the tag, the line span and the error bit.
+
+The 128x64 holds one row per atomic, not two. With op, size and DW offset in the slot flops the rest fits in 61 bits, and
+one row write per header is what lets the queue take atomics at one per cycle for a burst of 64. The upper 64 rows are
+unused.
 
 A posted write
 --------------
@@ -83,15 +89,15 @@ A posted write
    * - Cycle
      - Registers and actions
    * - 0
-     - ``tl_hdr_data`` is decoded (tag, end line, page crossing, header errors). The entry at ``alloc_id`` is loaded through
-       its clock gate at the edge. The next allocation is the lowest free entry other than this one.
+     - ``tl_hdr_data`` is decoded (tag, end line with its page clamp, error bit). The allocated entry is loaded through its
+       clock gate at the edge. Every other field is loaded as received.
    * - 1
      - The entry is valid and takes part in every order check from this cycle. The header register drives the 32-bit record
-       into the header store and the event flops pulse ``event_write`` (and ``event_page_err``). With nothing queued in the
-       SRAM path the record goes straight into the prefetch buffer.
+       and the registered fields, and the event flops pulse ``event_write`` (and ``event_page_err``). With nothing on the
+       SRAM path the drain's field stage takes the record directly, otherwise the record goes into the header store.
    * - 2
-     - The drain pops the record with the range fields that ingress registered in cycle 0, and loads the next free window
-       position. The start slot is the running fill slot, and the sequence number is formed here.
+     - The field stage fills the next free window position. The start slot is the running fill slot and the sequence
+       number is the running count of writes.
    * - b (at least 1)
      - First beat handshake. The beat takes the next ring slot (``accept_slot``).
    * - b+1
@@ -134,14 +140,16 @@ being sent and no atomic send is due, the drain starts:
 - the oldest range, as soon as its first beat is readable and its group is not urgent (it may still be receiving beats
   and is then read one slot behind ingress),
 - otherwise the oldest younger range that is complete, whose first group is free, that overlaps no older window entry
-  (equal tag and shared line), and whose beats fit: the beats of started ranges younger than the oldest unsent range, plus
-  its own, at most ``CTRL.pass_limit``, and no range started in the previous cycle,
+  (equal tag and shared line), and whose beats fit: the pass count plus its own beats at most ``CTRL.pass_limit``,
 - otherwise nothing in this cycle.
 
-Passing needs ``CTRL.ooo_enable``. Each window entry carries the beats of started ranges between it and the entry before
-it. When a range starts from position j > 0 its beats and its own carried count go to the entry behind it, and when the
-oldest range starts, the new oldest entry's count drops out of the total. The total is exact at every cycle. The choice
-reads it from a register one cycle old, which is why no range passes in the cycle after a start.
+Passing needs ``CTRL.ooo_enable``. The pass count is a register that adds the beats of every range started from
+position j > 0, and that start marks every older window entry as passed. When the oldest range starts and the entry behind
+it is not marked, no started range is younger than the new oldest one, and the count returns to 0. In between the count
+may still hold ranges that are older than the new oldest one, so it is conservative, never low.
+
+The fill goes into the place behind the current entries before the start is applied, so its position comes from
+registers, and a start only selects between each place and the one above it.
 
 A range is sent as consecutive beats. Once started, the drain reads one slot per cycle while the slot is readable, its
 group is not urgent and the output buffer has room.
@@ -220,21 +228,31 @@ Header store
 The 256x64 is written only in even cycles and read only in odd ones. Records wait in four pending registers. A write
 cycle writes two pending records as one row, or one record as the even half, keeping a copy of it so that the row can be
 written again with the odd half later. A read cycle reads one row into the prefetch buffer when it has room for two
-records, and returns one or two of them. A record goes straight into the prefetch buffer when the SRAM path holds nothing
-that is not yet read. Both sides run at one record per cycle, so ``tl_hdr_ready`` never depends on the header store.
+records. The prefetch buffer moves down on each pop, so its head is a fixed register that drives the table read mux. A
+record skips the store when the SRAM path holds nothing that is not yet read and the field stage is free. Both sides run at
+one record per cycle, so ``tl_hdr_ready`` never depends on the header store.
 
 Ready and resets
 ----------------
 
-``tl_hdr_ready`` is a register, high when an entry is free for the next header, the atomic queue has space and the
-header-ahead queue has space. It is lowered for every header when any of the three is short. ``tl_dat_ready`` is a register
-that is low only while the ring is full. Both are 0 in reset and rise at the first edge after the logic leaves reset,
-which is also the edge at which the port enable rises.
+``tl_hdr_ready`` is a ready register, high when an entry is free for the next header and the header-ahead queue has
+space, ANDed with the inverse of ``atomic_full_q & (tl_hdr_data[1:0] != 0)``. A full atomic queue therefore holds back only
+an atomic header, and writes keep flowing. This AND is the only combinational path from an input to an output, and it is
+timed by the two port budgets (440 ps in and 440 ps out of 1,250 ps). ``tl_dat_ready`` is a register that is low only
+while the ring is full. Both are 0 in reset and rise at the first edge after the logic leaves reset, which is also the edge
+at which the port enable rises.
+
+An acknowledgment is checked against the waiting bits straight from ``fab_ack_id``, and its result sets the ready register
+for the next cycle. The allocation register holds a free entry and is refilled, when a write takes it, with the lowest
+other free entry. When none is left, the next write takes the entry that the previous cycle's acknowledgment frees, so an
+entry is usable in the cycle after its acknowledgment. The path from ``fab_ack_id`` through the 128-way waiting-bit
+select to the ready register is the one input path longer than a port register.
 
 Every register of the data path takes ``rst_n`` through its synchronizer as a synchronous reset. Data registers behind
 clock gates (entry fields, slot fields, hold registers, output buffer entries) have no reset and are used only under a
-valid bit. An acknowledgment in the cycle of its range's last beat is stray, which the table enforces by masking the entry
-sent in the previous cycle.
+valid bit. An acknowledgment in the cycle of its range's last beat is stray, because the waiting bit is set only at the
+end of that cycle. An acknowledgment that repeats the id freed in the previous cycle is masked, because the waiting bit of
+that entry is cleared only at the end of the current cycle.
 
 Assertions
 ----------
@@ -261,5 +279,7 @@ Assertions
      - The ownership skid and the output buffer never overflow.
    * - ``pending_space``, ``ring_space``, ``prefetch_bound``
      - The header store's pending registers, ring and prefetch buffer never overflow.
+   * - ``direct_only_when_empty``
+     - A record skips the header store only when nothing waits on the SRAM path.
    * - ``load_into_free_entry``, ``hit_only_on_valid``
      - A write is loaded into exactly one free entry, and a hit bit is set only on a valid entry.

@@ -1,6 +1,6 @@
 // Configuration ring stop, control and status registers, and event counters.
 module aob_cfg #(
-  parameter int RANGE_ENTRIES = 192
+  parameter int RANGE_ENTRIES = 128
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -17,6 +17,7 @@ module aob_cfg #(
   input  logic        event_page_err,
   input  logic        event_stray_ack,
   input  logic        event_hdr_err,
+  input  logic        event_frame_err,
   input  logic        event_write,
   input  logic        event_atomic,
   input  logic [8:0]  occupancy_entries,
@@ -111,7 +112,8 @@ module aob_cfg #(
   assign ctrl_pass_limit = pass_limit;
 
   // STATUS
-  // A new event wins over a write-one-to-clear in the same cycle, so no event is lost.
+  // A new event wins over a write-one-to-clear in the same cycle, so no event is lost. A framing error sets hdr_err
+  // but is not a header error, so it is not counted.
   logic status_page_err;
   logic status_stray_ack;
   logic status_hdr_err;
@@ -124,7 +126,7 @@ module aob_cfg #(
     end else begin
       status_page_err <= event_page_err | (status_page_err & ~(status_write & cfg_in_data[0]));
       status_stray_ack <= event_stray_ack | (status_stray_ack & ~(status_write & cfg_in_data[1]));
-      status_hdr_err <= event_hdr_err | (status_hdr_err & ~(status_write & cfg_in_data[2]));
+      status_hdr_err <= event_hdr_err | event_frame_err | (status_hdr_err & ~(status_write & cfg_in_data[2]));
     end
   end
 

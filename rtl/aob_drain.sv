@@ -10,10 +10,13 @@ module aob_drain
   input  logic [6:0]         pass_limit,
   input  logic [2:0]         port_id,
 
+  input  logic               push_valid,
+  input  logic [31:0]        push_data,
+  input  range_fields_t      push_fields,
+  input  logic               path_empty,
+  output logic               direct_take,
   input  logic               record_valid,
   input  logic [31:0]        record_data,
-  input  logic               record_carried,
-  input  range_fields_t      record_fields,
   output logic               record_pop,
 
   output logic [7:0]         read_id,
@@ -77,7 +80,7 @@ module aob_drain
     logic [9:0]  start_slot;
     logic [9:0]  last_slot;
     logic [6:0]  stored;
-    logic [7:0]  gap;  // beats of started ranges between this entry and the one before it
+    logic        passed;  // a started range is younger than this one
   } window_t;
 
   typedef struct packed {
@@ -128,7 +131,6 @@ module aob_drain
   window_t    window_q [4];
   logic [3:0] window_valid_q;
   logic [2:0] window_count_q;
-  logic [7:0] tail_gap_q;
   logic [9:0] fill_slot_q;
   logic [9:0] write_ordinal_q;
 
@@ -178,35 +180,12 @@ module aob_drain
   // RANGE CHOICE
   // The oldest range goes first. A younger complete range may pass it only when the oldest range's bank group is
   // taken by ingress, the younger one overlaps no range it passes, and its beats fit within the pass limit.
-  logic [7:0] passed;
-  logic [7:0] passed_q;
-  logic       started_q;
+  logic [7:0] pass_count_q;
   logic [3:0] start_ok;
   logic [3:0] complete;
   logic [3:0] overlap_older;
   logic [1:0] pick;
   logic       start_go;
-
-  always_comb begin
-    passed = tail_gap_q;
-    for (int position = 1; position < 4; position++) begin
-      if (window_valid_q[position]) begin
-        passed = passed + window_q[position].gap;
-      end
-    end
-  end
-
-  // The pass total is registered to keep the adders out of the choice. It is one cycle old, so no range may pass in
-  // the cycle after a start, when the total may have grown.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      passed_q <= '0;
-      started_q <= 1'b0;
-    end else begin
-      passed_q <= passed;
-      started_q <= start_go;
-    end
-  end
 
   always_comb begin
     for (int position = 0; position < 4; position++) begin
@@ -223,7 +202,7 @@ module aob_drain
     for (int position = 1; position < 4; position++) begin
       start_ok[position] = ooo_enable & window_valid_q[position] & complete[position] &
                            ~urgent[window_q[position].start_slot[0]] & ~overlap_older[position] &
-                           ~started_q & ((passed_q + 8'(window_q[position].stored)) <= 8'(pass_limit));
+                           ((pass_count_q + 8'(window_q[position].stored)) <= 8'(pass_limit));
     end
   end
 
@@ -279,19 +258,41 @@ module aob_drain
   assign ring_tail = (active_q & from_oldest_q) ? current_slot_q : (window_valid_q[0] ? window_q[0].start_slot : fill_slot_q);
 
   // FIELD STAGE
-  // A record that went through the SRAM reads its entry's fields through the table mux into this register first.
-  // A record that passed the SRAM carries its fields and fills the window directly, to keep the header-to-start latency.
+  // The only source of the window. A new write comes straight from the ingress header register when nothing waits on
+  // the SRAM path, which keeps the header-to-start latency; otherwise its record comes from the header store and its
+  // fields through the table mux. Beat count, length and the truncated last_be are formed on the way in.
   logic          stage_valid_q;
   logic [31:0]   stage_record_q;
   range_fields_t stage_fields_q;
+  logic [5:0]    stage_span_q;  // beats less one
+  logic [9:0]    stage_len_q;
+  logic          stage_free;
   logic          stage_load;
-  logic          direct_fill;
   logic          fill;
+  logic [31:0]   load_record;
+  range_fields_t load_fields;
+  logic [3:0]    truncated_last_be;
 
+  assign fill = stage_valid_q & (window_count_q != 3'd4);
+  assign stage_free = ~stage_valid_q | fill;
+  assign direct_take = push_valid & path_empty & stage_free;
+  assign record_pop = record_valid & stage_free;
+  assign stage_load = direct_take | record_pop;
   assign read_id = record_data[31:24];
-  assign direct_fill = ~stage_valid_q & record_valid & record_carried;
-  assign stage_load = record_valid & ~record_carried & (~stage_valid_q | fill);
-  assign record_pop = stage_load | (direct_fill & fill);
+
+  assign load_record = direct_take ? push_data : record_data;
+
+  // A truncated write ends on a full DW at the page end, unless only its last DW is left.
+  always_comb begin
+    load_fields = direct_take ? push_fields : read_fields;
+    if (!load_fields.page_err) begin
+      truncated_last_be = load_fields.last_be;
+    end else if ({load_fields.start_line, load_fields.start_dw} == 10'h3FF) begin
+      truncated_last_be = 4'h0;
+    end else begin
+      truncated_last_be = 4'hF;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -303,98 +304,92 @@ module aob_drain
 
   always_ff @(posedge clk) begin
     if (stage_load) begin
-      stage_record_q <= record_data;
-      stage_fields_q <= read_fields;
+      stage_record_q <= load_record;
+      stage_fields_q <= load_fields;
+      stage_fields_q.last_be <= truncated_last_be;
+      stage_span_q <= load_fields.end_line - load_fields.start_line;
+      stage_len_q <= {load_fields.end_line, load_fields.end_dw} - {load_fields.start_line, load_fields.start_dw} + 10'd1;
     end
   end
 
   // WINDOW FILL
-  // Records arrive in arrival order of writes; start slots and sequence numbers follow from the running totals.
-  logic [31:0]   source_record;
-  range_fields_t source;
+  // Records arrive in arrival order of writes; start slots and sequence numbers follow from the running counts.
   window_t       fill_entry;
   logic [6:0]    fill_stored;
 
-  assign source_record = stage_valid_q ? stage_record_q : record_data;
-  assign source = stage_valid_q ? stage_fields_q : record_fields;
-  assign fill = (stage_valid_q | direct_fill) & (window_count_q != 3'd4);
-  assign fill_stored = {1'b0, source.end_line} - {1'b0, source.start_line} + 7'd1;
+  assign fill_stored = {1'b0, stage_span_q} + 7'd1;
 
   always_comb begin
-    fill_entry.id = source_record[31:24];
-    fill_entry.size = source.size;
-    fill_entry.tag = source.tag;
-    fill_entry.page_high = source_record[23:0];
-    fill_entry.start_line = source.start_line;
-    fill_entry.end_line = source.end_line;
-    fill_entry.start_dw = source.start_dw;
-    fill_entry.end_dw = source.end_dw;
-    fill_entry.first_be = source.first_be;
-    fill_entry.last_be = source.last_be;
-    fill_entry.tc = source.tc;
-    fill_entry.ns = source.ns;
-    fill_entry.ro = source.ro;
-    fill_entry.ep = source.ep;
-    fill_entry.page_err = source.page_err;
-    fill_entry.hdr_err = source.hdr_err;
-    fill_entry.seq = write_ordinal_q + source.atomics_before;
-    fill_entry.len = {source.end_line, source.end_dw} - {source.start_line, source.start_dw} + 10'd1;
+    fill_entry.id = stage_record_q[31:24];
+    fill_entry.size = stage_fields_q.size;
+    fill_entry.tag = stage_fields_q.tag;
+    fill_entry.page_high = stage_record_q[23:0];
+    fill_entry.start_line = stage_fields_q.start_line;
+    fill_entry.end_line = stage_fields_q.end_line;
+    fill_entry.start_dw = stage_fields_q.start_dw;
+    fill_entry.end_dw = stage_fields_q.end_dw;
+    fill_entry.first_be = stage_fields_q.first_be;
+    fill_entry.last_be = stage_fields_q.last_be;
+    fill_entry.tc = stage_fields_q.tc;
+    fill_entry.ns = stage_fields_q.ns;
+    fill_entry.ro = stage_fields_q.ro;
+    fill_entry.ep = stage_fields_q.ep;
+    fill_entry.page_err = stage_fields_q.page_err;
+    fill_entry.hdr_err = stage_fields_q.hdr_err;
+    fill_entry.seq = write_ordinal_q;
+    fill_entry.len = stage_len_q;
     fill_entry.start_slot = fill_slot_q;
-    fill_entry.last_slot = fill_slot_q + 10'(fill_stored) - 10'd1;
+    fill_entry.last_slot = fill_slot_q + 10'(stage_span_q);
     fill_entry.stored = fill_stored;
-    fill_entry.gap = '0;
+    fill_entry.passed = 1'b0;
   end
 
   // WINDOW UPDATE
-  // A started range leaves its slot and the younger entries move down. Its beats, with the gap it carried, are added to
-  // the gap of the entry behind it, so the pass total always counts started ranges younger than the oldest unsent one.
+  // A started range leaves its place and the younger entries move down. Passing marks every older entry, and the pass
+  // count keeps the beats of passing ranges until the oldest range starts with an unmarked entry behind it. The count
+  // is then exact again at 0; in between it may include ranges that are no longer younger than the oldest one.
   window_t    window_next [4];
   logic [3:0] window_valid_next;
-  logic [7:0] tail_gap_after;
-  logic [7:0] passing_beats;
   logic [2:0] count_after;
+  logic [7:0] pass_count_next;
 
-  // Carried counts for every possible pick are summed from registers, so the pick only selects one.
-  logic [7:0] merged_gap [4];
+  // The fill goes in behind the current entries first, so that its position depends on registers only, and the start
+  // then selects between each place and the one above it.
+  window_t    window_filled [5];
+  logic [4:0] valid_filled;
 
   always_comb begin
     for (int position = 0; position < 4; position++) begin
-      merged_gap[position] = window_q[position].gap + 8'(window_q[position].stored);
-      if (position < 3 && window_valid_q[position + 1]) begin
-        merged_gap[position] = merged_gap[position] + window_q[position + 1].gap;
-      end else begin
-        merged_gap[position] = merged_gap[position] + tail_gap_q;
+      window_filled[position] = window_q[position];
+      valid_filled[position] = window_valid_q[position];
+      if (fill && window_count_q == 3'(position)) begin
+        window_filled[position] = fill_entry;
+        valid_filled[position] = 1'b1;
       end
     end
+    window_filled[4] = window_q[3];
+    valid_filled[4] = 1'b0;
+    for (int position = 0; position < 4; position++) begin
+      if (start_go && position >= int'(pick)) begin
+        window_next[position] = window_filled[position + 1];
+        window_valid_next[position] = valid_filled[position + 1];
+      end else begin
+        window_next[position] = window_filled[position];
+        window_valid_next[position] = valid_filled[position];
+        if (start_go && pick != 2'd0) begin
+          window_next[position].passed = 1'b1;
+        end
+      end
+    end
+    count_after = window_count_q - 3'(start_go);
   end
 
   always_comb begin
-    passing_beats = merged_gap[pick];
-    tail_gap_after = tail_gap_q;
-    for (int position = 0; position < 4; position++) begin
-      if (start_go && position >= int'(pick)) begin
-        window_next[position] = (position < 3) ? window_q[position + 1] : window_q[3];
-        window_valid_next[position] = (position < 3) ? window_valid_q[position + 1] : 1'b0;
-      end else begin
-        window_next[position] = window_q[position];
-        window_valid_next[position] = window_valid_q[position];
-      end
-    end
+    pass_count_next = pass_count_q;
     if (start_go && pick != 2'd0) begin
-      if (window_valid_next[pick]) begin
-        window_next[pick].gap = passing_beats;
-      end else begin
-        tail_gap_after = passing_beats;
-      end
-    end
-    if (start_go && pick == 2'd0 && !window_valid_next[0]) begin
-      tail_gap_after = '0;
-    end
-    count_after = window_count_q - 3'(start_go);
-    if (fill) begin
-      window_next[count_after[1:0]] = fill_entry;
-      window_next[count_after[1:0]].gap = tail_gap_after;
-      window_valid_next[count_after[1:0]] = 1'b1;
+      pass_count_next = pass_count_q + 8'(picked.stored);
+    end else if (start_go && !(window_valid_q[1] && window_q[1].passed)) begin
+      pass_count_next = '0;
     end
   end
 
@@ -408,13 +403,13 @@ module aob_drain
     if (!rst_n) begin
       window_valid_q <= '0;
       window_count_q <= '0;
-      tail_gap_q <= '0;
+      pass_count_q <= '0;
       fill_slot_q <= '0;
       write_ordinal_q <= '0;
     end else begin
       window_valid_q <= window_valid_next;
       window_count_q <= count_after + 3'(fill);
-      tail_gap_q <= fill ? 8'd0 : tail_gap_after;
+      pass_count_q <= pass_count_next;
       if (fill) begin
         fill_slot_q <= fill_slot_q + 10'(fill_stored);
         write_ordinal_q <= write_ordinal_q + 10'd1;
@@ -568,7 +563,7 @@ module aob_drain
 
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      pass_within_limit: assert (!((start_go && pick != 2'd0)) || (ooo_enable && (passed + 8'(picked.stored)) <= 8'(pass_limit)));
+      pass_within_limit: assert (!((start_go && pick != 2'd0)) || (ooo_enable && (pass_count_next <= 8'(pass_limit))));
     end
   end
 

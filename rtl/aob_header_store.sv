@@ -1,19 +1,16 @@
-// Header store: 32-bit write records in arrival order, through the 256x64 or past it into the prefetch buffer.
-module aob_header_store
-  import aob_pkg::*;
-(
-  input  logic          clk,
-  input  logic          rst_n,
+// Header store: 32-bit write records in arrival order through the 256x64, feeding the drain's field stage.
+module aob_header_store (
+  input  logic        clk,
+  input  logic        rst_n,
 
-  input  logic          push_valid,
-  input  logic [31:0]   push_data,
-  input  range_fields_t push_fields,
+  input  logic        push_valid,
+  input  logic [31:0] push_data,
+  input  logic        direct_take,  // the drain takes this record past the store
+  output logic        path_empty,
 
-  output logic          head_valid,
-  output logic [31:0]   head_data,
-  output logic          head_carried,
-  output range_fields_t head_fields,
-  input  logic          pop
+  output logic        head_valid,
+  output logic [31:0] head_data,
+  input  logic        pop
 );
 
   // The SRAM is written only in even cycles and read only in odd ones, so neither side waits for the other.
@@ -30,11 +27,8 @@ module aob_header_store
   logic [31:0] low_half_q;  // copy of an even half already written, for the row rewrite
 
   // PREFETCH BUFFER
-  // A record that passes the SRAM carries its range fields, so the drain needs no table read for it.
-  logic [31:0]   prefetch_q [4];
-  logic [3:0]    prefetch_carried_q;
-  range_fields_t prefetch_fields_q [4];
-  logic [1:0]  prefetch_head_q;
+  // Entries move down on a pop, so the head is always entry 0 and the drain reads it from flops.
+  logic [31:0] prefetch_q [4];
   logic [2:0]  prefetch_count_q;
 
   // READ IN FLIGHT
@@ -50,7 +44,9 @@ module aob_header_store
   logic [63:0] sram_rdata;
   logic [1:0]  write_count;
   logic [9:0]  written_ahead;
+  logic        to_sram;
 
+  assign to_sram = push_valid & ~direct_take;
   assign written_ahead = sent_q - written_q;
   assign sram_write = ~phase_q & (written_ahead != 10'd0);
 
@@ -81,41 +77,35 @@ module aob_header_store
     .rdata (sram_rdata)
   );
 
-  // LANDING AND BYPASS
-  // A record goes straight to the prefetch buffer when nothing of the SRAM path is ahead of it.
-  logic [1:0]  landing_count;
-  logic [31:0] landing_first;
-  logic        bypass;
-  logic        to_sram;
-  logic [2:0]  push_count;
-  logic [2:0]  count_after_pop;
+  // Nothing is on the SRAM path, so the drain may take a new record directly without passing an older one.
+  assign path_empty = (read_q == sent_q) & ~landing_q & (prefetch_count_q == 3'd0);
 
-  assign landing_count = landing_q ? (landing_pair_q ? 2'd2 : 2'd1) : 2'd0;
-  assign landing_first = landing_odd_q ? sram_rdata[63:32] : sram_rdata[31:0];
+  // LANDING
+  logic [2:0]  count_after_pop;
+  logic [31:0] landing_first;
+  logic [31:0] prefetch_next [4];
+
   assign count_after_pop = prefetch_count_q - 3'(pop);
-  assign bypass = push_valid & (read_q == sent_q) & (count_after_pop + 3'(landing_count) <= 3'd3);
-  assign to_sram = push_valid & ~bypass;
-  assign push_count = 3'(landing_count) + 3'(bypass);
+  assign landing_first = landing_odd_q ? sram_rdata[63:32] : sram_rdata[31:0];
+
+  always_comb begin
+    for (int entry = 0; entry < 4; entry++) begin
+      prefetch_next[entry] = (pop && entry < 3) ? prefetch_q[entry + 1] : prefetch_q[entry];
+      if (landing_q && 3'(entry) == count_after_pop) begin
+        prefetch_next[entry] = landing_first;
+      end
+      if (landing_q && landing_pair_q && 3'(entry) == count_after_pop + 3'd1) begin
+        prefetch_next[entry] = sram_rdata[63:32];
+      end
+    end
+  end
 
   assign head_valid = prefetch_count_q != 3'd0;
-  assign head_data = prefetch_q[prefetch_head_q];
-  assign head_carried = prefetch_carried_q[prefetch_head_q];
-  assign head_fields = prefetch_fields_q[prefetch_head_q];
-
-  logic [1:0] fill_base;
-
-  assign fill_base = 2'(prefetch_head_q + prefetch_count_q[1:0]);
+  assign head_data = prefetch_q[0];
 
   always_ff @(posedge clk) begin
-    if (landing_q) begin
-      prefetch_q[fill_base] <= landing_first;
-    end
-    if (landing_q && landing_pair_q) begin
-      prefetch_q[2'(fill_base + 2'd1)] <= sram_rdata[63:32];
-    end
-    if (bypass) begin
-      prefetch_q[2'(fill_base + landing_count)] <= push_data;
-      prefetch_fields_q[2'(fill_base + landing_count)] <= push_fields;
+    for (int entry = 0; entry < 4; entry++) begin
+      prefetch_q[entry] <= prefetch_next[entry];
     end
     if (to_sram) begin
       pending_q[sent_q[1:0]] <= push_data;
@@ -134,19 +124,8 @@ module aob_header_store
       landing_q <= 1'b0;
       landing_pair_q <= 1'b0;
       landing_odd_q <= 1'b0;
-      prefetch_head_q <= '0;
       prefetch_count_q <= '0;
-      prefetch_carried_q <= '0;
     end else begin
-      if (landing_q) begin
-        prefetch_carried_q[fill_base] <= 1'b0;
-      end
-      if (landing_q && landing_pair_q) begin
-        prefetch_carried_q[2'(fill_base + 2'd1)] <= 1'b0;
-      end
-      if (bypass) begin
-        prefetch_carried_q[2'(fill_base + landing_count)] <= 1'b1;
-      end
       phase_q <= ~phase_q;
       sent_q <= sent_q + 10'(to_sram);
       if (sram_write) begin
@@ -158,8 +137,7 @@ module aob_header_store
       landing_q <= sram_read;
       landing_pair_q <= read_pair;
       landing_odd_q <= read_q[0];
-      prefetch_head_q <= prefetch_head_q + 2'(pop);
-      prefetch_count_q <= count_after_pop + push_count;
+      prefetch_count_q <= count_after_pop + (landing_q ? (landing_pair_q ? 3'd2 : 3'd1) : 3'd0);
     end
   end
 
@@ -179,6 +157,12 @@ module aob_header_store
   always_ff @(posedge clk) begin
     if (rst_n) begin
       prefetch_bound: assert (prefetch_count_q <= 3'd4 && !(pop && !head_valid));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      direct_only_when_empty: assert (!(direct_take) || (push_valid && path_empty));
     end
   end
 

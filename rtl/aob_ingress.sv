@@ -16,6 +16,7 @@ module aob_ingress
 
   output logic                 table_load,
   output range_fields_t        table_fields,
+  output logic [6:0]           table_epoch,
   input  logic [7:0]           table_alloc_id,
   input  logic                 table_ready_next,
 
@@ -51,76 +52,74 @@ module aob_ingress
 );
 
   // HEADER DECODE
-  // Decoded straight from the port, because the write is loaded into its entry at the handshake edge.
+  // Decoded straight from the port, because the write is loaded into its entry at the handshake edge. Only the tag,
+  // the line span and the error bit are formed on this path; everything else is loaded as received.
   logic [1:0]  op;
   logic [1:0]  size;
   logic [45:0] dw_address;
-  logic [10:0] length;
+  logic [9:0]  length_less_one;
   logic [10:0] end_index;
   logic        is_atomic;
   logic        crossing;
   logic [5:0]  end_line;
   logic [3:0]  end_dw;
-  logic [3:0]  last_be;
   logic [10:0] line_offset;
   logic [6:0]  last_beat;
   logic [6:0]  last_stored;
   logic        size_error;
   logic        align_error;
+  logic        reserved_error;
   logic        hdr_error;
 
   assign op = tl_hdr_data[1:0];
   assign size = tl_hdr_data[3:2];
   assign dw_address = tl_hdr_data[49:4];
-  assign length = {tl_hdr_data[59:50] == 10'd0, tl_hdr_data[59:50]};
-  assign end_index = {1'b0, dw_address[9:0]} + length - 11'd1;
   assign is_atomic = op != 2'd0;
-  assign crossing = ~is_atomic & end_index[10];
+
+  // A length of 0 means 1024 DWs, which the ten-bit decrement gives as 1023.
+  assign length_less_one = tl_hdr_data[59:50] - 10'd1;
+  assign end_index = {1'b0, dw_address[9:0]} + {1'b0, length_less_one};
+  assign crossing = end_index[10];
   assign end_line = crossing ? 6'd63 : end_index[9:4];
   assign end_dw = crossing ? 4'd15 : end_index[3:0];
-  assign line_offset = {7'd0, dw_address[3:0]} + length - 11'd1;
+  assign line_offset = {7'd0, dw_address[3:0]} + {1'b0, length_less_one};
   assign last_beat = line_offset[10:4];
   assign last_stored = crossing ? {1'b0, ~dw_address[9:4]} : last_beat;
 
-  // A truncated write ends on a full DW at the page end, unless only one DW is left.
-  always_comb begin
-    if (!crossing) begin
-      last_be = tl_hdr_data[67:64];
-    end else if (dw_address[9:0] == 10'h3FF) begin
-      last_be = 4'h0;
-    end else begin
-      last_be = 4'hF;
-    end
-  end
-
+  assign reserved_error = |tl_hdr_data[127:100];
   assign size_error = is_atomic ? ((size == 2'd3) | ((size == 2'd2) & (op != 2'd3))) : (size != 2'd0);
   assign align_error = is_atomic & (((size == 2'd1) & dw_address[0]) | ((size == 2'd2) & |dw_address[1:0]));
-  assign hdr_error = |tl_hdr_data[127:100] | size_error | align_error;
+  assign hdr_error = reserved_error | size_error | align_error;
 
   // HEADER HANDSHAKE
-  logic hdr_fire;
-  logic [9:0] header_count_q;
-  logic [9:0] atomic_count_q;
+  // A full atomic queue holds back only an atomic header, so writes keep flowing past waiting atomics. This is the
+  // block's one combinational path from an input (the op bits) to an output.
+  logic       ready_q;
+  logic       atomic_full_q;
+  logic       hdr_fire;
+  logic [9:0] write_count_q;   // write sequence number of the next write
+  logic [6:0] atomic_count_q;  // epoch of the next write, sequence number of the next atomic
 
-  assign hdr_fire = tl_hdr_valid & tl_hdr_ready;
-  assign table_load = hdr_fire & ~is_atomic;
-  assign atomic_load = hdr_fire & is_atomic;
+  assign tl_hdr_ready = ready_q & ~(atomic_full_q & is_atomic);
+  assign table_load = tl_hdr_valid & ready_q & ~is_atomic;
+  assign atomic_load = tl_hdr_valid & ready_q & ~atomic_full_q & is_atomic;
+  assign hdr_fire = table_load | atomic_load;
 
   assign table_fields.size = size;
   assign table_fields.tag = page_tag(dw_address[45:10]);
   assign table_fields.start_line = dw_address[9:4];
   assign table_fields.end_line = end_line;
-  assign table_fields.atomics_before = atomic_count_q;
   assign table_fields.start_dw = dw_address[3:0];
   assign table_fields.end_dw = end_dw;
   assign table_fields.first_be = tl_hdr_data[63:60];
-  assign table_fields.last_be = last_be;
+  assign table_fields.last_be = tl_hdr_data[67:64];
   assign table_fields.tc = tl_hdr_data[70:68];
   assign table_fields.ns = tl_hdr_data[71];
   assign table_fields.ro = tl_hdr_data[72];
   assign table_fields.ep = tl_hdr_data[73];
   assign table_fields.page_err = crossing;
-  assign table_fields.hdr_err = hdr_error;
+  assign table_fields.hdr_err = reserved_error | (size != 2'd0);
+  assign table_epoch = atomic_count_q;
 
   assign atomic_line_address = dw_address[45:4];
   assign atomic_op = op;
@@ -140,7 +139,7 @@ module aob_ingress
     header_q <= tl_hdr_data[99:26];
     header_entry_q <= table_alloc_id;
     record_fields <= table_fields;
-    header_seq_q <= header_count_q;
+    header_seq_q <= write_count_q;
     header_error_q <= hdr_error;
   end
 
@@ -148,17 +147,18 @@ module aob_ingress
     if (!rst_n) begin
       header_write_q <= 1'b0;
       header_atomic_q <= 1'b0;
-      header_count_q <= '0;
+      write_count_q <= '0;
       atomic_count_q <= '0;
     end else begin
       header_write_q <= table_load;
       header_atomic_q <= atomic_load;
-      header_count_q <= header_count_q + 10'(hdr_fire);
-      atomic_count_q <= atomic_count_q + 10'(atomic_load);
+      write_count_q <= write_count_q + 10'(table_load);
+      atomic_count_q <= atomic_count_q + 7'(atomic_load);
     end
   end
 
   // header store record and atomic header row, one cycle after the handshake
+  // An atomic's row carries the write sequence number of the next write.
   assign record_valid = header_write_q;
   assign record_data = {header_entry_q, header_q[49:26]};
 
@@ -224,7 +224,7 @@ module aob_ingress
   end
 
   // READY
-  // Both readies are registers: the header side from the table, the atomic queue and this queue, the data side from ring space.
+  // Registers: the header side from the table and this queue, the atomic queue apart, the data side from ring space.
   logic [9:0] accept_slot_next;
   logic [9:0] ring_used_next;
   logic       ring_full_next;
@@ -234,10 +234,12 @@ module aob_ingress
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      tl_hdr_ready <= 1'b0;
+      ready_q <= 1'b0;
+      atomic_full_q <= 1'b0;
       tl_dat_ready <= 1'b0;
     end else begin
-      tl_hdr_ready <= table_ready_next & atomic_ready_next & (ahead_count_next < 4'(AHEAD_DEPTH));
+      ready_q <= table_ready_next & (ahead_count_next < 4'(AHEAD_DEPTH));
+      atomic_full_q <= ~atomic_ready_next;
       tl_dat_ready <= ~ring_full_next;
     end
   end

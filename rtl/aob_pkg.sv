@@ -1,18 +1,18 @@
 // Shared types and helper functions of the Hekla-AOB data path.
 package aob_pkg;
 
-  // RANGE ENTRY FIELDS
-  // Everything the order check and the drain keep per write, apart from the header store's page bits.
+  // RANGE FIELDS
+  // What the drain reads of a write from its table entry. The entry also holds the epoch for the order checks, and the
+  // header store holds the entry id and page bits 35:12.
   typedef struct packed {
     logic [1:0]  size;
     logic [11:0] tag;
     logic [5:0]  start_line;
-    logic [5:0]  end_line;
-    logic [9:0]  atomics_before;  // low seven bits are the epoch
+    logic [5:0]  end_line;    // 63 for a page-crossing write
     logic [3:0]  start_dw;
     logic [3:0]  end_dw;
     logic [3:0]  first_be;
-    logic [3:0]  last_be;
+    logic [3:0]  last_be;     // as received, truncated by the drain
     logic [2:0]  tc;
     logic        ns;
     logic        ro;

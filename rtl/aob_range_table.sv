@@ -2,7 +2,7 @@
 module aob_range_table
   import aob_pkg::*;
 #(
-  parameter int RANGE_ENTRIES = 192
+  parameter int RANGE_ENTRIES = 128
 ) (
   input  logic          clk,
   input  logic          rst_n,
@@ -10,6 +10,7 @@ module aob_range_table
 
   input  logic          load_valid,
   input  range_fields_t load_fields,
+  input  logic [6:0]    load_epoch,
   output logic [7:0]    alloc_id,
   output logic          alloc_ready_next,
 
@@ -106,28 +107,30 @@ module aob_range_table
   entry_vector_t sent_select;
   entry_vector_t ack_select;
   range_fields_t entry_fields [RANGE_ENTRIES];
-  logic       ack_valid_q;
-  logic [7:0] ack_id_q;
-  logic       just_sent_valid_q;
-  logic [7:0] just_sent_id_q;
+  entry_vector_t alloc_vector;
+  logic          ack_valid_q;
+  logic          ack_hit_q;
+  logic [7:0]    ack_id_q;
 
   // ENTRY FIELDS
   // Each entry has its own clock gate, opened by its bit of the one-hot allocation.
   for (genvar entry = 0; entry < RANGE_ENTRIES; entry++) begin : g_entry
     logic          entry_clk;
     range_fields_t fields_q;
+    logic [6:0]    epoch_q;
     logic          line_in_span;
     logic          overlap;
 
     aob_clock_gate u_gate (
       .clk         (clk),
-      .enable      (load_valid & alloc_q[entry]),
+      .enable      (load_valid & alloc_vector[entry]),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
 
     always_ff @(posedge entry_clk) begin
       fields_q <= load_fields;
+      epoch_q <= load_epoch;
     end
 
     assign entry_fields[entry] = fields_q;
@@ -135,67 +138,94 @@ module aob_range_table
     // head check against the next head, loaded into hit_q when the head advances
     assign line_in_span = (fields_q.start_line <= next_line) & (next_line <= fields_q.end_line);
     assign overlap = (fields_q.tag == next_tag) & line_in_span;
-    assign hit_candidate[entry] = valid_q[entry] & earlier(next_seq, fields_q.atomics_before[6:0]) & (overlap | ~own_enable);
+    assign hit_candidate[entry] = valid_q[entry] & earlier(next_seq, epoch_q) & (overlap | ~own_enable);
 
-    assign completion_candidate[entry] = valid_q[entry] & ~free_now[entry] & earlier(oldest_seq, fields_q.atomics_before[6:0]);
+    assign completion_candidate[entry] = valid_q[entry] & ~free_now[entry] & earlier(oldest_seq, epoch_q);
 
     assign sent_select[entry] = sent_valid & (sent_id == 8'(entry));
     assign ack_select[entry] = ack_id_q == 8'(entry);
   end
 
   // ACKNOWLEDGMENT
-  // An acknowledgment in the cycle of its range's last beat is stray, so the entry sent in that cycle is masked.
+  // The acknowledgment is checked against the waiting bits from the port, so that ready can rise for the next cycle.
+  // An entry sent in this cycle is not waiting yet, which makes an acknowledgment in the cycle of the last beat stray.
+  // The entry freed by the previous acknowledgment still shows as waiting, so a repeat of that id is masked.
+  logic       ack_in_range;
+  logic       ack_waiting;
+  logic       ack_repeat;
+  logic       ack_hit;
+
+  assign ack_in_range = 9'(ack_id) < 9'(RANGE_ENTRIES);
+  assign ack_waiting = wait_ack_q[ack_id[ID_BITS-1:0]];
+  assign ack_repeat = ack_hit_q & (ack_id_q == ack_id);
+  assign ack_hit = ack_valid & ack_in_range & ack_waiting & ~ack_repeat;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ack_valid_q <= 1'b0;
-      just_sent_valid_q <= 1'b0;
+      ack_hit_q <= 1'b0;
+      event_stray_ack <= 1'b0;
     end else begin
       ack_valid_q <= ack_valid;
-      just_sent_valid_q <= sent_valid;
+      ack_hit_q <= ack_hit;
+      event_stray_ack <= ack_valid_q & ~ack_hit_q;
     end
   end
 
   always_ff @(posedge clk) begin
     ack_id_q <= ack_id;
-    just_sent_id_q <= sent_id;
   end
 
-  logic just_sent_match;
-
-  assign just_sent_match = just_sent_valid_q & (just_sent_id_q == ack_id_q);
-  assign free_now = ack_valid_q & ~just_sent_match ? (ack_select & wait_ack_q) : '0;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      event_stray_ack <= 1'b0;
-    end else begin
-      event_stray_ack <= ack_valid_q & ~|free_now;
-    end
-  end
+  assign free_now = ack_hit_q ? ack_select : '0;
 
   // ALLOCATION
-  // The lowest free entry is taken; an entry freed in this cycle is seen from the next one.
+  // The allocation register holds a free entry for the next write and is replaced, when a write takes it or it is
+  // empty, by the lowest other free entry. When it is empty a write takes the entry that the previous cycle's
+  // acknowledgment frees, so a freed entry can take a header in the cycle after its acknowledgment.
   entry_vector_t free_vector;
-  entry_vector_t first_free;
-  entry_vector_t second_free;
+  entry_vector_t candidates;
+  entry_vector_t lowest_candidate;
+  logic          alloc_empty_q;
+  logic          have_candidate;
+  logic          have_freed;
+  logic          keep_alloc;
+  logic          used_freed;
   entry_vector_t alloc_next;
 
   assign free_vector = ~valid_q;
-  assign first_free = lowest_one(free_vector);
-  assign second_free = lowest_one(free_vector & ~alloc_q);
-  assign alloc_next = load_valid ? second_free : first_free;
-  assign alloc_ready_next = load_valid ? |(free_vector & ~alloc_q) : |free_vector;
+  assign candidates = free_vector & ~alloc_q;
+  assign lowest_candidate = lowest_one(candidates);
+  assign have_candidate = |candidates;
+  assign have_freed = ack_hit_q;
+  assign keep_alloc = ~load_valid & ~alloc_empty_q;
+  assign used_freed = load_valid & alloc_empty_q;
+  assign alloc_vector = alloc_empty_q ? free_now : alloc_q;
+
+  always_comb begin
+    if (keep_alloc) begin
+      alloc_next = alloc_q;
+    end else if (have_candidate) begin
+      alloc_next = lowest_candidate;
+    end else if (used_freed) begin
+      alloc_next = '0;
+    end else begin
+      alloc_next = free_now;
+    end
+  end
+
+  assign alloc_ready_next = keep_alloc | have_candidate | (have_freed & ~used_freed) | ack_hit;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       alloc_q <= '0;
+      alloc_empty_q <= 1'b1;
     end else begin
       alloc_q <= alloc_next;
+      alloc_empty_q <= ~(keep_alloc | have_candidate | (have_freed & ~used_freed));
     end
   end
 
-  assign alloc_id = encode(alloc_q);
+  assign alloc_id = encode(alloc_vector);
 
   // VALID AND ACKNOWLEDGMENT STATE
   always_ff @(posedge clk) begin
@@ -204,7 +234,7 @@ module aob_range_table
       wait_ack_q <= '0;
       occupancy <= '0;
     end else begin
-      valid_q <= (valid_q & ~free_now) | (load_valid ? alloc_q : '0);
+      valid_q <= (valid_q & ~free_now) | (load_valid ? alloc_vector : '0);
       wait_ack_q <= (wait_ack_q | sent_select) & ~free_now;
       occupancy <= occupancy + 9'(load_valid) - 9'(|free_now);
     end
@@ -246,7 +276,7 @@ module aob_range_table
   // CHECKS
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      load_into_free_entry: assert (!(load_valid) || (((alloc_q & valid_q) == '0) && ((alloc_q & (alloc_q - 1'b1)) == '0) && (alloc_q != '0)));
+      load_into_free_entry: assert (!(load_valid) || (((alloc_vector & valid_q & ~free_now) == '0) && ((alloc_vector & (alloc_vector - 1'b1)) == '0) && (alloc_vector != '0)));
     end
   end
 

@@ -2,7 +2,7 @@
 module hekla_aob
   import aob_pkg::*;
 #(
-  parameter int RANGE_ENTRIES = 192
+  parameter int RANGE_ENTRIES = 128
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -97,7 +97,8 @@ module hekla_aob
     .ctrl_pass_limit   (pass_limit),
     .event_page_err    (event_page_err),
     .event_stray_ack   (event_stray_ack),
-    .event_hdr_err     (event_hdr_err | event_frame_err),
+    .event_hdr_err     (event_hdr_err),
+    .event_frame_err   (event_frame_err),
     .event_write       (event_write),
     .event_atomic      (event_atomic),
     .occupancy_entries (occupancy_entries),
@@ -111,6 +112,7 @@ module hekla_aob
   logic              dat_ready;
   logic              table_load;
   range_fields_t     table_fields;
+  logic [6:0]        table_epoch;
   logic [7:0]        alloc_id;
   logic              table_ready_next;
   logic              atomic_load;
@@ -126,8 +128,8 @@ module hekla_aob
   logic              record_valid;
   logic [31:0]       record_data;
   range_fields_t     record_fields;
-  logic              head_record_carried;
-  range_fields_t     head_record_fields;
+  logic              direct_take;
+  logic              path_empty;
   logic [1:0]        bank_write;
   logic [1:0][7:0]   bank_write_row;
   logic [1:0][511:0] bank_write_data;
@@ -189,6 +191,7 @@ module hekla_aob
     .tl_dat_last         (tl_dat_last),
     .table_load          (table_load),
     .table_fields        (table_fields),
+    .table_epoch         (table_epoch),
     .table_alloc_id      (alloc_id),
     .table_ready_next    (table_ready_next),
     .atomic_load         (atomic_load),
@@ -231,6 +234,7 @@ module hekla_aob
     .scan_en          (scan_en),
     .load_valid       (table_load),
     .load_fields      (table_fields),
+    .load_epoch       (table_epoch),
     .alloc_id         (alloc_id),
     .alloc_ready_next (table_ready_next),
     .next_tag         (next_tag),
@@ -315,16 +319,15 @@ module hekla_aob
 
   // HEADER STORE
   aob_header_store u_header_store (
-    .clk          (clk),
-    .rst_n        (data_rst_n),
-    .push_valid   (record_valid),
+    .clk         (clk),
+    .rst_n       (data_rst_n),
+    .push_valid  (record_valid),
     .push_data   (record_data),
-    .push_fields  (record_fields),
-    .head_valid   (head_record_valid),
-    .head_data    (head_record_data),
-    .head_carried (head_record_carried),
-    .head_fields  (head_record_fields),
-    .pop          (record_pop)
+    .direct_take (direct_take),
+    .path_empty  (path_empty),
+    .head_valid  (head_record_valid),
+    .head_data   (head_record_data),
+    .pop         (record_pop)
   );
 
   // DATA BUFFER
@@ -348,10 +351,13 @@ module hekla_aob
     .ooo_enable        (ooo_enable),
     .pass_limit        (pass_limit),
     .port_id           (cfg_id),
+    .push_valid        (record_valid),
+    .push_data         (record_data),
+    .push_fields       (record_fields),
+    .path_empty        (path_empty),
+    .direct_take       (direct_take),
     .record_valid      (head_record_valid),
     .record_data       (head_record_data),
-    .record_carried    (head_record_carried),
-    .record_fields     (head_record_fields),
     .record_pop        (record_pop),
     .read_id           (read_id),
     .read_fields       (read_fields),

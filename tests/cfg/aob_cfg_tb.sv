@@ -20,6 +20,7 @@ module aob_cfg_tb;
   logic        event_page_err = 1'b0;
   logic        event_stray_ack = 1'b0;
   logic        event_hdr_err = 1'b0;
+  logic        event_frame_err = 1'b0;
   logic        event_write = 1'b0;
   logic        event_atomic = 1'b0;
   logic [8:0]  occupancy_entries = '0;
@@ -41,6 +42,7 @@ module aob_cfg_tb;
     .event_page_err    (event_page_err),
     .event_stray_ack   (event_stray_ack),
     .event_hdr_err     (event_hdr_err),
+    .event_frame_err   (event_frame_err),
     .event_write       (event_write),
     .event_atomic      (event_atomic),
     .occupancy_entries (occupancy_entries),
@@ -129,7 +131,7 @@ module aob_cfg_tb;
     event_atomic = 1'b0;
   endtask
 
-  localparam logic [31:0] ID_VALUE = 32'hA0 | (32'(PORT) << 8) | (32'd192 << 11);
+  localparam logic [31:0] ID_VALUE = 32'hA0 | (32'(PORT) << 8) | (32'd128 << 11);
   localparam logic [31:0] CTRL_DEFAULT = 32'h0000_4003;
 
   // TESTS
@@ -249,6 +251,16 @@ module aob_cfg_tb;
     event_hdr_err = 1'b1;
     ring_word(1'b1, 1'b0, 32'h0000_0007, 1'b1, 1'b0, 32'h0000_0007);
     event_hdr_err = 1'b0;
+    read_register(8'h02, 32'h4);
+    read_register(8'h05, 32'd6);
+
+    // a framing error sets hdr_err without counting
+    write_register(8'h02, 32'h0000_0004);
+    read_register(8'h02, 32'h0);
+    @(negedge clk);
+    event_frame_err = 1'b1;
+    repeat (3) @(negedge clk);
+    event_frame_err = 1'b0;
     read_register(8'h02, 32'h4);
     read_register(8'h05, 32'd6);
 
