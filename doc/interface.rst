@@ -120,7 +120,8 @@ Conventions
   edge, and "after" and "before" refer to these cycles.
 - Once a valid is high it stays high, with its payload stable, until the transfer. The only exception is reset, which drops
   the block's valid outputs at once.
-- No valid output depends combinationally on its ready, and no ready output on its valid.
+- No valid output depends combinationally on its ready, and no ready output on its valid. The one combinational path from
+  an input to a ready is from ``tl_hdr_data[1:0]`` to ``tl_hdr_ready`` (section Channel rules).
 - Payload outputs are defined only while their valid is high. ``fab_req_hdr`` is defined only with the first beat of a
   request.
 - Byte i of a beat is bits 8i+7 to 8i of the data and is enabled by bit i of the byte enables. Byte enables of a DW have bit 0
@@ -219,10 +220,16 @@ Channel rules
 - Headers may run ahead of data. The block holds at least 8 accepted headers whose beats have not all arrived.
 - The transaction layer keeps at most 64 atomics outstanding, counted from the header transfer to the return of the atomic's
   completion, which it sees on its own transmit side.
-- ``tl_hdr_ready`` is low while ``rst_n`` is low and while the header-ahead queue is full. It is also low while no range entry
-  is free or the atomic queue is full. Whether these two lower it for every header or only for the op that needs the resource
-  is free, so a write may be held while the atomic queue is full and an atomic may be held while no entry is free. In every
-  other cycle it is high, at the latest one cycle after the condition that held it ends.
+- ``tl_hdr_ready`` may be low only for these conditions:
+
+  - ``rst_n`` is low, or the block is still leaving reset (section Resets),
+  - 8 accepted headers await data,
+  - no range entry is free (for any header),
+  - the presented header is an atomic and the atomic queue is full or the 128x64 is busy with other atomics (O6).
+
+  A full atomic queue never holds a write, so ``tl_hdr_ready`` may depend combinationally on ``tl_hdr_data[1:0]``, but
+  never on ``tl_hdr_valid``. For a write header it is high at the latest one cycle after every holding condition has
+  ended. An entry freed by an acknowledgment counts as free from the cycle after the acknowledgment.
 - ``tl_dat_ready`` is low while ``rst_n`` is low and while the data ring has no free slot. It may also be low in single
   cycles in which the beat's write has to wait for a buffer access (the chapter Pipeline lists them), and each such cycle
   counts against the throughput measure.
@@ -282,7 +289,7 @@ the last beat. Valid may drop between beats, but no other request comes between 
      - Range entry of a write, or atomic queue slot of an atomic
    * - 119:110
      - seq
-     - Arrival sequence number
+     - Write sequence number
    * - 122:120
      - port
      - ``cfg_id``
@@ -290,9 +297,10 @@ the last beat. Valid may drop between beats, but no other request comes between 
      - 0
      -
 
-The arrival sequence number counts every accepted header, writes and atomics, modulo 1024, starting at 0 after ``rst_n``.
-Atomic queue slots are taken in ring order, so an atomic's slot is the number of atomics accepted since ``rst_n``, modulo 64. A
-write's id is a range entry that is not in use. The block takes the lowest free entry, and an entry freed by an
+The write sequence number counts accepted writes only, modulo 1024, starting at 0 after ``rst_n``. A write carries its own
+number and an atomic carries the number that the next write will get, so the fabric stop can tell a missing write from an
+atomic that has not been sent. Atomic queue slots are taken in ring order, so an atomic's slot is the number of atomics
+accepted since ``rst_n``, modulo 64. A write's id is a range entry that is not in use. The block takes the lowest free entry, and an entry freed by an
 acknowledgment is not allocated before the next cycle, but the testbench checks only that the id is not in use. An entry is
 in use from its header transfer to its acknowledgment.
 
@@ -361,9 +369,10 @@ always have equal tags, and writes to different pages with equal tags (aliases) 
        An atomic that overlaps an earlier unacknowledged write does not request ownership until every such write has been
        acknowledged.
    * - O6
-     - With no writes pending and the fabric always ready, back-to-back atomics, each with its operand beat, are sent at one
-       every four cycles or faster once the queue holds a backlog. Bursts of up to 64 atomics are absorbed without lowering
-       ``tl_hdr_ready``.
+     - Back-to-back atomics, each with its operand beat, are taken on ``tl_hdr`` at one every four cycles or faster, and with
+       no writes pending and the fabric always ready they are sent at one every four cycles or faster once the queue holds
+       a backlog. The queue holds 64. In a burst at one header per cycle ``tl_hdr_ready`` may be low for an atomic while
+       the 128x64 is busy.
    * - O7
      - The completion OR is qualified by a completion-valid bit (specification, section Completion condition). At the ports this keeps O2
        for an atomic sent right after another, as in the order A1, W, A2 with W acknowledged late.
@@ -394,7 +403,7 @@ Where requests meet
      - O1. Their beats leave in arrival order, and the fabric stop applies them in that order, so each byte ends with the
        data of the last write that enabled it.
    * - Writes to different lines or pages
-     - Order on ``fab_req`` is free within O8. The fabric stop makes them visible by arrival sequence number.
+     - Order on ``fab_req`` is free within O8. The fabric stop makes them visible in write sequence order.
    * - Hash aliases
      - Treated as overlapping writes (O1). An atomic whose line lies in an alias write's span waits as for a real overlap
        (O5), and is never let through early.
@@ -543,7 +552,7 @@ All registers are 32 bits. Bits not listed read 0.
      - none
      - [8:0] range entries in use, [22:16] atomics queued
 
-With ``RANGE_ENTRIES`` at 192 and ``cfg_id`` at 5, ID reads 0x0006_05A0.
+With ``RANGE_ENTRIES`` at 128 and ``cfg_id`` at 5, ID reads 0x0004_05A0.
 
 - own_enable at 1 lets a disjoint atomic request ownership early. At 0 an atomic requests ownership only when no earlier
   write is unacknowledged.
@@ -564,8 +573,10 @@ section Resets.
 ``rst_n`` falling drops ``tl_hdr_ready``, ``tl_dat_ready``, ``fab_req_valid`` and ``fab_own_valid`` at once, and no transfer
 on ``tl_hdr``, ``tl_dat``, ``fab_req`` or ``fab_own`` takes place at an edge at which ``rst_n`` is low. The fabric stop sends no
 acknowledgment while it is low (integration notes). The ready outputs stay low up to the third rising edge after ``rst_n`` rises and may be high from
-that edge on. A transfer offered in the first cycle in which ready is high is accepted. After the reset the arrival sequence
-number and the slot count start again from 0 and every range entry is free. The ring, the registers and the counters are not affected.
+that edge on, and ``tl_hdr_ready`` is high one cycle later. A transfer offered in the first cycle in which ready is high is
+accepted. After the reset the write sequence number and the slot count start again from 0 and every range entry is free.
+The ring, the registers and the counters are not affected, and the counters count only transfers that take place at the
+ports, so a header on offer while ``rst_n`` falls is not counted.
 
 ``cfg_rst_n`` falling drops ``cfg_out_valid`` at once, so the word being sent is lost. Every word received at an edge at which
 ``cfg_rst_n`` is low, and at the first two edges after it rises, is dropped. Words received from the third edge on are
@@ -578,8 +589,9 @@ Throughput measure
 The testbench measures throughput for each direction over the whole run, counting the cycles in which a beat could move and
 those in which one did.
 
-- Ingress. A cycle could move a beat when ``tl_dat_valid`` is high and that beat's header was accepted in an earlier cycle.
-  It did on a ``tl_dat`` transfer. Atomic operand beats count like write beats.
+- Ingress. A cycle could move a beat when the transaction layer has a beat whose header it presented on ``tl_hdr`` in an
+  earlier cycle, whether that header has been accepted or not. It did on a ``tl_dat`` transfer. Header back-pressure
+  therefore counts against the measure. Atomic operand beats count like write beats.
 - Egress. A cycle could move a beat when ``fab_req_ready`` is high and some accepted write has a beat that was accepted on
   ``tl_dat`` at least 4 cycles earlier and is still to be sent. Beats dropped from a page-crossing write never count. Cycles
   in which ``fab_req_valid`` is high with an atomic operation are left out. A cycle did move a beat on the transfer of a

@@ -157,7 +157,8 @@ Posted writes
 
 Posted writes keep their order in two ways. The drain never sends a range ahead of an older unsent range that it overlaps by
 tag and line span. Writes to different lines may leave in any order, and the fabric stop makes them globally visible in the
-order of the arrival sequence number carried in ``fab_req_hdr``.
+order of the write sequence number carried in ``fab_req_hdr``. That number counts writes only, and an atomic carries the
+number of writes accepted before it, so the fabric stop never waits on an atomic's number.
 
 A write that arrived after an atomic may leave and be acknowledged before it, as PCIe lets posted writes pass non-posted
 requests. The transaction layer keeps at most 64 atomics outstanding, so the atomic queue never fills and an atomic never
@@ -193,14 +194,16 @@ Header store
 ~~~~~~~~~~~~
 
 The 256x64 holds 32 bits for each range, two ranges to a row, addressed as a ring of 512 half rows in the arrival order of
-writes. A range keeps page number bits 35:12, ``first_be`` and ``last_be`` there. The lower 12 page bits follow from the tag
-in the table, because tag = p[11:0] ^ p[23:12] ^ p[35:24]. The other fields that the drain needs stay in the range-table
-flops. The chapter Pipeline records the split actually built.
+writes. A record is the range's entry number and its page number bits 35:12. The lower 12 page bits follow from the tag in
+the table, because tag = p[11:0] ^ p[23:12] ^ p[35:24]. Because the record carries the entry number, the header store is
+also the arrival-order queue of write entries. The other fields that the drain needs, ``first_be`` and ``last_be`` among
+them, stay in the range-table flops and reach the drain through one read mux.
 
-Ingress writes a full row every other cycle, either a pair of headers or one header with the other half taken from a staging
-register that holds the row's current contents. The drain reads a row in the other cycles into a small prefetch buffer
-ahead of its window. Ingress needs at most one header per cycle and the drain at most one range per cycle, which is one row
-every two cycles on each side, so header traffic never holds up ingress, even after a long fabric stall.
+The SRAM is written only in even cycles and read only in odd ones. Ingress writes a row of two records, or one record as the
+even half with a copy kept so that the row can be written again with the odd half later. The drain reads a row into a small
+prefetch buffer ahead of its window when the buffer has room for two records. Ingress needs at most one record per cycle and
+the drain at most one, which is one row every two cycles on each side, so header traffic never holds up ingress, even after
+a long fabric stall. When nothing waits on the SRAM path a record skips the store and goes straight to the drain.
 
 Drain and pass limit
 ~~~~~~~~~~~~~~~~~~~~
@@ -218,9 +221,12 @@ Interface, and the fabric stop reserves that much ordering space (integration no
 Atomic queue rates
 ~~~~~~~~~~~~~~~~~~
 
-Each atomic costs two row writes of the 128x64 at acceptance and two row reads at its send, on one port, so the queue sustains
-one atomic every four cycles. The 64x256 takes one write and one read for each atomic. Because the loop fields of every queued
-atomic are in flops, staging the next head needs no SRAM read. The queue holds 64 atomics, so a burst of up to 64 is absorbed.
+The 128x64 holds one row per atomic: the fields that only the send needs (requester ID, tag, byte enables, traffic class
+and attributes, length, the write sequence number and the error bit, 61 bits). The line address, op, size and DW offset stay
+in per-slot flops, so staging the next head needs no SRAM read, and the upper 64 rows are unused. Each atomic costs one row
+write at acceptance and one row read at its send, and the 64x256 takes one write and one read for its operands. The send
+restarts the completion-valid count, so back-to-back atomics leave one every four cycles, and the queue takes a burst of up to
+64 headers at one per cycle.
 
 Resets
 ------
@@ -404,9 +410,9 @@ With single-beat writes one range is allocated per cycle, and the table covers a
 Longer writes need fewer entries for the same latency. Lowest-free allocation means that a slow acknowledgment holds only its
 own entry.
 
-The table is also the main part of the area, at about 125 cells an entry. ``RANGE_ENTRIES`` is a top-level parameter, planned
-at 192 and allowed from 128 to 256, and the entry id is 8 bits wide. It is set after trial synthesis to bring the block nearest
-50,000 cells.
+The table is also the main part of the area. ``RANGE_ENTRIES`` is a top-level parameter, planned at 192 and allowed from 128
+to 256, and the entry id is 8 bits wide. It is set after trial synthesis to bring the block nearest 50,000 cells, which gave
+128 (section Size). At 128 entries single-beat writes cover an acknowledgment latency of about 115 cycles (145 ns).
 
 Buffers and queues
 ~~~~~~~~~~~~~~~~~~
@@ -449,14 +455,15 @@ the path, and for port paths 30 ps for a port register away from the mean clock 
      - input delay 440, hash 100, broadcast 200, gate enable and setup 80
      - 820
      - 910
-   * - ``fab_ack_id`` to its port register
-     - input delay 500, wire 60, setup 25
-     - 585
-     - 655
-   * - Acknowledgment register to the freed entry
-     - clock to Q 90, decode 80, broadcast over the table 200, setup 25
-     - 395
-     - 455
+   * - ``fab_ack_id`` to the ready register, through the waiting bits of the entries
+     - input delay 500, wire across the block 120, decode 80, select over the table and its OR 200, ready logic 40, setup
+       25
+     - 965
+     - 1,050
+   * - ``tl_hdr_data[1:0]`` to ``tl_hdr_ready``, the only path from an input to an output
+     - input delay 440, decode and gate 40, wire 40, output delay 440
+     - 960
+     - 1,000
    * - Port register to a ``fab_*`` output
      - clock to Q 90, port-enable gate and buffer 30, wire 60, output delay 500
      - 680
@@ -484,5 +491,26 @@ buffers a pin that is about 550 um\ :sup:`2`, which the 6,000 um\ :sup:`2` of ch
 Size
 ----
 
-The cell count at first synthesis, the count after placement and hold repair, and the chosen ``RANGE_ENTRIES`` are recorded
-here after trial synthesis. They have not been measured yet.
+We counted cells with the project's synthesis script (Yosys, ASAP7 LVT and RVT at SS, buffers and ties included).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Netlist
+     - ``RANGE_ENTRIES``
+     - Cells
+     - Flops
+   * - First synthesis of the complete RTL
+     - 192
+     - 81,926
+     - 21,306
+   * - After the drain and ready rework
+     - 128
+     - 61,826
+     - 16,832
+
+The first synthesis came out 64% above the plan's 50,000. A table entry cost about 230 cells rather than the planned 125,
+because the drain reads each entry's fields through a wide read mux, and the atomic slots keep their 42-bit line address in
+flops. Even at the smallest allowed size of 128 entries the block is about 62,000 cells, so we chose 128, which is the value
+nearest the plan. The rest of the excess is recorded as open in the README, together with the placement figures.

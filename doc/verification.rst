@@ -2,9 +2,11 @@ Verification
 ============
 
 The top-level testbench ``hekla_aob_tb`` drives Hekla-AOB through its ports only, with models of the three partners,
-and checks every port against the interface specification. It is written from the specification, not from the RTL.
-A Python reference model (``model/aob_ref.py``) gives the same rules in a second, independent form and produces the
-directed ordering case that one run replays.
+and checks every port against the chapter Interface. It is written from that chapter, not from the RTL, and it checks
+only what the chapter specifies, so the RTL's own choices within it (the cycle in which a beat or an ownership request
+leaves, the header repeated on later beats, the unmasked operand bits) are neither required nor relied on. A Python
+reference model (``model/aob_ref.py``) gives the same rules in a second, independent form and produces the directed
+ordering case that one run replays.
 
 Bench structure
 ---------------
@@ -12,7 +14,8 @@ Bench structure
 The bench is one module and a package (``tb/aob_tb_pkg.sv`` holds the transaction record, the header geometry and the
 stimulus generator). Partner inputs change at the falling edge of ``clk``. DUT outputs are sampled a quarter period
 before the rising edge, and the scoreboard acts at the rising edge, so the bench sees settled values whatever the
-coding style of the DUT.
+coding style of the DUT. The number of range entries is read from the ID register after reset, so the bench runs
+unchanged at any ``RANGE_ENTRIES``.
 
 We model three partners:
 
@@ -23,15 +26,16 @@ We model three partners:
   and data idle cycles are random where a run asks for them.
 - The fabric stop drops ``fab_req_ready`` for single cycles and for long stalls (20 to 60 cycles, or a stall of a given
   length started when a chosen header is offered). It acknowledges every sent write once, no earlier than the cycle
-  after its last beat, at most one per cycle, out of order with a latency spread (8 to 80 cycles, 2% at 400 to 700).
-  ``fab_own_ready`` is random. On request it sends stray acknowledgments: for free entries, for an id beyond the
-  table, and for an entry in the middle of its transfer (with ``fab_req_ready`` held low in that cycle).
+  after its last beat, at most one per cycle, out of order with a latency spread and some acknowledgments 400 to 700
+  cycles late. ``fab_own_ready`` is random. On request it sends stray acknowledgments: for free entries, for an id
+  beyond the table, for an entry in the middle of its transfer (with ``fab_req_ready`` held low in that cycle), and for
+  a write in the cycle of its last beat's transfer.
 - The configuration ring sends packets to this port, to other ports, broadcast writes, answers in transit and
   lone second words, and random junk while ``cfg_in_valid`` is low.
 
 Both partners on the data path are reset with ``rst_n``. Reset pulses are placed by the bench at a falling edge once a
-trigger holds (a header on offer, beat k of a transfer, word 0 or word 1 of a ring packet) and last exactly the minimum
-length of 4 cycles.
+trigger holds (a header, a data beat, a request beat or an ownership request on offer, or word 0 or word 1 of a ring
+packet) and last exactly the minimum length of 4 cycles.
 
 Data words are a formula of the write's number and the DW address, shared with the reference model, so no data file is
 needed: DW j of line L of write n is ``mix32(n * 0x9E3779B1 + 16L + j)``.
@@ -47,9 +51,10 @@ Scoreboard
      - Check
    * - ``fab_req_hdr``
      - Every bit of the first beat of every request: fields as received, truncated len and last_be of page-crossing
-       writes, rid and tag 0 for writes, page_err, hdr_err, arrival sequence number, port, zero bits. A write's id must be
-       below ``RANGE_ENTRIES``, not in use, and not freed in or after the cycle of its own header transfer. An atomic's
-       id must be its slot (the number of atomics accepted since ``rst_n``, modulo 64).
+       writes, rid and tag 0 for writes, page_err, hdr_err, write sequence number (an atomic carries the count of
+       writes before it), port, zero bits. A write's id must be below ``RANGE_ENTRIES``, not in use, and not freed in
+       or after the cycle of its own header transfer. An atomic's id must be its slot (the number of atomics accepted
+       since ``rst_n``, modulo 64).
    * - Write beats
      - ``fab_req_be`` exactly, ``fab_req_data`` on every enabled byte, ``fab_req_last`` on the last beat only. Beats
        are consecutive and each was accepted on ``tl_dat`` in an earlier cycle (O9).
@@ -71,103 +76,221 @@ Scoreboard
        while any earlier write is unacknowledged). A disjoint atomic accepted with no other atomic queued and
        own_enable at 1 has ``fab_own_valid`` by cycle 6.
    * - O6
-     - Bursts of 64 atomics are taken without ``tl_hdr_ready`` falling (unless 8 headers await data), and 64 queued
-       atomics are sent within 4 x 63 + 4 cycles with the fabric always ready.
+     - A queued burst of n atomics is taken within 4n + 8 cycles, and 64 queued atomics are sent within 4 x 63 + 4
+       cycles with the fabric always ready.
    * - O8
-     - A write that passes is at most fourth among the unstarted writes, and the beats of started writes younger than
-       the oldest unstarted one, including the new write, stay within ``CTRL.pass_limit``. No write passes with
-       ooo_enable at 0 or a limit of 0.
+     - At every write start, the beats of started writes younger than the oldest unstarted one, including the new
+       write, stay within ``CTRL.pass_limit``. No write passes with ooo_enable at 0 or a limit of 0.
    * - ``tl_hdr_ready``
      - Never high while ``rst_n`` is low or at the first three rising edges after it rises. Never accepts a write with
-       every entry in use or an atomic with 64 queued. High whenever fewer than 8 headers await data, an entry is free
-       and the atomic queue is not full, and was so after the previous edge too.
+       every entry in use or an atomic with 64 queued. With a write header presented (``tl_hdr_data[1:0]`` = 0), high
+       whenever fewer than 8 headers await data and an entry is free, and were so after the previous edge too, and from
+       the fifth edge after a reset. An atomic header with every condition free must be taken within 8 cycles.
    * - Acknowledgments
-     - An acknowledgment for an entry that is not waiting for one is counted as stray by the bench and must leave the
-       entry waiting.
+     - An acknowledgment for an entry that is not waiting for one, including one in the cycle of the entry's last beat,
+       is counted as stray by the bench and must leave the entry waiting.
    * - Ring
      - Every word of ``cfg_out`` one cycle after ``cfg_in``, with in-place answers, writes taken, broadcast writes taken
-       in transit, and ``cfg_out_valid`` low during ``cfg_rst_n`` and at the first two edges after it.
+       in transit whatever their response bit, and ``cfg_out_valid`` low during ``cfg_rst_n`` and at the first two edges
+       after it.
    * - Registers
      - Every read answer against the bench's register model. Counters, STATUS and OCCUPANCY are compared exactly once
-       no event has happened for 12 cycles, and masked otherwise.
+       no event has happened for 12 cycles, and masked otherwise. A wrong ``tl_dat_last`` sets ``STATUS.hdr_err`` and
+       does not count in ``HDR_ERR_COUNT``.
    * - Resets
-     - Data-path valid and ready outputs low at the first edge after ``rst_n`` falls (a header is on offer in that cycle,
-       R10), no request from before a reset after it (O10), registers and counters kept across ``rst_n`` and set to
-       their reset values by ``cfg_rst_n``.
+     - Data-path valid and ready outputs low at the first edge after ``rst_n`` falls, no request from before a reset
+       after it (O10), registers and counters kept across ``rst_n`` and set to their reset values by ``cfg_rst_n``.
 
 A watchdog fails a run after 150,000 cycles, or after 4,000 cycles without any transfer while work is pending. The
-first failure ends the run with ``BENCH FAIL``, the cycle and the values seen.
+first failure ends the run with ``BENCH FAIL``, the cycle and the values seen. ``+trace_from=N`` prints the port
+transfers of the 200 cycles from cycle N.
 
 Runs
 ----
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 52 20
+   :widths: 28 72
 
    * - Plusargs
      - Content
-     - Covers
    * - ``+test=workload +seed=5``
-     - Writes of 1 to 64 beats (7,000 beats), 64-beat writes followed by 80 single-beat writes, single-beat runs with a
-       40-cycle fabric stall, slow and out-of-order acknowledgments. Prints ``FIGURE beats_per_kcycle``.
-     - R3, R5, R8, C6
+     - About 7,000 beats of writes of 1 to 64 beats, 64-beat writes followed by 80 single-beat writes, single-beat runs
+       across a 40-cycle fabric stall, slow and out-of-order acknowledgments. Prints ``FIGURE beats_per_kcycle``.
    * - ``+test=atomic_mix +seed=2``
      - The workload with 12% atomics. Prints ``FIGURE atomic_mix_beats_per_kcycle``.
-     - R7
    * - ``+test=ordering +seed=3``
      - The reference model's case, then same-line pairs after 0 to 3 fillers and 0 to 3 stall cycles, A1 W A2 with W
-       slow, a page-crossing write followed by atomics on its clamped lines, and random overlap traffic on eight lines
-       of aliased pages.
-     - R1, R9, C2, C4
+       slow, the C2 sweep, a page-crossing write followed by atomics on its clamped lines, and random overlap traffic on
+       eight lines of aliased pages.
    * - ``+test=atomics +seed=4``
      - Lone disjoint atomics (O5 latency), every op and size with aligned and misaligned addresses, a burst of 64 behind
-       an unacknowledged write with 40 writes after it (C3), the backlog send rate, a burst with ownership held back.
-     - R2, C3
+       an unacknowledged write with 40 writes after it, the backlog send rate, a burst of 64 without ownership with 40
+       writes after it.
    * - ``+test=acks +seed=6``
      - Acknowledgment latency 1 to 300 with 10% at 400 to 700, every range entry filled, stray acknowledgments for free
-       entries, an id beyond the table and entries mid-transfer.
-     - R3, R4
+       entries, an id beyond the table, entries mid-transfer and writes in the cycle of their last beat.
    * - ``+test=single_beat +seed=7``
-     - Single-beat runs after a 64-beat write and around a 40-cycle stall. Prints
-       ``FIGURE single_beat_beats_per_kcycle``.
-     - R5, C6
+     - Three rounds of a 64-beat write with 100 single-beat writes behind it, and single beats across a 40-cycle stall.
+       Prints ``FIGURE single_beat_beats_per_kcycle``.
    * - ``+test=config +seed=5``
      - Every register read and written, unknown addresses, other ports, answers in transit, a lone word 1, broadcast
        writes, header errors, page crossings and wrong ``tl_dat_last``, then traffic under own_enable 0, ooo_enable 0
-       and pass limits 0, 1, 6 and 127.
-     - R6, R9, C4
+       and pass limits 0, 1, 2, 6 and 127.
    * - ``+test=reset_data +seed=2``
-     - ``rst_n`` alone in mid-traffic, three times, with a header on offer in the falling cycle, ring traffic throughout
-       and a non-default CTRL that must survive.
-     - R4, R10
+     - ``rst_n`` alone in mid-traffic, four times, falling with a header, a request beat, an ownership request or a data
+       beat on offer, with a write or an atomic offered at once after it, ring traffic throughout and a non-default CTRL
+       that must survive.
    * - ``+test=reset_cfg +seed=3``
      - ``cfg_rst_n`` alone in mid-traffic, three times, released so that word 0 of a CTRL write is dropped and its
        word 1 arrives first after the reset.
-     - R6, C5
    * - ``+test=reset_both +seed=6``
      - Both resets together, ten times from random traffic, falling in each beat of a four-beat transfer, in each word of
        a ring packet and with a header on offer.
-     - R4, R10, C5
    * - ``+test=workload +seed=9``
      - A second seed of the workload.
-     - R3, R5
    * - ``+test=soak +seed=10``
      - Four rounds of mixed traffic with random idle cycles on both transaction-layer channels, fabric stalls and
        ownership stalls.
-     -
 
 The seeds also set ``cfg_id`` (seed modulo 8, 0 taken as 5), so the port field and the ring address see different
-values across runs. On the RTL every run takes well under a second of simulation.
+values across runs. The twelve runs take about 4 s of simulation together.
+
+Review cases and runs
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 22 70
+
+   * - Case
+     - Runs
+     - How the case is shown
+   * - R1
+     - ordering
+     - Same-line write pairs after 0 to 3 fillers and 0 to 3 stall cycles, so the pair meets every bank-group phase.
+       The O1 check at every write start, per-line order and the final memory image.
+   * - R2
+     - atomics
+     - Ownership of a lone disjoint atomic by cycle 6, bursts of 64 taken at one every four cycles, 64 queued atomics
+       sent within 256 cycles.
+   * - R3
+     - workload, acks
+     - Out-of-order acknowledgments with 2% (workload) or 10% (acks) at 400 to 700 cycles, every entry filled. The
+       figure shows that a slow acknowledgment holds only its own entry.
+   * - R4
+     - acks, reset runs
+     - Stray acknowledgments of every kind, counted and ignored. Partners reset with ``rst_n``, and no request from before
+       a reset after it.
+   * - R5
+     - workload, single_beat
+     - Single-beat writes behind a 64-beat write and across a 40-cycle stall, in the figure.
+   * - R6
+     - reset_cfg, config
+     - ``cfg_rst_n`` alone ending in the middle of a packet, ``rst_n`` with the ring forwarding throughout.
+   * - R7
+     - atomic_mix
+     - Its own figure.
+   * - R8
+     - workload
+     - The figure counts could and did cycles over the whole run.
+   * - R9
+     - ordering, config
+     - A page-crossing write followed by atomics on lines 62 and 63, which it covers only through the clamp, and
+       truncated headers and byte enables.
+   * - R10
+     - reset runs
+     - Valid and ready outputs low at the first edge of each ``rst_n`` pulse, with a transfer on offer.
+   * - R11 to R14
+     - none
+     - Timing, hold buffers, routing layers and floorplan. These are checked by the flow, not the testbench.
+   * - C1
+     - none
+     - Needs two ports. The message model covers it (chapter Models).
+   * - C2
+     - ordering
+     - A1, W, A2 with W acknowledged 450 cycles late, and W0, A1, W2, A3 with the fabric always ready, W2 acknowledged 20
+       cycles after its send and A3 offered 0 to 4 cycles after A1. The O2 check at every atomic send.
+   * - C3
+     - atomics
+     - 64 atomics held behind an unacknowledged write, then 40 writes that must be accepted and sent. 64 atomics held
+       without ownership, then 40 writes that must be sent and acknowledged while every atomic stays queued. The
+       ``tl_hdr_ready`` check never lets a full atomic queue hold a write.
+   * - C4
+     - ordering, config
+     - A one-beat write behind a stall followed by two-beat writes (the reference model's case and each CTRL setting),
+       with pass limits 0, 1, 2, 6, 64 and 127. The O8 check at every write start.
+   * - C5
+     - reset_data, reset_cfg, reset_both
+     - Each reset alone and both together at the minimum length, from random traffic, with a transfer on offer in the
+       falling cycle, an access offered at once after the release, and ``cfg_rst_n`` released in the middle of a packet.
+   * - C6
+     - workload, single_beat
+     - Single beats at full rate across a 40-cycle stall. The ``tl_hdr_ready`` check fails any cycle in which a write
+       header waits without a listed condition, and the ingress measure counts header back-pressure.
 
 Throughput measure
 ------------------
 
 We count the interface specification's measure (section Throughput measure) at every rising edge over the whole run.
-A cycle with a write-beat transfer on ``fab_req`` is always counted as one that could move a beat, so a beat sent
-sooner than 4 cycles after its acceptance cannot lift the figure above 1000. ``model/aob_ref.py`` (class
-``Throughput``) holds the same counting. The atomic-mix figure is expected to be at least floor(1000 b / (b + 1)) for b
-write beats per atomic, about 985 for this run's mix.
+The transaction layer has a beat when it presents one on ``tl_dat``, or when the beat waits for a header that it
+presented in an earlier cycle. The measured runs have no idle cycles of their own on ``tl_dat``. A cycle with a
+write-beat transfer on ``fab_req`` is always counted as one that could move a beat, so a beat sent sooner than 4 cycles
+after its acceptance cannot lift the figure above 1000. ``model/aob_ref.py`` (class ``Throughput``) holds the same
+counting.
+
+The figure measures the design only if the offered traffic fits what the fabric takes. A source that offers beats faster
+than the fabric is ready fills any ring, and then no design reaches 1000. The measured runs are therefore built as
+follows:
+
+- The fabric's ``fab_req_ready`` comes from a plan drawn before the traffic starts, with 3% single-cycle drops and long
+  stalls of 20 to 60 cycles at 2 per 1,000 cycles, and the 40-cycle stall started when a chosen header is offered.
+- The source offers three beats in four cycles on average. A header follows the one before it by 4/3 of that request's
+  beats. Single-beat runs come at full rate and are paid back by a gap after the run.
+- Acknowledgments come 8 to 40 cycles after the last beat, and 2% of them 400 to 700 cycles after it.
+
+Before the traffic starts, the bench replays it against the ready plan through an ideal design, which takes every header
+(up to 8 awaiting data) and every beat when offered and sends each write beat 4 cycles after it arrives when the fabric
+is ready. The run prints the offered beats, the ready fraction and the ideal design's largest ring and table occupancy,
+and fails if these exceed 512 slots or 128 entries, the smallest size the specification allows.
+
+.. list-table:: Measured runs
+   :header-rows: 1
+   :widths: 28 14 14 14 14 16
+
+   * - Run
+     - Beats offered
+     - Fabric ready (per mille)
+     - Ideal ring (slots)
+     - Ideal table (entries)
+     - Figure
+   * - ``workload`` seed 5
+     - 7,005
+     - 870
+     - 92
+     - 81
+     - 1000
+   * - ``workload`` seed 9
+     - 7,073
+     - 901
+     - 83
+     - 81
+     - 999
+   * - ``atomic_mix`` seed 2
+     - 7,098
+     - 859
+     - 73
+     - 89
+     - 1000
+   * - ``single_beat`` seed 7
+     - 762
+     - 852
+     - 47
+     - 77
+     - 1000
+
+The atomic-mix figure is expected to be at least floor(1000 b / (b + 1)) for b write beats per atomic, about 985 for
+this run's mix.
 
 Reference model
 ---------------
@@ -179,6 +302,25 @@ compares the fabric's memory image and the error counts with the model's. ``pyth
 model's self-test (it includes a swapped same-line pair that the O1 checker must flag) and fails when a committed case
 file differs from a fresh one.
 
+Coverage and mutants
+--------------------
+
+``signoff run --only coverage,mutants`` over the twelve runs reached 98.8% of the RTL's lines (634 of 642) and 98.5% of
+its branches (257 of 261), and caught 26 of 30 drawn mutants and 20 of 20 control mutants. The runs that followed add
+idle cycles inside ring packets and header-store rows written one half at a time, which catch the ring mutant that
+survived (``pending_write`` loaded from junk words between the two words of a packet).
+
+The points that no run reaches are the drain's passing branches (the choice of window positions 1 and 2, and the start
+from a position above 0 with its pass count). As we read the chapter Pipeline, the drain reads the ring in slot order and
+the hold registers settle every bank-group collision, so the oldest range's group is urgent only after two drain reads in
+one group in consecutive cycles, which only a pass can cause. No run has passed the oldest range (the runs print the most
+beats that passed it, 0 in every run). Three mutants survive, and we found no input that shows them:
+
+- ``complete`` without its written-slot test only feeds the passing choice.
+- ``window_filled[4]`` carries the data of an entry whose valid bit is 0, which a fill overwrites before use.
+- A bit of ``low_half_q`` inverted in every cycle is restored by the time it is used, because header-store rows are
+  written only in every other cycle.
+
 What is not checked
 -------------------
 
@@ -186,6 +328,8 @@ What is not checked
 - Register values within 12 cycles of a data-path event, and OCCUPANCY under traffic.
 - Data bytes whose byte enable is 0, and ``fab_req_be`` of atomics whose operand size is undefined.
 - That no ready or valid output depends combinationally on its partner's valid or ready.
+- ``tl_dat_ready``, beyond reset, because single low cycles are allowed. They count against the figure.
 - Ownership as a revocable prefetch across two ports (C1). One port cannot show it, and the message model covers it.
 - Reset pulses longer than the minimum, and the scan ports.
-- The tightness of O8: the bench checks the upper bound only.
+- The tightness of O8: the bench checks the upper bound only. No run reaches a pass (section Coverage and mutants), so
+  the O8 check has only seen writes leave in arrival order.

@@ -62,6 +62,7 @@ class Request:
     pre_gap: int = 0
     fab_stall: int = 0
     num: int = 0
+    wseq: int = 0                # writes accepted before it
     derived: dict = field(default_factory=dict)
 
     @property
@@ -114,7 +115,7 @@ def out_header(req, entry=0, port=0):
     if req.atomic:
         h |= req.rid << 74 | req.tag << 90
     h |= int(d["page_err"]) << 100 | int(d["hdr_err"]) << 101 | entry << 102
-    h |= (req.num & 0x3FF) << 110 | port << 120
+    h |= (req.wseq & 0x3FF) << 110 | port << 120
     return h
 
 
@@ -208,19 +209,19 @@ def memory_image(arrival):
 class Throughput:
     """Counting of the specification's beats_per_kcycle, one call per clock edge.
 
-    Ingress could move a beat when tl_dat_valid is high (its header was accepted earlier) and
-    did on a transfer. Egress could when fab_req_ready is high, some accepted write beat was
-    accepted at least 4 cycles earlier and is still to be sent, and fab_req does not hold an
-    atomic. A cycle that did move a beat also counts as one that could.
+    Ingress could move a beat when the source has one whose header it presented on tl_hdr in an
+    earlier cycle, accepted or not, and did on a transfer. Egress could when fab_req_ready is high,
+    some accepted write beat was accepted at least 4 cycles earlier and is still to be sent, and
+    fab_req does not hold an atomic. A cycle that did move a beat also counts as one that could.
     """
 
     def __init__(self):
         self.in_could = self.in_did = self.out_could = self.out_did = 0
 
-    def edge(self, dat_valid, dat_ready, req_ready, oldest_waiting_age, atomic_on_req, write_beat_sent):
-        if dat_valid:
+    def edge(self, source_has_beat, dat_transfer, req_ready, oldest_waiting_age, atomic_on_req, write_beat_sent):
+        if source_has_beat:
             self.in_could += 1
-            self.in_did += int(dat_ready)
+            self.in_did += int(dat_transfer)
         could = req_ready and oldest_waiting_age is not None and oldest_waiting_age >= 4 and not atomic_on_req
         if could or write_beat_sent:
             self.out_could += 1
@@ -329,8 +330,11 @@ def build_case():
     b.atomic(OP_CAS, 1, page_s, 62, 1)
     b.atomic(OP_FETCHADD, 0, page_s, 62, 0, reserved=1 << 5)
 
+    writes = 0
     for num, req in enumerate(b.items):
         req.num = num
+        req.wseq = writes
+        writes += not req.atomic
         derive(req)
     return b.items
 
@@ -397,6 +401,11 @@ def self_test():
     expect(not atomic_may_send(atom, earlier[-1:]), "O2 holds an atomic behind an earlier write")
     expect(pass_total(writes[1:3], writes[0], writes[3]) ==
            sum(r.derived["sent_beats"] for r in writes[1:4]), "O8 total")
+
+    # write sequence numbers: an atomic carries the count of writes before it
+    nums = [(r.atomic, r.wseq) for r in items]
+    expect(all(seq == sum(not a for a, _ in nums[:i]) for i, (_, seq) in enumerate(nums)), "write sequence numbers")
+    expect(out_header(atom) >> 110 & 0x3FF == sum(not r.atomic for r in items[:atom.num]), "atomic carries the write count")
 
     # the throughput measure
     meter = Throughput()

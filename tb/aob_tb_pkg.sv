@@ -5,6 +5,7 @@ package aob_tb_pkg;
 class aob_txn;
   int unsigned uid;                 // key of the data formula
   int          num;                 // arrival number since reset
+  int          wseq;                // writes accepted before it
   bit          atomic;
   bit [1:0]    op;
   bit [1:0]    size;
@@ -41,6 +42,7 @@ class aob_txn;
   int          op_bytes;            // atomic operand bytes, 0 when undefined
 
   // progress
+  longint      offer_cycle;         // first cycle on tl_hdr
   longint      hdr_cycle;
   longint      beat_cycle[$];
   int          beats_in;
@@ -61,6 +63,7 @@ class aob_txn;
     ack_delay = 20;
     id = -1;
     own_deadline = -1;
+    offer_cycle = -1;
   endfunction
 endclass
 
@@ -180,7 +183,7 @@ function automatic bit [127:0] txn_out_hdr(aob_txn t);
   end
   h[100] = t.page_err;
   h[101] = t.hdr_err;
-  h[119:110] = 10'(t.num);
+  h[119:110] = 10'(t.wseq);
   return h;
 endfunction
 

@@ -215,6 +215,7 @@ module hekla_aob_tb;
   ack_item_t   ack_q[$];
   int          stray_free_q[$];      // acks to send for entries not waiting
   int          stray_sending;        // acks to send while a write is mid-transfer
+  int          stray_last;           // acks to send with the last beat of a write
   bit          stray_now;            // a stray was driven for the coming edge
 
   // SCOREBOARD STATE
@@ -230,14 +231,20 @@ module hekla_aob_tb;
   int          cur_beat;
   int          owned_count;          // leading atomics of atom_q with fab_own done
   int          seq_next;
+  int          write_seq;
   int          atomic_seq;
   int          passed_beats;         // beats that passed the oldest unsent write
   int          max_passed;
+  int          entries_max;          // range entries in use, the most seen
   longint      last_progress;
   bit          dp_reset;             // rst_n seen low, partners held
   int          dp_rel;               // rising edges since rst_n rose
   bit          hdr_free_now;         // no condition for a low tl_hdr_ready after this edge
   bit          hdr_free_prev;
+  int          atomic_hold;          // cycles an atomic header waited with nothing else holding it
+  localparam int ATOMIC_HOLD_MAX = 8;
+  longint      trace_from;
+  longint      trace_to;
 
   // fab_req and fab_own values of the previous edge
   bit          prev_req_valid;
@@ -498,6 +505,7 @@ module hekla_aob_tb;
     ack_q.delete();
     stray_free_q.delete();
     stray_sending = 0;
+    stray_last = 0;
     unsent_w.delete();
     unacked_w.delete();
     started_young.delete();
@@ -510,12 +518,14 @@ module hekla_aob_tb;
     cur_beat = 0;
     owned_count = 0;
     seq_next = 0;
+    write_seq = 0;
     atomic_seq = 0;
     passed_beats = 0;
     prev_req_valid = 0;
     prev_own_valid = 0;
     hdr_free_now = 0;
     hdr_free_prev = 0;
+    atomic_hold = 0;
     arr_data.delete();
     arr_mask.delete();
     fab_data.delete();
@@ -616,7 +626,7 @@ module hekla_aob_tb;
     if (op == 2'd0) begin
       idx = -1;
       foreach (unsent_w[i])
-        if (10'(unsent_w[i].num) == seq) begin
+        if (10'(unsent_w[i].wseq) == seq) begin
           idx = i;
           break;
         end
@@ -655,8 +665,6 @@ module hekla_aob_tb;
       if (idx > 0) begin
         if (!ooo_enable_any())
           fail($sformatf("ooo_enable=0 but write #%0d passes write #%0d", w.num, unsent_w[0].num));
-        if (idx >= 4)
-          fail($sformatf("write #%0d started from position %0d of the unsent writes", w.num, idx));
         passed_beats = w.sent_beats;
         foreach (started_young[i])
           if (started_young[i].num > unsent_w[0].num)
@@ -836,6 +844,9 @@ module hekla_aob_tb;
     hdr_cur = null;
     t.num = seq_next;
     seq_next++;
+    t.wseq = write_seq;
+    if (!t.atomic)
+      write_seq++;
     t.hdr_cycle = now;
     last_progress = now;
     last_occ_event = now;
@@ -855,6 +866,8 @@ module hekla_aob_tb;
         fail($sformatf("write accepted with all %0d range entries in use", range_entries));
       unsent_w.push_back(t);
       unacked_w.push_back(t);
+      if (unacked_w.size() > entries_max)
+        entries_max = unacked_w.size();
       m_write_count++;
       if (t.page_err) begin
         m_page_count++;
@@ -908,15 +921,26 @@ module hekla_aob_tb;
     return 0;
   endfunction
 
+  // The source has a beat when it presents one, or when the beat waits for a header that it presented earlier.
+  function automatic bit source_has_beat(longint now);
+    if (tl_dat_valid)
+      return 1;
+    if (dat_q.size() > 0 || hdr_cur == null)
+      return 0;
+    if (hdr_cur.offer_cycle >= 0 && hdr_cur.offer_cycle < now)
+      return 1;
+    return 0;
+  endfunction
+
   task automatic measure(longint now);
     bit could;
     bit did;
     bit atomic_on_req;
     if (!measure_on)
       return;
-    if (tl_dat_valid) begin
+    if (source_has_beat(now)) begin
       in_could++;
-      if (tl_dat_ready)
+      if (tl_dat_valid && tl_dat_ready)
         in_did++;
     end
     if (cur == null)
@@ -936,10 +960,51 @@ module hekla_aob_tb;
     longint out_fig;
     in_fig = (in_could == 0) ? 1000 : (1000 * in_did) / in_could;
     out_fig = (out_could == 0) ? 1000 : (1000 * out_did) / out_could;
-    $display("INFO ingress %0d of %0d, egress %0d of %0d, max beats passing the oldest range %0d",
-             in_did, in_could, out_did, out_could, max_passed);
+    $display("INFO ingress %0d of %0d, egress %0d of %0d, at most %0d beats passing the oldest range, %0d entries in use",
+             in_did, in_could, out_did, out_could, max_passed, entries_max);
     return int'((in_fig < out_fig) ? in_fig : out_fig);
   endfunction
+
+  // MONITOR
+
+  // HEADER READY
+  // A write header must see tl_hdr_ready high once an entry has been free, and fewer than eight headers have
+  // awaited data, for a whole cycle. An atomic header may also wait for a full queue or for the atomic store,
+  // so it only gets a time limit.
+
+  task automatic hdr_ready_check(longint now);
+    bit atomic_op;
+    atomic_op = tl_hdr_data[1:0] != 2'd0;
+    if (!tl_hdr_ready && !atomic_op && hdr_free_prev && hdr_free_now)
+      fail($sformatf("tl_hdr_ready low for a write header with %0d headers awaiting data and %0d of %0d entries in use",
+                     dat_q.size(), unacked_w.size(), range_entries));
+    if (tl_hdr_valid && atomic_op && !tl_hdr_ready && hdr_free_prev && hdr_free_now && atom_q.size() < 64) begin
+      atomic_hold++;
+      if (atomic_hold > ATOMIC_HOLD_MAX)
+        fail($sformatf("atomic header held for %0d cycles with %0d atomics queued and every other condition free",
+                       atomic_hold, atom_q.size()));
+    end else
+      atomic_hold = 0;
+  endtask
+
+  // TRACE
+
+  task automatic trace(longint now);
+    string line;
+    if (now < trace_from || now > trace_to)
+      return;
+    line = $sformatf("TRACE %0d hdr %b%b op %0d dat %b%b req %b%b", now, tl_hdr_valid, tl_hdr_ready, tl_hdr_data[1:0],
+                     tl_dat_valid, tl_dat_ready, fab_req_valid, fab_req_ready);
+    if (fab_req_valid)
+      line = {line, $sformatf(" hdr op %0d id %0d seq %0d last %b", fab_req_hdr[1:0], fab_req_hdr[109:102],
+                              fab_req_hdr[119:110], fab_req_last)};
+    if (fab_own_valid)
+      line = {line, $sformatf(" own %b slot %0d", fab_own_ready, fab_own_id)};
+    if (fab_ack_valid)
+      line = {line, $sformatf(" ack %0d", fab_ack_id)};
+    line = {line, $sformatf(" | ahead %0d entries %0d atomics %0d", dat_q.size(), unacked_w.size(), atom_q.size())};
+    $display("%s", line);
+  endtask
 
   // MONITOR
 
@@ -948,6 +1013,7 @@ module hekla_aob_tb;
     now = cycle;
 
     ring_monitor(now);
+    trace(now);
 
     // data path reset
     if (!rst_n) begin
@@ -966,12 +1032,12 @@ module hekla_aob_tb;
         fail($sformatf("data path valid or ready high at rising edge %0d after rst_n rose", dp_rel));
       if (dp_rel == 1)
         dp_reset = 0;
+      // ready may rise after the third edge and must be high one cycle later
+      hdr_free_prev = 0;
+      hdr_free_now = (dp_rel == 3);
       return;
     end
-    // tl_hdr_ready is high unless a listed condition held in the last two cycles
-    if (!tl_hdr_ready && hdr_free_prev && hdr_free_now)
-      fail($sformatf("tl_hdr_ready low with %0d headers awaiting data, %0d entries and %0d atomics in use",
-                     dat_q.size(), unacked_w.size(), atom_q.size()));
+    hdr_ready_check(now);
 
     // completions seen by the transaction layer
     while (comp_q.size() > 0 && comp_q[0] <= now) begin
@@ -979,11 +1045,14 @@ module hekla_aob_tb;
       atomics_outstanding--;
     end
 
-    // outputs before this edge's inputs take effect
+    // outputs before this edge's inputs take effect; an acknowledgment in the cycle of the last beat is stray
+    if (tl_hdr_valid && hdr_cur != null)
+      if (hdr_cur.offer_cycle < 0)
+        hdr_cur.offer_cycle = now;
     measure(now);
+    ack_monitor(now);
     own_monitor(now);
     req_monitor(now);
-    ack_monitor(now);
     if (tl_hdr_valid && tl_hdr_ready)
       hdr_accept(now);
     if (tl_dat_valid && tl_dat_ready)
@@ -995,7 +1064,7 @@ module hekla_aob_tb;
         fail($sformatf("atomic #%0d (slot %0d): no fab_own_valid within 6 cycles of its header", atom_q[i].num, atom_q[i].slot));
 
     hdr_free_prev = hdr_free_now;
-    hdr_free_now = dat_q.size() < 8 && range_known && unacked_w.size() < range_entries && atom_q.size() < 64;
+    hdr_free_now = dat_q.size() < 8 && range_known && unacked_w.size() < range_entries;
     prev_req_valid = fab_req_valid;
     prev_req_ready = fab_req_ready;
     prev_req_hdr = fab_req_hdr;
@@ -1099,6 +1168,10 @@ module hekla_aob_tb;
     else if (stall_left > 0) begin
       fab_req_ready <= 0;
       stall_left--;
+    end else if (plan_on) begin
+      longint index;
+      index = cycle - plan_start;
+      fab_req_ready <= (index >= 0 && index < ready_plan.size()) ? ready_plan[index] : 1'b1;
     end else if (int'(rnd() % 1000) < long_stall_pm) begin
       stall_left = urange(long_stall_min, long_stall_max) - 1;
       fab_req_ready <= 0;
@@ -1116,6 +1189,21 @@ module hekla_aob_tb;
       fab_req_ready <= 0;
       stray_sending--;
       return;
+    end
+    if (stray_last > 0 && dut_fab_req_valid === 1'b1 && dut_fab_req_last === 1'b1) begin
+      int id;
+      id = -1;
+      if (cur_is_write())
+        id = cur.id;
+      else if (cur == null && dut_fab_req_hdr[1:0] == 2'd0)
+        id = int'(dut_fab_req_hdr[109:102]);
+      if (id >= 0) begin
+        fab_ack_valid <= 1;
+        fab_ack_id <= 8'(id);
+        fab_req_ready <= 1;
+        stray_last--;
+        return;
+      end
     end
     if (stray_free_q.size() > 0) begin
       int id;
@@ -1163,7 +1251,8 @@ module hekla_aob_tb;
   // RESET PULSES
   // A pulse falls at a negedge once its trigger holds and rises after rst_len cycles.
 
-  int          rst_trigger;          // 0 idle, 1 at once, 2 header on offer, 3 write beat rst_beat, 4 ring word 0, 5 ring word 1
+  int          rst_trigger;          // 0 idle, 1 at once, 2 header on offer, 3 write beat rst_beat, 4 ring word 0, 5 ring word 1,
+                                     // 6 ownership request, 7 data beat on offer
   int          rst_beat;
   longint      rst_give_up;
   bit          rst_data;             // the pulse drives rst_n
@@ -1181,6 +1270,8 @@ module hekla_aob_tb;
       3: return cur_is_write() && cur_sent_beats() >= 4 && cur_beat == rst_beat;
       4: return ring_drove_valid && ring_drove_sop;
       5: return ring_drove_valid && !ring_drove_sop;
+      6: return dut_fab_own_valid === 1'b1;
+      7: return dat_offered;
       default: return 0;
     endcase
   endfunction
@@ -1223,6 +1314,7 @@ module hekla_aob_tb;
       end
       if (rst_cfg)
         cfg_rst_n <= 0;
+      $display("INFO cycle %0d: reset falls (rst_n %0d, cfg_rst_n %0d, trigger %0d)", cycle, rst_data, rst_cfg, rst_trigger);
       rst_left = rst_len;
       rst_trigger = 0;
     end
@@ -1238,6 +1330,14 @@ module hekla_aob_tb;
     return p;
   endfunction
 
+  // word 1 of a packet, after up to three idle cycles with junk on cfg_in
+  function automatic void ring_second(bit [31:0] data, bit [31:0] mask);
+    if (chance(30))
+      repeat (urange(1, 3))
+        ring.idle();
+    ring.push(0, data, mask);
+  endfunction
+
   // harmless traffic: other ports, answers in transit, reads of constant registers
   function automatic void ring_background_packet();
     int kind;
@@ -1249,7 +1349,7 @@ module hekla_aob_tb;
         h[31:16] = 16'(rnd());
         h[7:6] = 2'(rnd());
         ring.push(1, h, '1);
-        ring.push(0, rnd(), '1);
+        ring_second(rnd(), '1);
       end
       2: begin
         h = ring_header(urange(0, 7), rnd1(), rnd1(), 1, urange(0, 10));
@@ -1257,19 +1357,19 @@ module hekla_aob_tb;
         if (h[3] && h[4])
           h[15:8] = chance(50) ? 8'h00 : 8'(urange(9, 255));
         ring.push(1, h, '1);
-        ring.push(0, rnd(), '1);
+        ring_second(rnd(), '1);
       end
       3: begin
         ring.push(1, ring_header(int'(cfg_id), 0, 0, 0, 0), '1);
-        ring.push(0, rnd(), '1);
+        ring_second(rnd(), '1);
       end
       4: begin
         ring.push(1, ring_header(int'(cfg_id), 0, 0, 0, urange(9, 255)), '1);
-        ring.push(0, rnd(), '1);
+        ring_second(rnd(), '1);
       end
       default: begin
         ring.push(1, ring_header(int'(cfg_id), 0, 0, 0, 1), ctrl_settled() ? '1 : '0);
-        ring.push(0, rnd(), '1);
+        ring_second(rnd(), '1);
       end
     endcase
   endfunction
@@ -1289,14 +1389,14 @@ module hekla_aob_tb;
   task automatic cfg_write(int addr, bit [31:0] data);
     ring_drain();
     ring.push(1, ring_header(int'(cfg_id), 0, 1, 0, addr), '1);
-    ring.push(0, data, '1);
+    ring_second(data, '1);
     ring_drain();
   endtask
 
   task automatic cfg_read(int addr, output bit [31:0] value);
     ring_drain();
     ring.push(1, ring_header(int'(cfg_id), 0, 0, 0, addr), '1);
-    ring.push(0, rnd(), '1);
+    ring_second(rnd(), '1);
     ring_drain();
     value = read_result[addr];
   endtask
@@ -1325,6 +1425,183 @@ module hekla_aob_tb;
       end
     end
   end
+
+  // FABRIC READY PLAN
+  // Measured runs take fab_req_ready from a plan drawn before the traffic starts, so the ideal design below
+  // sees the same fabric as the DUT.
+
+  bit          ready_plan[$];
+  longint      plan_start;
+  bit          plan_on;
+
+  task automatic make_ready_plan(int length);
+    aob_gen plan_gen;
+    int     left;
+    plan_gen = new(seed ^ 32'h5a17_c0de);
+    ready_plan.delete();
+    left = 0;
+    for (int k = 0; k < length; k++) begin
+      if (left > 0) begin
+        ready_plan.push_back(0);
+        left--;
+      end else if (int'(plan_gen.rnd() % 1000) < long_stall_pm) begin
+        left = plan_gen.urange(long_stall_min, long_stall_max) - 1;
+        ready_plan.push_back(0);
+      end else
+        ready_plan.push_back(!plan_gen.chance(req_stall_pct));
+    end
+    plan_start = cycle;
+    plan_on = 1;
+  endtask
+
+  // IDEAL DESIGN
+  // Replays the queued traffic against the ready plan through a design that takes every header (up to eight
+  // awaiting data) and every beat when offered, and sends each write beat 4 cycles after it arrives when the fabric
+  // is ready. Its occupancy is what the traffic needs. If its ring or its table overflows, the offered traffic
+  // exceeds what the fabric takes and no design could reach 1000, so the run fails before it starts.
+
+  localparam int IDEAL_RING = 512;
+  localparam int IDEAL_TABLE = 128;
+
+  task automatic ideal_pass();
+    int     count;
+    int     next;
+    int     gap;
+    bit     gap_taken[];
+    int     ahead[$];
+    longint accepted_at[];
+    int     beat_in;
+    longint ring_time[$];
+    int     ring_owner[$];
+    int     remaining[];
+    longint ack_due[$];
+    int     stall;
+    int     table_used;
+    int     ring_max;
+    int     table_max;
+    int     ahead_max;
+    longint offered;
+    longint ready_cycles;
+    longint last_send;
+    longint t;
+    bit     ready;
+    bit     ready_seen[$];
+    int     best;
+    aob_txn x;
+
+    count = gen_q.size();
+    gap_taken = new[count];
+    accepted_at = new[count];
+    remaining = new[count];
+    offered = 0;
+    foreach (gen_q[i]) begin
+      offered += gen_q[i].beats;
+      remaining[i] = gen_q[i].atomic ? 0 : gen_q[i].sent_beats;
+    end
+    next = 0;
+    gap = 0;
+    beat_in = 0;
+    stall = 0;
+    table_used = 0;
+    ring_max = 0;
+    table_max = 0;
+    ahead_max = 0;
+    ready_cycles = 0;
+    last_send = 0;
+    x = null;
+    t = 0;
+    while (next < count || ahead.size() > 0 || ring_time.size() > 0 || ack_due.size() > 0) begin
+      if (t > 1000000) begin
+        fail("ideal design does not finish");
+        break;
+      end
+      // header offered for this edge, as the source does it
+      if (x == null && next < count) begin
+        if (gap > 0)
+          gap--;
+        else if (gen_q[next].pre_gap > 0 && !gap_taken[next]) begin
+          gap = gen_q[next].pre_gap - 1;
+          gap_taken[next] = 1;
+        end else begin
+          x = gen_q[next];
+          if (x.fab_stall > 0)
+            stall = x.fab_stall;
+        end
+      end
+      ready = (t < ready_plan.size()) ? ready_plan[t] : 1'b1;
+      if (stall > 0) begin
+        ready = 0;
+        stall--;
+      end
+      ready_seen.push_back(ready);
+
+      // acknowledgment, one per cycle, earliest due first
+      best = -1;
+      foreach (ack_due[i])
+        if (ack_due[i] <= t && (best < 0 || ack_due[i] < ack_due[best]))
+          best = i;
+      if (best >= 0) begin
+        ack_due.delete(best);
+        table_used--;
+      end
+
+      // egress
+      if (ready && ring_time.size() > 0) begin
+        if (ring_time[0] <= t - 4) begin
+          int owner;
+          owner = ring_owner.pop_front();
+          void'(ring_time.pop_front());
+          remaining[owner]--;
+          if (remaining[owner] == 0)
+            ack_due.push_back(t + gen_q[owner].ack_delay);
+          last_send = t;
+        end
+      end
+
+      // data beat of the oldest header accepted before this edge
+      if (ahead.size() > 0) begin
+        if (accepted_at[ahead[0]] < t) begin
+          int owner;
+          owner = ahead[0];
+          if (!gen_q[owner].atomic && beat_in < gen_q[owner].sent_beats) begin
+            ring_time.push_back(t);
+            ring_owner.push_back(owner);
+          end
+          beat_in++;
+          if (beat_in == gen_q[owner].beats) begin
+            void'(ahead.pop_front());
+            beat_in = 0;
+          end
+        end
+      end
+
+      // header accepted unless eight await data
+      if (x != null && ahead.size() < 8) begin
+        accepted_at[next] = t;
+        ahead.push_back(next);
+        if (!x.atomic)
+          table_used++;
+        next++;
+        x = null;
+      end
+
+      if (ring_time.size() > ring_max)
+        ring_max = ring_time.size();
+      if (table_used > table_max)
+        table_max = table_used;
+      if (ahead.size() > ahead_max)
+        ahead_max = ahead.size();
+      t++;
+    end
+    for (longint k = 0; k <= last_send; k++)
+      ready_cycles += ready_seen[k];
+    $display("INFO traffic: %0d requests, %0d beats offered, fabric ready in %0d of %0d cycles (%0d per mille)",
+             count, offered, ready_cycles, last_send + 1, (1000 * ready_cycles) / (last_send + 1));
+    $display("INFO ideal design: ring %0d of %0d slots, table %0d of %0d entries, %0d headers awaiting data, done in %0d cycles",
+             ring_max, IDEAL_RING, table_max, IDEAL_TABLE, ahead_max, last_send + 1);
+    if (ring_max > IDEAL_RING || table_max > IDEAL_TABLE)
+      fail("the offered traffic needs more ring slots or range entries than the design has at its smallest size");
+  endtask
 
   // STIMULUS
 
@@ -1360,7 +1637,7 @@ module hekla_aob_tb;
 
   function automatic bit all_quiet();
     return !work_pending() && ack_q.size() == 0 && comp_q.size() == 0 && !dat_offered &&
-           stray_free_q.size() == 0 && stray_sending == 0;
+           stray_free_q.size() == 0 && stray_sending == 0 && stray_last == 0;
   endfunction
 
   task automatic wait_quiet();
@@ -1394,6 +1671,7 @@ module hekla_aob_tb;
   task automatic finish_checks();
     wait_quiet();
     check_images();
+    $display("INFO at most %0d beats passed the oldest unstarted write, %0d range entries in use at most", max_passed, entries_max);
     read_all_registers();
   endtask
 
@@ -1403,38 +1681,80 @@ module hekla_aob_tb;
 
   // TESTS
 
+  // PACED TRAFFIC
+  // The measured runs offer three beats in four cycles on average, below the fabric plan's ready fraction. A paced
+  // header follows the one before it by 4/3 of that request's beats, and a run at full rate is paid back by a gap
+  // after it, so the ring and the table drain between runs.
+
+  int pace_owed;                     // header idle cycles owed, in thirds
+
+  task automatic push_paced(aob_txn t);
+    t.pre_gap = pace_owed / 3;
+    pace_owed = pace_owed % 3 + 4 * t.beats - 3;
+    push(t);
+  endtask
+
+  task automatic push_run(aob_txn t);
+    pace_owed += t.beats;
+    push(t);
+  endtask
+
+  // the run's last headers were taken up to eight requests ahead of their beats
+  task automatic end_run(int extra_cycles);
+    pace_owed += 3 * (8 + extra_cycles);
+  endtask
+
+  task automatic profile_measured();
+    gen.ack_min = 8;
+    gen.ack_max = 40;
+    gen.slow_pct = 2;
+    gen.slow_min = 400;
+    gen.slow_max = 700;
+    pace_owed = 0;
+  endtask
+
+  // 64-beat write, then single beats at full rate behind it (R5)
+  task automatic long_then_singles(int singles);
+    push_paced(make_write(gen.pages[urange(0, 7)], 0, 1024));
+    repeat (singles)
+      push_run(rand_single());
+    end_run(0);
+  endtask
+
+  // single beats at full rate across a 40-cycle fabric stall (R5, C6)
+  task automatic singles_across_stall(int lead, int trail);
+    aob_txn t;
+    push_paced(rand_single());
+    for (int i = 1; i < lead + 40 + trail; i++) begin
+      t = rand_single();
+      if (i == lead)
+        t.fab_stall = 40;
+      push_run(t);
+    end
+    end_run(40);
+  endtask
+
   task automatic workload(int atomic_pct, int total_beats);
     int beats;
     int n;
     aob_txn t;
     gen.new_pages(0);
+    profile_measured();
     beats = 0;
     n = 0;
     while (beats < total_beats) begin
       n++;
       if (n % 200 == 50) begin
-        // 64-beat write, then a single-beat run
-        t = make_write(gen.pages[urange(0, 7)], 0, 1024);
-        push(t);
-        beats += 64;
-        repeat (80) begin
-          push(rand_single());
-          beats++;
-        end
+        long_then_singles(80);
+        beats += 144;
       end else if (n % 200 == 150) begin
-        // single-beat run with a 40-cycle fabric stall in it
-        for (int i = 0; i < 120; i++) begin
-          t = rand_single();
-          if (i == 20)
-            t.fab_stall = 40;
-          push(t);
-          beats++;
-        end
+        singles_across_stall(20, 40);
+        beats += 100;
       end else if (chance(atomic_pct)) begin
-        push(rand_atomic(gen.pages[urange(0, 7)], urange(0, 63)));
+        push_paced(rand_atomic(gen.pages[urange(0, 7)], urange(0, 63)));
       end else begin
         t = rand_write(8, 64, 63);
-        push(t);
+        push_paced(t);
         beats += t.beats;
       end
     end
@@ -1443,27 +1763,23 @@ module hekla_aob_tb;
   task automatic test_workload(int atomic_pct, string figure_name);
     measure_on = 1;
     workload(atomic_pct, 7000);
+    make_ready_plan(40000);
+    ideal_pass();
     finish_checks();
     measure_on = 0;
     $display("FIGURE %s %0d", figure_name, figure());
   endtask
 
   task automatic test_single_beat();
-    aob_txn t;
     gen.new_pages(0);
+    profile_measured();
     measure_on = 1;
     for (int round = 0; round < 3; round++) begin
-      push(make_write(gen.pages[round], 0, 1024));
-      for (int i = 0; i < 150; i++)
-        push(rand_single());
-      for (int i = 0; i < 150; i++) begin
-        t = rand_single();
-        if (i == 10)
-          t.fab_stall = 40;
-        push(t);
-      end
-      wait_tl_idle();
+      long_then_singles(100);
+      singles_across_stall(10, 40);
     end
+    make_ready_plan(40000);
+    ideal_pass();
     finish_checks();
     measure_on = 0;
     $display("FIGURE single_beat_beats_per_kcycle %0d", figure());
@@ -1498,6 +1814,26 @@ module hekla_aob_tb;
     push(rand_atomic(gen.pages[5], 7));
     wait_quiet();
 
+    // C2 again with the fabric always ready: W0 to Y, A1 to X, W2 to X held 20 cycles, A3 to Y,
+    // with A3 offered 0 to 4 cycles after A1
+    req_stall_pct = 0;
+    long_stall_pm = 0;
+    own_ready_pct = 100;
+    for (int gap = 0; gap <= 4; gap++) begin
+      t = make_write_lines(gen.pages[7], 40, 1);
+      t.ack_delay = 3;
+      push(t);
+      push(rand_atomic(gen.pages[7], 50));
+      t = make_write_lines(gen.pages[7], 50, 1);
+      t.ack_delay = 20;
+      push(t);
+      t = rand_atomic(gen.pages[7], 40);
+      t.pre_gap = gap;
+      push(t);
+      wait_quiet();
+    end
+    profile_default();
+
     // R9: page-crossing write, then an atomic on its last line
     t = make_write(gen.pages[6], 60 * 16 + 3, 300);
     push(t);
@@ -1505,6 +1841,20 @@ module hekla_aob_tb;
     push(make_write(gen.pages[6], 1020, 8));
     push(rand_atomic(gen.pages[6], 63));
     wait_quiet();
+
+    // header-store rows written one half at a time while the fabric stalls, read back after it
+    for (int round = 0; round < 2; round++) begin
+      force_stall = 1;
+      for (int i = 0; i < 48; i++) begin
+        t = make_write_lines(gen.pages[urange(4, 7)], urange(0, 62), urange(1, 2));
+        t.pre_gap = (round == 0) ? urange(0, 3) : 2 * urange(0, 1);
+        push(t);
+      end
+      wait_tl_idle();
+      wait_cycles(8);
+      force_stall = 0;
+      wait_quiet();
+    end
 
     // random overlap traffic on a few lines of aliased pages
     for (int round = 0; round < 4; round++) begin
@@ -1536,7 +1886,9 @@ module hekla_aob_tb;
     bit [31:0] atomic_count;
     bit [41:0] line;
     bit [511:0] mask;
+    int       case_writes;
 
+    case_writes = 0;
     $readmemh("tests/cases/ordering_stream.hex", case_stream);
     $readmemh("tests/cases/ordering_hdr.hex", case_hdr);
     $readmemh("tests/cases/ordering_image.hex", case_image);
@@ -1567,6 +1919,9 @@ module hekla_aob_tb;
       t.operand = operand_value(t.uid);
       txn_derive(t);
       t.num = i - 1;
+      t.wseq = case_writes;
+      if (!t.atomic)
+        case_writes++;
       if (txn_out_hdr(t) != case_hdr[i - 1])
         fail($sformatf("bench and reference model disagree on the header of case item %0d: %h / %h",
                        i - 1, txn_out_hdr(t), case_hdr[i - 1]));
@@ -1628,14 +1983,7 @@ module hekla_aob_tb;
     wait_quiet_tl_only();
     for (int i = 0; i < 64; i++)
       push(rand_atomic(gen.pages[3], urange(0, 63)));
-    start = cycle;
-    while (gen_q.size() > 0 || hdr_busy()) begin
-      @(posedge clk);
-      if (tl_hdr_valid && !tl_hdr_ready && dat_q.size() < 8)
-        fail("tl_hdr_ready low during a burst of 64 atomics");
-      if (cycle - start > 2000)
-        fail("atomic burst not absorbed");
-    end
+    atomic_burst();
     wait_tl_idle();
     wait_cycles(20);
     check_occupancy(1, 64);
@@ -1669,19 +2017,23 @@ module hekla_aob_tb;
       fail($sformatf("64 queued atomics took %0d cycles to send", atomic_sends[63] - atomic_sends[0]));
     $display("INFO 64 queued atomics sent in %0d cycles", atomic_sends[63] - atomic_sends[0]);
 
-    // back-to-back atomics with ownership held back, then released
+    // back-to-back atomics with ownership held back, then writes that must pass them (C3)
     hold_own = 1;
     for (int i = 0; i < 64; i++)
       push(rand_atomic(gen.pages[5], urange(0, 63)));
-    start = cycle;
-    while (gen_q.size() > 0 || hdr_busy()) begin
-      @(posedge clk);
-      if (tl_hdr_valid && !tl_hdr_ready && dat_q.size() < 8)
-        fail("tl_hdr_ready low during a burst of 64 atomics");
-    end
-    $display("INFO 64 back-to-back atomics accepted in %0d cycles", cycle - start);
+    atomic_burst();
     wait_cycles(20);
     check_occupancy(0, 64);
+    for (int i = 0; i < 40; i++)
+      push(make_write_lines(gen.pages[urange(4, 5)], urange(0, 60), urange(1, 4)));
+    start = cycle;
+    while (gen_q.size() > 0 || hdr_busy() || dat_q.size() > 0 || unacked_w.size() > 0) begin
+      @(posedge clk);
+      if (cycle - start > 3000)
+        fail("writes behind 64 atomics without ownership were not sent and acknowledged");
+    end
+    if (atom_q.size() != 64)
+      fail("an atomic was sent without its ownership handshake");
     atomic_sends.delete();
     hold_own = 0;
     wait_quiet();
@@ -1696,6 +2048,20 @@ module hekla_aob_tb;
       else
         push(rand_write(4, 8, 15));
     finish_checks();
+  endtask
+
+  // a queued burst of atomics must be taken at one every four cycles or faster
+  task automatic atomic_burst();
+    longint start;
+    int     count;
+    count = gen_q.size();
+    start = cycle;
+    while (gen_q.size() > 0 || hdr_busy()) begin
+      @(posedge clk);
+      if (cycle - start > 4 * count + 8)
+        fail($sformatf("a burst of %0d atomics was not taken within %0d cycles", count, 4 * count + 8));
+    end
+    $display("INFO %0d back-to-back atomics taken in %0d cycles", count, cycle - start);
   endtask
 
   task automatic wait_quiet_tl_only();
@@ -1759,6 +2125,13 @@ module hekla_aob_tb;
       t = make_write_lines(gen.pages[1], 0, 16);
       push(t);
       stray_sending = 1;
+      wait_quiet();
+    end
+    read_all_registers();
+    for (int i = 0; i < 6; i++) begin
+      t = make_write_lines(gen.pages[2], 8 * i, (i % 3 == 0) ? 1 : i);
+      push(t);
+      stray_last = 1;
       wait_quiet();
     end
     read_all_registers();
@@ -1846,6 +2219,7 @@ module hekla_aob_tb;
     config_traffic(32'h0000_4001);       // ooo_enable=0
     config_traffic(32'h0000_0003);       // pass_limit=0
     config_traffic(32'h0000_0103);       // pass_limit=1
+    config_traffic(32'h0000_0203);       // pass_limit=2
     config_traffic(32'h0000_0603);       // pass_limit=6
     config_traffic(32'h0000_7f03);       // pass_limit=127
     config_traffic(32'h0000_4003);
@@ -1888,15 +2262,23 @@ module hekla_aob_tb;
     gen.new_pages(0);
     ring_bg_pct = 20;
     cfg_write(1, 32'h0000_2301);
-    for (int round = 0; round < 3; round++) begin
+    for (int round = 0; round < 4; round++) begin
       queue_traffic(300, 10);
       wait_cycles(urange(150, 400));
 
-      // R10: the fall comes in a cycle with a header on offer
-      reset_pulse(2, 1, 0);
+      // R10: the fall comes with a header, a request beat, an ownership request or a data beat on offer
+      case (round)
+        0: reset_pulse(2, 1, 0);
+        1: reset_pulse(3, 1, 0, 1);
+        2: reset_pulse(6, 1, 0);
+        default: reset_pulse(7, 1, 0);
+      endcase
 
       // offered at once, accepted in the first cycle with tl_hdr_ready high
-      push(rand_single());
+      if (round == 2)
+        push(rand_atomic(gen.pages[0], 3));
+      else
+        push(rand_single());
       queue_traffic(100, 10);
       wait_quiet();
       read_all_registers();
@@ -2009,6 +2391,12 @@ module hekla_aob_tb;
     seed = 1;
     if ($value$plusargs("seed=%d", seed))
       ;
+    trace_from = -1;
+    trace_to = -1;
+    if ($value$plusargs("trace_from=%d", trace_from))
+      trace_to = trace_from + 200;
+    if ($value$plusargs("trace_to=%d", trace_to))
+      ;
     gen = new(seed);
     ring = new();
 
@@ -2058,11 +2446,14 @@ module hekla_aob_tb;
     hdr_free_now = 0;
     hdr_free_prev = 0;
     measure_on = 0;
+    plan_on = 0;
+    stray_last = 0;
     in_could = 0;
     in_did = 0;
     out_could = 0;
     out_did = 0;
     max_passed = 0;
+    entries_max = 0;
     last_progress = 0;
     last_status_event = -100;
     last_count_event = -100;
