@@ -25,7 +25,7 @@ aliasing can only delay an atomic, and found B0's anti-starvation rule safe as l
        2 is left with W1's older data. After a phase shift, single-beat streams swap every pair, and two-beat ranges, which all
        start on even slots, let the drain jump several at once.
      - The drain passes an older unsent range only when the two are disjoint by tag and line span, and otherwise waits a
-       cycle. Across lines the fabric stop orders writes by the arrival sequence number (integration notes).
+       cycle. Across lines the fabric stop orders writes by the write sequence number (integration notes).
      - Bench run ordering (same-line pairs at every bank-group phase, memory image and per-line order). Murphi model
        aob_messages.
    * - R2

@@ -45,7 +45,7 @@ Writes that overlap leave the block in arrival order. Writes to different lines 
 makes them globally visible in the order of the write sequence number in ``fab_req_hdr`` (bits 119:110).
 
 - The write sequence number counts accepted posted writes only. It is 10 bits and wraps. Two writes that the fabric stop must
-  order are at most 320 writes apart, so a difference modulo 1024 below 512 means later.
+  order are at most 256 writes apart (the largest table), so a difference modulo 1024 below 512 means later.
 - An atomic's header carries in the same field the number of writes accepted before it, so the fabric stop never waits for a
   number that belongs to an atomic. A shared count of writes and atomics was found to hang the port in the message model
   (chapter Models): the stop waited for an atomic's number while that atomic waited for a write behind it.

@@ -406,14 +406,13 @@ Range entries
 
 An entry is held from the header to the acknowledgment, so the table sets how many writes can be in flight, not the beat rate.
 With single-beat writes one range is allocated per cycle, and the table covers an acknowledgment latency of about
-``RANGE_ENTRIES`` cycles less the few entries that slow acknowledgments hold (192 entries cover about 180 cycles, 225 ns).
+``RANGE_ENTRIES`` cycles less the few entries that slow acknowledgments hold (128 entries cover about 115 cycles, 145 ns).
 Longer writes need fewer entries for the same latency. Lowest-free allocation means that a slow acknowledgment holds only its
 own entry.
 
 The table is also the main part of the area. ``RANGE_ENTRIES`` is a top-level parameter, planned at 192 and allowed from 128
 to 256, and the entry id is 8 bits wide. It is set after trial synthesis to bring the block nearest 50,000 cells, which gave
-128 (section Size). At 128 entries single-beat writes cover an acknowledgment latency of about 115 cycles (145 ns).
-
+128 (section Size). 
 Buffers and queues
 ~~~~~~~~~~~~~~~~~~
 
@@ -426,9 +425,9 @@ Buffers and queues
 - The header store's ring of 512 half rows is the SRAM's whole capacity. A header that the drain has not read belongs to a
   range not yet started, and at most ``RANGE_ENTRIES`` + 127 writes (the table and the largest pass limit) can follow it, so
   it is never overwritten.
-- The atomic sequence number and the epoch are 7 bits, twice the queue depth (section Ordering). The arrival sequence number is
-  10 bits. Two requests that the fabric stop must order lie at most 256 + 64 = 320 headers apart (the largest table and the
-  atomic queue), which is less than half of 1024.
+- The atomic sequence number and the epoch are 7 bits, twice the queue depth (section Ordering). The write sequence number is
+  10 bits and counts writes only. Two writes that the fabric stop must order lie at most 256 writes apart (the largest
+  table), which is less than half of 1024.
 - The pass limit defaults to 64 beats, one maximum-size write, so any single younger range can pass once. The field is 7 bits
   wide, up to 127 beats.
 
