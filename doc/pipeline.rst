@@ -19,16 +19,18 @@ Units
    * - Module
      - Contents
    * - ``aob_ingress``
-     - Header decode from the port, header register and decoded range fields, header-ahead queue (8 entries), input register for beats, one hold
+     - Header decode from the port, header register and decoded range fields, header-ahead queue (8 entries) with a staging register in front, input register for beats, one hold
        register per bank group, ring accept pointer and per-group write pointers, ready registers, event flops
    * - ``aob_range_table``
-     - ``RANGE_ENTRIES`` entries of fields behind one clock gate each, valid and waiting-for-acknowledgment bits, head hit
-       bits, completion flags and their two OR stages, lowest-free allocation, acknowledgment register
+     - ``RANGE_ENTRIES`` entries of fields and epoch behind two clock gates each, valid and waiting-for-acknowledgment
+       bits, head hit bits, completion flags and their two OR stages, lowest-free allocation, acknowledgment register,
+       one-hot read select
    * - ``aob_order_check``
      - Next-head and head registers, issue-or-hold decision, ownership output register and skid register, ownership count,
        completion-valid age counter
    * - ``aob_atomic_queue``
-     - 64 slots of line address, op, size and DW offset behind one clock gate each, the 128x64 and 64x256, ring pointers
+     - 64 slots of line address, op, size and DW offset behind one clock gate each, a fetch mux and a send mux, the
+       128x64 and 64x256, ring pointers, operand-ready flag
    * - ``aob_header_store``
      - The 256x64 ring of 512 half rows, four pending records, a copy of the last even half, a four-entry prefetch buffer
        that moves down on each pop
@@ -38,7 +40,7 @@ Units
      - Field stage, window of four ranges, pass count, current range, read metadata register, three-entry output buffer,
        captured atomic address
    * - ``hekla_aob``
-     - Reset synchronizers, ``aob_cfg``, port enable gates on valid and ready outputs
+     - Reset synchronizers, ``aob_cfg``, port enable gates on valid and ready outputs, ingress event register
 
 Where the fields are kept
 -------------------------
@@ -65,15 +67,27 @@ Where the fields are kept
      - Bits 255:0 of the operand beat as received
 
 The header store carries the entry id, so it is also the arrival-order queue of write entries, and first_be and last_be
-move to the table flops. The drain reads its entry's fields through the table read mux into its field stage register. A
+move to the table flops. The drain reads its entry's fields through the table read mux into its field stage register.
+The mux select is a one-hot register per entry, loaded from the entry id that the header store's prefetch buffer will
+hold at its head in the next cycle, so each select bit drives only its own entry's gates. A
 write that finds nothing waiting on the SRAM path skips the store and goes from the ingress header register straight into
 the field stage with the fields that ingress decoded, which keeps the header-to-start latency. Page bits 11:0 follow from
 the tag.
 
+The beat framing of a header (last beat, last stored beat) likewise passes a staging register before its place in the
+header-ahead queue, and a beat in the cycle after its header reads the staging register.
+
+The entry fields are loaded one cycle after the valid bit and epoch, so the port decode drives only the header register
+and not the whole table. No check needs them sooner. A write is earlier only than atomics accepted after it, and such an
+atomic is compared in cycle 3 at the soonest (see below). For an atomic already queued the epoch test fails, and the
+completion check reads only valid bits and epochs.
+
 We chose this split to keep the table small. Only the epoch is left out of the read mux, because the drain forms the
 write sequence number itself: records reach it in arrival order, so it counts them (``fab_req_hdr`` bits 119:110). The
 truncated last_be of a page-crossing write, the beat count and the length are formed on the way into the field stage, so
-the header decode at the port forms only the tag, the line span and the error bit.
+the header decode at the port forms only the tag, the line span and the error bit. For the end line the low four bits of
+address and length are added first, and their carry (0, 1 or 2 after the -1) selects one of three line sums formed
+beside them.
 
 The 128x64 holds one row per atomic, not two. With op, size and DW offset in the slot flops the rest fits in 61 bits, and
 one row write per header is what lets the queue take atomics at one per cycle for a burst of 64. The upper 64 rows are
@@ -89,11 +103,12 @@ A posted write
    * - Cycle
      - Registers and actions
    * - 0
-     - ``tl_hdr_data`` is decoded (tag, end line with its page clamp, error bit). The allocated entry is loaded through its
-       clock gate at the edge. Every other field is loaded as received.
+     - ``tl_hdr_data`` is decoded (tag, end line with its page clamp, error bit) into the header register. The allocated
+       entry's valid bit and epoch are loaded at the edge.
    * - 1
-     - The entry is valid and takes part in every order check from this cycle. The header register drives the 32-bit record
-       and the registered fields, and the event flops pulse ``event_write`` (and ``event_page_err``). With nothing on the
+     - The entry is valid and takes part in every order check from this cycle. Its fields are loaded from the header
+       register through their own clock gate at the end of the cycle. The header register drives the 32-bit record and
+       the registered fields, and the event flops pulse ``event_write`` (and ``event_page_err``). With nothing on the
        SRAM path the drain's field stage takes the record directly, otherwise the record goes into the header store.
    * - 2
      - The field stage fills the next free window position. The start slot is the running fill slot and the sequence
@@ -120,7 +135,8 @@ Slot s is row s/2 of group s mod 2. Ingress writes slots in order and the drain 
 while both stream their phase stays fixed. The drain always reads first. When its read takes the group of the beat in the
 input register, the beat moves to that group's hold register and is written in the next cycle, when the drain reads the
 other group. This delays the write stream by one cycle and flips its phase for good, so a collision costs no cycle on
-either port.
+either port. A full hold register always writes before the input register, so its valid bit alone selects the write
+row and data, and the drain's read decision only enables the write.
 
 A hold register that still holds a beat when the next beat of its group arrives is urgent: it takes its group in that
 cycle and the drain waits one cycle (or starts a younger range in the other group, see below). Every beat therefore
@@ -128,8 +144,10 @@ leaves the input register in the cycle after its handshake, and ``tl_dat_ready``
 slot. The ring is freed from the start slot of the oldest range not completely read, so a passing range keeps its slots
 until the ranges it passed are read.
 
-A slot is readable when it has been assigned (``accept_slot``) and its group's write pointer has passed it. At most two
-slots of a group wait in ingress, which keeps the check to a four-slot distance.
+A slot is readable when its group's write pointer has passed it, which is the sign of one ten-bit difference. The drain
+asks only about slots of the ranges in its window and the current range, at most 320 slots past the ring tail, and a
+write pointer is at most 512 slots past the tail, so the difference never wraps. The assertion ``range_read_available``
+checks every read against the longer form with ``accept_slot``.
 
 Drain choice and the pass limit
 -------------------------------
@@ -148,8 +166,16 @@ position j > 0, and that start marks every older window entry as passed. When th
 it is not marked, no started range is younger than the new oldest one, and the count returns to 0. In between the count
 may still hold ranges that are older than the new oldest one, so it is conservative, never low.
 
+The limit test of each place is a register (``pass_fit_q``). Its candidates for the next cycle are formed from the
+pass count and the filled window, one for each way the start can shift the window, and the start only selects among
+them. After a passing start the test is 0 for one cycle, so two passing starts are never in consecutive cycles. A
+passing range of more than one beat is still being read in that cycle anyway, so only single-beat passes can lose a
+cycle, and the new pass count stays out of the sum.
+
 The fill goes into the place behind the current entries before the start is applied, so its position comes from
-registers, and a start only selects between each place and the one above it.
+registers, and a start only selects between each place and the one above it. Each window entry carries its second slot,
+its last slot less one and its beat count less one, formed at the fill, so a start loads the current range without an
+adder.
 
 A range is sent as consecutive beats. Once started, the drain reads one slot per cycle while the slot is readable, its
 group is not urgent and the output buffer has room.
@@ -174,8 +200,8 @@ A disjoint atomic
      - Handshake. The slot at the queue tail is loaded through its clock gate with the line address, op, size and DW
        offset. The table is not touched.
    * - 1
-     - The header register writes the atomic's row of the 128x64. The shared slot mux reads the slot, the tag is folded,
-       and the next-head register is loaded at the end of the cycle.
+     - The header register writes the atomic's row of the 128x64. The fetch mux, selected by the fetch pointer register,
+       reads the slot, the tag is folded, and the next-head register is loaded at the end of the cycle.
    * - 2
      - Every entry compares its tag and line span with the next head and tests "earlier" on its epoch. The head register is
        empty, so the head advances and the hit bits of all entries are loaded at the end of the cycle.
@@ -212,14 +238,15 @@ queued atomic.
 
 The drain sends the oldest atomic at a request boundary when:
 
-- its line address, op, size and DW offset have been captured through the shared slot mux (the capture takes the mux only
-  when the next-head register is full or nothing is left to fetch),
+- its line address, op, size and DW offset have been captured through the send mux, which is selected by ``send_seq``
+  and captures in the cycle after the slot is loaded or after the previous send,
 - its ownership handshake has taken place,
 - its operand has been written,
 - completion-valid is set and the OR is 0,
 - neither the 128x64 nor the 64x256 is written by ingress in this cycle, and the output buffer has room.
 
-Both SRAMs are read in that cycle, and the request is formed from the read data in the next one. The age counter restarts
+The ownership and operand conditions are flags registered from the next values of their counts, so the decision reads
+flops only. Both SRAMs are read in that cycle, and the request is formed from the read data in the next one. The age counter restarts
 with the send, so back-to-back atomics leave every four cycles. The slot is freed by the send.
 
 Header store
@@ -253,6 +280,14 @@ clock gates (entry fields, slot fields, hold registers, output buffer entries) h
 valid bit. An acknowledgment in the cycle of its range's last beat is stray, because the waiting bit is set only at the
 end of that cycle. An acknowledgment that repeats the id freed in the previous cycle is masked, because the waiting bit of
 that entry is cleared only at the end of the current cycle.
+
+When ``rst_n`` falls, the port enable closes the ready outputs at once, but the ready registers inside hold until the
+synchronized reset arrives two edges later. A header or beat offered in that gap can be taken inside without a handshake
+at the port. Its entry or slot is cleared by the reset, but its event would still reach the counters, which
+``rst_n`` does not reset. The ingress events (write, atomic, page error, header error, framing error) therefore pass one
+more register in ``hekla_aob`` and are counted only while ``data_rst_n`` is high. In that cycle ``data_rst_n`` is
+``rst_n`` as sampled at the event's handshake edge, so a handshake that the port enable blocked is never counted. The
+counters see every event one cycle later than the event flops.
 
 Assertions
 ----------

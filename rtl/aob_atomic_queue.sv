@@ -21,7 +21,6 @@ module aob_atomic_queue (
   output logic [41:0]  fetch_line_address,
   output logic [6:0]   fetch_seq,
   input  logic         fetch_take,
-  input  logic         next_valid,
 
   output logic         send_capture,
   output logic [41:0]  send_line_address,
@@ -54,9 +53,12 @@ module aob_atomic_queue (
 
   logic [6:0] tail_next;
   logic [6:0] send_next;
+  logic [6:0] operand_next;
+  logic       operand_ready_q;  // an operand is written for the oldest unsent atomic
 
   assign tail_next = tail_q + 7'(load_valid);
   assign send_next = send_q + 7'(send_issue);
+  assign operand_next = operand_q + 7'(operand_write_valid);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -64,12 +66,14 @@ module aob_atomic_queue (
       fetch_q <= '0;
       send_q <= '0;
       operand_q <= '0;
+      operand_ready_q <= 1'b0;
       occupancy <= '0;
     end else begin
       tail_q <= tail_next;
       fetch_q <= fetch_q + 7'(fetch_take);
       send_q <= send_next;
-      operand_q <= operand_q + 7'(operand_write_valid);
+      operand_q <= operand_next;
+      operand_ready_q <= operand_next != send_next;
       occupancy <= tail_next - send_next;
     end
   end
@@ -104,28 +108,25 @@ module aob_atomic_queue (
     assign slot_fields[slot] = fields_q;
   end
 
-  logic send_pending;
-
-  // SHARED READ MUX
-  // The next-head fetch and the send address share one mux. The send takes it only while the fetch has nothing to load
-  // or the next head is already full, so a lone atomic still reaches the next head in the cycle after its header.
-  logic [5:0]   mux_slot;
-  slot_fields_t mux_fields;
+  // READ MUXES
+  // The next-head fetch and the send capture have a mux each, selected straight from their pointer registers, so
+  // neither waits for the other and no select passes through logic.
+  logic         send_pending;
+  slot_fields_t send_fields;
 
   assign send_pending = send_q != tail_q;
-  assign send_capture = send_pending & ~send_captured & ((fetch_q == tail_q) | next_valid);
-  assign fetch_valid = (fetch_q != tail_q) & ~send_capture;
-  assign mux_slot = send_capture ? send_q[5:0] : fetch_q[5:0];
-  assign mux_fields = slot_fields[mux_slot];
+  assign send_capture = send_pending & ~send_captured;
+  assign fetch_valid = fetch_q != tail_q;
+  assign send_fields = slot_fields[send_q[5:0]];
 
-  assign fetch_line_address = mux_fields.line_address;
+  assign fetch_line_address = slot_fields[fetch_q[5:0]].line_address;
   assign fetch_seq = fetch_q;
-  assign send_line_address = mux_fields.line_address;
-  assign send_op = mux_fields.op;
-  assign send_size = mux_fields.size;
-  assign send_dw = mux_fields.dw;
+  assign send_line_address = send_fields.line_address;
+  assign send_op = send_fields.op;
+  assign send_size = send_fields.size;
+  assign send_dw = send_fields.dw;
   assign send_seq = send_q;
-  assign operand_ready = operand_q != send_q;
+  assign operand_ready = operand_ready_q;
 
   // SRAMS
   // Ingress writes have priority. The drain sends only in a cycle that has none.

@@ -23,7 +23,7 @@ module aob_data_buffer (
 
     assign group_read = read_enable & (read_group == 1'(group));
     assign group_ce = group_read | write_enable[group];
-    assign group_addr = write_enable[group] ? write_row[group] : read_row;
+    assign group_addr = group_read ? read_row : write_row[group];
 
     for (genvar bank = 0; bank < 4; bank++) begin : g_bank
       aob_sram_256x128 u_bank (

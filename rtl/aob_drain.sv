@@ -19,7 +19,6 @@ module aob_drain
   input  logic [31:0]        record_data,
   output logic               record_pop,
 
-  output logic [7:0]         read_id,
   input  range_fields_t      read_fields,
   output logic               sent_valid,
   output logic [7:0]         sent_id,
@@ -79,7 +78,11 @@ module aob_drain
     logic [9:0]  len;
     logic [9:0]  start_slot;
     logic [9:0]  last_slot;
+    logic [9:0]  second_slot;  // start slot plus one
+    logic [9:0]  penult_slot;  // last slot less one
     logic [6:0]  stored;
+    logic [5:0]  span;         // stored beats less one
+    logic        single;
     logic        passed;  // a started range is younger than this one
   } window_t;
 
@@ -92,7 +95,14 @@ module aob_drain
     logic [7:0]   id;
   } request_t;
 
-  function automatic logic available(input logic [9:0] accept, input logic [1:0][9:0] written, input logic [9:0] slot);
+  // Both groups are compared in parallel and the slot's own group is picked last.
+  function automatic logic available(input logic [1:0][9:0] written, input logic [9:0] slot);
+    return slot[0] ? slot_readable(written[1], slot) : slot_readable(written[0], slot);
+  endfunction
+
+  // Reference form with the accept pointer, for the read check only
+  function automatic logic assigned_and_written(input logic [9:0] accept, input logic [1:0][9:0] written,
+                                                input logic [9:0] slot);
     return slot_assigned(accept, slot) & slot_written(written[slot[0]], slot);
   endfunction
 
@@ -169,7 +179,7 @@ module aob_drain
   // CONTINUE THE CURRENT RANGE
   logic continue_go;
 
-  assign continue_go = active_q & available(accept_slot, written_slot, current_slot_q) & ~urgent[current_slot_q[0]] & room;
+  assign continue_go = active_q & available(written_slot, current_slot_q) & ~urgent[current_slot_q[0]] & room;
 
   // ATOMIC SEND
   logic atomic_go;
@@ -181,6 +191,7 @@ module aob_drain
   // The oldest range goes first. A younger complete range may pass it only when the oldest range's bank group is
   // taken by ingress, the younger one overlaps no range it passes, and its beats fit within the pass limit.
   logic [7:0] pass_count_q;
+  logic [3:0] pass_fit_q;  // the pass count plus the place's beats are within the limit
   logic [3:0] start_ok;
   logic [3:0] complete;
   logic [3:0] overlap_older;
@@ -189,20 +200,20 @@ module aob_drain
 
   always_comb begin
     for (int position = 0; position < 4; position++) begin
-      complete[position] = available(accept_slot, written_slot, window_q[position].last_slot) &
-                           ((window_q[position].stored == 7'd1) |
-                            available(accept_slot, written_slot, window_q[position].last_slot - 10'd1));
+      complete[position] = available(written_slot, window_q[position].last_slot) &
+                           (window_q[position].single |
+                            available(written_slot, window_q[position].penult_slot));
       overlap_older[position] = 1'b0;
       for (int older = 0; older < position; older++) begin
         overlap_older[position] = overlap_older[position] | overlap(window_q[older], window_q[position]);
       end
     end
-    start_ok[0] = window_valid_q[0] & available(accept_slot, written_slot, window_q[0].start_slot) &
+    start_ok[0] = window_valid_q[0] & available(written_slot, window_q[0].start_slot) &
                   ~urgent[window_q[0].start_slot[0]];
     for (int position = 1; position < 4; position++) begin
       start_ok[position] = ooo_enable & window_valid_q[position] & complete[position] &
                            ~urgent[window_q[position].start_slot[0]] & ~overlap_older[position] &
-                           ((pass_count_q + 8'(window_q[position].stored)) <= 8'(pass_limit));
+                           pass_fit_q[position];
     end
   end
 
@@ -235,7 +246,7 @@ module aob_drain
       active_q <= 1'b0;
       from_oldest_q <= 1'b0;
     end else if (start_go) begin
-      active_q <= picked.stored != 7'd1;
+      active_q <= ~picked.single;
       from_oldest_q <= pick == 2'd0;
     end else if (continue_go) begin
       active_q <= remaining_q != 7'd1;
@@ -244,8 +255,8 @@ module aob_drain
 
   always_ff @(posedge clk) begin
     if (start_go) begin
-      current_slot_q <= picked.start_slot + 10'd1;
-      remaining_q <= picked.stored - 7'd1;
+      current_slot_q <= picked.second_slot;
+      remaining_q <= 7'(picked.span);
       current_id_q <= picked.id;
       current_end_dw_q <= picked.end_dw;
       current_last_be_q <= picked.last_be;
@@ -278,7 +289,6 @@ module aob_drain
   assign direct_take = push_valid & path_empty & stage_free;
   assign record_pop = record_valid & stage_free;
   assign stage_load = direct_take | record_pop;
-  assign read_id = record_data[31:24];
 
   assign load_record = direct_take ? push_data : record_data;
 
@@ -340,7 +350,11 @@ module aob_drain
     fill_entry.len = stage_len_q;
     fill_entry.start_slot = fill_slot_q;
     fill_entry.last_slot = fill_slot_q + 10'(stage_span_q);
+    fill_entry.second_slot = fill_slot_q + 10'd1;
+    fill_entry.penult_slot = fill_slot_q + 10'(stage_span_q) - 10'd1;
     fill_entry.stored = fill_stored;
+    fill_entry.span = stage_span_q;
+    fill_entry.single = stage_span_q == 6'd0;
     fill_entry.passed = 1'b0;
   end
 
@@ -391,6 +405,43 @@ module aob_drain
     end else if (start_go && !(window_valid_q[1] && window_q[1].passed)) begin
       pass_count_next = '0;
     end
+  end
+
+  // PASS FIT
+  // The limit test of each place is registered from the next window and pass count. The candidates are formed from
+  // registers and the start only selects among them. After a passing start the test is 0 for one cycle, which is
+  // conservative and keeps the new pass count out of the sum.
+  logic [6:0] pass_limit_q;  // the limit that pass_fit_q was formed with
+  logic [4:0] fit_kept;
+  logic [4:0] fit_cleared;
+  logic [3:0] pass_fit_next;
+
+  always_comb begin
+    for (int position = 0; position < 5; position++) begin
+      fit_kept[position] = valid_filled[position] &
+                           ((pass_count_q + 8'(window_filled[position].stored)) <= 8'(pass_limit));
+      fit_cleared[position] = valid_filled[position] & (window_filled[position].stored <= pass_limit);
+    end
+    for (int position = 0; position < 4; position++) begin
+      if (!start_go) begin
+        pass_fit_next[position] = fit_kept[position];
+      end else if (pick != 2'd0) begin
+        pass_fit_next[position] = 1'b0;
+      end else if (!(window_valid_q[1] && window_q[1].passed)) begin
+        pass_fit_next[position] = fit_cleared[position + 1];
+      end else begin
+        pass_fit_next[position] = fit_kept[position + 1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pass_fit_q <= '0;
+    end else begin
+      pass_fit_q <= pass_fit_next;
+    end
+    pass_limit_q <= pass_limit;
   end
 
   always_ff @(posedge clk) begin
@@ -446,14 +497,11 @@ module aob_drain
     end
   end
 
+  // Loaded in every cycle and used only in the cycle after a read or send. The source is chosen by active_q and
+  // atomic_go, which are early, rather than by the start decision: a start and a send both need active_q low, and
+  // a continued range keeps the header of its start.
   always_ff @(posedge clk) begin
-    if (start_go) begin
-      meta_atomic_q <= 1'b0;
-      meta_last_q <= picked.stored == 7'd1;
-      meta_be_q <= beat_enables(1'b1, picked.stored == 7'd1, picked.start_dw, picked.end_dw, picked.first_be, picked.last_be);
-      meta_id_q <= picked.id;
-      meta_hdr_q <= write_header(picked, port_id);
-    end else if (continue_go) begin
+    if (active_q) begin
       meta_atomic_q <= 1'b0;
       meta_last_q <= remaining_q == 7'd1;
       meta_be_q <= beat_enables(1'b0, remaining_q == 7'd1, 4'd0, current_end_dw_q, 4'h0, current_last_be_q);
@@ -464,6 +512,12 @@ module aob_drain
       meta_id_q <= {2'd0, send_seq[5:0]};
       meta_hdr_q <= {5'd0, port_id, 10'd0, 2'd0, send_seq[5:0], 52'd0, atomic_address_q, atomic_dw_q, atomic_size_q,
                      atomic_op_q};
+    end else begin
+      meta_atomic_q <= 1'b0;
+      meta_last_q <= picked.single;
+      meta_be_q <= beat_enables(1'b1, picked.single, picked.start_dw, picked.end_dw, picked.first_be, picked.last_be);
+      meta_id_q <= picked.id;
+      meta_hdr_q <= write_header(picked, port_id);
     end
   end
 
@@ -563,13 +617,15 @@ module aob_drain
 
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      pass_within_limit: assert (!((start_go && pick != 2'd0)) || (ooo_enable && (pass_count_next <= 8'(pass_limit))));
+      pass_within_limit: assert (!((start_go && pick != 2'd0)) || (ooo_enable && (pass_count_next <= 8'(pass_limit_q))));
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      range_read_available: assert (!(continue_go) || (available(accept_slot, written_slot, current_slot_q)));
+      range_read_available: assert (!(read_enable) ||
+                                    assigned_and_written(accept_slot, written_slot,
+                                                         start_go ? picked.start_slot : current_slot_q));
     end
   end
 

@@ -10,6 +10,7 @@ module aob_header_store (
 
   output logic        head_valid,
   output logic [31:0] head_data,
+  output logic [7:0]  head_next_id,  // entry id of the head in the next cycle
   input  logic        pop
 );
 
@@ -102,6 +103,7 @@ module aob_header_store (
 
   assign head_valid = prefetch_count_q != 3'd0;
   assign head_data = prefetch_q[0];
+  assign head_next_id = prefetch_next[0][31:24];
 
   always_ff @(posedge clk) begin
     for (int entry = 0; entry < 4; entry++) begin

@@ -15,7 +15,6 @@ module aob_ingress
   input  logic                 tl_dat_last,
 
   output logic                 table_load,
-  output range_fields_t        table_fields,
   output logic [6:0]           table_epoch,
   input  logic [7:0]           table_alloc_id,
   input  logic                 table_ready_next,
@@ -52,38 +51,51 @@ module aob_ingress
 );
 
   // HEADER DECODE
-  // Decoded straight from the port, because the write is loaded into its entry at the handshake edge. Only the tag,
-  // the line span and the error bit are formed on this path; everything else is loaded as received.
+  // Decoded straight from the port into the header register, the header-ahead queue and the atomic slot, which all
+  // load at the handshake edge. Only the tag, the line span and the error bit are formed on this path.
   logic [1:0]  op;
   logic [1:0]  size;
   logic [45:0] dw_address;
-  logic [9:0]  length_less_one;
-  logic [10:0] end_index;
+  logic [10:0] length;
+  logic [5:0]  low_total;
+  logic [6:0]  end_high;
   logic        is_atomic;
   logic        crossing;
   logic [5:0]  end_line;
   logic [3:0]  end_dw;
-  logic [10:0] line_offset;
   logic [6:0]  last_beat;
   logic [6:0]  last_stored;
   logic        size_error;
   logic        align_error;
   logic        reserved_error;
   logic        hdr_error;
+  range_fields_t table_fields;
 
   assign op = tl_hdr_data[1:0];
   assign size = tl_hdr_data[3:2];
   assign dw_address = tl_hdr_data[49:4];
   assign is_atomic = op != 2'd0;
 
-  // A length of 0 means 1024 DWs, which the ten-bit decrement gives as 1023.
-  assign length_less_one = tl_hdr_data[59:50] - 10'd1;
-  assign end_index = {1'b0, dw_address[9:0]} + {1'b0, length_less_one};
-  assign crossing = end_index[10];
-  assign end_line = crossing ? 6'd63 : end_index[9:4];
-  assign end_dw = crossing ? 4'd15 : end_index[3:0];
-  assign line_offset = {7'd0, dw_address[3:0]} + {1'b0, length_less_one};
-  assign last_beat = line_offset[10:4];
+  // END LINE AND BEAT COUNT
+  // The span ends at dw_address + length - 1. The low four bits are added first and give a carry of 0, 1 or 2 into
+  // the line bits (after the -1), so the three possible line sums are formed beside them and the carry only selects.
+  // A length of 0 means 1024 DWs.
+  logic [6:0] end_high_choice [3];
+  logic [6:0] beat_choice [3];
+
+  assign length = {tl_hdr_data[59:50] == 10'd0, tl_hdr_data[59:50]};
+  assign low_total = 6'(dw_address[3:0]) + 6'(length[3:0]) + 6'd15;
+
+  for (genvar carry = 0; carry < 3; carry++) begin : g_carry
+    assign end_high_choice[carry] = 7'(dw_address[9:4]) + length[10:4] + 7'(carry) - 7'd1;
+    assign beat_choice[carry] = length[10:4] + 7'(carry) - 7'd1;
+  end
+
+  assign end_high = end_high_choice[low_total[5:4]];
+  assign crossing = end_high[6];
+  assign end_line = crossing ? 6'd63 : end_high[5:0];
+  assign end_dw = crossing ? 4'd15 : low_total[3:0];
+  assign last_beat = beat_choice[low_total[5:4]];
   assign last_stored = crossing ? {1'b0, ~dw_address[9:4]} : last_beat;
 
   assign reserved_error = |tl_hdr_data[127:100];
@@ -203,9 +215,25 @@ module aob_ingress
   logic       ahead_pop;
   logic [3:0] ahead_count_next;
 
+  // The decoded frame goes into one staging register at the handshake and into its queue place one edge later, so the
+  // port decode drives a single register. A beat in the cycle after its header reads the staging register instead.
+  frame_t     staged_frame_q;
+  logic       staged_valid_q;
+  logic [2:0] staged_place_q;
+
   always_ff @(posedge clk) begin
-    if (hdr_fire) begin
-      ahead_q[ahead_tail_q] <= '{atomic: is_atomic, last_beat: last_beat, last_stored: last_stored};
+    staged_frame_q <= '{atomic: is_atomic, last_beat: last_beat, last_stored: last_stored};
+    staged_place_q <= ahead_tail_q;
+    if (staged_valid_q) begin
+      ahead_q[staged_place_q] <= staged_frame_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      staged_valid_q <= 1'b0;
+    end else begin
+      staged_valid_q <= hdr_fire;
     end
   end
 
@@ -226,11 +254,25 @@ module aob_ingress
   // READY
   // Registers: the header side from the table and this queue, the atomic queue apart, the data side from ring space.
   logic [9:0] accept_slot_next;
-  logic [9:0] ring_used_next;
+  logic [9:0] ring_used;
+  logic       beat_stored;
   logic       ring_full_next;
 
-  assign ring_used_next = accept_slot_next - ring_tail;
-  assign ring_full_next = ring_used_next == 10'd512;
+  // Both outcomes of this cycle's handshakes are formed in parallel, so the late port inputs only select.
+  logic ahead_space_next;
+
+  assign ring_used = accept_slot - ring_tail;
+  assign ring_full_next = beat_stored ? (ring_used == 10'd511) : (ring_used == 10'd512);
+
+  always_comb begin
+    if (hdr_fire && !ahead_pop) begin
+      ahead_space_next = ahead_count_q < 4'(AHEAD_DEPTH - 1);
+    end else if (ahead_pop && !hdr_fire) begin
+      ahead_space_next = 1'b1;
+    end else begin
+      ahead_space_next = ahead_count_q < 4'(AHEAD_DEPTH);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -238,7 +280,7 @@ module aob_ingress
       atomic_full_q <= 1'b0;
       tl_dat_ready <= 1'b0;
     end else begin
-      ready_q <= table_ready_next & (ahead_count_next < 4'(AHEAD_DEPTH));
+      ready_q <= table_ready_next & ahead_space_next;
       atomic_full_q <= ~atomic_ready_next;
       tl_dat_ready <= ~ring_full_next;
     end
@@ -249,17 +291,16 @@ module aob_ingress
   logic [6:0] beat_index_q;
   logic       dat_fire;
   logic       expected_last;
-  logic       beat_stored;
   logic       beat_operand;
 
-  assign frame = ahead_q[ahead_head_q];
+  assign frame = (staged_valid_q && staged_place_q == ahead_head_q) ? staged_frame_q : ahead_q[ahead_head_q];
   assign dat_fire = tl_dat_valid & tl_dat_ready & (ahead_count_q != 4'd0);
   assign expected_last = frame.atomic | (beat_index_q == frame.last_beat);
   assign beat_stored = dat_fire & ~frame.atomic & (beat_index_q <= frame.last_stored);
   assign beat_operand = dat_fire & frame.atomic;
   assign ahead_pop = dat_fire & expected_last;
   assign frame_error = dat_fire & (tl_dat_last != expected_last);
-  assign accept_slot_next = accept_slot + 10'(beat_stored);
+  assign accept_slot_next = beat_stored ? accept_slot + 10'd1 : accept_slot;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -320,8 +361,10 @@ module aob_ingress
     assign direct_write[group] = input_group[group] & ~hold_valid_q[group] & ~drain_read[group];
     assign to_hold[group] = input_group[group] & ~direct_write[group];
     assign bank_write[group] = hold_write[group] | direct_write[group];
-    assign bank_write_row[group] = hold_write[group] ? hold_row_q : input_slot_q[8:1];
-    assign bank_write_data[group] = hold_write[group] ? hold_data_q : input_data_q;
+    // A full hold register always writes first, so its valid bit alone picks the write source and the drain's read
+    // decision stays off the 512-bit select.
+    assign bank_write_row[group] = hold_valid_q[group] ? hold_row_q : input_slot_q[8:1];
+    assign bank_write_data[group] = hold_valid_q[group] ? hold_data_q : input_data_q;
 
     aob_clock_gate u_hold_gate (
       .clk         (clk),

@@ -9,7 +9,6 @@ module aob_order_check
   input  logic [41:0] fetch_line_address,
   input  logic [6:0]  fetch_seq,
   output logic        fetch_take,
-  output logic        next_valid,
 
   output logic [11:0] next_tag,
   output logic [5:0]  next_line,
@@ -45,6 +44,7 @@ module aob_order_check
   logic [41:0] own_skid_address_q;
   logic [5:0]  own_skid_id_q;
   logic [6:0]  owned_seq_q;
+  logic [6:0]  owned_seq_next;
 
   // ISSUE OR HOLD
   // The skid register is the only back-pressure term, so the decision reads no port.
@@ -55,8 +55,8 @@ module aob_order_check
   assign head_advance = next_valid_q & (~head_valid_q | issue);
   assign fetch_take = fetch_valid & (~next_valid_q | head_advance);
   assign own_pop = fab_own_valid & fab_own_ready;
+  assign owned_seq_next = owned_seq_q + 7'(own_pop);
 
-  assign next_valid = next_valid_q;
   assign next_tag = next_tag_q;
   assign next_line = next_address_q[5:0];
   assign next_seq = next_seq_q;
@@ -71,8 +71,10 @@ module aob_order_check
     end
   end
 
+  // The next head's fields load whenever its place is free, whether or not a fetch is valid, because next_valid_q
+  // qualifies them and the enable then skips the fetch compare.
   always_ff @(posedge clk) begin
-    if (fetch_take) begin
+    if (!next_valid_q || head_advance) begin
       next_address_q <= fetch_line_address;
       next_tag_q <= page_tag(fetch_line_address[41:6]);
       next_seq_q <= fetch_seq;
@@ -96,9 +98,7 @@ module aob_order_check
       end else begin
         own_skid_valid_q <= own_skid_valid_q | issue;
       end
-      if (own_pop) begin
-        owned_seq_q <= owned_seq_q + 7'd1;
-      end
+      owned_seq_q <= owned_seq_next;
     end
   end
 
@@ -118,7 +118,18 @@ module aob_order_check
     end
   end
 
-  assign send_owned = owned_seq_q != send_seq;
+  // Registered from the next values of both counts, so the send decision reads a flop instead of a compare.
+  logic       send_owned_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      send_owned_q <= 1'b0;
+    end else begin
+      send_owned_q <= owned_seq_next != 7'(send_seq + 7'(send_done));
+    end
+  end
+
+  assign send_owned = send_owned_q;
 
   // COMPLETION VALID
   // Cleared when the oldest incomplete atomic changes, set once the OR for the new one has passed flags and both OR stages.

@@ -49,4 +49,13 @@ package aob_pkg;
     return |distance[9:2];
   endfunction
 
+  // A slot is readable once its group's write pointer has passed it. The drain asks only about slots from the ring
+  // tail to at most 320 slots past it, and the pointer is never more than 512 slots past the tail, so the sign of one
+  // ten-bit difference decides (written_slot - 1 - slot, formed as written_slot + ~slot).
+  function automatic logic slot_readable(input logic [9:0] written_slot, input logic [9:0] slot);
+    logic [9:0] distance;
+    distance = written_slot + ~slot;
+    return ~distance[9];
+  endfunction
+
 endpackage

@@ -9,7 +9,7 @@ module aob_range_table
   input  logic          scan_en,
 
   input  logic          load_valid,
-  input  range_fields_t load_fields,
+  input  range_fields_t late_fields,  // fields of the write loaded in the previous cycle
   input  logic [6:0]    load_epoch,
   output logic [7:0]    alloc_id,
   output logic          alloc_ready_next,
@@ -24,7 +24,7 @@ module aob_range_table
   input  logic [6:0]    oldest_seq,
   output logic          earlier_pending,
 
-  input  logic [7:0]    read_id,
+  input  logic [7:0]    read_id_next,
   output range_fields_t read_fields,
 
   input  logic          sent_valid,
@@ -113,9 +113,23 @@ module aob_range_table
   logic [7:0]    ack_id_q;
 
   // ENTRY FIELDS
-  // Each entry has its own clock gate, opened by its bit of the one-hot allocation.
+  // Each entry has its own clock gates, opened by its bit of the one-hot allocation. The valid bit and epoch load at
+  // the header handshake (cycle 0), the fields one cycle later from the ingress header register, so the port decode
+  // does not have to reach the whole table. Only an atomic accepted after the write sees it as earlier, and its
+  // compare is in cycle 3 at the soonest; the drain reads the fields later still, through the header store.
+  entry_vector_t fields_load_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fields_load_q <= '0;
+    end else begin
+      fields_load_q <= load_valid ? alloc_vector : '0;
+    end
+  end
+
   for (genvar entry = 0; entry < RANGE_ENTRIES; entry++) begin : g_entry
     logic          entry_clk;
+    logic          fields_clk;
     range_fields_t fields_q;
     logic [6:0]    epoch_q;
     logic          line_in_span;
@@ -128,9 +142,19 @@ module aob_range_table
       .gated_clk   (entry_clk)
     );
 
+    aob_clock_gate u_fields_gate (
+      .clk         (clk),
+      .enable      (fields_load_q[entry]),
+      .test_enable (scan_en),
+      .gated_clk   (fields_clk)
+    );
+
     always_ff @(posedge entry_clk) begin
-      fields_q <= load_fields;
       epoch_q <= load_epoch;
+    end
+
+    always_ff @(posedge fields_clk) begin
+      fields_q <= late_fields;
     end
 
     assign entry_fields[entry] = fields_q;
@@ -228,6 +252,13 @@ module aob_range_table
   assign alloc_id = encode(alloc_vector);
 
   // VALID AND ACKNOWLEDGMENT STATE
+  // A registered hit frees exactly one entry, so it stands for the OR of free_now in the occupancy count.
+  logic [8:0] occupancy_up;
+  logic [8:0] occupancy_down;
+
+  assign occupancy_up = occupancy + 9'd1;
+  assign occupancy_down = occupancy - 9'd1;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       valid_q <= '0;
@@ -236,7 +267,11 @@ module aob_range_table
     end else begin
       valid_q <= (valid_q & ~free_now) | (load_valid ? alloc_vector : '0);
       wait_ack_q <= (wait_ack_q | sent_select) & ~free_now;
-      occupancy <= occupancy + 9'(load_valid) - 9'(|free_now);
+      if (load_valid && !ack_hit_q) begin
+        occupancy <= occupancy_up;
+      end else if (ack_hit_q && !load_valid) begin
+        occupancy <= occupancy_down;
+      end
     end
   end
 
@@ -271,7 +306,25 @@ module aob_range_table
   end
 
   // DRAIN READ PORT
-  assign read_fields = entry_fields[read_id[ID_BITS-1:0]];
+  // The header store gives the head's entry id a cycle early, so the select is a one-hot register and each bit drives
+  // only its own entry's AND gates. A binary select would fan out across the whole table.
+  entry_vector_t read_select_q;
+  range_fields_t read_or;
+
+  always_ff @(posedge clk) begin
+    for (int entry = 0; entry < RANGE_ENTRIES; entry++) begin
+      read_select_q[entry] <= read_id_next[ID_BITS-1:0] == ID_BITS'(entry);
+    end
+  end
+
+  always_comb begin
+    read_or = '0;
+    for (int entry = 0; entry < RANGE_ENTRIES; entry++) begin
+      read_or = read_or | (entry_fields[entry] & {$bits(range_fields_t){read_select_q[entry]}});
+    end
+  end
+
+  assign read_fields = read_or;
 
   // CHECKS
   always_ff @(posedge clk) begin

@@ -76,6 +76,9 @@ module hekla_aob
   logic       event_hdr_err;
   logic       event_frame_err;
   logic       event_stray_ack;
+  logic [4:0] ingress_events;
+  logic [4:0] ingress_events_q;
+  logic [4:0] counted_events;
   logic [8:0] occupancy_entries;
   logic [6:0] occupancy_atomics;
   logic       cfg_valid;
@@ -95,23 +98,39 @@ module hekla_aob
     .ctrl_own_enable   (own_enable),
     .ctrl_ooo_enable   (ooo_enable),
     .ctrl_pass_limit   (pass_limit),
-    .event_page_err    (event_page_err),
+    .event_page_err    (counted_events[2]),
     .event_stray_ack   (event_stray_ack),
-    .event_hdr_err     (event_hdr_err),
-    .event_frame_err   (event_frame_err),
-    .event_write       (event_write),
-    .event_atomic      (event_atomic),
+    .event_hdr_err     (counted_events[3]),
+    .event_frame_err   (counted_events[4]),
+    .event_write       (counted_events[0]),
+    .event_atomic      (counted_events[1]),
     .occupancy_entries (occupancy_entries),
     .occupancy_atomics (occupancy_atomics)
   );
 
   assign cfg_out_valid = cfg_valid & cfg_port_enable;
 
+  // INGRESS EVENTS
+  // When rst_n falls, the port enable closes the ready outputs at once, but the logic keeps its ready registers until
+  // the synchronized reset arrives, so it may take a header or beat that the port never handshook. Each ingress event
+  // is therefore held one more cycle and counted only if data_rst_n, which then shows rst_n as sampled at the
+  // handshake edge, is high. The minimum reset length makes that sample low at every edge the port enable covered.
+  assign ingress_events = {event_frame_err, event_hdr_err, event_page_err, event_atomic, event_write};
+
+  always_ff @(posedge clk) begin
+    if (!data_rst_n) begin
+      ingress_events_q <= '0;
+    end else begin
+      ingress_events_q <= ingress_events;
+    end
+  end
+
+  assign counted_events = ingress_events_q & {5{data_rst_n}};
+
   // INTERNAL NETS
   logic              hdr_ready;
   logic              dat_ready;
   logic              table_load;
-  range_fields_t     table_fields;
   logic [6:0]        table_epoch;
   logic [7:0]        alloc_id;
   logic              table_ready_next;
@@ -144,7 +163,7 @@ module hekla_aob
   logic              head_advance;
   logic              head_hit;
   logic              earlier_pending;
-  logic [7:0]        read_id;
+  logic [7:0]        head_next_id;
   range_fields_t     read_fields;
   logic              sent_valid;
   logic [7:0]        sent_id;
@@ -152,7 +171,6 @@ module hekla_aob
   logic [41:0]       fetch_line_address;
   logic [6:0]        fetch_seq;
   logic              fetch_take;
-  logic              next_valid;
   logic              send_capture;
   logic [41:0]       send_line_address;
   logic [1:0]        send_op;
@@ -190,7 +208,6 @@ module hekla_aob
     .tl_dat_data         (tl_dat_data),
     .tl_dat_last         (tl_dat_last),
     .table_load          (table_load),
-    .table_fields        (table_fields),
     .table_epoch         (table_epoch),
     .table_alloc_id      (alloc_id),
     .table_ready_next    (table_ready_next),
@@ -233,7 +250,7 @@ module hekla_aob
     .rst_n            (data_rst_n),
     .scan_en          (scan_en),
     .load_valid       (table_load),
-    .load_fields      (table_fields),
+    .late_fields      (record_fields),
     .load_epoch       (table_epoch),
     .alloc_id         (alloc_id),
     .alloc_ready_next (table_ready_next),
@@ -245,7 +262,7 @@ module hekla_aob
     .head_hit         (head_hit),
     .oldest_seq       (send_seq),
     .earlier_pending  (earlier_pending),
-    .read_id          (read_id),
+    .read_id_next     (head_next_id),
     .read_fields      (read_fields),
     .sent_valid       (sent_valid),
     .sent_id          (sent_id),
@@ -263,7 +280,6 @@ module hekla_aob
     .fetch_line_address (fetch_line_address),
     .fetch_seq          (fetch_seq),
     .fetch_take         (fetch_take),
-    .next_valid         (next_valid),
     .next_tag           (next_tag),
     .next_line          (next_line),
     .next_seq           (next_seq),
@@ -302,7 +318,6 @@ module hekla_aob
     .fetch_line_address  (fetch_line_address),
     .fetch_seq           (fetch_seq),
     .fetch_take          (fetch_take),
-    .next_valid          (next_valid),
     .send_capture        (send_capture),
     .send_line_address   (send_line_address),
     .send_op             (send_op),
@@ -319,15 +334,16 @@ module hekla_aob
 
   // HEADER STORE
   aob_header_store u_header_store (
-    .clk         (clk),
-    .rst_n       (data_rst_n),
-    .push_valid  (record_valid),
-    .push_data   (record_data),
-    .direct_take (direct_take),
-    .path_empty  (path_empty),
-    .head_valid  (head_record_valid),
-    .head_data   (head_record_data),
-    .pop         (record_pop)
+    .clk          (clk),
+    .rst_n        (data_rst_n),
+    .push_valid   (record_valid),
+    .push_data    (record_data),
+    .direct_take  (direct_take),
+    .path_empty   (path_empty),
+    .head_valid   (head_record_valid),
+    .head_data    (head_record_data),
+    .head_next_id (head_next_id),
+    .pop          (record_pop)
   );
 
   // DATA BUFFER
@@ -359,7 +375,6 @@ module hekla_aob
     .record_valid      (head_record_valid),
     .record_data       (head_record_data),
     .record_pop        (record_pop),
-    .read_id           (read_id),
     .read_fields       (read_fields),
     .sent_valid        (sent_valid),
     .sent_id           (sent_id),
