@@ -140,17 +140,21 @@ $(BUILD)/6_final.gds: $(BUILD)/6_final.odb scripts/stream_gds.py
 $(HANDOFF)/hekla_aob_%.lib: $(BUILD)/6_final.odb flow/views.tcl $(SDC)
 	@$(STAGE_START); VIEW_CORNER=$* $(OPENROAD) -no_init -exit flow/views.tcl > $(LOGS)/6_views_$*.log 2>&1 || { tail -20 $(LOGS)/6_views_$*.log; exit 1; }; $(STAGE_TIME)
 
-# Clock arrival at the registers on port paths, against the mean, at each corner and in each mode
-SKEW_INPUTS = SKEW_ODB=$(BUILD)/6_final.odb SKEW_SPEF_SLOW=$(HANDOFF)/hekla_aob_slow.spef SKEW_SPEF_FAST=$(HANDOFF)/hekla_aob_fast.spef
-port-skew: $(BUILD)/6_final.odb
+# Clock arrival at the registers on port paths, against the mean, at each corner and in each mode.
+# An earlier stage (SKEW_STAGE=5_cts) is read with estimated parasitics.
+SKEW_STAGE ?= 6_final
+SKEW_SPEF = $(if $(filter 6_final,$(SKEW_STAGE)),SKEW_SPEF_SLOW=$(HANDOFF)/hekla_aob_slow.spef SKEW_SPEF_FAST=$(HANDOFF)/hekla_aob_fast.spef)
+SKEW_INPUTS = SKEW_ODB=$(BUILD)/$(SKEW_STAGE).odb $(SKEW_SPEF)
+port-skew: $(BUILD)/$(SKEW_STAGE).odb
 	$(SKEW_INPUTS) SKEW_SDC=$(SDC) $(OPENROAD) -no_init -exit scripts/port_skew.tcl 2>&1 | grep "^port_skew"; test $${PIPESTATUS[0]} -eq 0
 	$(SKEW_INPUTS) SKEW_SDC=$(SHIFT_SDC) $(OPENROAD) -no_init -exit scripts/port_skew.tcl 2>&1 | grep "^port_skew"; test $${PIPESTATUS[0]} -eq 0
 
 # The check must fail when the limit is tighter than the tree's spread
-test-port-skew: $(BUILD)/6_final.odb
+test-port-skew: $(BUILD)/$(SKEW_STAGE).odb
 	@if $(SKEW_INPUTS) SKEW_SDC=$(SDC) SKEW_LIMIT_PS=1 $(OPENROAD) -no_init -exit scripts/port_skew.tcl > $(LOGS)/port_skew_bad.log 2>&1; then \
 	  echo "port_skew passed a 1 ps limit"; exit 1; \
-	else grep "^port_skew: FAIL" $(LOGS)/port_skew_bad.log; echo "port_skew rejected the 1 ps limit as expected"; fi
+	else grep -E "^port_skew: FAIL (slow|fast):" $(LOGS)/port_skew_bad.log || { echo "port_skew failed without measuring"; exit 1; }; \
+	  echo "port_skew rejected the 1 ps limit as expected"; fi
 
 # From a clean checkout to GDS, the project's own checks, then every sign-off check
 signoff: final

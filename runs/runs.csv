@@ -1,3 +1,8 @@
 run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,utilization_pct,commit,date
 first-placement,4_place,-1102.5,-2200295.0,not run,0.10,not routed,28396,85266,52.00 (57 placed),uncommitted,2026-12-22
 buffers-and-scan-enable,4_place,-783.2,-1298673.4,not run,0.10,not routed,28602,87207,52.00 (58 placed),uncommitted,2026-12-22
+clock-tree-srams,5_cts,-745.1,-2314844.8,-48.6 FF func / -6.3 FF shift,not routed,not routed,31143,104422,63 placed,uncommitted,2026-12-22
+first-route (trial on 4_place; flat 0.25),groute,not run,not run,not run,0 after 30 extra passes,not routed,28602,87207,58 placed,uncommitted,2026-12-22
+first-route (0.5/0.4 on M2/M3; clock rules kept),groute,not run,not run,not run,overflow left after 9 extra passes (stopped),not routed,31143,104422,63 placed,uncommitted,2026-12-22
+first-route (0.25 on M2/M3; clock rules kept),groute,not run,not run,not run,overflow left after 30 extra passes (stopped),not routed,31143,104422,63 placed,uncommitted,2026-12-22
+first-route (0.25 on M2/M3; clock rules taken off),groute,-731.2,not run,-49.1 FF / -33.2 SS,0 (29.36% used),not routed,31143,104422,63 placed,uncommitted,2026-12-22

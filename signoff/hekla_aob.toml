@@ -1,10 +1,13 @@
 include = "signoff/hekla_aob.limits.toml"
 design = "design.json"
 
+[vars]
+build = "build/flow"
+
 [files]
-synth = "build/flow/1_synth.v"
-odb = "build/flow/6_final.odb"
-gds = "build/flow/6_final.gds"
+synth = "$build/1_synth.v"
+odb = "$build/6_final.odb"
+gds = "$build/6_final.gds"
 
 # MODES
 [[mode]]
@@ -77,3 +80,24 @@ scheme = "reset"
 from = ["rst_n", "cfg_rst_n"]
 modes = ["shift"]
 reason = "the synchronizer and port-gate flops stay out of the chains, so shift keeps the functional reset structure"
+
+# POWER LANDING
+# Each rail lands on its own M9 straps at a 50 um pitch both ways, VSS offset from VDD by 25 um in x
+# and y, so the drop is judged from the chip's bumps rather than from every strap. Points are moved
+# onto the nearest strap of their rail (straps at 10.8 um pitch, VDD from x = 9.18 um and VSS from
+# 3.78 um). The platform gives M8 and M9 no resistance. The drop analysis uses its own values for
+# them, and the flow sets the extraction rules' values before its final report.
+[power]
+sources.VDD = [
+  ["M9", 19.98, 25.0], ["M9", 19.98, 75.0], ["M9", 19.98, 125.0], ["M9", 19.98, 175.0],
+  ["M9", 19.98, 225.0], ["M9", 19.98, 275.0], ["M9", 19.98, 325.0], ["M9", 19.98, 375.0],
+  ["M9", 19.98, 425.0], ["M9", 73.98, 25.0], ["M9", 73.98, 75.0], ["M9", 73.98, 125.0],
+  ["M9", 73.98, 175.0], ["M9", 73.98, 225.0], ["M9", 73.98, 275.0], ["M9", 73.98, 325.0],
+  ["M9", 73.98, 375.0], ["M9", 73.98, 425.0],
+]
+sources.VSS = [
+  ["M9", 46.98, 50.0], ["M9", 46.98, 100.0], ["M9", 46.98, 150.0], ["M9", 46.98, 200.0],
+  ["M9", 46.98, 250.0], ["M9", 46.98, 300.0], ["M9", 46.98, 350.0], ["M9", 46.98, 400.0],
+  ["M9", 100.98, 50.0], ["M9", 100.98, 100.0], ["M9", 100.98, 150.0], ["M9", 100.98, 200.0],
+  ["M9", 100.98, 250.0], ["M9", 100.98, 300.0], ["M9", 100.98, 350.0], ["M9", 100.98, 400.0],
+]

@@ -1,0 +1,40 @@
+source flow/libraries.tcl
+set build $::env(BUILD_DIR)
+read_db $build/5_1_cts.odb
+set ::clock_tree_built 1
+read_sdc constraints/hekla_aob_shift.sdc
+source $platform/setRC.tcl
+set_thread_count $::env(THREADS)
+set_routing_layers -signal M2-M7 -clock M4-M5
+set_wire_rc -clock -layer M5
+
+# HOLD REPAIR, SHIFT MODE
+# With scan_en held at 1 OpenSTA passes no edge through the clock gates, which would leave the
+# gated flops' scan paths untimed. The enable is freed for the repair.
+unset_case_analysis [get_ports scan_en]
+set_dont_use {*x1p*_SL* *xp*_SL* SDF* ICG* DFFHQx4*}
+unset_dont_use {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R}
+estimate_parasitics -placement
+repair_timing -hold -allow_setup_violations -max_buffer_percent 30
+
+set_placement_padding -global -left 0 -right 0
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+write_db $build/5_cts.odb
+
+# SHIFT REPORT
+estimate_parasitics -placement
+set report $build/reports/cts_shift.rpt
+report_checks -path_delay min -corner fast -format full_clock_expanded > $report
+foreach corner {slow fast} {
+  set handle [open $report a]
+  puts $handle "corner $corner"
+  close $handle
+  report_checks -path_delay max -corner $corner -format slack_only >> $report
+  report_checks -path_delay min -corner $corner -format slack_only >> $report
+}
+report_design_area >> $report
+puts [exec tail -8 $report]
+
