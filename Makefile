@@ -13,7 +13,7 @@ export BUILD_DIR = $(BUILD)
 export THREADS
 
 .PHONY: synth floorplan pdn scan gpl place check-floorplan test-check-floorplan check-placed test-check-placed early \
-	bench function test-cfg ci
+	bench function test-cfg ci picture
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -160,5 +160,12 @@ test-port-skew: $(BUILD)/$(SKEW_STAGE).odb
 signoff: final
 	$(MAKE) check-floorplan check-placed test-check-placed port-skew test-port-skew
 	signoff run signoff/hekla_aob.toml -j $(THREADS) -D build=$(BUILD) --out build/signoff/full
+
+# README picture of the placed database
+PICTURE_STAGE ?= 4_place
+picture: $(BUILD)/$(PICTURE_STAGE).odb scripts/layout_picture.py
+	echo "read_db $(BUILD)/$(PICTURE_STAGE).odb; write_def $(BUILD)/$(PICTURE_STAGE).def" > $(BUILD)/picture.tcl
+	$(OPENROAD) -no_init -exit $(BUILD)/picture.tcl > $(LOGS)/picture.log 2>&1
+	$$PYTHON_EXE scripts/layout_picture.py $(BUILD)/$(PICTURE_STAGE).def doc/images/placement.png --width 280 --height 1000
 
 include model/model.mk
