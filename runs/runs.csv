@@ -6,3 +6,5 @@ first-route (trial on 4_place; flat 0.25),groute,not run,not run,not run,0 after
 first-route (0.5/0.4 on M2/M3; clock rules kept),groute,not run,not run,not run,overflow left after 9 extra passes (stopped),not routed,31143,104422,63 placed,uncommitted,2026-12-22
 first-route (0.25 on M2/M3; clock rules kept),groute,not run,not run,not run,overflow left after 30 extra passes (stopped),not routed,31143,104422,63 placed,uncommitted,2026-12-22
 first-route (0.25 on M2/M3; clock rules taken off),groute,-731.2,not run,-49.1 FF / -33.2 SS,0 (29.36% used),not routed,31143,104422,63 placed,uncommitted,2026-12-22
+drain-and-ready-rework,4_place,-273.8,-176549.1,not run,not routed,not routed,25238,61826,52.00 (57 placed),144781a,2026-12-22
+rtl-timing-closure,4_place,-2.8,-3.6,not run,not routed,not routed,not reported,61779,52.00,792e551,2026-12-22

@@ -30,7 +30,7 @@ listed in `signoff/pending` and below.
 | Signals M1 to M7, power M8 and M9 | as stated | signals M2 to M7; M9 straps over the core, M8 straps only over the SRAMs | runs/pdn-m8-straps.rst |
 | Static IR drop per rail | within 3% | not measured | open |
 | Port budgets (tl 440, fab 500, cfg 625 ps) | against the mean clock arrival | constrained; `signoff run --early` in CI | CI |
-| Mutants | 26 of 30, 14 of 20 control | see CI (`make function`) | CI |
+| Mutants | 26 of 30, 14 of 20 control | 26 of 30 and 17 of 20 caught (survivors listed below) | `make function`, commit 792e551 |
 | Line and branch coverage | 90% | 98.8% of lines, 98.5% of branches on the RTL of commit 144781a | doc/verification.rst |
 
 ## Repository
@@ -84,5 +84,9 @@ thread count (8 by default).
 - The workload's second seed reads 999 beats per kcycle: one egress cycle is lost in a single-beat run after a 64-beat
   write. Not investigated yet.
 - M8 straps cover only the SRAMs, because full-width M8 straps stopped the grid generator (PDN-0179).
+- Mutant survivors not yet answered by better tests: an inverted bit in the drain's slot-distance sum, an inverted
+  window-fill bit, a header-store half-row bit, a stuck window bit, the drain's atomic capture condition, the
+  completion-valid counter's hold term (`completion_age_q`), and `operand_ready_q` stuck at 1. The last two mean that no
+  run shows an atomic held back by its completion count or by a late operand beat.
 - The scan shift simulation, the four-state reset simulation and the SLVT and outline scripts that issue the sign-off's
   missing checks are not written yet.
