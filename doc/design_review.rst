@@ -192,4 +192,32 @@ A second reading of the plan against the requirements found six more cases. The 
 Model checking
 --------------
 
-The results of the Murphi models aob_messages and aob_pipeline are recorded in the chapter Models.
+Both Murphi models were run with ``make model`` (details and traces in the chapter Models). They confirmed C1 to C4: the
+variant that holds ownership, the one without the atomic credit, the one without the completion-valid bit and the one
+without the pass limit each fail, and the models with the fixes pass. They also found a case that neither review had
+reported.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - M1
+     - serious
+     - The fabric stop orders writes by a sequence number that also counts atomics. Atomics A0 and A1 to line Y are followed
+       by writes W2 and W3. A0's completion is held, so the stop has no completion slot and refuses ownership for A1, and it
+       waits for number 1, which is A1, before it makes W2 and W3 visible. They are never acknowledged and the port hangs.
+     - The sequence number in ``fab_req_hdr`` counts writes only, and an atomic carries the number of writes accepted before
+       it.
+     - Murphi model aob_messages (variant with a shared sequence must deadlock). Bench scoreboard checks the write sequence
+       number of every request.
+
+Case-by-case results of the second review on the RTL of commit 792e551: C1 is handled outside the block by the integration
+rule and shown only by the message model, since the bench has one port. C2, C3, C5 and C6 pass their bench runs. For C4 the
+pass limit is built, but the ingress hold registers absorb every bank-group collision, so no bench run makes the drain pass
+the oldest range and the limit is never reached: the case cannot occur in this design, and the limit stays as a bound that
+the fabric stop can rely on.
