@@ -86,8 +86,11 @@ foreach inst [$block getInsts] {
   }
 }
 if {$open_supplies > 5} { lappend failures "[expr {$open_supplies - 5}] more unconnected supply pins" }
+# Before legalization the cells sit off their rows, so only the grid's own shapes are checked there
+set grid_args {}
+if {[file tail $database] eq "4_gpl.odb"} { set grid_args -floorplanning }
 foreach net {VDD VSS} {
-  if {[catch { check_power_grid -net $net } message]} { lappend failures "check_power_grid $net: $message" }
+  if {[catch { check_power_grid -net $net {*}$grid_args } message]} { lappend failures "check_power_grid $net: $message" }
 }
 
 if {[llength $failures]} {
