@@ -8,3 +8,4 @@ first-route (0.25 on M2/M3; clock rules kept),groute,not run,not run,not run,ove
 first-route (0.25 on M2/M3; clock rules taken off),groute,-731.2,not run,-49.1 FF / -33.2 SS,0 (29.36% used),not routed,31143,104422,63 placed,uncommitted,2026-12-22
 drain-and-ready-rework,4_place,-273.8,-176549.1,not run,not routed,not routed,25238,61826,52.00 (57 placed),144781a,2026-12-22
 rtl-timing-closure,4_place,-2.8,-3.6,not run,not routed,not routed,not reported,61779,52.00,792e551,2026-12-22
+clock-tree-current,5_cts/groute,-134.1,-10621.9,-13.1 FF after tree / -29.4 FF at groute,0,not routed,not reported,not reported,52.00,792e551,2026-12-22
