@@ -11,8 +11,8 @@ about 62,000 cells and eleven SRAMs.
 
 The picture is the placed database of commit 792e551 (`make place`), drawn by `scripts/layout_picture.py`.
 
-**Status: not signed off.** Revision A0 is placed with setup timing at SS within 3 ps of the period. The clock tree,
-routing, GDS and the full `signoff` run have been run only on an older netlist, and B0 has not started. The open items are
+**Status: not signed off.** Revision A0 is placed with setup timing at SS within 3 ps of the period, and its clock tree
+and global route are built. Detailed routing, the GDS and the full `signoff` run are still to come, and B0 has not started. The open items are
 listed in `signoff/pending` and below.
 
 ## Targets and measured results
@@ -20,7 +20,7 @@ listed in `signoff/pending` and below.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Clock at SS, 0.63 V, 100 C, 5% derates, 38 ps uncertainty | 1,250 ps, slack >= 0 | WNS -2.8 ps, TNS -3.6 ps after detailed placement (not routed) | runs/rtl-timing-closure.rst, commit 792e551 |
-| Hold at FF, 8 ps uncertainty | slack >= 0 | not measured on the current netlist | open |
+| Hold at FF, 8 ps uncertainty | slack >= 0 | -13.1 ps after the clock tree, -29.4 ps at global route | runs/clock-tree-current.rst, commit 792e551 |
 | Throughput, workload run | 1000 beats per kcycle | 1000 (seed 5), 999 (seed 9) | bench, commit 792e551 |
 | Atomic mix throughput | stated in the interface | 1000 | bench `atomic_mix`, commit 792e551 |
 | Ownership request of a disjoint atomic | at most 6 cycles | cycle 4, asserted in the bench | bench `atomics`, commit 792e551 |
@@ -73,10 +73,11 @@ thread count (8 by default).
 
 ## Open items
 
-- Placed setup at SS misses by 2.8 ps and five nets break the 320 ps slew limit after placement; the clock tree and
-  its repair have not been run on this netlist.
-- Clock tree, routing, GDS, hold, IR drop, DRC and LVS have been run only on an older netlist (runs/clock-tree-srams.rst,
-  runs/first-route.rst); the full `signoff` run has not been made.
+- Placed setup at SS misses by 2.8 ps and five nets break the 320 ps slew limit after placement. After the clock tree
+  and hold repair setup is at -134.1 ps, because the ingress hold-register clock gates sit near the root and hold buffers
+  landed on setup paths (runs/clock-tree-current.rst).
+- Detailed routing, GDS, IR drop, DRC and LVS have not been finished on this netlist, and the full `signoff` run has not
+  been made.
 - The block is about 62,000 cells against the plan's 50,000, at the smallest allowed table of 128 entries. The wide
   entry read mux and the atomic slots' line addresses in flops are the largest causes.
 - The ingress hold registers absorb every bank-group collision, so the drain never passes the oldest range in any bench
