@@ -77,7 +77,11 @@ Scoreboard
        own_enable at 1 has ``fab_own_valid`` by cycle 6.
    * - O6
      - A queued burst of n atomics is taken within 4n + 8 cycles, and 64 queued atomics are sent within 4 x 63 + 4
-       cycles with the fabric always ready.
+       cycles with the fabric always ready. In a burst with no write pending, each atomic is sent at most 4 cycles
+       after the one before it.
+   * - Late operands
+     - An atomic that holds its ownership and has no earlier write pending is not sent while its operand beat is
+       held back, and is then sent with that beat's data.
    * - O8
      - At every write start, the beats of started writes younger than the oldest unstarted one, including the new
        write, stay within ``CTRL.pass_limit``. No write passes with ooo_enable at 0 or a limit of 0.
@@ -126,7 +130,8 @@ Runs
    * - ``+test=atomics +seed=4``
      - Lone disjoint atomics (O5 latency), every op and size with aligned and misaligned addresses, a burst of 64 behind
        an unacknowledged write with 40 writes after it, the backlog send rate, a burst of 64 without ownership with 40
-       writes after it.
+       writes after it, a burst of 32 with no write pending, and eight atomics whose operand beat is held back 10 to 59
+       cycles after the header.
    * - ``+test=acks +seed=6``
      - Acknowledgment latency 1 to 300 with 10% at 400 to 700, every range entry filled, stray acknowledgments for free
        entries, an id beyond the table, entries mid-transfer and writes in the cycle of their last beat.
@@ -306,20 +311,29 @@ Coverage and mutants
 --------------------
 
 ``signoff run --only coverage,mutants`` over the twelve runs reached 98.8% of the RTL's lines (634 of 642) and 98.5% of
-its branches (257 of 261), and caught 26 of 30 drawn mutants and 20 of 20 control mutants. The runs that followed add
-idle cycles inside ring packets and header-store rows written one half at a time, which catch the ring mutant that
-survived (``pending_write`` loaded from junk words between the two words of a packet).
+its branches (257 of 261). The runs now add idle cycles inside ring packets, header-store rows written one half at a
+time, a burst of atomics with no write pending and atomics whose operand beat comes late. The last mutant run
+(``--only design,bench,mutants``) caught 26 of 30 drawn mutants and 18 of 20 control mutants. The late operand case
+catches an operand-ready flag stuck at 1, which sent the stale operand. We checked that the burst-rate and late-operand
+checks fail on a bench with a tightened limit and on that mutant with the data compare disabled.
 
 The points that no run reaches are the drain's passing branches (the choice of window positions 1 and 2, and the start
 from a position above 0 with its pass count). As we read the chapter Pipeline, the drain reads the ring in slot order and
 the hold registers settle every bank-group collision, so the oldest range's group is urgent only after two drain reads in
 one group in consecutive cycles, which only a pass can cause. No run has passed the oldest range (the runs print the most
-beats that passed it, 0 in every run). Three mutants survive, and we found no input that shows them:
+beats that passed it, 0 in every run). Six mutants survive, and we found no input that shows them:
 
-- ``complete`` without its written-slot test only feeds the passing choice.
-- ``window_filled[4]`` carries the data of an entry whose valid bit is 0, which a fill overwrites before use.
+- ``complete`` with a wrong bit in its slot-distance sum only feeds the passing choice.
+- ``valid_filled[3]`` inverted in ``fit_kept`` changes only the choice of a window position above 0, which needs a pass.
+- ``window_filled[130]`` stuck at 0 carries the data of an entry whose valid bit is 0, which a fill overwrites before use.
 - A bit of ``low_half_q`` inverted in every cycle is restored by the time it is used, because header-store rows are
   written only in every other cycle.
+- The drain's atomic capture with its condition inverted loads the head atomic's fields in every other cycle. These are
+  stable while the atomic waits, so the captured fields are the same when the send uses them. The runs send every op
+  and size back to back without showing a difference.
+- The completion-valid count wrapping instead of holding delays a send that is otherwise free by at most 3 cycles. A
+  backlog still leaves one atomic every four cycles (the burst check sees 4-cycle gaps with the mutant too), and the
+  chapter Interface gives no latency for a single atomic's send, so the bench has no bound that it breaks.
 
 What is not checked
 -------------------

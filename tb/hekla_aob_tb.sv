@@ -172,6 +172,7 @@ module hekla_aob_tb;
   bit  hold_own;             // fabric holds fab_own_ready low
   bit  force_stall;          // fabric holds fab_req_ready low
   bit  hdr_pause;            // transaction layer offers no header
+  bit  dat_pause;            // transaction layer offers no beat
   int  stall_left;
   int  gap_left;
 
@@ -194,6 +195,7 @@ module hekla_aob_tb;
     hold_own = 0;
     force_stall = 0;
     hdr_pause = 0;
+    dat_pause = 0;
   endtask
 
   // TRANSACTION LAYER STATE
@@ -1136,7 +1138,7 @@ module hekla_aob_tb;
     end
 
     // data channel
-    if (!dat_offered && dat_q.size() > 0 && !chance(dat_gap_pct))
+    if (!dat_offered && dat_q.size() > 0 && !dat_pause && !chance(dat_gap_pct))
       dat_offered = 1;
     if (dat_offered) begin
       t = dat_q[0];
@@ -2039,6 +2041,23 @@ module hekla_aob_tb;
     wait_quiet();
     if (atomic_sends[63] - atomic_sends[0] > 4 * 63 + 4)
       fail($sformatf("64 queued atomics took %0d cycles to send", atomic_sends[63] - atomic_sends[0]));
+
+    // O6: a burst with every earlier write acknowledged leaves one every four cycles
+    atomic_sends.delete();
+    for (int i = 0; i < 32; i++)
+      push(rand_atomic(gen.pages[6], urange(0, 63)));
+    atomic_burst();
+    wait_quiet();
+    if (atomic_sends.size() != 32)
+      fail($sformatf("%0d of 32 atomics sent", atomic_sends.size()));
+    for (int i = 1; i < 32; i++)
+      if (atomic_sends[i] - atomic_sends[i - 1] > 4)
+        fail($sformatf("atomic %0d of a burst sent %0d cycles after the one before", i, atomic_sends[i] - atomic_sends[i - 1]));
+    $display("INFO 32 back-to-back atomics sent in %0d cycles", atomic_sends[31] - atomic_sends[0]);
+
+    // late operand beats
+    for (int i = 0; i < 8; i++)
+      late_operand(rand_atomic(gen.pages[7], urange(0, 63)), 10 + 7 * i);
     profile_default();
 
     // atomics in a stream with overlapping writes
@@ -2048,6 +2067,30 @@ module hekla_aob_tb;
       else
         push(rand_write(4, 8, 15));
     finish_checks();
+  endtask
+
+  // An atomic that is otherwise free to leave must wait for its operand beat, which
+  // is held back here for a number of cycles after the header transfer.
+  task automatic late_operand(aob_txn t, int delay);
+    longint start;
+    dat_pause = 1;
+    push(t);
+    wait_tl_idle_headers();
+    start = cycle;
+    while (cycle - start < delay) begin
+      @(posedge clk);
+      if (atom_q.size() == 0 || atomic_sends.size() > 0 && atomic_sends[$] > start)
+        fail($sformatf("atomic #%0d sent before its operand beat", t.num));
+    end
+    if (owned_count == 0)
+      fail($sformatf("atomic #%0d has no ownership %0d cycles after its header", t.num, delay));
+    dat_pause = 0;
+    wait_quiet();
+  endtask
+
+  task automatic wait_tl_idle_headers();
+    while (gen_q.size() > 0 || hdr_busy())
+      @(posedge clk);
   endtask
 
   // a queued burst of atomics must be taken at one every four cycles or faster
