@@ -144,6 +144,11 @@ leaves the input register in the cycle after its handshake, and ``tl_dat_ready``
 slot. The ring is freed from the start slot of the oldest range not completely read, so a passing range keeps its slots
 until the ranges it passed are read.
 
+Each hold register is loaded through sixteen clock gates, one for each 32-bit slice (the row number goes with the first).
+Their enable waits for the drain's read decision and is settled late in the cycle. A gate sits in the clock tree above its
+own flops, so one gate for all 520 flops would sit near the root and the enable would lose the depth of that gate's
+subtree; with 33 flops a gate, each gate sits near the end of the tree.
+
 A slot is readable when its group's write pointer has passed it, which is the sign of one ten-bit difference. The drain
 asks only about slots of the ranges in its window and the current range, at most 320 slots past the ring tail, and a
 write pointer is at most 512 slots past the tail, so the difference never wraps. The assertion ``range_read_available``
