@@ -12,7 +12,7 @@ LOGS = $(BUILD)/logs
 export BUILD_DIR = $(BUILD)
 export THREADS
 
-.PHONY: synth floorplan pdn scan gpl place check-floorplan test-check-floorplan check-placed test-check-placed early \
+.PHONY: FORCE synth floorplan pdn scan gpl place check-floorplan test-check-floorplan check-placed test-check-placed early \
 	bench function test-cfg ci picture
 
 synth: $(BUILD)/1_synth.v
@@ -22,30 +22,52 @@ scan: $(BUILD)/3_scan.odb
 gpl: $(BUILD)/4_gpl.odb
 place: $(BUILD)/4_place.odb
 
+# CONTENT STAMPS
+# A stage runs again when the content of its own scripts and sources changes, not their dates. Each stamp holds
+# their checksums and is rewritten only when one differs.
+STAMPS = $(BUILD)/stamps
+define stamp
+$$(STAMPS)/$(1).sum: FORCE
+	@mkdir -p $$(STAMPS); sha256sum $(2) > $$@.new; if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+$(eval $(call stamp,synth,$(RTL_FILES) flow/synth.tcl))
+$(eval $(call stamp,floorplan,flow/floorplan.tcl $(LIBRARIES)))
+$(eval $(call stamp,pdn,flow/pdn.tcl))
+$(eval $(call stamp,scan,flow/scan.tcl))
+$(eval $(call stamp,gpl,flow/place_global.tcl $(LIBRARIES) $(SDC)))
+$(eval $(call stamp,place,flow/place_detail.tcl $(LIBRARIES) $(SDC)))
+$(eval $(call stamp,cts,flow/cts.tcl flow/scan_order.tcl flow/cts_shift.tcl $(LIBRARIES) $(SDC) $(SHIFT_SDC)))
+$(eval $(call stamp,groute,flow/groute.tcl $(LIBRARIES) $(SDC)))
+$(eval $(call stamp,route,flow/route.tcl $(LIBRARIES) $(SDC)))
+$(eval $(call stamp,final,flow/finish.tcl $(LIBRARIES) $(SDC)))
+$(eval $(call stamp,gds,scripts/stream_gds.py))
+$(eval $(call stamp,views,flow/views.tcl $(SDC)))
+FORCE:
+
 # STAGES
-$(BUILD)/1_synth.v: $(RTL_FILES) flow/synth.tcl
+$(BUILD)/1_synth.v: $(STAMPS)/synth.sum
 	@mkdir -p $(LOGS)
 	RTL_FILES="$(RTL_FILES)" $(YOSYS) -c flow/synth.tcl > $(LOGS)/1_synth.log 2>&1 || (tail -20 $(LOGS)/1_synth.log; exit 1)
 	@awk '$$NF ~ /_ASAP7_75t_|^fakeram/ { all += $$1; if ($$NF !~ /^(BUF|TIE|fakeram)/) logic += $$1; if ($$NF ~ /^fakeram/) srams += $$1 } \
 	  END { printf "synth: %d cells, %d logic cells without buffers and ties, %d SRAMs\n", all, logic, srams }' \
 	  $(BUILD)/reports/synth_stat.txt | tee $(BUILD)/reports/synth_cells.txt
 
-$(BUILD)/2_floorplan.odb: $(BUILD)/1_synth.v flow/floorplan.tcl $(LIBRARIES)
+$(BUILD)/2_floorplan.odb: $(BUILD)/1_synth.v $(STAMPS)/floorplan.sum
 	$(OPENROAD) -no_init -exit flow/floorplan.tcl > $(LOGS)/2_floorplan.log 2>&1 || (tail -20 $(LOGS)/2_floorplan.log; exit 1)
 	@grep "^floorplan:" $(LOGS)/2_floorplan.log
 
-$(BUILD)/3_pdn.odb: $(BUILD)/2_floorplan.odb flow/pdn.tcl
+$(BUILD)/3_pdn.odb: $(BUILD)/2_floorplan.odb $(STAMPS)/pdn.sum
 	$(OPENROAD) -no_init -exit flow/pdn.tcl > $(LOGS)/3_pdn.log 2>&1 || (tail -20 $(LOGS)/3_pdn.log; exit 1)
 
-$(BUILD)/3_scan.odb: $(BUILD)/3_pdn.odb flow/scan.tcl
+$(BUILD)/3_scan.odb: $(BUILD)/3_pdn.odb $(STAMPS)/scan.sum
 	$(OPENROAD) -no_init -exit flow/scan.tcl > $(LOGS)/3_scan.log 2>&1 || (tail -20 $(LOGS)/3_scan.log; exit 1)
 	@grep "^scan:" $(LOGS)/3_scan.log
 
-$(BUILD)/4_gpl.odb: $(BUILD)/3_scan.odb flow/place_global.tcl $(LIBRARIES) $(SDC)
+$(BUILD)/4_gpl.odb: $(BUILD)/3_scan.odb $(STAMPS)/gpl.sum
 	$(OPENROAD) -no_init -exit -threads $(THREADS) flow/place_global.tcl > $(LOGS)/4_gpl.log 2>&1 || (tail -20 $(LOGS)/4_gpl.log; exit 1)
 	@grep "^scan:" $(LOGS)/4_gpl.log
 
-$(BUILD)/4_place.odb: $(BUILD)/4_gpl.odb flow/place_detail.tcl $(LIBRARIES) $(SDC)
+$(BUILD)/4_place.odb: $(BUILD)/4_gpl.odb $(STAMPS)/place.sum
 	$(OPENROAD) -no_init -exit -threads $(THREADS) flow/place_detail.tcl > $(LOGS)/4_place.log 2>&1 || (tail -20 $(LOGS)/4_place.log; exit 1)
 	@tail -12 $(BUILD)/reports/place_timing.rpt
 
@@ -54,14 +76,15 @@ CHECK_STAGE ?= 4_place
 check-floorplan: $(BUILD)/1_synth.v $(BUILD)/$(CHECK_STAGE).odb
 	SYNTH_NETLIST=$(BUILD)/1_synth.v PLACED_ODB=$(BUILD)/$(CHECK_STAGE).odb $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
 
-# The check must fail on a floorplan with a turned SRAM and a moved pin
+# The check must fail on a floorplan with a turned SRAM, a moved pin and too many SLVT cells
 test-check-floorplan: $(BUILD)/1_synth.v $(BUILD)/$(CHECK_STAGE).odb
 	PLACED_ODB=$(BUILD)/$(CHECK_STAGE).odb SPOILED_ODB=$(BUILD)/floorplan_bad.odb \
 	  $(OPENROAD) -no_init -exit tests/cases/floorplan_bad/spoil.tcl > $(LOGS)/floorplan_bad.log 2>&1 || (tail -20 $(LOGS)/floorplan_bad.log; exit 1)
 	@if SYNTH_NETLIST=$(BUILD)/1_synth.v PLACED_ODB=$(BUILD)/floorplan_bad.odb \
 	  $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl > $(LOGS)/check_floorplan_bad.log 2>&1; then \
 	  echo "check_floorplan passed a spoiled floorplan"; exit 1; \
-	else grep "FAIL" $(LOGS)/check_floorplan_bad.log; echo "check_floorplan rejected the spoiled floorplan as expected"; fi
+	else for item in sram_pins pin_sides slvt_share; do grep "^FAIL $$item" $(LOGS)/check_floorplan_bad.log || { echo "check_floorplan missed the spoiled $$item"; exit 1; }; done; \
+	  echo "check_floorplan rejected the spoiled floorplan as expected"; fi
 
 early: $(BUILD)/4_place.odb
 	signoff run signoff/hekla_aob.toml -j $(THREADS) --early $(BUILD)/4_place.odb --out $(BUILD)/signoff-early
@@ -96,9 +119,24 @@ test-cfg:
 	@if $(CFG_BENCH)/Vaob_cfg_tb +wrong_expect > $(CFG_BENCH)/wrong.log 2>&1; then echo "cfg bench passed a wrong expectation"; exit 1; \
 	else echo "cfg bench failed on a wrong expectation, as it must"; fi
 
+# FOUR-STATE RESET
+# Registers and SRAMs start unknown, and no valid or ready output may be X or Z from the reset on
+RESET_X = build/reset-x
+.PHONY: reset-x test-reset-x
+reset-x:
+	tests/reset_x/run.sh $(RESET_X) $(RTL_FILES)
+
+# The check must fail on a copy of the RTL in which fab_own_valid has lost its reset
+test-reset-x:
+	tests/cases/reset_x_bad/spoil.sh $(RESET_X)/bad/rtl $(RTL_FILES)
+	@if tests/reset_x/run.sh $(RESET_X)/bad $(addprefix $(RESET_X)/bad/rtl/,$(notdir $(RTL_FILES))) > $(RESET_X)/bad.log 2>&1; then \
+	  echo "reset_x passed an RTL without the reset of fab_own_valid"; exit 1; \
+	else grep "^reset_x: FAIL fab_own_valid is X" $(RESET_X)/bad.log || { tail -20 $(RESET_X)/bad.log; echo "reset_x failed for another reason"; exit 1; }; \
+	  echo "reset_x rejected the RTL without the reset of fab_own_valid as expected"; fi
+
 # CONTINUOUS INTEGRATION
 # The flow runs through global placement, and the checks read that database
-ci: function test-cfg gpl check-placed test-check-placed early-gpl
+ci: function test-cfg reset-x test-reset-x gpl check-placed test-check-placed early-gpl
 	$(MAKE) check-floorplan test-check-floorplan CHECK_STAGE=4_gpl
 
 early-gpl: $(BUILD)/4_gpl.odb
@@ -112,33 +150,38 @@ SHIFT_SDC = constraints/hekla_aob_shift.sdc
 STAGE_START = start=$$(date +%s)
 STAGE_TIME = echo "$@: $$(( $$(date +%s) - start )) s"
 
-.PHONY: cts route final port-skew test-port-skew signoff
+.PHONY: cts groute route final port-skew test-port-skew signoff
 
 cts: $(BUILD)/5_cts.odb
+groute: $(BUILD)/6_groute.odb
 route: $(BUILD)/6_route.odb
 final: $(BUILD)/6_final.odb $(BUILD)/6_final.gds $(HANDOFF)/hekla_aob_slow.lib $(HANDOFF)/hekla_aob_fast.lib
 
 # Functional repair on the new tree, then hold repair in shift mode in a session of its own
-$(BUILD)/5_cts.odb: $(BUILD)/4_place.odb flow/cts.tcl flow/cts_shift.tcl $(LIBRARIES) $(SDC) $(SHIFT_SDC)
+$(BUILD)/5_cts.odb: $(BUILD)/4_place.odb $(STAMPS)/cts.sum
 	@mkdir -p $(LOGS)
 	@$(STAGE_START); $(OPENROAD) -no_init -exit -threads $(THREADS) flow/cts.tcl > $(LOGS)/5_1_cts.log 2>&1 || { tail -20 $(LOGS)/5_1_cts.log; exit 1; }; $(STAGE_TIME)
 	@grep "^cts:" $(LOGS)/5_1_cts.log
 	@$(STAGE_START); $(OPENROAD) -no_init -exit -threads $(THREADS) flow/cts_shift.tcl > $(LOGS)/5_2_cts_shift.log 2>&1 || { tail -20 $(LOGS)/5_2_cts_shift.log; exit 1; }; $(STAGE_TIME)
 
-$(BUILD)/6_route.odb: $(BUILD)/5_cts.odb flow/route.tcl $(LIBRARIES) $(SDC)
+$(BUILD)/6_groute.odb: $(BUILD)/5_cts.odb $(STAMPS)/groute.sum
+	@$(STAGE_START); $(OPENROAD) -no_init -exit -threads $(THREADS) flow/groute.tcl > $(LOGS)/6_groute.log 2>&1 || { tail -20 $(LOGS)/6_groute.log; exit 1; }; $(STAGE_TIME)
+	@grep "^route:" $(LOGS)/6_groute.log
+
+$(BUILD)/6_route.odb: $(BUILD)/6_groute.odb $(STAMPS)/route.sum
 	@$(STAGE_START); $(OPENROAD) -no_init -exit -threads $(THREADS) flow/route.tcl > $(LOGS)/6_route.log 2>&1 || { tail -20 $(LOGS)/6_route.log; exit 1; }; $(STAGE_TIME)
 	@grep "^route:" $(LOGS)/6_route.log
 
 # Fill, the database and DEF, then the netlist, abstract, SPEF and SDC for the chip
-$(BUILD)/6_final.odb: $(BUILD)/6_route.odb flow/finish.tcl $(LIBRARIES) $(SDC)
+$(BUILD)/6_final.odb: $(BUILD)/6_route.odb $(STAMPS)/final.sum
 	@$(STAGE_START); $(OPENROAD) -no_init -exit -threads $(THREADS) flow/finish.tcl > $(LOGS)/6_final.log 2>&1 || { tail -20 $(LOGS)/6_final.log; exit 1; }; $(STAGE_TIME)
 
-$(BUILD)/6_final.gds: $(BUILD)/6_final.odb scripts/stream_gds.py
+$(BUILD)/6_final.gds: $(BUILD)/6_final.odb $(STAMPS)/gds.sum
 	@$(STAGE_START); $(PYTHON_EXE) scripts/stream_gds.py --def $(BUILD)/6_final.def --out $@ > $(LOGS)/6_gds.log 2>&1 || { tail -20 $(LOGS)/6_gds.log; exit 1; }; $(STAGE_TIME)
 	@tail -1 $(LOGS)/6_gds.log
 
 # One timing model a session and a corner
-$(HANDOFF)/hekla_aob_%.lib: $(BUILD)/6_final.odb flow/views.tcl $(SDC)
+$(HANDOFF)/hekla_aob_%.lib: $(BUILD)/6_final.odb $(STAMPS)/views.sum
 	@$(STAGE_START); VIEW_CORNER=$* $(OPENROAD) -no_init -exit flow/views.tcl > $(LOGS)/6_views_$*.log 2>&1 || { tail -20 $(LOGS)/6_views_$*.log; exit 1; }; $(STAGE_TIME)
 
 # Clock arrival at the registers on port paths, against the mean, at each corner and in each mode.

@@ -9,6 +9,7 @@ set supply_layers {M1 M2 M8 M9}
 set strap_layers {M8 M9}
 set scan_chains 16
 set unscanned_count 4
+set slvt_limit 32.0
 
 set failures 0
 proc report {ok name detail} {
@@ -223,6 +224,20 @@ set scan_flops 0
 foreach inst [$block getInsts] { if {[string match SDFH* [[$inst getMaster] getName]]} { incr scan_flops } }
 report [expr {[llength $chain_faults] == 0 && $chained == $scan_flops && $plain == $unscanned_count}] scan_chains \
   "$chained of $scan_flops scan flops on $scan_chains chains, $plain plain flops left out [lrange $chain_faults 0 3]"
+
+# THRESHOLD VOLTAGE
+# Share of standard cells in SLVT on the database read, fill and taps included
+set cells 0
+set slvt 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} continue
+  incr cells
+  if {[string match *_ASAP7_75t_SL [$master getName]]} { incr slvt }
+}
+set slvt_share [expr {$cells ? 100.0 * $slvt / $cells : 100.0}]
+report [expr {$cells > 0 && $slvt_share <= $slvt_limit}] slvt_share \
+  [format "%d of %d cells SLVT, %.1f%% (limit %.0f%%)" $slvt $cells $slvt_share $slvt_limit]
 
 if {$failures} {
   puts "check_floorplan: $failures FAILED"

@@ -25,4 +25,16 @@ odb::dbBox_destroy $box
 odb::dbBox_create $pin $layer [expr {[$die xMax] - $height}] $y [$die xMax] [expr {$y + $height}]
 puts "spoiled: tl_hdr_valid moved to the east edge"
 
+# SLVT OVER THE LIMIT
+set db [ord::get_db]
+set cells [llength [$block getInsts]]
+set swapped 0
+foreach inst [$block getInsts] {
+  if {$swapped > 0.4 * $cells} break
+  if {![regexp {^(.*_ASAP7_75t_)(R|L)$} [[$inst getMaster] getName] -> stem]} continue
+  set fast [$db findMaster ${stem}SL]
+  if {$fast ne "NULL" && [$inst swapMaster $fast]} { incr swapped }
+}
+puts "spoiled: $swapped cells swapped to SLVT"
+
 write_db $::env(SPOILED_ODB)
