@@ -98,7 +98,7 @@ check-placed: $(BUILD)/4_gpl.odb
 test-check-placed: $(BUILD)/4_gpl.odb tests/cases/check_placed_bad/unmatched.sdc
 	@if CHECK_SDC=tests/cases/check_placed_bad/unmatched.sdc $(OPENROAD) -no_init -exit flow/check_placed.tcl > $(LOGS)/check_placed_bad.log 2>&1; then \
 	  echo "check_placed passed constraints that match nothing"; exit 1; \
-	else grep "^check_placed: FAIL.*STA-0340" $(LOGS)/check_placed_bad.log || { echo "check_placed failed for another reason"; exit 1; }; \
+	else grep "^check_placed: FAIL.*tl_hdr_nothing" $(LOGS)/check_placed_bad.log || { echo "check_placed failed for another reason"; exit 1; }; \
 	  echo "check_placed rejected the bad constraints as expected"; fi
 
 # FUNCTION

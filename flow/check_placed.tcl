@@ -19,7 +19,7 @@ set text [read $handle]
 close $handle
 if {$read_error} { lappend failures "$sdc: $message" }
 foreach line [split $text "\n"] {
-  if {[regexp {Warning|Error} $line]} { lappend failures "$sdc: $line" }
+  if {[regexp -nocase {warning|error} $line]} { lappend failures "$sdc: $line" }
 }
 
 # UNCONSTRAINED ENDPOINTS
