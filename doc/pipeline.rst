@@ -144,10 +144,10 @@ leaves the input register in the cycle after its handshake, and ``tl_dat_ready``
 slot. The ring is freed from the start slot of the oldest range not completely read, so a passing range keeps its slots
 until the ranges it passed are read.
 
-Each hold register is loaded through sixteen clock gates, one for each 32-bit slice (the row number goes with the first).
-Their enable waits for the drain's read decision and is settled late in the cycle. A gate sits in the clock tree above its
-own flops, so one gate for all 520 flops would sit near the root and the enable would lose the depth of that gate's
-subtree; with 33 flops a gate, each gate sits near the end of the tree.
+A hold register takes every beat of its group, whether or not the beat must wait there, and its contents count only
+while its valid bit is set. Its clock gate is then enabled from the input register alone. Gated by the need to hold, the
+enable would wait for the drain's read decision, late in the cycle, and the gate sits a subtree's depth ahead of the
+flops in the clock tree (338 ps at SS in the first clock tree).
 
 A slot is readable when its group's write pointer has passed it, which is the sign of one ten-bit difference. The drain
 asks only about slots of the ranges in its window and the current range, at most 320 slots past the ring tail, and a

@@ -63,6 +63,10 @@ for {set chain 0} {$chain < $chains} {incr chain} {
       set driver [$iterm getInst]
       if {[llength [[$iterm getNet] getITerms]] == 1} { odb::dbInst_destroy $driver }
     }
+  } elseif {$tied ne "NULL" && [$tied getName] eq "scan_out\[$chain\]"} {
+    # Synthesis named the shared constant net after the port. Left so, the written netlist would join
+    # the port to the tie cell as well as to the chain.
+    $tied rename "scan_tie_low_$chain"
   }
   $port connect $previous
   lappend chain_lengths [llength $strip]

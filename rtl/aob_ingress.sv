@@ -351,6 +351,7 @@ module aob_ingress
   logic [1:0]         to_hold;
 
   for (genvar group = 0; group < 2; group++) begin : g_group
+    logic         hold_clk;
     logic [7:0]   hold_row_q;
     logic [511:0] hold_data_q;
 
@@ -365,28 +366,18 @@ module aob_ingress
     assign bank_write_row[group] = hold_valid_q[group] ? hold_row_q : input_slot_q[8:1];
     assign bank_write_data[group] = hold_valid_q[group] ? hold_data_q : input_data_q;
 
-    // One clock gate for each 32-bit slice of the hold register. The enable is decided late in the cycle (it waits
-    // for the drain's read), so each gate must sit near its flops at the end of the clock tree; a single gate for
-    // 520 flops would sit near the root and lose the depth of its subtree from the enable's time.
-    for (genvar slice = 0; slice < 16; slice++) begin : g_slice
-      logic slice_clk;
+    // The hold register takes every beat of its group, so that its gate's enable comes from the input register
+    // and not from the drain's late read decision. Its contents count only while hold_valid_q is set.
+    aob_clock_gate u_hold_gate (
+      .clk         (clk),
+      .enable      (input_group[group]),
+      .test_enable (scan_en),
+      .gated_clk   (hold_clk)
+    );
 
-      aob_clock_gate u_hold_gate (
-        .clk         (clk),
-        .enable      (to_hold[group]),
-        .test_enable (scan_en),
-        .gated_clk   (slice_clk)
-      );
-
-      always_ff @(posedge slice_clk) begin
-        hold_data_q[slice*32 +: 32] <= input_data_q[slice*32 +: 32];
-      end
-
-      if (slice == 0) begin : g_row
-        always_ff @(posedge slice_clk) begin
-          hold_row_q <= input_slot_q[8:1];
-        end
-      end
+    always_ff @(posedge hold_clk) begin
+      hold_data_q <= input_data_q;
+      hold_row_q <= input_slot_q[8:1];
     end
 
     always_ff @(posedge clk) begin
