@@ -136,7 +136,7 @@ test-reset-x:
 
 # CONTINUOUS INTEGRATION
 # The flow runs through global placement, and the checks read that database
-ci: function test-cfg reset-x test-reset-x gpl check-placed test-check-placed early-gpl
+ci: function test-cfg reset-x test-reset-x gpl check-placed test-check-placed early-gpl scan-shift test-scan-shift
 	$(MAKE) check-floorplan test-check-floorplan CHECK_STAGE=4_gpl
 
 early-gpl: $(BUILD)/4_gpl.odb
@@ -200,10 +200,34 @@ test-port-skew: $(BUILD)/$(SKEW_STAGE).odb
 	else grep -E "^port_skew: FAIL (slow|fast):" $(LOGS)/port_skew_bad.log || { echo "port_skew failed without measuring"; exit 1; }; \
 	  echo "port_skew rejected the 1 ps limit as expected"; fi
 
+# Shift through all 16 chains in a gate-level simulation of a stage's netlist
+SCAN_STAGE ?= 4_gpl
+SCAN_SHIFT = build/scan-shift
+.PHONY: scan-shift test-scan-shift
+scan-shift: $(BUILD)/$(SCAN_STAGE).odb
+	SCAN_ODB=$(BUILD)/$(SCAN_STAGE).odb SCAN_DIR=$(SCAN_SHIFT)/$(SCAN_STAGE) OPENROAD=$(OPENROAD) python3 scripts/scan_shift.py
+
+# The shift must fail on a copy with chain 3 shortened by one flop and chain 11 open
+test-scan-shift: $(BUILD)/$(SCAN_STAGE).odb
+	@mkdir -p $(SCAN_SHIFT)
+	PLACED_ODB=$(BUILD)/$(SCAN_STAGE).odb SPOILED_ODB=$(SCAN_SHIFT)/scan_bad.odb \
+	  $(OPENROAD) -no_init -exit tests/cases/scan_bad/spoil.tcl > $(SCAN_SHIFT)/spoil.log 2>&1 || (tail -20 $(SCAN_SHIFT)/spoil.log; exit 1)
+	@if SCAN_ODB=$(SCAN_SHIFT)/scan_bad.odb SCAN_DIR=$(SCAN_SHIFT)/scan_bad OPENROAD=$(OPENROAD) python3 scripts/scan_shift.py \
+	  > $(SCAN_SHIFT)/scan_bad.log 2>&1; then echo "scan_shift passed a shortened and an open chain"; exit 1; \
+	else grep -E "^scan_shift: FAIL chain (3 length|11 scan_out)" $(SCAN_SHIFT)/scan_bad.log; \
+	  for chain in "3 length" "11 scan_out"; do grep -q "^scan_shift: FAIL chain $$chain" $(SCAN_SHIFT)/scan_bad.log || \
+	    { echo "scan_shift missed the fault on chain $$chain"; exit 1; }; done; \
+	  echo "scan_shift rejected the spoiled chains as expected"; fi
+
 # From a clean checkout to GDS, the project's own checks, then every sign-off check
+# A failing check does not stop the others; the target fails at the end if any did
 signoff: final
-	$(MAKE) check-floorplan check-placed test-check-placed port-skew test-port-skew
-	signoff run signoff/hekla_aob.toml -j $(THREADS) -D build=$(BUILD) --out build/signoff/full
+	@status=0; \
+	for target in check-placed test-check-placed port-skew test-port-skew reset-x test-reset-x; do $(MAKE) $$target || status=1; done; \
+	$(MAKE) check-floorplan test-check-floorplan CHECK_STAGE=6_final || status=1; \
+	$(MAKE) scan-shift test-scan-shift SCAN_STAGE=6_final || status=1; \
+	signoff run signoff/hekla_aob.toml -j $(THREADS) -D build=$(BUILD) --out build/signoff/full || status=1; \
+	exit $$status
 
 # README picture of the placed database
 PICTURE_STAGE ?= 4_place

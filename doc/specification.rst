@@ -276,7 +276,9 @@ Each range entry has its own gate, because its load enable is one bit of the one
 Every flop except the six in the two reset synchronizers is a scan flop. ASAP7 scan flops have no asynchronous reset, which
 is one more reason for the synchronous reset. The synchronizer flops stay out of the chains and are listed in the flow. The
 16 chains (``scan_in[15:0]`` to ``scan_out[15:0]``) are stitched by placement. The RTL drives ``scan_out`` low and leaves
-``scan_in`` unread until then.
+``scan_in`` unread until then. Once the clock tree is built, each chain is rebuilt from whole leaf nets of the tree, so that
+consecutive flops share a clock buffer and a shift path needs a hold buffer only where the chain moves to another leaf.
+The chains then differ in length by up to one leaf (1,068 to 1,088 flops in the first such run).
 
 Floorplan and clocking
 ----------------------

@@ -84,6 +84,8 @@ foreach inst $srams {
     [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }
 
+source flow/scan_order.tcl
+
 set ::clock_tree_built 1
 read_sdc constraints/hekla_aob_func.sdc
 estimate_parasitics -placement
@@ -114,16 +116,17 @@ foreach inst $srams {
 }
 
 # SETUP REPAIR
-# The netlist misses setup by far more than repair can reach, so this pass is kept short
+# SLVT is free from here, for the paths that LVT cannot close
 unset_dont_use {*_SL}
 set_dont_use {*x1p*_SL* *xp*_SL* SDF* ICG* DFFHQx4*}
-repair_timing -setup -repair_tns 0 -max_passes 5 -max_iterations 20 -skip_last_gasp
+repair_design
+repair_timing -setup -repair_tns 100 -skip_last_gasp
 
 # HOLD REPAIR, FUNCTIONAL MODE
-# The HB delay cells serve hold only. Setup misses are allowed to grow, since hold does not scale
-# with the clock and the long setup paths wait for the RTL.
+# The HB delay cells serve hold only. Repair may not spend setup slack, so the delay goes on the
+# short branch of a net and not on a path that setup needs.
 unset_dont_use {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R}
-repair_timing -hold -allow_setup_violations -max_buffer_percent 30
+repair_timing -hold -max_buffer_percent 30
 
 set_placement_padding -global -left 0 -right 0
 detailed_placement
@@ -136,7 +139,7 @@ write_db $build/5_1_cts.odb
 estimate_parasitics -placement
 set report $build/reports/cts_func.rpt
 report_checks -path_delay min -corner fast -format full_clock_expanded > $report
-report_checks -path_delay max -corner slow >> $report
+report_checks -path_delay max -corner slow -path_group clk -format full_clock_expanded >> $report
 foreach corner {slow fast} {
   set handle [open $report a]
   puts $handle "corner $corner"

@@ -1,0 +1,120 @@
+# SCAN ORDER BY CLOCK LEAF
+# Sourced by the clock-tree stage once the tree is built. The chains keep their ports and their count, but each is
+# rebuilt from whole leaf nets of the tree, so that consecutive flops share a clock buffer and a shift path needs no
+# hold buffer except where the chain moves to the next leaf. Leaves go to chains in strips from west to east, up the
+# west half of a strip and down the east half, and each leaf is walked from flop to nearest flop.
+set block [ord::get_db_block]
+set chains 16
+
+proc scan_center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Leaves and their flops
+set leaves {}
+set scan_flops 0
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  dict lappend leaves [[$inst findITerm CLK] getNet] $inst
+  incr scan_flops
+}
+set leaf_list {}
+dict for {net flops} $leaves {
+  set sum_x 0
+  set sum_y 0
+  foreach flop $flops {
+    lassign [scan_center $flop] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  lappend leaf_list [list $flops [expr {$sum_x / [llength $flops]}] [expr {$sum_y / [llength $flops]}]]
+}
+set leaf_list [lsort -integer -index 1 $leaf_list]
+
+# Old chain wiring
+# Every SI and scan_out is cut loose; buffers left without loads are removed afterwards.
+set old_nets {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  set si [$inst findITerm SI]
+  if {[$si getNet] ne "NULL"} { lappend old_nets [$si getNet] }
+  $si disconnect
+}
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set port [$block findBTerm "scan_out\[$chain\]"]
+  if {[$port getNet] ne "NULL"} { lappend old_nets [$port getNet] }
+  $port disconnect
+}
+
+# New chains
+set target [expr {double($scan_flops) / $chains}]
+set chain_lengths {}
+set leaf_index 0
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set strip {}
+  set count 0
+  set goal [expr {round(($chain + 1) * $target)}]
+  while {$leaf_index < [llength $leaf_list]} {
+    if {$chain < $chains - 1 && [tcl::mathop::+ $count {*}$chain_lengths] >= $goal} break
+    set leaf [lindex $leaf_list $leaf_index]
+    lappend strip $leaf
+    incr count [llength [lindex $leaf 0]]
+    incr leaf_index
+  }
+  set strip [lsort -integer -index 1 $strip]
+  set half [expr {[llength $strip] / 2}]
+  set up [lsort -integer -index 2 [lrange $strip 0 [expr {$half - 1}]]]
+  set down [lsort -integer -decreasing -index 2 [lrange $strip $half end]]
+
+  set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  lassign [scan_center [lindex [lindex [concat $up $down] 0] 0 0]] here_x here_y
+  foreach leaf [concat $up $down] {
+    set left [lindex $leaf 0]
+    while {[llength $left]} {
+      set best 0
+      set best_distance 1e18
+      for {set index 0} {$index < [llength $left]} {incr index} {
+        lassign [scan_center [lindex $left $index]] x y
+        set distance [expr {abs($x - $here_x) + abs($y - $here_y)}]
+        if {$distance < $best_distance} { set best $index; set best_distance $distance }
+      }
+      set flop [lindex $left $best]
+      set left [lreplace $left $best $best]
+      lassign [scan_center $flop] here_x here_y
+      [$flop findITerm SI] connect $previous
+      set previous [[$flop findITerm QN] getNet]
+      if {$previous eq "NULL"} {
+        set previous [odb::dbNet_create $block "[$flop getName]_scan"]
+        [$flop findITerm QN] connect $previous
+      }
+    }
+  }
+  [$block findBTerm "scan_out\[$chain\]"] connect $previous
+  lappend chain_lengths $count
+}
+if {[tcl::mathop::+ {*}$chain_lengths] != $scan_flops} {
+  error "scan_order: [tcl::mathop::+ {*}$chain_lengths] of $scan_flops flops on the chains"
+}
+
+# Buffers that fed only the old chain
+set removed 0
+set pending [lsort -unique $old_nets]
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  if {[llength [$net getBTerms]]} continue
+  set loads 0
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } else { incr loads }
+  }
+  if {$loads > 0 || $driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} continue
+  set input [[$driver findITerm A] getNet]
+  odb::dbInst_destroy $driver
+  odb::dbNet_destroy $net
+  incr removed
+  if {$input ne "NULL"} { lappend pending $input }
+}
+puts "scan_order: $chains chains rebuilt from [llength $leaf_list] clock leaves, lengths from\
+  [tcl::mathfunc::min {*}$chain_lengths] to [tcl::mathfunc::max {*}$chain_lengths], $removed chain buffers removed"
