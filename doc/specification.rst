@@ -278,7 +278,7 @@ is one more reason for the synchronous reset. The synchronizer flops stay out of
 16 chains (``scan_in[15:0]`` to ``scan_out[15:0]``) are stitched by placement. The RTL drives ``scan_out`` low and leaves
 ``scan_in`` unread until then. Once the clock tree is built, each chain is rebuilt from whole leaf nets of the tree, so that
 consecutive flops share a clock buffer and a shift path needs a hold buffer only where the chain moves to another leaf.
-The chains then differ in length by up to one leaf (1,068 to 1,088 flops in the first such run).
+The chains then differ in length by up to one leaf (1,070 to 1,083 flops in the run clock-tree-rework).
 
 Floorplan and clocking
 ----------------------

@@ -9,3 +9,4 @@ first-route (0.25 on M2/M3; clock rules taken off),groute,-731.2,not run,-49.1 F
 drain-and-ready-rework,4_place,-273.8,-176549.1,not run,not routed,not routed,25238,61826,52.00 (57 placed),144781a,2026-12-22
 rtl-timing-closure,4_place,-2.8,-3.6,not run,not routed,not routed,not reported,61779,52.00,792e551,2026-12-22
 clock-tree-current,5_cts/groute,-134.1,-10621.9,-13.1 FF after tree / -29.4 FF at groute,0,not routed,not reported,not reported,52.00,792e551,2026-12-22
+clock-tree-rework,5_cts,-13.7,-2.7 (placement parasitics),-21.6 FF func / -0.01 FF shift,not routed,not routed,not reported,not reported,52.00,905e88e,2026-12-23
