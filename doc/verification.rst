@@ -81,7 +81,9 @@ Scoreboard
        after the one before it.
    * - Late operands
      - An atomic that holds its ownership and has no earlier write pending is not sent while its operand beat is
-       held back, and is then sent with that beat's data.
+       held back. It is then presented on ``fab_req`` with that beat's data by the fourth cycle after the beat's
+       transfer, the latest cycle that the chapter Interface (section Throughput measure) allows for a beat with
+       nothing ahead of it.
    * - O8
      - At every write start, the beats of started writes younger than the oldest unstarted one, including the new
        write, stay within ``CTRL.pass_limit``. No write passes with ooo_enable at 0 or a limit of 0.
@@ -310,30 +312,41 @@ file differs from a fresh one.
 Coverage and mutants
 --------------------
 
-``signoff run --only coverage,mutants`` over the twelve runs reached 98.8% of the RTL's lines (634 of 642) and 98.5% of
-its branches (257 of 261). The runs now add idle cycles inside ring packets, header-store rows written one half at a
+``signoff run --only coverage`` over the twelve runs reached 98.3% of the RTL's lines (698 of 710) and 97.9% of its
+branches (280 of 286) on the RTL of commit 905e88e, with no exclusion. Every point missed lies in the drain's passing
+branches (below). The runs now add idle cycles inside ring packets, header-store rows written one half at a
 time, a burst of atomics with no write pending and atomics whose operand beat comes late. The last mutant run
-(``--only design,bench,mutants``) caught 26 of 30 drawn mutants and 18 of 20 control mutants. The late operand case
-catches an operand-ready flag stuck at 1, which sent the stale operand. We checked that the burst-rate and late-operand
-checks fail on a bench with a tightened limit and on that mutant with the data compare disabled.
+(``--only lock,design,bench,mutants``) caught 26 of 30 drawn mutants and 19 of 20 control mutants. The late operand
+case catches an operand-ready flag stuck at 1, which sent the stale operand, and a completion-valid count that wraps
+instead of holding at 3 (``completion_age_q``). With that count an atomic may leave in only one cycle of four, so an
+operand beat that lands in another phase is presented 5 to 7 cycles after its transfer. We checked that the burst-rate
+and late-operand checks fail on a bench with a tightened limit and on the operand-ready mutant with the data compare
+disabled.
 
 The points that no run reaches are the drain's passing branches (the choice of window positions 1 and 2, and the start
-from a position above 0 with its pass count). As we read the chapter Pipeline, the drain reads the ring in slot order and
-the hold registers settle every bank-group collision, so the oldest range's group is urgent only after two drain reads in
-one group in consecutive cycles, which only a pass can cause. No run has passed the oldest range (the runs print the most
-beats that passed it, 0 in every run). Six mutants survive, and we found no input that shows them:
+from a position above 0 with its pass count), and no input reaches them. Without a pass the drain reads ring slots in
+increasing order, so it never reads one bank group in two consecutive cycles. A hold register then empties in the cycle
+after it fills, no group is ever urgent, and no slot becomes readable before an earlier one. The oldest range can
+therefore be started whenever a younger range is complete, a younger range is never chosen, and by induction from reset
+no pass ever happens. The runs print the most beats that passed the oldest range, 0 in every run.
 
-- ``complete`` with a wrong bit in its slot-distance sum only feeds the passing choice.
-- ``valid_filled[3]`` inverted in ``fit_kept`` changes only the choice of a window position above 0, which needs a pass.
-- ``window_filled[130]`` stuck at 0 carries the data of an entry whose valid bit is 0, which a fill overwrites before use.
-- A bit of ``low_half_q`` inverted in every cycle is restored by the time it is used, because header-store rows are
-  written only in every other cycle.
-- The drain's atomic capture with its condition inverted loads the head atomic's fields in every other cycle. These are
-  stable while the atomic waits, so the captured fields are the same when the send uses them. The runs send every op
-  and size back to back without showing a difference.
-- The completion-valid count wrapping instead of holding delays a send that is otherwise free by at most 3 cycles. A
-  backlog still leaves one atomic every four cycles (the burst check sees 4-cycle gaps with the mutant too), and the
-  chapter Interface gives no latency for a single atomic's send, so the bench has no bound that it breaks.
+Five mutants survive. Each is equivalent, because no input sequence from reset changes an output:
+
+- ``complete`` with bit 9 of its slot-distance sum inverted (window position 2, second-to-last slot in group 1) can only
+  clear ``complete[2]``, and that bit only feeds the choice of a younger range, which never happens.
+- ``valid_filled[3]`` inverted in ``fit_kept`` changes only ``pass_fit_q`` of positions 2 and 3, which also only feeds
+  the choice of a younger range.
+- ``window_filled[130]`` stuck at 0 clears a page bit of position 3 only when a start shifts the window down and leaves
+  that place invalid. Nothing reads an invalid place, and a place becomes valid only through a fill, which writes all of
+  it.
+- A bit of ``low_half_q`` inverted at the load is inverted again at every edge without a load. The header store loads
+  and reads that register only in its write cycles, which are every other cycle, so the bit has been inverted an even
+  number of times whenever it is read. A reset clears the write pointer, so a load always comes before the next read.
+- The drain's atomic capture with its condition inverted loads the fields of the slot at the send pointer in every
+  cycle except the capture cycle, so they are right from the second cycle after the capture. A send comes 3 cycles
+  after the capture at the earliest. The capture is in the cycle after the atomic's header transfer, whose ownership
+  handshake is at least 4 cycles later, or in the cycle after the previous send, and the completion-valid count then
+  needs 3 cycles.
 
 What is not checked
 -------------------
@@ -345,5 +358,5 @@ What is not checked
 - ``tl_dat_ready``, beyond reset, because single low cycles are allowed. They count against the figure.
 - Ownership as a revocable prefetch across two ports (C1). One port cannot show it, and the message model covers it.
 - Reset pulses longer than the minimum, and the scan ports.
-- The tightness of O8: the bench checks the upper bound only. No run reaches a pass (section Coverage and mutants), so
-  the O8 check has only seen writes leave in arrival order.
+- The tightness of O8: the bench checks the upper bound only. No input reaches a pass (section Coverage and mutants), so
+  the O8 check only sees writes leave in arrival order.

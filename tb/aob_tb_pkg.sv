@@ -51,6 +51,7 @@ class aob_txn;
   bit          started;
   bit          sent;
   bit          acked;
+  longint      present_cycle;       // first cycle on fab_req
   longint      sent_cycle;
   longint      ack_cycle;
   bit          own_seen;

@@ -705,6 +705,7 @@ module hekla_aob_tb;
           fail($sformatf("atomic #%0d sent while earlier write #%0d (entry %0d) is unacknowledged",
                          a.num, unacked_w[i].num, unacked_w[i].id));
       a.started = 1;
+      a.present_cycle = now;
       cur = a;
     end
     cur_beat = 0;
@@ -2056,8 +2057,10 @@ module hekla_aob_tb;
     $display("INFO 32 back-to-back atomics sent in %0d cycles", atomic_sends[31] - atomic_sends[0]);
 
     // late operand beats
+    late_operand_worst = 0;
     for (int i = 0; i < 8; i++)
       late_operand(rand_atomic(gen.pages[7], urange(0, 63)), 10 + 7 * i);
+    $display("INFO late operands: atomic on fab_req at most %0d cycles after its operand beat", late_operand_worst);
     profile_default();
 
     // atomics in a stream with overlapping writes
@@ -2071,6 +2074,8 @@ module hekla_aob_tb;
 
   // An atomic that is otherwise free to leave must wait for its operand beat, which
   // is held back here for a number of cycles after the header transfer.
+  int late_operand_worst;
+
   task automatic late_operand(aob_txn t, int delay);
     longint start;
     dat_pause = 1;
@@ -2086,6 +2091,13 @@ module hekla_aob_tb;
       fail($sformatf("atomic #%0d has no ownership %0d cycles after its header", t.num, delay));
     dat_pause = 0;
     wait_quiet();
+
+    // with its ownership taken and no write before it, nothing is ahead of the atomic but its operand beat
+    if (t.present_cycle - t.beat_cycle[0] > 4)
+      fail($sformatf("atomic #%0d presented on fab_req %0d cycles after its operand beat, 4 at the latest",
+                     t.num, t.present_cycle - t.beat_cycle[0]));
+    if (t.present_cycle - t.beat_cycle[0] > late_operand_worst)
+      late_operand_worst = int'(t.present_cycle - t.beat_cycle[0]);
   endtask
 
   task automatic wait_tl_idle_headers();
