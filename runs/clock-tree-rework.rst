@@ -56,14 +56,18 @@ Figures at the end of ``flow/cts.tcl`` and ``flow/cts_shift.tcl`` with placement
      - -13.1 ps
      - -4.96 ps
      - -21.6 ps (30 endpoints)
-   * - Func hold buffers
+   * - Func hold repair, as RSZ-0032 reports it
      - 10,662 in both modes
      - 3,469
      - 160
-   * - Shift hold buffers
+   * - Shift hold repair, as RSZ-0032 reports it
      - (in the total above)
      - 90
      - 98
+   * - HB delay cells in the database after both sessions
+     - not counted
+     - not counted
+     - 4,148 (5_cts), 4,563 after global-route repair
    * - Chain lengths
      - 1,075 to 1,076 (stitched at placement)
      - 1,068 to 1,088
@@ -72,6 +76,12 @@ Figures at the end of ``flow/cts.tcl`` and ``flow/cts_shift.tcl`` with placement
      - not recorded
      - 386.1 / 239.7 ps
      - 391.5 / 243.0 ps
+
+RSZ-0032 counts far fewer cells than the repair adds: the database of this run holds 4,148 HB cells after the two
+sessions where the log reports 258. The first functional hold report had 2,324 endpoints failing, most of them port
+inputs of ``tl_dat_data`` into ``u_ingress.input_data_q`` (worst -107.8 ps at FF), whose minimum input delay of 0 counts from
+the mean clock arrival while their flops are clocked later. The counts of the two earlier runs come from the log line
+only and are not comparable with the database count.
 
 The hold misses left in the functional session are where a port or flop drives a setup-critical path as well as a short
 one (``fab_ack_id`` to ``ack_id_q`` and ``ack_hit_q``). Repair that may not spend setup slack refuses them, although the
