@@ -39,7 +39,6 @@ $(eval $(call stamp,place,flow/place_detail.tcl $(LIBRARIES) $(SDC)))
 $(eval $(call stamp,cts,flow/cts.tcl flow/scan_order.tcl flow/cts_shift.tcl $(LIBRARIES) $(SDC) $(SHIFT_SDC)))
 $(eval $(call stamp,groute,flow/groute.tcl $(LIBRARIES) $(SDC)))
 $(eval $(call stamp,route,flow/route.tcl $(LIBRARIES) $(SDC)))
-$(eval $(call stamp,eco,flow/eco.tcl $(LIBRARIES) $(SDC)))
 $(eval $(call stamp,final,flow/finish.tcl $(LIBRARIES) $(SDC)))
 $(eval $(call stamp,gds,scripts/stream_gds.py))
 $(eval $(call stamp,views,flow/views.tcl $(SDC)))
@@ -151,12 +150,11 @@ SHIFT_SDC = constraints/hekla_aob_shift.sdc
 STAGE_START = start=$$(date +%s)
 STAGE_TIME = echo "$@: $$(( $$(date +%s) - start )) s"
 
-.PHONY: cts groute route eco final port-skew test-port-skew signoff
+.PHONY: cts groute route final port-skew test-port-skew signoff
 
 cts: $(BUILD)/5_cts.odb
 groute: $(BUILD)/6_groute.odb
 route: $(BUILD)/6_route.odb
-eco: $(BUILD)/6_eco.odb
 final: $(BUILD)/6_final.odb $(BUILD)/6_final.gds $(HANDOFF)/hekla_aob_slow.lib $(HANDOFF)/hekla_aob_fast.lib
 
 # Functional repair on the new tree, then hold repair in shift mode in a session of its own
@@ -175,12 +173,7 @@ $(BUILD)/6_route.odb: $(BUILD)/6_groute.odb $(STAMPS)/route.sum
 	@grep "^route:" $(LOGS)/6_route.log
 
 # Fill, the database and DEF, then the netlist, abstract, SPEF and SDC for the chip
-# Timing repair on the routed database with its extracted wires, and routing of what it changed
-$(BUILD)/6_eco.odb: $(BUILD)/6_route.odb $(STAMPS)/eco.sum
-	@$(STAGE_START); $(OPENROAD) -no_init -exit -threads $(THREADS) flow/eco.tcl > $(LOGS)/6_eco.log 2>&1 || { tail -20 $(LOGS)/6_eco.log; exit 1; }; $(STAGE_TIME)
-	@grep "^eco:" $(LOGS)/6_eco.log
-
-$(BUILD)/6_final.odb: $(BUILD)/6_eco.odb $(STAMPS)/final.sum
+$(BUILD)/6_final.odb: $(BUILD)/6_route.odb $(STAMPS)/final.sum
 	@$(STAGE_START); $(OPENROAD) -no_init -exit -threads $(THREADS) flow/finish.tcl > $(LOGS)/6_final.log 2>&1 || { tail -20 $(LOGS)/6_final.log; exit 1; }; $(STAGE_TIME)
 
 $(BUILD)/6_final.gds: $(BUILD)/6_final.odb $(STAMPS)/gds.sum

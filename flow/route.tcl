@@ -16,7 +16,9 @@ puts "route: $violations antenna violations at global route"
 if {$violations > 0} { repair_antennas -iterations 5 -ratio_margin 20 }
 
 # DETAILED ROUTE
-detailed_route -output_drc $build/reports/route_drc.rpt -droute_end_iter 64 -verbose 1
+# The router ends after its guide iterations. In both full runs the stubborn-tile iteration that followed, with 39
+# violations left, grew from 30 to over 47 GB within two minutes and was stopped by the kernel, at 9 and at 6 threads.
+detailed_route -output_drc $build/reports/route_drc.rpt -droute_end_iter 6 -verbose 1
 
 # ROUTER VIOLATIONS
 set handle [open $build/reports/route_drc.rpt]
