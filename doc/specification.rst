@@ -510,8 +510,18 @@ We counted cells with the project's synthesis script (Yosys, ASAP7 LVT and RVT a
      - 128
      - 61,826
      - 16,832
+   * - RTL freeze, commit 905e88e
+     - 128
+     - 60,563
+     - 17,219
 
 The first synthesis came out 64% above the plan's 50,000. A table entry cost about 230 cells rather than the planned 125,
 because the drain reads each entry's fields through a wide read mux, and the atomic slots keep their 42-bit line address in
 flops. Even at the smallest allowed size of 128 entries the block is about 62,000 cells, so we chose 128, which is the value
 nearest the plan. The rest of the excess is recorded as open in the README, together with the placement figures.
+
+RTL freeze
+----------
+
+Revision A0's RTL is frozen at commit 905e88e, the RTL that was routed and taken through the sign-off run. After the
+freeze an RTL change needs a reason from a report, a review or a failing test, and the README lists the changes made since.
