@@ -69,6 +69,15 @@ stage = "layout"
 reason = "scan flops are swapped in and the 16 chains stitched after placement, so the RTL has scan_in unread and scan_out tied low"
 
 # RESETS
+# The port-enable flops take the raw reset at their clear and gate only the valid and ready outputs, so that these drop
+# at once. Their D is the synchronizer's second stage, which is still 0 when the clear is released, so the release
+# cannot catch a changing input.
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "cfg_rst_n"]
+to = ["data_port_enable", "cfg_port_enable"]
+reason = "raw reset clears the port enable at once; its D is the synchronized reset, still 0 when the clear is released, and it gates only the valid and ready outputs"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "cfg_rst_n"]
