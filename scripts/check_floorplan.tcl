@@ -179,7 +179,7 @@ foreach net_name {VDD VSS} {
 report $straps_ok supply_layers "straps on $strap_layers, rails on M1 and M2 [lsort -unique $stray]"
 
 # SCAN CHAINS
-# Follow each chain from scan_in through SI and QN to scan_out, across the buffers that repair added
+# Follow each chain from scan_in through SI and QN to scan_out, across the buffers and hold cells that repair added
 proc chain_step {net end} {
   foreach bterm [$net getBTerms] {
     if {[$bterm getName] eq $end} { return end }
@@ -192,7 +192,7 @@ proc chain_step {net end} {
   }
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} continue
+    if {![$iterm isInputSignal] || ![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} continue
     foreach output [$inst getITerms] {
       if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
         set next [chain_step [$output getNet] $end]
@@ -226,12 +226,12 @@ report [expr {[llength $chain_faults] == 0 && $chained == $scan_flops && $plain 
   "$chained of $scan_flops scan flops on $scan_chains chains, $plain plain flops left out [lrange $chain_faults 0 3]"
 
 # THRESHOLD VOLTAGE
-# Share of standard cells in SLVT on the database read, fill and taps included
+# Share of standard cells in SLVT on the database read; fill and tap cells are not counted
 set cells 0
 set slvt 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock]} continue
+  if {[$master isBlock] || [regexp {^(FILLER|TAPCELL|DECAP)} [$master getName]]} continue
   incr cells
   if {[string match *_ASAP7_75t_SL [$master getName]]} { incr slvt }
 }

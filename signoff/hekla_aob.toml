@@ -110,3 +110,9 @@ sources.VSS = [
   ["M9", 100.98, 50.0], ["M9", 100.98, 100.0], ["M9", 100.98, 150.0], ["M9", 100.98, 200.0],
   ["M9", 100.98, 250.0], ["M9", 100.98, 300.0], ["M9", 100.98, 350.0], ["M9", 100.98, 400.0],
 ]
+
+# RESERVED HEADER BITS
+[[allow]]
+what = "constant_output"
+names = ["fab_req_hdr[123]", "fab_req_hdr[124]", "fab_req_hdr[125]", "fab_req_hdr[126]", "fab_req_hdr[127]"]
+reason = "the top five bits of fab_req_hdr are reserved and driven 0, as the interface specifies"
