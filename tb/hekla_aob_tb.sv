@@ -405,8 +405,10 @@ module hekla_aob_tb;
     bit [31:0] word;
 
     // output of the previous edge's input
+    // Outputs are judged from the first edge on: a gate-level flop model takes its clear only on an event, so a clear
+    // that is low from time 0 acts at the first edge there, while the silicon's clear acts at once.
     if (!cfg_rst_n) begin
-      if (cfg_out_valid !== 1'b0)
+      if (cfg_out_valid !== 1'b0 && now > 0)
         fail("cfg_out_valid high while cfg_rst_n is low");
     end else begin
       if (cfg_out_valid !== ring_exp_valid)
@@ -1020,7 +1022,7 @@ module hekla_aob_tb;
 
     // data path reset
     if (!rst_n) begin
-      if (tl_hdr_ready !== 1'b0 || tl_dat_ready !== 1'b0 || fab_req_valid !== 1'b0 || fab_own_valid !== 1'b0)
+      if (now > 0 && (tl_hdr_ready !== 1'b0 || tl_dat_ready !== 1'b0 || fab_req_valid !== 1'b0 || fab_own_valid !== 1'b0))
         fail($sformatf("data path valid or ready high while rst_n is low (%b%b%b%b)",
                        tl_hdr_ready, tl_dat_ready, fab_req_valid, fab_own_valid));
       if (!dp_reset || dp_rel != 0)
