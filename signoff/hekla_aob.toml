@@ -94,15 +94,16 @@ reason = "the synchronizer and port-gate flops stay out of the chains, so shift 
 # Each rail lands on its own M9 straps at a 50 um pitch both ways, VSS offset from VDD by 25 um in x
 # and y, so the drop is judged from the chip's bumps rather than from every strap. Points are moved
 # onto the nearest strap of their rail (straps at 10.8 um pitch, VDD from x = 9.18 um and VSS from
-# 3.78 um). The platform gives M8 and M9 no resistance. The drop analysis uses its own values for
+# 3.78 um). The top VDD row sits at y = 423 um, where the straps end below the core's top edge at 424.2 um.
+# The platform gives M8 and M9 no resistance. The drop analysis uses its own values for
 # them, and the flow sets the extraction rules' values before its final report.
 [power]
 sources.VDD = [
   ["M9", 19.98, 25.0], ["M9", 19.98, 75.0], ["M9", 19.98, 125.0], ["M9", 19.98, 175.0],
   ["M9", 19.98, 225.0], ["M9", 19.98, 275.0], ["M9", 19.98, 325.0], ["M9", 19.98, 375.0],
-  ["M9", 19.98, 425.0], ["M9", 73.98, 25.0], ["M9", 73.98, 75.0], ["M9", 73.98, 125.0],
+  ["M9", 19.98, 423.0], ["M9", 73.98, 25.0], ["M9", 73.98, 75.0], ["M9", 73.98, 125.0],
   ["M9", 73.98, 175.0], ["M9", 73.98, 225.0], ["M9", 73.98, 275.0], ["M9", 73.98, 325.0],
-  ["M9", 73.98, 375.0], ["M9", 73.98, 425.0],
+  ["M9", 73.98, 375.0], ["M9", 73.98, 423.0],
 ]
 sources.VSS = [
   ["M9", 46.98, 50.0], ["M9", 46.98, 100.0], ["M9", 46.98, 150.0], ["M9", 46.98, 200.0],
