@@ -11,4 +11,5 @@ rtl-timing-closure,4_place,-2.8,-3.6,not run,not routed,not routed,not reported,
 clock-tree-current,5_cts/groute,-134.1,-10621.9,-13.1 FF after tree / -29.4 FF at groute,0,not routed,not reported,not reported,52.00,792e551,2026-12-22
 clock-tree-rework,5_cts,-13.7,-2.7 (placement parasitics),-21.6 FF func / -0.01 FF shift,not routed,not routed,not reported,not reported,52.00,905e88e,2026-12-23
 route-a0 (global route and repair),6_groute,-21.2,-88.5,-15.8 FF / -3.5 SS,0 (32.2% used),not routed,12498 cells + SRAMs,69669,58.9,905e88e,2026-12-23
-route-a0 (detailed route),6_route,see signoff,see signoff,see signoff,0,39 router (M3 spacing to VSS),see signoff,see signoff,see signoff,905e88e,2026-12-23
+route-a0 (detailed route),6_route,-57.4 (flow report on 6_final),-881.2,-21.7 FF,0,39 router (M3 and M4 spacing),12498 cells + SRAMs,69669,58.9,905e88e,2026-12-23
+signoff-a0,6_final,-57.4,-956 (56 endpoints),-21.7 FF func / -4.1 TT,0,39 routing; 17246 V6.S.1-2-3 DRC,12498 cells + SRAMs,69669,58.9 (51.99 at floorplan),4d99a0c,2026-12-23
