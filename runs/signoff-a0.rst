@@ -67,5 +67,13 @@ output-buffer gates 316.71 ps of setup skew (``u_drain.g_out[0].u_gate.u_icg/CLK
 The DRC deck ran on 95 of the die's 473 windows, as the command samples them. Global routing before the repair used
 32.2% of M2 to M7, M3 most at 58.4%, with no overflow.
 
-Not run again after the fixes: the whole command. The VDD drop was run again alone with the landing points moved
-(see the README for its result if it finished).
+Not run again after the fixes: the whole command. The drop check was run again alone with the VDD landing points
+moved onto the straps (``--only ir``, 820 s):
+
+.. code-block:: text
+
+   fail drop/VSS: 234.88 % (at most 3), 1.64e+03 mV at _58370_ (72.063, 4.32)
+   fail drop/VDD: 209.58 % (at most 3), 1.47e+03 mV at _58285_ (72.009, 14.85)
+
+Both rails are worst at the same place, near the south end of the channel beside the second bank column, so the grid
+there is the first suspect. It was not looked into further.

@@ -33,7 +33,7 @@ on the database built from commit 4d99a0c's flow, unless the row names another r
 | Routing | no open, short or spacing violation | 39 spacing violations (M3, M4), no open or short | full sign-off run, runs/route-a0.rst |
 | DRC (ASAP7 deck) | no class of error beyond a stock block's | 17,246 V6.S.1-2-3 markers in the grid's via stacks | full sign-off run |
 | LVS (metal traced to pins) | every pin on its net | pass | full sign-off run |
-| Static IR drop per rail | within 3% | VSS 234.9% (grid fault, see open items); VDD not measured | full sign-off run |
+| Static IR drop per rail | within 3% | VSS 234.9%, VDD 209.6%, both worst at x = 72 um near the south end of the channel | full sign-off run; VDD from `--only ir` after the landing-point fix |
 | Equivalence and RTL match of the final netlist | proved | pass (RTL match: 9 of 54,092 points rest on 20,000 random cycles) | full sign-off run |
 | Throughput, workload run | 1000 beats per kcycle | 1000 (seed 5), 999 (seed 9) | bench, commit 4d99a0c |
 | Atomic mix throughput | stated in the interface | 1000 | bench `atomic_mix` |
@@ -102,9 +102,9 @@ thread count (8 by default).
   iteration grew from 30 to over 47 GB and was stopped by the kernel twice, at 9 and at 6 threads
   (runs/route-a0.rst). The cause was not found.
 - The power grid's M2-to-M9 via stacks break V6 spacing 17,246 times, and the static drop on VSS reads 234.9% from the
-  16 landing points. Both point at the grid's stacks: `flow/pdn.tcl` connects M2 to M9 without a cut pitch. The VDD
-  analysis did not run in the full sign-off run, because two landing points lay above the straps' ends; they now sit
-  at y = 423 um.
+  16 landing points. Both point at the grid's stacks: `flow/pdn.tcl` connects M2 to M9 without a cut pitch. VDD reads
+  209.6% in a run of the drop check alone, after two landing points that lay above the straps' ends were moved to
+  y = 423 um. Both rails are worst at x = 72 um near the south end of the channel between the bank columns.
 - Port-register clock skew is 3.2 ps over its limit at SS on 5 registers, and the clock slew at TT is 114.7 ps on the
   leaves of gated subtrees, against 60 ps.
 - Clock-tree hold repair needs about 4,150 delay cells, most of them on the port inputs of `tl_dat_data`, whose minimum
