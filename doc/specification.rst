@@ -300,8 +300,14 @@ Outline
 The die is a 4:1 rectangle with its long edges west and east, between the PCIe controller on the west and the fabric stop on
 the east. The core is sized at 52% utilization, counted as cell area plus SRAM area over core area on the synthesized netlist.
 The eleven SRAMs take 13,855 um\ :sup:`2`, so for a cell area C the core width is W = sqrt((C + 13,855) / (4 x 0.52)) and
-the height is 4W. With the plan's 7,500 um\ :sup:`2` of cells this gives 101.3 by 405.3 um. The floorplan script derives the
-outline from the measured area with the same rule.
+the height is 4W. With the plan's 7,500 um\ :sup:`2` of cells this gives 101.3 by 405.3 um.
+
+The outline was derived once from the frozen RTL and is now a fixed figure, not recomputed from each synthesis. The frozen
+RTL synthesizes to 9,593.2 um\ :sup:`2` of cells (synthesis log of the A0 build at commit ec49e25), so W = sqrt((9,593.2 +
+13,855.3) / 2.08) = 106.17 um, rounded to 1,966 sites of 0.054 um: the core is 106.164 um wide. The height 4W = 424.66 um,
+rounded to 1,573 rows of 0.270 um, is 424.710 um. With a 1.08 um margin on each side the die is 108.324 by 426.870 um, or
+46,240.3 um\ :sup:`2`, within the die-area goal of 46,241 um\ :sup:`2`. The floorplan script sets these figures and prints
+the utilization that a synthesis gives against them.
 
 Bands
 ~~~~~

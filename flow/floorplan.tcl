@@ -21,13 +21,13 @@ foreach inst [$block getInsts] {
 }
 
 # OUTLINE
-# A 4:1 core (long edges west and east) at 52% utilization, snapped to whole sites and rows
+# Fixed at RTL freeze (specification, section Floorplan and clocking, Outline): a 4:1 core, long edges west and
+# east, sized once at 52% utilization of the frozen RTL's synthesized cell and SRAM area, 1,966 sites by 1,573 rows.
+# The utilization printed below is this synthesis's, against that fixed outline.
 set site_width 0.054
 set row_height 0.270
-set utilization 0.52
-set core_area [expr {($cell_area + $sram_area) / $utilization}]
-set core_width [expr {round(sqrt($core_area / 4.0) / $site_width) * $site_width}]
-set core_height [expr {round(4.0 * $core_width / $row_height) * $row_height}]
+set core_width [expr {1966 * $site_width}]
+set core_height [expr {1573 * $row_height}]
 set margin 1.08
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]

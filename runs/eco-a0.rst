@@ -176,15 +176,15 @@ What was not checked
   are not available either.
 - ``make final`` from ``6_eco.odb``.
 
-The stage on the A1 database
-----------------------------
+The stage on the second A0 build
+--------------------------------
 
-The stage then ran end to end on A1 (the rebuilt grid, the clock tree of runs/clock-tree-slew.rst and the header-store
+The stage then ran end to end on the second A0 build (the rebuilt grid, the clock tree of runs/clock-tree-slew.rst and the header-store
 change), at 8 threads, with three changes from the version above:
 
 - Every signal wire is taken off after repair and the block is routed again from a new global route. Routes that kept
   the untouched wires stopped with DRT-1231 on A0, and the fixed list of stack positions above belonged to A0's grid.
-- Every port that switches gets a BUFx4 beside its pin before repair (382 ports). The first sign-off run of A1 without
+- Every port that switches gets a BUFx4 beside its pin before repair (382 ports). The first sign-off run of the second A0 build without
   the ECO listed 87 ports that meet logic directly (``port_buffers``).
 - The database is finished by ``make final`` from ``6_eco.odb``.
 

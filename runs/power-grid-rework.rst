@@ -22,7 +22,7 @@ Fix
 - pdngen builds the rails, the M9 straps and the stacks only. flow/pdn.tcl then draws the M8 straps itself: 0.36 um wide,
   each centred over a rail of its own net, VDD and VSS 0.81 um apart, a pair every 1.62 um, across the whole core. Over the
   rows they clear the other net's stack pads on the rails beside them by 70 nm. Over the SRAMs they cross the supply bars at
-  any offset, so the other net's bar stacks that they would touch are removed (17,720 boxes of vias and pads in the A1
+  any offset, so the other net's bar stacks that they would touch are removed (17,720 boxes of vias and pads in the second A0
   flow run); every bar keeps the stacks at its other straps. A strap crossing that no stack serves gets an 11 by 3 V8
   array (1,383 arrays).
 - M9 straps are 1.2 um wide every 2.7 um, alternating VDD and VSS, with centres 2.07 um past a multiple of 2.7 um, where no

@@ -15,6 +15,6 @@ route-a0 (detailed route),6_route,-57.4 (flow report on 6_final),-881.2,-21.7 FF
 signoff-a0,6_final,-57.4,-956 (56 endpoints),-21.7 FF func / -4.1 TT,0,39 routing; 17246 V6.S.1-2-3 DRC,12498 cells + SRAMs,69669,58.9 (51.99 at floorplan),4d99a0c,2026-12-23
 clock-tree-slew,5_cts,-2.2,-3.5,-2.4 FF func / +1.1 SS,not routed,not routed,not measured,82636,not measured,uncommitted,2026-12-23
 eco-a0 (repair only; route not finished),6_eco_unrouted,+10.1 (repair session over three corners; not extracted),0,+8.0 over three corners and both modes (repair session),0,not routed,not measured,80066 instances (888 added),not measured,uncommitted,2026-12-23
-a1-route,6_route,-35.1 (global route repair report),-292.7,-10.9 FF (groute report),0,0 router,not measured,not measured,not measured,7043346,2026-12-23
-a1-eco,6_eco,-13.5,-49.5,-5.9 FF,0,0 router,not measured,not measured,not measured,924347b,2026-12-23
-signoff-a1,6_final,-13.5,-49.5 (7 endpoints),-5.9 FF,0,0 routing; DRC pass,14062,77319,52.01 at floorplan,ec49e25,2026-12-23
+a0-build2-route,6_route,-35.1 (global route repair report),-292.7,-10.9 FF (groute report),0,0 router,not measured,not measured,not measured,7043346,2026-12-23
+a0-build2-eco,6_eco,-13.5,-49.5,-5.9 FF,0,0 router,not measured,not measured,not measured,924347b,2026-12-23
+signoff-a0-build2,6_final,-13.5,-49.5 (7 endpoints),-5.9 FF,0,0 routing; DRC pass,14062,77319,52.01 at floorplan,ec49e25,2026-12-23

@@ -55,3 +55,8 @@ output_ns = [0.0, 0.625]
 [[goal]]
 figure = "bench_beats_per_kcycle"
 min = 1000
+
+# outline fixed at RTL freeze: 52% starting utilization, 4:1
+[[goal]]
+figure = "die_area_um2"
+max = 46241

@@ -1,5 +1,5 @@
-Sign-off run of A1
-==================
+Sign-off run of A0, second build
+================================
 
 ``signoff run signoff/hekla_aob.toml -j 8 --record`` was run once on the database that ``make final`` built at commit
 ec49e25 (RTL of commit 7043346, ECO stage included). It took 1,265 s, and its figures are in ``runs/signoff.csv``.
@@ -9,14 +9,14 @@ ec49e25 (RTL of commit 7043346, ECO stage included). It took 1,265 s, and its fi
    SIGNOFF OPEN hekla_aob (not signed off): 26 passed; open: slack, electrical; not applicable: frozen, antenna,
    rebuilt, levels, faults, record
 
-Against A0 (runs/signoff-a0.rst), routing, DRC, the drop and the clock checks now pass:
+Against the first A0 build (runs/signoff-a0.rst), routing, DRC, the drop and the clock checks now pass:
 
 .. list-table::
    :header-rows: 1
 
    * - Check
-     - A0
-     - A1
+     - A0, first build
+     - A0, second build
    * - routing
      - 39 spacing violations
      - 0 router violations, no open or short

@@ -9,19 +9,19 @@ about 62,300 cells and eleven SRAMs.
 
 <img src="doc/images/routed.png" width="140" alt="Routed Hekla-AOB, west edge on the left: the two bank columns with the header store and atomic SRAMs at the north end, logic in the west band, the channel and the east band"> <img src="doc/images/placement.png" width="140" alt="Placed Hekla-AOB, same view, cells coloured by layer">
 
-Routed (left, `doc/images/routed.png`) and placed (right) databases of the A1 build (`make final` at commit ec49e25),
+Routed (left, `doc/images/routed.png`) and placed (right) databases of the second A0 build (`make final` at commit ec49e25),
 drawn by `scripts/layout_picture.py` (`make picture PICTURE_STAGE=6_final` and `make picture`).
 
-**Status: not signed off.** Revision A1 (the A0 RTL with one change after the freeze, a rebuilt power grid, a bounded
-clock tree and a post-route ECO) is routed to GDS, and the whole `signoff` run on it gave SIGNOFF OPEN (26 checks passed, slack and electrical open). What
+**Status: not signed off.** Revision A0 (its RTL frozen at 905e88e with one change after the freeze, 7043346), in its second build (a rebuilt power grid, a bounded
+clock tree and a post-route ECO), is routed to GDS, and the whole `signoff` run on it gave SIGNOFF OPEN (26 checks passed, slack and electrical open). What
 remains open is on the pending list: setup at SS misses by 13.5 ps on 7 endpoints, hold at FF by 5.9 ps on 3, and the
 `scan_en` nets reach 22 clock-gate SE pins at up to 335 ps against the 320 ps slew limit. Routing, DRC, the drop, the
 clock tree and every functional check pass. B0 has not started.
 
 ## Targets and measured results
 
-Figures are from the full sign-off run of the A1 build (`signoff run signoff/hekla_aob.toml --record`, recorded in
-`runs/signoff.csv`, runs/signoff-a1.rst), unless the row names another run.
+Figures are from the full sign-off run of the second A0 build (`signoff run signoff/hekla_aob.toml --record`, recorded in
+`runs/signoff.csv`, runs/signoff-a0-build2.rst), unless the row names another run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -101,7 +101,7 @@ thread count (8 by default).
   which keeps the wires, stopped with a segmentation fault in `repair_timing` and is not in the flow.
 - The `scan_en` nets to the range-table entry gates' SE pins reach 335 ps at SS and 333 ps at FF after the ECO's route
   (limit 320 ps, 22 pins at FF). The ECO's `repair_design` ran with 10% slew margin on placement estimates.
-- The clock tree has about 3,400 more buffers than A0's, from its fanout limit of 8 and the leaf split, and hold repair
+- The clock tree has about 3,400 more buffers than the first build's, from its fanout limit of 8 and the leaf split, and hold repair
   needs about 4,700 delay cells, most on the port inputs of `tl_dat_data` and the gated port registers
   (runs/clock-tree-slew.rst).
 - The block is about 62,300 cells against the plan's 50,000, at the smallest allowed table of 128 entries. The wide
@@ -110,8 +110,8 @@ thread count (8 by default).
   run. The passing branch of the drain is not exercised (all twelve uncovered lines and six uncovered branches lie in
   it), and no run shows the pass limit acting. `doc/verification.rst` gives the argument that a pass cannot occur; no
   proof of it has been run.
-- Detailed routing ends after its sixth iteration (`-droute_end_iter 6`), because on A0 the seventh grew past 47 GB. On
-  A1 both routes reached 0 violations within the six.
+- Detailed routing ends after its sixth iteration (`-droute_end_iter 6`), because on the first A0 build the seventh grew past 47 GB. On
+  the second build both routes reached 0 violations within the six.
 - The M8 straps are drawn by `flow/pdn.tcl` after pdngen, since pdngen drops every rail stack near an M8 strap of either
   net (runs/power-grid-rework.rst). The SRAM stack pads beside the straps are joined to them before fill
   (`flow/m8_pads.tcl`).
@@ -125,5 +125,5 @@ The RTL of revision A0 is frozen at commit 905e88e (the specification, section R
 since. Commit 7043346 lets the header store put a record into the drain's prefetch buffer when the field stage is full
 and the SRAM holds no unread record, because the workload run with seed 9 read 999 beats per kcycle against the
 specification's 1000 (runs/throughput-seed9.rst). Synthesis of the changed RTL gives 62,280 cells, against 60,563 at the
-freeze. The A1 build contains it. The bench changed after the freeze: commit 41dd1aa added a bound on an atomic's send
+freeze. The second A0 build contains it. The bench changed after the freeze: commit 41dd1aa added a bound on an atomic's send
 after a late operand beat, and commit 4d99a0c judges reset-held outputs from the first clock edge on.
