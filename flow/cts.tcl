@@ -196,6 +196,8 @@ source flow/scan_order.tcl
 estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc constraints/hekla_aob_func.sdc
+source flow/margins.tcl
+sram_hold_margin 15
 estimate_parasitics -placement
 report_clock_skew > $build/reports/cts_skew.rpt
 
@@ -228,7 +230,7 @@ foreach inst $srams {
 unset_dont_use {*_SL}
 set_dont_use {*x1p*_SL* *xp*_SL* SDF* ICG* DFFHQx4*}
 repair_design
-repair_timing -setup -repair_tns 100 -skip_last_gasp
+repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_last_gasp
 
 # HOLD REPAIR, FUNCTIONAL MODE
 # The HB delay cells serve hold only. Repair may not spend setup slack, so the delay goes on the

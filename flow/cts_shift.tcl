@@ -11,6 +11,8 @@ set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc constraints/hekla_aob_shift.sdc
+source flow/margins.tcl
+sram_hold_margin 15
 
 # HOLD REPAIR, SHIFT MODE
 # With scan_en held at 1 OpenSTA passes no edge through the clock gates, which would leave the

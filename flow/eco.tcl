@@ -63,36 +63,9 @@ read_sdc constraints/hekla_aob_func.sdc
 timing_line "before repair:"
 
 # PORT BUFFERS
-# Every port that switches gets a buffer of its own beside its pin: inputs that reach logic other
-# than a buffer, and outputs driven by anything but a buffer. Tied outputs and the clock are left alone.
-set buffered 0
-foreach port [$block getBTerms] {
-  set net [$port getNet]
-  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
-  set direct 0
-  foreach iterm [$net getITerms] {
-    set master [[$iterm getInst] getMaster]
-    if {[regexp {^(BUF|HB)} [$master getName]]} continue
-    if {[$port getIoType] eq "INPUT" && [$iterm isInputSignal]} { set direct 1 }
-    if {[$port getIoType] eq "OUTPUT" && [$iterm isOutputSignal] && ![string match TIE* [$master getName]]} { set direct 1 }
-  }
-  if {!$direct} continue
-  set box [[lindex [$port getBPins] 0] getBBox]
-  set x [expr {max([$box xMin], [[$block getCoreArea] xMin]) / double([$block getDbUnitsPerMicron])}]
-  set y [expr {min(max([$box yMin], [[$block getCoreArea] yMin]), [[$block getCoreArea] yMax] - 300) / double([$block getDbUnitsPerMicron])}]
-  set x [expr {min($x, [[$block getCoreArea] xMax] / double([$block getDbUnitsPerMicron]) - 0.5)}]
-  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets [$net getName]] -location [list $x $y] \
-    -buffer_name port_buffer_$buffered -net_name port_net_$buffered
-  incr buffered
-}
-puts "eco: $buffered ports given a buffer"
-
-# A buffer at an output port leaves the port's name on the net inside it, which the written netlist
-# would join to the port, so that net is renamed
-foreach port [$block getBTerms] {
-  set net [$block findNet [$port getName]]
-  if {$net ne "NULL" && $net ne [$port getNet]} { $net rename "[$port getName]_inner" }
-}
+# Placement gives every switching port its buffer; this finds any port that repair has left unbuffered
+source flow/port_buffers.tcl
+puts "eco: [buffer_ports $block] ports given a buffer"
 
 # REPAIR, FUNCTIONAL MODE
 # scan_en is held at 0 in this mode, so its buffer tree, which misses the slew limit at the clock
@@ -104,8 +77,10 @@ repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]
 timing_line "after repair_design:"
 
-set setup_margin 10
-set hold_margin 8
+source flow/margins.tcl
+sram_hold_margin 15
+set setup_margin 20
+set hold_margin 10
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 timing_line "after setup repair:"
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_buffer_percent 5

@@ -3,6 +3,8 @@ set build $::env(BUILD_DIR)
 read_db $build/5_cts.odb
 set ::clock_tree_built 1
 read_sdc constraints/hekla_aob_func.sdc
+source flow/margins.tcl
+sram_hold_margin 15
 source $platform/setRC.tcl
 set_thread_count $::env(THREADS)
 file mkdir $build/reports
@@ -57,7 +59,7 @@ set_dont_use {*x1p*_SL* *xp*_SL* SDF* ICG* DFFHQx4*}
 unset_dont_use {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R}
 global_route -start_incremental
 repair_design
-repair_timing -setup -skip_last_gasp
+repair_timing -setup -setup_margin $setup_margin_ps -skip_last_gasp
 global_route -end_incremental
 
 # Hold repair on placement parasitics: routing the first hold buffer's nets, in an incremental session or
@@ -65,12 +67,12 @@ global_route -end_incremental
 # (GRT-0228 at usage 65535, gcell 120/231). The whole design is routed again afterwards, and the routed
 # ECO repairs hold from extracted parasitics.
 estimate_parasitics -placement
-repair_timing -hold -hold_margin 2 -max_buffer_percent 10
+repair_timing -hold -hold_margin 5 -setup_margin $setup_margin_ps -max_buffer_percent 10
 
 # The few hold misses left are where the driver also starts a setup-critical path (a port such as
 # fab_ack_id). Repair then puts the delay on the short branch only, and setup is repaired again.
-repair_timing -hold -allow_setup_violations -max_buffer_percent 10
-repair_timing -setup -skip_last_gasp
+repair_timing -hold -hold_margin 5 -allow_setup_violations -max_buffer_percent 10
+repair_timing -setup -setup_margin $setup_margin_ps -skip_last_gasp
 detailed_placement
 global_route -congestion_iterations 30 -congestion_report_file $build/reports/congestion_repair.rpt
 

@@ -12,9 +12,16 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_SL}
 estimate_parasitics -placement
 
+source flow/scan_enable_tree.tcl
+estimate_parasitics -placement
+
 # ELECTRICAL REPAIR
-# The clock net is left to the tree builder
+# The clock net is left to the tree builder. The scan_en tree's two upper levels cross the core, so repair
+# may buffer those nets; the lower levels are then kept as built.
 repair_design
+foreach net $tree_nets {
+  if {[regexp {scan_en_tree_net_[012]_} [$net getName]]} { $net setDoNotTouch 1 }
+}
 
 # TIMING REPAIR
 # SLVT becomes available here, for the paths that LVT cannot close
@@ -38,6 +45,21 @@ report_worst_slack -max -digits 1 >> $report
 report_design_area >> $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 puts [exec tail -8 $report]
+
+# SCAN ENABLE SLEW
+# Worst slew at the tree's sinks, by level, on placement estimates
+proc scan_enable_slews {} {
+  set worst {}
+  foreach net [get_nets scan_en_tree_net_*] {
+    regexp {scan_en_tree_net_(\d+)_} [get_full_name $net] -> level
+    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+      set slew [get_property $pin slew_max]
+      if {![dict exists $worst $level] || $slew > [dict get $worst $level]} { dict set worst $level $slew }
+    }
+  }
+  return [join [lmap level [lsort -integer [dict keys $worst]] { format "level %d %.1f ps" $level [dict get $worst $level] }] ", "]
+}
+puts "place: scan_en tree worst slew [scan_enable_slews]"
 
 # Buffers added by repair need their supply pins joined
 global_connect

@@ -16,6 +16,10 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # Buffers from here on are LVT or RVT; SLVT is left to timing repair
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_SL}
 
+# scan_en's buffer waits until after placement, which would pull it to the middle of its 17,000 loads
+source flow/port_buffers.tcl
+puts "place: [buffer_ports $block scan_en] ports given a buffer"
+
 # PLACEMENT
 global_placement -density 0.55 -pad_left 1 -pad_right 1 -timing_driven
 
@@ -72,6 +76,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   lappend chain_lengths [llength $strip]
 }
 puts "scan: $chains chains stitched, lengths [lsort -integer -unique $chain_lengths]"
+puts "place: [buffer_ports $block] scan ports and scan_en given a buffer"
 
 # Tie cells left without loads
 foreach inst [$block getInsts] {
