@@ -5,6 +5,9 @@
 proc buffer_ports {block {skip {}}} {
   set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
   set core [$block getCoreArea]
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] { lappend skip [get_full_name $source] }
+  }
   set buffered 0
   foreach port [$block getBTerms] {
     set net [$port getNet]
