@@ -41,10 +41,28 @@ foreach inst [$block getInsts] {
   if {[$si getNet] ne "NULL"} { lappend old_nets [$si getNet] }
   $si disconnect
 }
+# The scan ports' own buffers stay; a chain ends on the scan_out buffer's input
+set out_buffers {}
 for {set chain 0} {$chain < $chains} {incr chain} {
   set port [$block findBTerm "scan_out\[$chain\]"]
-  if {[$port getNet] ne "NULL"} { lappend old_nets [$port getNet] }
-  $port disconnect
+  set net [$port getNet]
+  set buffer ""
+  if {$net ne "NULL"} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [string match port_buffer* [[$iterm getInst] getName]]} { set buffer [$iterm getInst] }
+    }
+  }
+  if {$buffer ne ""} {
+    set input [$buffer findITerm A]
+    if {[$input getNet] ne "NULL"} { lappend old_nets [$input getNet] }
+    $input disconnect
+    set net $input
+  } else {
+    if {$net ne "NULL"} { lappend old_nets $net }
+    $port disconnect
+    set net $port
+  }
+  lappend out_buffers $net
 }
 
 # New chains
@@ -68,6 +86,11 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set down [lsort -integer -decreasing -index 2 [lrange $strip $half end]]
 
   set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  foreach iterm [$previous getITerms] {
+    if {[$iterm isInputSignal] && [string match port_buffer* [[$iterm getInst] getName]]} {
+      set previous [[[$iterm getInst] findITerm Y] getNet]
+    }
+  }
   lassign [scan_center [lindex [lindex [concat $up $down] 0] 0 0]] here_x here_y
   foreach leaf [concat $up $down] {
     set left [lindex $leaf 0]
@@ -90,7 +113,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
       }
     }
   }
-  [$block findBTerm "scan_out\[$chain\]"] connect $previous
+  [lindex $out_buffers $chain] connect $previous
   lappend chain_lengths $count
 }
 if {[tcl::mathop::+ {*}$chain_lengths] != $scan_flops} {
@@ -109,7 +132,7 @@ while {[llength $pending]} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } else { incr loads }
   }
-  if {$loads > 0 || $driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} continue
+  if {$loads > 0 || $driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]] || [$driver isDoNotTouch]} continue
   set input [[$driver findITerm A] getNet]
   odb::dbInst_destroy $driver
   odb::dbNet_destroy $net
