@@ -220,5 +220,5 @@ Case-by-case results of the second review on the RTL of commit 792e551: C1 is ha
 rule and shown only by the message model, since the bench has one port. C2, C3, C5 and C6 pass their bench runs. For C4 the
 pass limit is built, but the ingress hold registers absorb every bank-group collision, so no bench run makes the drain pass
 the oldest range and the limit is never reached. By reasoning (the drain reads ranges in ring order and so alternates bank
-groups, and only a pass breaks that), the case cannot occur in this design. No proof of that has been run, so the limit stays
-as a bound that the fabric stop can rely on.
+groups, and only a pass breaks that), the case cannot occur in this design. The drain pass proof (chapter Verification,
+section Drain pass proof) has since shown this for the A0 RTL. The limit stays as a bound that the fabric stop can rely on.

@@ -229,6 +229,16 @@ beats already sent of writes younger than that range, plus its own beat count, s
 passing). Otherwise the drain waits for the oldest range. The exact rule that the testbench checks is O8 in the chapter
 Interface, and the fabric stop reserves that much ordering space (integration notes).
 
+In revision A0 the passing logic is unreachable. While the drain starts only the oldest range it reads ring slots in
+increasing order, so it never reads one bank group in two consecutive cycles. A hold register then always empties in the
+cycle after it fills, no group becomes urgent, and the slots are written in ring order. A younger range is therefore
+complete only when the oldest range's first slot has been written, and the oldest range can start. The drain pass proof
+(chapter Verification, section Drain pass proof) shows by k-induction that no input sequence after a reset makes the
+drain start a range other than the oldest one, with ``CTRL`` at any value. ``CTRL.ooo_enable`` and ``CTRL.pass_limit``
+therefore do not change what the data path does in A0, and O8 holds with no beat passing. The passing logic takes 1,770
+cells of the synthesized block, 132 of them flops (run record Drain pass proof). It is kept in A0 because the RTL is
+frozen.
+
 Atomic queue rates
 ~~~~~~~~~~~~~~~~~~
 

@@ -325,19 +325,18 @@ another phase is presented 5 to 7 cycles after its transfer. We checked that the
 on a bench with a tightened limit and on the operand-ready mutant with the data compare disabled.
 
 The points that no run reaches are the drain's passing branches (the choice of window positions 1 and 2, and the start
-from a position above 0 with its pass count), and no input reaches them. Without a pass the drain reads ring slots in
-increasing order, so it never reads one bank group in two consecutive cycles. A hold register then empties in the cycle
-after it fills, no group is ever urgent, and no slot becomes readable before an earlier one. The oldest range can
-therefore be started whenever a younger range is complete, a younger range is never chosen, and by induction from reset
-no pass ever happens. The runs print the most beats that passed the oldest range, 0 in every run.
+from a position above 0 with its pass count). No input reaches them, as the drain pass proof shows (section Drain pass
+proof). The runs print the most beats that passed the oldest range, 0 in every run.
 
 Four mutants survive the current draw, and a fifth (``window_filled[130]``) survived the draw on commit 905e88e. Each is
 equivalent, because no input sequence from reset changes an output:
 
-- ``complete`` with bit 9 of its slot-distance sum inverted (window position 2, second-to-last slot in group 1) can only
-  clear ``complete[2]``, and that bit only feeds the choice of a younger range, which never happens.
-- ``valid_filled[3]`` inverted in ``fit_kept`` changes only ``pass_fit_q`` of positions 2 and 3, which also only feeds
-  the choice of a younger range.
+- ``complete`` with bit 9 of its slot-distance sum inverted (window position 2, second-to-last slot in group 1), and
+  ``valid_filled[3]`` inverted in ``fit_kept``, change only ``start_ok`` of younger positions (through ``complete[2]``,
+  or through ``pass_fit_q`` of positions 2 and 3). The drain pass proof also passes on a copy of the RTL with each of
+  these mutants, so neither the RTL nor the mutant ever starts a range other than the oldest one. Both then start a
+  range exactly when the drain is idle, has room and ``start_ok[0]`` is set, which the mutants do not touch, and the
+  position chosen matters only with a start. From reset the two designs take the same decisions in every cycle.
 - ``window_filled[130]`` stuck at 0 clears a page bit of position 3 only when a start shifts the window down and leaves
   that place invalid. Nothing reads an invalid place, and a place becomes valid only through a fill, which writes all of
   it.
@@ -350,6 +349,60 @@ equivalent, because no input sequence from reset changes an output:
   handshake is at least 4 cycles later, or in the cycle after the previous send, and the completion-valid count then
   needs 3 cycles.
 
+Drain pass proof
+----------------
+
+``make prove-drain`` proves with SymbiYosys that the drain never starts a range other than the oldest one. The property
+``no_pass`` is that ``start_go`` is never set with ``pick`` above 0, in every cycle after the first data-path reset. The
+proof reads the whole top level with ``read_slang``, as synthesis does, under a wrapper that holds the property and the
+invariants below. The induction runs with ``smtbmc`` and yices to depth 2, and a cover run shows that the states it
+reasons about are reached from reset.
+
+Only the ingress, the drain and the reset synchronizers are modelled. Every signal into them from another unit is cut
+and left free in every cycle: ``CTRL.ooo_enable`` and ``CTRL.pass_limit``, the header store's records and its
+``path_empty``, the range table's fields and allocation, the atomic queue's and the order check's send conditions, and
+all SRAM read data. A free signal can take every value that the real unit drives, so the proof holds for the real
+design, and it holds whatever the header store and the table deliver. The script fails if an SRAM or a clock gate is
+left in the model, so every flop in it is on ``clk``.
+
+No input is constrained. The ports take any value in every cycle, including sequences that the chapter Interface
+forbids, so no interface rule is assumed. The state before the first reset is arbitrary and the checks start at the edge
+after the first low cycle of the synchronized ``rst_n``. Later resets may come at any time and for any length.
+
+.. list-table:: Invariants, each proved with the property
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Invariants
+     - Rule
+   * - ``written_parity``, ``written_adjacent``
+     - The two group write pointers differ by exactly one slot, so the written slots are a prefix of the ring.
+   * - ``one_hold``, ``hold_at_frontier``, ``hold_other_group``
+     - At most one hold register is full, it holds the first slot not written, and the drain's next slot is in the other
+       group.
+   * - ``input_behind_accept``, ``accepted_in_flight``
+     - The accept pointer is the first unwritten slot plus the beats in the hold register and the input register.
+   * - ``tail_written``, ``ring_within_size``, ``ring_ready_with_space``
+     - The ring tail is not past the first unwritten slot, at most 512 slots are in use, and ``tl_dat_ready`` is high only with a free slot.
+   * - ``window_packed``, ``window_counted``, ``window_from_tail``, ``fill_after_window``, ``entry_next``,
+       ``entry_last_fill``
+     - Window entries are packed from position 0 and lie in consecutive slots from the end of the current range.
+   * - ``entry_slots``, ``entry_beats``, ``entry_not_passed``
+     - Each entry's second, last and second-to-last slots, beat count and single flag agree with its start and span, and
+       no entry is marked as passed.
+   * - ``current_is_oldest``, ``current_length``, ``no_pass_count``, ``window_near_tail``
+     - The current range is the oldest one and has 1 to 63 beats left, the pass count is 0, and the window ends at most
+       319 slots past the tail.
+   * - ``output_entries``
+     - The output buffer entries in use and the read in flight are at most three.
+   * - ``never_urgent``, ``oldest_startable``
+     - No group is ever urgent, and a complete younger range means that the oldest range can start.
+
+The proof passes in about 40 s (run record Drain pass proof). ``make test-prove-drain`` runs it on a copy of the RTL whose hold register waits while
+the other group takes a direct write, so a later slot can be written before an earlier one. The full proof then fails
+from reset, and with the invariants left out ``no_pass`` fails at step 10 on a real pass. The run record also gives the
+runs on the two mutants above and the size of the passing logic.
+
 What is not checked
 -------------------
 
@@ -360,5 +413,7 @@ What is not checked
 - ``tl_dat_ready``, beyond reset, because single low cycles are allowed. They count against the figure.
 - Ownership as a revocable prefetch across two ports (C1). One port cannot show it, and the message model covers it.
 - Reset pulses longer than the minimum, and the scan ports.
-- The tightness of O8: the bench checks the upper bound only. No input reaches a pass (section Coverage and mutants), so
+- The tightness of O8: the bench checks the upper bound only. No input reaches a pass (section Drain pass proof), so
   the O8 check only sees writes leave in arrival order.
+- The drain pass proof says nothing about the units it cuts (header store, range table, atomic queue, order check,
+  configuration registers, SRAMs), and nothing about scan shift, since it follows ``clk`` and no gated clock.

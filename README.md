@@ -67,7 +67,7 @@ Figures are from the full sign-off run of the second A0 build (`signoff run sign
 
 The project needs the machine's `signoff` command (the sign-off), OpenROAD with OpenSTA, Yosys with `read_slang`,
 Verilator, Icarus Verilog, KLayout with its Python module ($PYTHON_EXE), the ASAP7 platform under
-`$FLOW_HOME/platforms/asap7`, GNU make and Python 3. `make model` also needs Debian's `rumur` and a C compiler.
+`$FLOW_HOME/platforms/asap7`, GNU make and Python 3. `make model` also needs Debian's `rumur` and a C compiler, and `make prove-drain` SymbiYosys (`sby`) with yices.
 
 ## Test command
 
@@ -87,7 +87,8 @@ d54ddac took 16 minutes at 4 threads on this machine, beside a routing run.
 Other targets: `make synth`, `floorplan`, `pdn`, `scan`, `gpl`, `place` (stages, each with a saved database under
 `build/flow`), `make cts`, `groute`, `route`, `eco`, `final` (clock tree, global and detailed routing, the post-route
 ECO, GDS and hand-off views; `FINAL_FROM=6_route` finishes without the ECO), `make landing-points` (the drop
-analysis' landing points from the grid), `make model`, and `make signoff`, which rebuilds everything from a clean checkout, runs the project's own checks
+analysis' landing points from the grid), `make model`, `make prove-drain` and `make test-prove-drain` (the drain pass
+proof with SymbiYosys, and the same proof failing on a broken copy of the RTL), and `make signoff`, which rebuilds everything from a clean checkout, runs the project's own checks
 on the final database and then every sign-off check. A stage runs again when the content of its scripts or sources
 changes. Set `THREADS` to pin the
 thread count (8 by default).
@@ -106,17 +107,18 @@ thread count (8 by default).
   (runs/clock-tree-slew.rst).
 - The block is about 62,300 cells against the plan's 50,000, at the smallest allowed table of 128 entries. The wide
   entry read mux and the atomic slots' line addresses in flops are the largest causes.
-- The ingress hold registers absorb every bank-group collision, so the drain never passes the oldest range in any bench
-  run. The passing branch of the drain is not exercised (all twelve uncovered lines and six uncovered branches lie in
-  it), and no run shows the pass limit acting. `doc/verification.rst` gives the argument that a pass cannot occur; no
-  proof of it has been run.
+- The ingress hold registers absorb every bank-group collision, so the drain never passes the oldest range. `make
+  prove-drain` proves it by k-induction with SymbiYosys (run record Drain pass proof). The passing branch of the drain
+  (all twelve uncovered lines and six uncovered branches) is therefore dead logic in A0, about 1,770 cells, and the
+  pass limit never acts.
 - Detailed routing ends after its sixth iteration (`-droute_end_iter 6`), because on the first A0 build the seventh grew past 47 GB. On
   the second build both routes reached 0 violations within the six.
 - The M8 straps are drawn by `flow/pdn.tcl` after pdngen, since pdngen drops every rail stack near an M8 strap of either
   net (runs/power-grid-rework.rst). The SRAM stack pads beside the straps are joined to them before fill
   (`flow/m8_pads.tcl`).
-- The mutant survivors of the current draw are argued equivalent in `doc/verification.rst`, four of them through the
-  unreachable pass. One bench check (an atomic sent by the fourth cycle after its late operand beat) reads the
+- The mutant survivors of the current draw are argued equivalent in `doc/verification.rst`. The two in the passing
+  logic rest on the drain pass proof, which also passes on a copy with each of them. One bench check (an atomic sent
+  by the fourth cycle after its late operand beat) reads the
   throughput section's bound as covering operand beats.
 
 ## RTL freeze
