@@ -141,7 +141,7 @@ test-reset-x:
 
 # CONTINUOUS INTEGRATION
 # The flow runs through global placement, and the checks read that database
-ci: function test-cfg reset-x test-reset-x gpl check-placed test-check-placed early-gpl scan-shift test-scan-shift
+ci: function test-cfg reset-x test-reset-x prove-drain test-prove-drain gpl check-placed test-check-placed early-gpl scan-shift test-scan-shift
 	$(MAKE) check-floorplan test-check-floorplan CHECK_STAGE=4_gpl
 
 early-gpl: $(BUILD)/4_gpl.odb
@@ -250,7 +250,7 @@ test-scan-shift: $(BUILD)/$(SCAN_STAGE).odb
 # A failing check does not stop the others; the target fails at the end if any did
 signoff: final
 	@status=0; \
-	for target in check-placed test-check-placed port-skew test-port-skew reset-x test-reset-x; do $(MAKE) $$target || status=1; done; \
+	for target in check-placed test-check-placed port-skew test-port-skew reset-x test-reset-x prove-drain test-prove-drain; do $(MAKE) $$target || status=1; done; \
 	$(MAKE) check-floorplan test-check-floorplan CHECK_STAGE=6_final || status=1; \
 	$(MAKE) scan-shift test-scan-shift SCAN_STAGE=6_final || status=1; \
 	signoff run signoff/hekla_aob.toml -j $(THREADS) -D build=$(BUILD) --out build/signoff/full || status=1; \

@@ -76,7 +76,8 @@ make ci
 ```
 
 It runs `signoff run signoff/hekla_aob.toml --only lock,design,bench,mutants,coverage`, the configuration ring's unit
-bench, the four-state reset simulation (Icarus, `make reset-x`) and its bad-input test, the flow from synthesis through
+bench, the four-state reset simulation (Icarus, `make reset-x`) and its bad-input test, the drain pass proof
+(SymbiYosys with Yices, `make prove-drain`) and its bad-input test, the flow from synthesis through
 global placement on the full design, the placed-design check in each mode (a constraint that matches nothing, an
 unconstrained endpoint, an illegal macro or an unconnected supply fails it) and its bad-input test, `signoff run --early`
 on the placed database, the gate-level scan shift simulation of all 16 chains (`make scan-shift`) and its bad-input test,
