@@ -41,7 +41,10 @@ foreach inst [$block getInsts] {
   if {[$si getNet] ne "NULL"} { lappend old_nets [$si getNet] }
   $si disconnect
 }
-# The scan ports' own buffers stay; a chain ends on the scan_out buffer's input
+# The scan ports' own buffers stay; a chain ends on the scan_out buffer's input. Their pins can be
+# reconnected only while the buffers are open to change.
+set port_buffers [lmap inst [$block getInsts] { if {![string match port_buffer_scan_* [$inst getName]]} continue; set inst }]
+foreach inst $port_buffers { $inst setDoNotTouch 0 }
 set out_buffers {}
 for {set chain 0} {$chain < $chains} {incr chain} {
   set port [$block findBTerm "scan_out\[$chain\]"]
@@ -119,6 +122,8 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 if {[tcl::mathop::+ {*}$chain_lengths] != $scan_flops} {
   error "scan_order: [tcl::mathop::+ {*}$chain_lengths] of $scan_flops flops on the chains"
 }
+
+foreach inst $port_buffers { $inst setDoNotTouch 1 }
 
 # Buffers that fed only the old chain
 set removed 0
