@@ -256,6 +256,37 @@ signoff: final
 	signoff run signoff/hekla_aob.toml -j $(THREADS) -D build=$(BUILD) --out build/signoff/full || status=1; \
 	exit $$status
 
+# ESTIMATE AGAINST EXTRACTION
+# Parasitics estimated from the guides and from placement against the extraction of a routed database, at SS in
+# func mode. The layer RC is fitted to the guides, tried once, scaled to extraction's totals and tried again.
+RC_GAP_STAGE ?= 6_route
+RC_GAP = $(BUILD)/rc-gap
+RC_GAP_SESSION = RC_GAP_ODB=$(BUILD)/$(RC_GAP_STAGE).odb $(OPENROAD) -no_init -exit scripts/rc_gap.tcl
+RC_GAP_FIT = $$PYTHON_EXE scripts/rc_gap.py --wires $(RC_GAP)/wires.csv --extracted $(BUILD)/$(RC_GAP_STAGE).spef \
+	--setrc $(FLOW_HOME)/platforms/asap7/setRC.tcl
+.PHONY: rc-gap
+rc-gap:
+	@test -f $(BUILD)/$(RC_GAP_STAGE).odb -a -f $(BUILD)/$(RC_GAP_STAGE).spef || \
+	  { echo "rc_gap: FAIL $(BUILD)/$(RC_GAP_STAGE).odb or .spef is missing"; exit 1; }
+	@mkdir -p $(RC_GAP)
+	RC_GAP_ODB=$(BUILD)/$(RC_GAP_STAGE).odb RC_GAP_WIRES=$(RC_GAP)/wires.csv $(OPENROAD) -python -no_init scripts/rc_gap_wires.py \
+	  > $(RC_GAP)/wires.log 2>&1 || { tail -20 $(RC_GAP)/wires.log; exit 1; }
+	RC_GAP_PARASITICS=$(BUILD)/$(RC_GAP_STAGE).spef RC_GAP_OUT=$(RC_GAP)/extraction $(RC_GAP_SESSION) > $(RC_GAP)/extraction.log 2>&1 \
+	  || { tail -20 $(RC_GAP)/extraction.log; exit 1; }
+	for source in global_routing placement; do RC_GAP_PARASITICS=$$source RC_GAP_OUT=$(RC_GAP)/$$source $(RC_GAP_SESSION) \
+	  > $(RC_GAP)/$$source.log 2>&1 || { tail -20 $(RC_GAP)/$$source.log; exit 1; }; done
+	$(RC_GAP_FIT) --proposal $(RC_GAP)/fit.tcl > $(RC_GAP)/fit.txt
+	RC_GAP_PARASITICS=global_routing RC_GAP_RC=$(RC_GAP)/fit.tcl RC_GAP_OUT=$(RC_GAP)/fit $(RC_GAP_SESSION) \
+	  > $(RC_GAP)/fit.log 2>&1 || { tail -20 $(RC_GAP)/fit.log; exit 1; }
+	$(RC_GAP_FIT) --estimated fit=$(RC_GAP)/fit.spef --scale-from fit --proposal $(RC_GAP)/proposed.tcl > $(RC_GAP)/scale.txt
+	RC_GAP_PARASITICS=global_routing RC_GAP_RC=$(RC_GAP)/proposed.tcl RC_GAP_OUT=$(RC_GAP)/proposed $(RC_GAP_SESSION) \
+	  > $(RC_GAP)/proposed.log 2>&1 || { tail -20 $(RC_GAP)/proposed.log; exit 1; }
+	$(RC_GAP_FIT) --physical $(RC_GAP)/routed.tcl --paths $(RC_GAP)/extraction.paths.rpt \
+	  $(foreach run,global_routing placement fit proposed,--estimated $(run)=$(RC_GAP)/$(run).spef) \
+	  $(foreach run,extraction global_routing placement proposed,--slacks $(run)=$(RC_GAP)/$(run).slacks) | tee $(RC_GAP)/rc_gap.txt
+	@grep -h "^rc_gap:" $(RC_GAP)/*.log
+	@cat $(RC_GAP)/proposed.tcl
+
 # README picture of the placed database
 PICTURE_STAGE ?= 4_place
 picture: $(BUILD)/$(PICTURE_STAGE).odb scripts/layout_picture.py
