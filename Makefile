@@ -294,4 +294,11 @@ picture: $(BUILD)/$(PICTURE_STAGE).odb scripts/layout_picture.py
 	$(OPENROAD) -no_init -exit $(BUILD)/picture.tcl > $(LOGS)/picture.log 2>&1
 	$$PYTHON_EXE scripts/layout_picture.py $(BUILD)/$(PICTURE_STAGE).def doc/images/placement.png --width 280 --height 1000
 
+# README picture of the routed database: signal wires of 8 um or more on M2 to M7 over the placed cells
+ROUTED_DEF ?= $(BUILD)/6_final.def
+.PHONY: picture-routed
+picture-routed:
+	@test -f $(ROUTED_DEF) || { echo "routed_picture: FAIL $(ROUTED_DEF) is missing"; exit 1; }
+	$$PYTHON_EXE scripts/routed_picture.py $(ROUTED_DEF) doc/images/routed.png
+
 include model/model.mk

@@ -7,10 +7,13 @@ request line ownership ahead of earlier posted writes whose addresses it does no
 after every earlier write has been acknowledged. The block is one flat ASAP7 design at 800 MHz with 128 range entries,
 about 62,300 cells and eleven SRAMs.
 
-<img src="doc/images/routed.png" width="140" alt="Routed Hekla-AOB, west edge on the left: the two bank columns with the header store and atomic SRAMs at the north end, logic in the west band, the channel and the east band"> <img src="doc/images/placement.png" width="140" alt="Placed Hekla-AOB, same view, cells coloured by layer">
+<img src="doc/images/routed.png" width="180" alt="Routed Hekla-AOB, west edge on the left: the two bank columns with the header store and atomic SRAMs at the north end, logic in the west band, the channel and the east band, with the long signal wires coloured by layer"> <img src="doc/images/placement.png" width="200" alt="Placed Hekla-AOB, same view, cells coloured by layer">
 
-Routed (left, `doc/images/routed.png`) and placed (right) databases of the second A0 build (`make final` at commit ec49e25),
-drawn by `scripts/layout_picture.py` (`make picture PICTURE_STAGE=6_final` and `make picture`).
+Routed (left) and placed (right) databases of the second A0 build (`make final` at commit ec49e25). The routed picture
+shows every signal wire segment of 8 um or more, M2 blue, M3 red, M4 green, M5 orange, M6 purple and M7 cyan, with
+each layer's opacity following its wire density, over the placed cells in grey (fill and taps left out) and the SRAMs
+outlined. It is drawn by `scripts/routed_picture.py` (`make picture-routed`), the placed one by
+`scripts/layout_picture.py` (`make picture`).
 
 **Status: not signed off.** Revision A0 (its RTL frozen at 905e88e with one change after the freeze, 7043346), in its second build (a rebuilt power grid, a bounded
 clock tree and a post-route ECO), is routed to GDS, and the whole `signoff` run on it gave SIGNOFF OPEN (26 checks passed, slack and electrical open). What
