@@ -283,10 +283,68 @@ covers 95% of the estimate-to-extraction difference on the endpoints that the pr
 the 99% point is 34 ps. The two gaps seen in full flows, 24.5 ps (the ECO on the second build) and 36.2 ps (the first
 build), lie in the same range, although they also contain the difference between two routes.
 
+Second route
+------------
+
+The proposal was then tried, unchanged, on the ECO database of the same build (``6_eco.odb`` and ``6_eco.spef``),
+whose every signal net was routed again from a new global route. Its layer fits agree with those of ``6_route.odb``
+to the second decimal (C ratio M7 1.57, M6 0.76, R ratio M2 0.69), so the kit's error is a property of the layers and
+not of one route.
+
+.. list-table:: ECO database, setup at SS, estimate from its own guides
+   :header-rows: 1
+
+   * - Parasitics
+     - Worst
+     - Failing
+     - C, R over extraction
+     - Mean difference, all
+     - M7 C, one-layer nets
+     - 95% of those read below 50 ps
+   * - extraction
+     - -13.5 ps
+     - 7
+     -
+     -
+     -
+     -
+   * - global route, kit RC
+     - -31.9 ps
+     - 5
+     - 0.979, 1.140
+     - -3.3 ps
+     - 0.67
+     - +23.7 ps (456 endpoints)
+   * - global route, proposed RC
+     - -16.8 ps
+     - 4
+     - 1.008, 1.022
+     - -1.9 ps
+     - 0.92
+     - +24.8 ps (402 endpoints)
+
+The worst-slack gap falls from 18.4 to 3.3 ps on this route, and the spread stays at 16.6 ps standard deviation.
+
+.. code-block:: text
+
+   RC_GAP_ODB=build/6_eco.odb RC_GAP_PARASITICS=build/6_eco.spef RC_GAP_OUT=build/eco-test/extraction \
+     openroad -no_init -exit scripts/rc_gap.tcl
+   RC_GAP_ODB=build/6_eco.odb RC_GAP_PARASITICS=global_routing RC_GAP_OUT=build/eco-test/global_routing \
+     openroad -no_init -exit scripts/rc_gap.tcl
+   RC_GAP_ODB=build/6_eco.odb RC_GAP_PARASITICS=global_routing RC_GAP_RC=build/rc-gap/proposed.tcl \
+     RC_GAP_OUT=build/eco-test/proposed openroad -no_init -exit scripts/rc_gap.tcl
+   RC_GAP_ODB=build/6_eco.odb RC_GAP_WIRES=build/eco-test/wires.csv openroad -python -no_init scripts/rc_gap_wires.py
+   python3 scripts/rc_gap.py --wires build/eco-test/wires.csv --extracted build/6_eco.spef \
+     --setrc $FLOW_HOME/platforms/asap7/setRC.tcl --paths build/eco-test/extraction.paths.rpt \
+     --estimated global_routing=build/eco-test/global_routing.spef --estimated proposed=build/eco-test/proposed.spef \
+     --slacks extraction=build/eco-test/extraction.slacks --slacks global_routing=build/eco-test/global_routing.slacks \
+     --slacks proposed=build/eco-test/proposed.slacks
+
 What was not checked
 --------------------
 
-- One database only. The proposal is fitted and tested on the same route, so its test is not independent.
+- The proposal is fitted on one route and tried on a second route of the same build. Another build, or a flow
+  run that repairs with it, was not tried.
 - The estimate reports more than 1,000 pins without a route to them (EST-0026, the message limit stopped the count).
   These come from the guides kept in the database, as ``flow/eco.tcl`` notes. How much they change the estimate was
   not measured. A ``global_route`` call in the session before the estimate printed nothing and gave the same slack
