@@ -234,7 +234,7 @@ reads more slack than extraction):
      - Mean difference, all
      - 5% to 95%, all
      - Mean on extraction's 50 worst
-     - 95% of those read below 50 ps
+     - 95% point where the estimate reads below 50 ps
    * - extraction
      - -26.7 ps
      - 19
@@ -268,8 +268,8 @@ The proposal brings the worst slack to within 2.4 ps of extraction (8.7 ps befor
 and every layer's C to within 17%. It does not shrink the spread, which is 15 ps standard deviation with either RC.
 Of the 50 worst endpoints in the extraction only 28 (30 with the proposal) are among the estimate's own 50 worst,
 and the estimate reads those 50 by 13 to 20 ps too well. Repair on the estimate can be expected to leave many
-endpoints just above its target, and some of them come out below it by the tail of this spread. No set of layer values removes it, because
-it comes from the net's shape in the estimate and not from its layer.
+endpoints just above its target, and some of them come out below it by the tail of this spread. No set of layer
+values removes it, because it comes from the net's shape in the estimate and not from its layer.
 
 The worst extracted path (-26.7 ps) runs from ``u_drain.window_q[1][135]`` through the bank address logic, two
 BUFx6f that each drive about 110 um, and a hold buffer (HB4xp67, 167 ps) to ``addr_in[1]`` of the SRAM
@@ -300,7 +300,7 @@ not of one route.
      - C, R over extraction
      - Mean difference, all
      - M7 C, one-layer nets
-     - 95% of those read below 50 ps
+     - 95% point where the estimate reads below 50 ps
    * - extraction
      - -13.5 ps
      - 7
