@@ -22,6 +22,7 @@ foreach {corner tag} {slow SS fast FF typical TT} {
 read_db $build/6_route.odb
 set_thread_count $::env(THREADS)
 source $platform/setRC.tcl
+source flow/layer_rc.tcl
 set_routing_layers -signal M2-M7 -clock M4-M5
 set block [ord::get_db_block]
 file mkdir $build/reports

@@ -6,6 +6,7 @@ read_sdc constraints/hekla_aob_func.sdc
 source flow/margins.tcl
 sram_hold_margin 15
 source $platform/setRC.tcl
+source flow/layer_rc.tcl
 set_thread_count $::env(THREADS)
 file mkdir $build/reports
 
