@@ -1,7 +1,8 @@
 # PORT BUFFERS
 # Every port that switches gets a buffer of its own beside its pin: inputs that reach logic other than a
 # buffer, and outputs driven by anything but a buffer. Tied outputs and the clock are left alone. The
-# buffers are kept out of later repair, which could remove them from a critical port path.
+# buffers and the nets between them and their pins are kept out of later repair, which could remove them from a
+# critical port path; hold repair stopped at RSZ-3009 trying to insert on a pin's net ahead of a kept buffer.
 proc buffer_ports {block {skip {}}} {
   set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
   set core [$block getCoreArea]
@@ -47,6 +48,7 @@ proc buffer_ports {block {skip {}}} {
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     $buffer setDoNotTouch 1
+    [$port getNet] setDoNotTouch 1
     incr buffered
   }
   return $buffered
