@@ -155,7 +155,7 @@ SHIFT_SDC = constraints/hekla_aob_shift.sdc
 STAGE_START = start=$$(date +%s)
 STAGE_TIME = echo "$@: $$(( $$(date +%s) - start )) s"
 
-.PHONY: cts groute route eco final port-skew test-port-skew signoff
+.PHONY: cts groute route eco final port-skew test-port-skew signoff figures
 
 cts: $(BUILD)/5_cts.odb
 groute: $(BUILD)/6_groute.odb
@@ -303,3 +303,8 @@ picture-routed:
 
 include model/model.mk
 include formal/formal.mk
+
+# Cells, area, utilization and the hold, clock, port and scan_en buffers of a stage
+FIGURES_STAGE ?= 6_final
+figures: $(BUILD)/$(FIGURES_STAGE).odb
+	FIGURES_ODB=$(BUILD)/$(FIGURES_STAGE).odb $(OPENROAD) -no_init -exit scripts/stage_figures.tcl 2>&1 | grep "^figures"; test $${PIPESTATUS[0]} -eq 0
