@@ -42,7 +42,10 @@ $(eval $(call stamp,route,flow/route.tcl $(LIBRARIES) $(SDC)))
 $(eval $(call stamp,eco,flow/eco.tcl scripts/extract_spef.tcl scripts/corner_timing.tcl $(SDC) constraints/hekla_aob_shift.sdc))
 $(eval $(call stamp,final,flow/finish.tcl flow/m8_pads.tcl $(LIBRARIES) $(SDC)))
 $(eval $(call stamp,gds,scripts/stream_gds.py))
-$(eval $(call stamp,views,flow/views.tcl $(SDC)))
+$(eval $(call stamp,views_abstract,flow/views_abstract.tcl $(LIBRARIES)))
+$(eval $(call stamp,views_spef,scripts/extract_spef.tcl))
+$(eval $(call stamp,views_liberty,flow/views_liberty.tcl $(SDC)))
+$(eval $(call stamp,views_sdc,flow/views_sdc.tcl $(SDC) constraints/hekla_aob_shift.sdc))
 FORCE:
 
 # STAGES
@@ -155,13 +158,13 @@ SHIFT_SDC = constraints/hekla_aob_shift.sdc
 STAGE_START = start=$$(date +%s)
 STAGE_TIME = echo "$@: $$(( $$(date +%s) - start )) s"
 
-.PHONY: cts groute route eco final port-skew test-port-skew signoff
+.PHONY: cts groute route eco final views handoff port-skew test-port-skew signoff
 
 cts: $(BUILD)/5_cts.odb
 groute: $(BUILD)/6_groute.odb
 route: $(BUILD)/6_route.odb
 eco: $(BUILD)/6_eco.odb
-final: $(BUILD)/6_final.odb $(BUILD)/6_final.gds $(HANDOFF)/hekla_aob_slow.lib $(HANDOFF)/hekla_aob_fast.lib
+final: $(BUILD)/6_final.odb $(BUILD)/6_final.gds views
 
 # Functional repair on the new tree, then hold repair in shift mode in a session of its own
 $(BUILD)/5_cts.odb: $(BUILD)/4_place.odb $(STAMPS)/cts.sum
@@ -197,8 +200,8 @@ $(BUILD)/6_eco.odb: $(BUILD)/6_route.odb $(STAMPS)/eco.sum
 	  grep "^corner_timing:" $(LOGS)/6_eco_timing_$${mode}_$$corner.log; \
 	done; done; $(STAGE_TIME)
 
-# Fill, the database and DEF, then the netlist, abstract, SPEF and SDC for the chip. FINAL_FROM=6_route
-# finishes the routed database without the ECO.
+# Fill, the database and DEF, and a timing report. FINAL_FROM=6_route finishes the routed database without
+# the ECO.
 FINAL_FROM ?= 6_eco
 $(BUILD)/6_final.odb: $(BUILD)/$(FINAL_FROM).odb $(STAMPS)/final.sum
 	@$(STAGE_START); FINAL_FROM=$(FINAL_FROM) $(OPENROAD) -no_init -exit -threads $(THREADS) flow/finish.tcl > $(LOGS)/6_final.log 2>&1 || { tail -20 $(LOGS)/6_final.log; exit 1; }; $(STAGE_TIME)
@@ -207,21 +210,60 @@ $(BUILD)/6_final.gds: $(BUILD)/6_final.odb $(STAMPS)/gds.sum
 	@$(STAGE_START); $(PYTHON_EXE) scripts/stream_gds.py --def $(BUILD)/6_final.def --out $@ > $(LOGS)/6_gds.log 2>&1 || { tail -20 $(LOGS)/6_gds.log; exit 1; }; $(STAGE_TIME)
 	@tail -1 $(LOGS)/6_gds.log
 
-# One timing model a session and a corner
-$(HANDOFF)/hekla_aob_%.lib: $(BUILD)/6_final.odb $(STAMPS)/views.sum
-	@$(STAGE_START); VIEW_CORNER=$* $(OPENROAD) -no_init -exit flow/views.tcl > $(LOGS)/6_views_$*.log 2>&1 || { tail -20 $(LOGS)/6_views_$*.log; exit 1; }; $(STAGE_TIME)
+# HAND-OFF VIEWS
+# Every view is written from 6_final.odb alone, so that make views can be run again on a closed database
+VIEW_CORNERS = ss tt ff
+VIEW_MODES = func shift
+VIEWS = $(HANDOFF)/hekla_aob.gds $(HANDOFF)/hekla_aob.v $(HANDOFF)/hekla_aob.lef \
+  $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/hekla_aob_$(corner).spef $(HANDOFF)/hekla_aob_$(corner).lib) \
+  $(foreach mode,$(VIEW_MODES),$(HANDOFF)/hekla_aob_$(mode).sdc)
+views: $(VIEWS)
+
+$(HANDOFF)/hekla_aob.gds: $(BUILD)/6_final.gds
+	@mkdir -p $(HANDOFF)
+	cp $< $@
+
+$(HANDOFF)/hekla_aob.v $(HANDOFF)/hekla_aob.lef &: $(BUILD)/6_final.odb $(STAMPS)/views_abstract.sum
+	@mkdir -p $(HANDOFF) $(LOGS)
+	@$(STAGE_START); $(OPENROAD) -no_init -exit flow/views_abstract.tcl > $(LOGS)/6_views_abstract.log 2>&1 || { tail -20 $(LOGS)/6_views_abstract.log; exit 1; }; $(STAGE_TIME)
+
+# The kit has one set of extraction rules, so the three corners' SPEF are copies of one extraction
+$(HANDOFF)/hekla_aob_ss.spef: $(BUILD)/6_final.odb $(STAMPS)/views_spef.sum
+	@mkdir -p $(HANDOFF) $(LOGS)
+	@$(STAGE_START); EXTRACT_ODB=$< EXTRACT_SPEF=$@ $(OPENROAD) -no_init -exit -threads $(THREADS) scripts/extract_spef.tcl \
+	  > $(LOGS)/6_views_spef.log 2>&1 || { tail -20 $(LOGS)/6_views_spef.log; exit 1; }; $(STAGE_TIME)
+
+$(HANDOFF)/hekla_aob_tt.spef $(HANDOFF)/hekla_aob_ff.spef: $(HANDOFF)/hekla_aob_ss.spef
+	cp $< $@
+
+# One timing model a session and a corner, from the functional constraints
+$(HANDOFF)/hekla_aob_%.lib: $(HANDOFF)/hekla_aob_%.spef $(BUILD)/6_final.odb $(STAMPS)/views_liberty.sum
+	@$(STAGE_START); VIEW_CORNER=$* $(OPENROAD) -no_init -exit flow/views_liberty.tcl > $(LOGS)/6_views_$*.log 2>&1 || { tail -20 $(LOGS)/6_views_$*.log; exit 1; }; $(STAGE_TIME)
+
+# Each mode's constraints as the timer holds them, with every corner loaded
+$(HANDOFF)/hekla_aob_%.sdc: $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/hekla_aob_$(corner).spef) $(BUILD)/6_final.odb $(STAMPS)/views_sdc.sum
+	@$(STAGE_START); VIEW_MODE=$* $(OPENROAD) -no_init -exit flow/views_sdc.tcl > $(LOGS)/6_views_$*.log 2>&1 || { tail -20 $(LOGS)/6_views_$*.log; exit 1; }; $(STAGE_TIME)
+
+# COMMITTED VIEWS
+# The abstract, the timing models and the constraints are kept in handoff/, and sign-off's rebuilt check
+# holds them equal to the ones that make views writes
+COMMITTED_VIEWS = hekla_aob.lef $(foreach corner,$(VIEW_CORNERS),hekla_aob_$(corner).lib) $(foreach mode,$(VIEW_MODES),hekla_aob_$(mode).sdc)
+handoff: $(addprefix $(HANDOFF)/,$(COMMITTED_VIEWS))
+	@mkdir -p handoff
+	cp $^ handoff/
 
 # Clock arrival at the registers on port paths, against the mean, at each corner and in each mode.
 # An earlier stage (SKEW_STAGE=5_cts) is read with estimated parasitics.
 SKEW_STAGE ?= 6_final
-SKEW_SPEF = $(if $(filter 6_final,$(SKEW_STAGE)),SKEW_SPEF_SLOW=$(HANDOFF)/hekla_aob_slow.spef SKEW_SPEF_FAST=$(HANDOFF)/hekla_aob_fast.spef)
+SKEW_SPEF_FILES = $(if $(filter 6_final,$(SKEW_STAGE)),$(HANDOFF)/hekla_aob_ss.spef $(HANDOFF)/hekla_aob_ff.spef)
+SKEW_SPEF = $(if $(SKEW_SPEF_FILES),SKEW_SPEF_SLOW=$(HANDOFF)/hekla_aob_ss.spef SKEW_SPEF_FAST=$(HANDOFF)/hekla_aob_ff.spef)
 SKEW_INPUTS = SKEW_ODB=$(BUILD)/$(SKEW_STAGE).odb $(SKEW_SPEF)
-port-skew: $(BUILD)/$(SKEW_STAGE).odb
+port-skew: $(BUILD)/$(SKEW_STAGE).odb $(SKEW_SPEF_FILES)
 	$(SKEW_INPUTS) SKEW_SDC=$(SDC) $(OPENROAD) -no_init -exit scripts/port_skew.tcl 2>&1 | grep "^port_skew"; test $${PIPESTATUS[0]} -eq 0
 	$(SKEW_INPUTS) SKEW_SDC=$(SHIFT_SDC) $(OPENROAD) -no_init -exit scripts/port_skew.tcl 2>&1 | grep "^port_skew"; test $${PIPESTATUS[0]} -eq 0
 
 # The check must fail when the limit is tighter than the tree's spread
-test-port-skew: $(BUILD)/$(SKEW_STAGE).odb
+test-port-skew: $(BUILD)/$(SKEW_STAGE).odb $(SKEW_SPEF_FILES)
 	@if $(SKEW_INPUTS) SKEW_SDC=$(SDC) SKEW_LIMIT_PS=1 $(OPENROAD) -no_init -exit scripts/port_skew.tcl > $(LOGS)/port_skew_bad.log 2>&1; then \
 	  echo "port_skew passed a 1 ps limit"; exit 1; \
 	else grep -E "^port_skew: FAIL (slow|fast):" $(LOGS)/port_skew_bad.log || { echo "port_skew failed without measuring"; exit 1; }; \

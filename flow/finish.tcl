@@ -2,7 +2,7 @@ source flow/libraries.tcl
 set build $::env(BUILD_DIR)
 read_db $build/$::env(FINAL_FROM).odb
 set_thread_count $::env(THREADS)
-file mkdir $build/reports $build/handoff
+file mkdir $build/reports
 
 source flow/m8_pads.tcl
 
@@ -19,16 +19,12 @@ global_connect
 write_db $build/6_final.odb
 write_def $build/6_final.def
 
-# HAND-OFF NETLIST AND ABSTRACT
-set handoff $build/handoff
-write_verilog $handoff/hekla_aob.v
-write_abstract_lef -bloat_occupied_layers $handoff/hekla_aob.lef
-
 # PARASITICS
-# The kit has one set of extraction rules, so the two corners' SPEF are the same extraction
+# The kit has one set of extraction rules, which both corners read. The hand-off views are written by
+# make views in sessions of their own.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-foreach corner {slow fast} { write_spef $handoff/hekla_aob_$corner.spef }
+write_spef $build/6_final.spef
 
 # FINAL REPORT
 # The platform gives M8 and M9 no resistance, which stops any drop analysis (PSM-0021). These are
@@ -37,8 +33,7 @@ set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 set ::clock_tree_built 1
 read_sdc constraints/hekla_aob_func.sdc
-foreach corner {slow fast} { read_spef -corner $corner $handoff/hekla_aob_$corner.spef }
-write_sdc -no_timestamp $handoff/hekla_aob.sdc
+foreach corner {slow fast} { read_spef -corner $corner $build/6_final.spef }
 set report $build/reports/final_func.rpt
 report_checks -path_delay max -corner slow -format full_clock_expanded > $report
 report_checks -path_delay min -corner fast -format full_clock_expanded >> $report

@@ -1,12 +1,11 @@
-set platform $::env(FLOW_HOME)/platforms/asap7
-set lib_dir $platform/lib/NLDM
+set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 set build $::env(BUILD_DIR)
 set handoff $build/handoff
 set corner $::env(VIEW_CORNER)
-set tag [dict get {slow SS fast FF} $corner]
+set tag [string toupper $corner]
 
 # ONE CORNER
-# With both corners loaded the fast model takes the slow clock-to-output, so each corner is written
+# With several corners loaded the fast model takes the slow clock-to-output, so each corner is written
 # in a session of its own
 define_corners $corner
 foreach vt {LVT RVT SLVT} {
