@@ -9,6 +9,20 @@ synth = "$build/1_synth.v"
 odb = "$build/6_final.odb"
 gds = "$build/6_final.gds"
 
+# HAND-OFF VIEWS
+# make handoff copies them from what make views wrote on the final database
+[[rebuilt]]
+committed = "handoff/hekla_aob.lef"
+built = "$build/handoff/hekla_aob.lef"
+
+[[rebuilt]]
+committed = "handoff/hekla_aob_*.lib"
+built = "$build/handoff/hekla_aob_*.lib"
+
+[[rebuilt]]
+committed = "handoff/hekla_aob_*.sdc"
+built = "$build/handoff/hekla_aob_*.sdc"
+
 # MODES
 [[mode]]
 name = "func"
