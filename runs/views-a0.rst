@@ -32,6 +32,9 @@ Findings
 - A second ``make views`` in a fresh build folder on the same database gave byte-equal netlist, LEF, Liberty and SDC files.
 - With three corners loaded, ``write_sdc`` repeats each SRAM derate once per corner's copy of the SRAM library.
   ``flow/views_sdc.tcl`` drops the repeats.
+- ``flow/finish.tcl``, which now writes only the database, the DEF, ``6_final.spef`` and its report, was run on a copy of
+  the same build's ``6_eco.odb`` (3.5 minutes at 2 threads, 3.5 GB). Its database, DEF and report are byte-equal to those of
+  the build, and ``make port-skew`` reads the renamed SPEF files (56.8 ps at SS and 51.1 ps at FF in mode ``func``, as before).
 - The reference pin of the port delays is now chosen over SS, TT and FF together. It moved from
   ``u_range_table.entry_fields[25]`` (SS and FF) to ``u_range_table.entry_fields[2323]``.
 
