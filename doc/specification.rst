@@ -544,3 +544,110 @@ RTL freeze
 
 Revision A0's RTL is frozen at commit 905e88e, the RTL that was routed and taken through the sign-off run. After the
 freeze an RTL change needs a reason from a report, a review or a failing test, and the README lists the changes made since.
+
+B0 anti-starvation rule
+-----------------------
+
+Revision B0 is A0 with one rule added after the netlist freeze. Once the head atomic has waited 512 cycles, the drain
+serves only the oldest pending range until that atomic issues. A0 ships without the rule, and both revisions are
+delivered. B0 is built as an ECO on A0's routed database, so the rule must stay small: it is a wait counter and one gate
+on the drain's pass enable.
+
+Terms
+~~~~~
+
+- The head atomic is the atomic in the order check's head register (``head_valid_q`` high). It is the oldest atomic that
+  has not issued. An atomic that has issued and waits for its send is no longer the head, and an atomic still in the queue
+  or in the next-head register is not yet the head.
+- The head issues in the cycle in which no range hits it and the ownership skid register is empty (``issue`` in
+  ``aob_order_check``). Its ownership request follows, and the next head is loaded at the same edge.
+- The head is held in every cycle in which the head register is valid and the head does not issue, whatever the cause (an
+  overlapping or aliased range, an earlier range with ``CTRL.own_enable`` at 0, or a full ownership skid).
+- The oldest pending range is the oldest write not yet started on ``fab_req``. It is the head of the arrival-order queue
+  and, once its record has arrived, position 0 of the drain's window.
+
+Wait counter
+~~~~~~~~~~~~
+
+``aob_drain`` keeps a 10-bit counter, ``starve_count_q``, which is updated at every edge as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Condition in the cycle
+     - Count at the next edge
+   * - The data-path reset is applied
+     - 0
+   * - The head is held and the count is below 512
+     - count + 1
+   * - The head is held and the count is 512
+     - 512
+   * - The head issues, or the head register is empty
+     - 0
+
+The count is therefore the number of consecutive cycles in which the current head has been held, and it saturates at
+512. Its low nine bits count 0 to 511 and their carry sets bit 9, which is the rule's active flag. While bit 9 is set the
+count does not move. The count clears in the cycle after the head issues, and whenever no atomic is at the head, which
+includes an empty queue and the staging cycles of a new atomic. A new head always starts from 0.
+
+The rule is active in every cycle in which the count is 512. When an atomic enters the head register in cycle h and is
+held in cycles h to h + 511, the rule is active from cycle h + 512 up to and including the cycle in which the atomic
+issues.
+
+The counter's flops must sit on a clock leaf that runs while the head is held. On a head-load gate or a drain-activity
+gate the count would stall while the atomic waits.
+
+Drain while the rule is active
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The drain's pass enable is ``CTRL.ooo_enable`` and not the active flag. While the rule is active the drain starts only
+position 0 of its window, the oldest pending range, or it waits. A range that has already started is finished, and an
+issued atomic is sent as before, so atomics that have issued still complete. The rule pauses nothing that the fabric stop
+could take. The assertion ``starve_oldest_only`` in ``aob_drain`` checks that no younger position starts while the rule is
+active.
+
+We considered pausing every range younger than the head atomic instead, and dropped it. One slow or lost acknowledgment of
+an earlier write would then stop the whole port, and the atomic would issue no sooner, because the fabric stop makes writes
+to different lines visible in sequence order (design review, B1 and B2).
+
+Order at the ports
+~~~~~~~~~~~~~~~~~~
+
+In this design the rule changes no order seen at the ports. A0's ingress puts a beat that collides with the drain's read
+into a hold register of its bank group and writes it a cycle later, so the drain never has a reason to pass, and it starts
+the oldest range first in every cycle (chapter Verification, section Coverage and mutants). The drain pass proof states
+this for every input sequence from reset. Its result is recorded in the run record drain-pass-proof.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Drain pass proof
+     - Result
+   * - The A0 drain never starts a window position other than 0
+     - to be entered from the run record drain-pass-proof
+
+Given that result, B0 shows at ``tl_*``, ``fab_*`` and ``cfg_out`` exactly the cycles and order of A0, apart from two
+register fields on the ring: the ID register's design code reads 0xB0, and ``STATUS.starve`` (bit 3) is set by the rule.
+Rules O1 to O10 hold for B0 unchanged. Should a pass ever be reachable, the rule only removes passes while it is active,
+which keeps O1 and O8.
+
+Resets and visibility
+~~~~~~~~~~~~~~~~~~~~~
+
+``rst_n`` clears the counter with the rest of the data path, so the rule is inactive from the edge that resets the
+registers. ``cfg_rst_n`` alone leaves the counter running. It returns ``CTRL`` to its reset value, so ``ooo_enable`` is 1
+again, and it clears ``STATUS.starve``.
+
+``STATUS.starve`` is bit 3 of the STATUS register, which had bits 31:3 spare. Like the other STATUS bits it is sticky, is
+set in every cycle in which the rule is active, is cleared by writing 1, and stays set when an active cycle and a clear
+meet. It is set from the counter's flop, so the configuration domain reads no logic of the data path. The rule is
+normally active for a few hundred cycles at most, far shorter than a ring read, so a live bit would rarely be seen.
+
+Cost
+~~~~
+
+The rule adds 11 flops (the count and ``STATUS.starve``), an incrementer, the clear, the gate on the pass enable, the
+status logic and the design code, which is within the ECO's limit of 200 added or moved instances with its hold buffers.
+The count reads the loop's issue decision through one gate, and the pass-enable gate has only flop inputs.
