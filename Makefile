@@ -264,3 +264,4 @@ picture: $(BUILD)/$(PICTURE_STAGE).odb scripts/layout_picture.py
 	$$PYTHON_EXE scripts/layout_picture.py $(BUILD)/$(PICTURE_STAGE).def doc/images/placement.png --width 280 --height 1000
 
 include model/model.mk
+include eco/b0.mk
