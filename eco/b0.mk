@@ -1,9 +1,11 @@
 # REVISION B0
-# B0 is A0 with the anti-starvation rule. A0's RTL and bench stay as they are; make b0-rtl copies them under $(B0)
-# and applies the patches in eco/, and writes the design description that signoff/hekla_aob_b0.toml reads.
+# B0 is A0 with the anti-starvation rule. A0's RTL and bench stay as they are. make b0-rtl copies them under $(B0),
+# applies the patches in eco/, and writes the design description that signoff/hekla_aob_b0.toml reads, with B0's own
+# list of bench runs when eco/b0_runs.txt is present.
 B0 ?= $(BUILD)/../b0
 B0_RTL_PATCH = eco/b0_rtl.patch
 B0_TB_PATCH = $(wildcard eco/b0_tb.patch)
+B0_RUNS = $(wildcard eco/b0_runs.txt)
 B0_RTL_FILES = $(patsubst rtl/%,$(B0)/rtl/%,$(RTL_FILES))
 
 .PHONY: b0-rtl b0-synth
@@ -11,13 +13,13 @@ B0_RTL_FILES = $(patsubst rtl/%,$(B0)/rtl/%,$(RTL_FILES))
 b0-rtl: $(B0)/design_b0.json
 
 # The copy is made afresh, so a patch that no longer applies fails here rather than leaving an old copy.
-$(B0)/design_b0.json: $(B0_RTL_PATCH) $(B0_TB_PATCH) $(wildcard rtl/*.sv rtl/models/*.sv tb/*.sv) design.json eco/design_b0.py
+$(B0)/design_b0.json: $(B0_RTL_PATCH) $(B0_TB_PATCH) $(B0_RUNS) $(wildcard rtl/*.sv rtl/models/*.sv tb/*.sv) design.json eco/design_b0.py
 	rm -rf $(B0)/rtl $(B0)/tb
 	mkdir -p $(B0)
 	cp -r rtl $(B0)/rtl
 	patch -p1 --no-backup-if-mismatch -d $(B0) < $(B0_RTL_PATCH)
 	$(if $(B0_TB_PATCH),cp -r tb $(B0)/tb && patch -p1 --no-backup-if-mismatch -d $(B0) < $(B0_TB_PATCH))
-	python3 eco/design_b0.py --rtl $(B0)/rtl $(if $(B0_TB_PATCH),--tb $(B0)/tb) --out $@
+	python3 eco/design_b0.py --rtl $(B0)/rtl $(if $(B0_TB_PATCH),--tb $(B0)/tb) $(if $(B0_RUNS),--runs $(B0_RUNS)) --out $@
 
 # B0's RTL through the flow's own synthesis, for the cell count and for the equivalence check of the ECO
 b0-synth: $(B0)/design_b0.json

@@ -19,6 +19,7 @@ def main():
     parser.add_argument("--design", default="design.json")
     parser.add_argument("--rtl", required=True, help="folder of the patched RTL copy")
     parser.add_argument("--tb", help="folder of a patched bench copy, when the ECO changes the bench")
+    parser.add_argument("--runs", help="file of B0's bench runs, one plusargs line each, in place of A0's")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -32,6 +33,12 @@ def main():
     if args.tb:
         tb = project_path(args.tb)
         design["bench"]["files"] = [moved(name, "tb", tb) for name in design["bench"]["files"]]
+
+    if args.runs:
+        runs = [line.strip() for line in open(args.runs) if line.strip() and not line.startswith("#")]
+        if not runs:
+            raise SystemExit(f"design_b0: {args.runs} lists no run")
+        design["bench"]["plusargs"] = runs
 
     with open(args.out, "w") as handle:
         json.dump(design, handle, indent=2)
