@@ -222,3 +222,62 @@ pass limit is built, but the ingress hold registers absorb every bank-group coll
 the oldest range and the limit is never reached. By reasoning (the drain reads ranges in ring order and so alternates bank
 groups, and only a pass breaks that), the case cannot occur in this design. No proof of that has been run, so the limit stays
 as a bound that the fabric stop can rely on.
+
+B0 anti-starvation rule
+-----------------------
+
+The B0 rule was changed after A0's first full pass, and the changed plan was read against the requirements once more in the
+same way. A first reading, in which the active rule let the drain start only ranges earlier than the head atomic, was
+dropped because of B1 and B2. The rule as built is in the specification, section B0 anti-starvation rule.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - B1
+     - serious
+     - W1 writes one beat to line 5 of page 1, a FetchAdd to the same line follows, and then 64-beat writes to other pages
+       arrive at full rate. The fabric stop acknowledges W1 in cycle 2,000. If the active rule paused every range younger
+       than the atomic, the drain would stop from cycle 515, the ring would fill by about cycle 1,090 and the transaction
+       layer would be held, while the atomic still issues in cycle 2,002 as in A0. A lost acknowledgment would stop the port
+       for good.
+     - While the rule is active only the drain's pass enable is off. The drain still starts the oldest pending range and
+       finishes ranges in progress, and nothing that the fabric stop could take is paused.
+     - B0 bench run starvation (a head atomic held past 512 cycles behind a slowly acknowledged earlier write while younger
+       writes keep arriving, with full throughput required while the rule is active). The workload figure on B0.
+   * - B2
+     - serious
+     - The fabric stop makes writes to different lines visible in sequence order. A bench fabric that delays an old write's
+       acknowledgment because of young traffic breaks the integration notes, and only such a fabric would show a gain from
+       pausing younger writes.
+     - As B1. The specification states that in this design the rule changes no order seen at the ports, because the drain
+       never passes.
+     - The drain pass proof. A0's twelve bench runs on B0's RTL, with only the design code and ``STATUS.starve`` set
+       aside (run record b0-rtl).
+   * - B3
+     - serious
+     - The plan's storage section still described a pass from a window of four on a bank-group collision. With the ingress
+       hold registers the drain's read never collides, so the pass and its disjointness compare cannot be reached, and their
+       mutants survive.
+     - The pass logic stays in frozen A0, proved unreachable, and listed with its cell count. The surviving mutants cite the
+       proof.
+     - The drain pass proof, on the drain and the data-buffer pointers.
+   * - B4
+     - serious
+     - Reading a per-entry flag of the drain's candidate by its entry number needs a new 128-to-1 select (about 130 cells
+       and buffers along the column) beside a counter of about 37 cells, which breaks the ECO's limit of 200 instances.
+     - The rule needs only the wait counter and one gate on the pass enable.
+     - Synthesis of B0's RTL (run record b0-rtl). The goal of at most 200 added and moved instances in B0's sign-off
+       configuration.
+   * - B5
+     - minor
+     - On a gated leaf (a head-load gate or a drain-activity gate) the counter stalls while the head atomic waits, so the rule
+       acts late or never.
+     - The counter has no load enable in the RTL, and its flops join a clock leaf that runs while a head atomic is held.
+     - B0 bench run starvation (``STATUS.starve`` stays clear after a head held 500 cycles and is set after one held 524).
+       The ECO's leaf choice in its run record.

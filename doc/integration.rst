@@ -89,6 +89,41 @@ Configuration ring
 - The ring has no back-pressure. A stop forwards every word it does not answer.
 - A broadcast write is taken by every stop, whether or not an earlier stop has set its response bit.
 
+Revision B0
+-----------
+
+B0 differs from A0 only in the anti-starvation rule (specification, section B0 anti-starvation rule). Ports, pins, budgets,
+the abstract's outline and the ring protocol are the same, and so are the rules for the transaction layer and the fabric
+stop above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - A0
+     - B0
+   * - ID register, design code (bits 7:0)
+     - 0xA0
+     - 0xB0
+   * - ``STATUS`` bit 3
+     - reads 0, writes ignored
+     - ``starve``, sticky, cleared by writing 1
+   * - Drain while a head atomic has been held 512 cycles
+     - unchanged
+     - passing off until that atomic issues
+   * - Order and timing at ``tl_*`` and ``fab_*``
+     - as specified
+     - the same as A0
+   * - Hand-off views
+     - ``make final``
+     - the ECO on A0's routed database, with its own sign-off configuration
+
+Software tells the two revisions apart by the design code. ``STATUS.starve`` is set by ordinary traffic whenever an atomic
+waits 512 cycles behind an earlier overlapping write, for example behind an acknowledgment that takes that long, so it
+reports slow acknowledgments and is not an error. The fabric stop needs nothing new for B0. Its ordering space of
+``CTRL.pass_limit`` beats is still required, because the rule only narrows what A0 may send.
+
 Ports, budgets and loads
 ------------------------
 

@@ -564,6 +564,19 @@ With ``RANGE_ENTRIES`` at 128 and ``cfg_id`` at 5, ID reads 0x0004_05A0.
 - Counters and STATUS bits count events of the data path while ``cfg_rst_n`` is high. Events during a configuration reset
   are lost.
 
+Revision B0
+~~~~~~~~~~~
+
+B0 adds the anti-starvation rule (specification, section B0 anti-starvation rule) and changes two register fields.
+
+- ID bits 7:0 read 0xB0, so with ``RANGE_ENTRIES`` at 128 and ``cfg_id`` at 5 ID reads 0x0004_05B0.
+- STATUS bit 3 is starve, sticky like the other STATUS bits and cleared by writing 1. It is set in every cycle in which the
+  rule is active, that is once an atomic has been held at the head for 512 cycles, until it issues.
+
+At the ports B0 adds one rule to O1 to O10, which hold unchanged. O11: while the rule is active, a write is started on
+``fab_req`` only if it is the oldest write not yet started. Because the drain never passes in either revision, O11 leaves
+the order and cycles at ``tl_*`` and ``fab_*`` equal to A0's.
+
 Resets
 ------
 
