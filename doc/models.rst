@@ -112,6 +112,14 @@ specification: a full table or queue (``tl_hdr_ready``), a full ring slot
 (``tl_dat_ready``), a bank-group collision, a full output register, a hit at
 the head, and the completion condition.
 
+With ``ANTI_STARVATION`` set the model is revision B0. A wait count grows in
+each cycle in which the head is held and clears when the head issues or the
+head is empty, as in the specification, section B0 anti-starvation rule.
+While it stands at ``STARVE_WAIT`` (2 in the model, 512 in the RTL) the
+drain's pass enable is off, and starting any range other than the oldest
+pending one is an error. The model's drain can pass, unlike the RTL's, so B0
+is checked with passing reachable.
+
 Four headers are offered (at most two atomics), with ``PASS_LIMIT`` and
 ``STOP_SPACE`` both at two beats. When every request has finished, the model
 restarts from reset.
@@ -135,6 +143,8 @@ O1                     no write starts on ``fab_req`` ahead of an older overlapp
 O2                     no atomic on ``fab_req`` before every earlier write is          both
                        acknowledged
 O3                     atomics sent, and ownership requested, in arrival order         both
+O11 (B0)               while the anti-starvation rule is active, only the oldest       pipeline
+                       pending range starts
 deadlock               message model: only the finished state has no rule to fire.     both
                        Pipeline model: no state that every input leaves unchanged
 =====================  ==============================================================  ==========================
@@ -149,7 +159,9 @@ Cover properties make each run fail if the case it is there for is never
 reached: crossed ownership with writes waiting on both lines, a write
 observed ahead of an earlier atomic (O4), a completion held behind a
 downstream write, the oldest atomic ready while the completion OR is stale,
-passing up to the limit, and a full ordering space at the stop.
+passing up to the limit, a full ordering space at the stop, and in B0 the
+rule active while the oldest pending range collides with ingress (met
+trivially in A0).
 
 Results
 -------
@@ -171,7 +183,17 @@ Run                              Result                                         
 ``pipeline_no_complete_valid``   atomic sent before an earlier write was             628,818      23
                                  acknowledged (C2), as expected
 ``pipeline_no_pass_limit``       deadlock (C4), as expected                          653,754      23
+``pipeline_b0``                  pass                                                2,862,733    119
+``pipeline_b0_no_gate``          younger range started while the anti-starvation     304,106      7
+                                 rule is active, as expected
 ===============================  ==================================================  ===========  ========
+
+The two B0 runs were added later. The table's other rows are from the first
+run of the target. In the run that added the B0 runs the A0 configurations
+gave the same results (``pipeline`` 2,313,178 states, 92 s), and the whole
+target took about 9 minutes. In ``pipeline_b0`` the cover for the rule
+acting on a collision was hit 1,098 times. ``pipeline_b0_no_gate`` keeps the
+count and drops the gate, which the rule's check must catch.
 
 The whole target took 8 minutes 49 seconds including rumur and the C
 compiler. We also ran the pipeline model once by hand with ``OWN_ENABLE``
@@ -306,8 +328,9 @@ What the models leave out
   numbers directly, and the design review found the modulo compare exact.
 - Hash aliasing. Spans are compared exactly, and an alias can only add a
   hit.
-- Latency and throughput (O5, O6, O7's figures), and B0's anti-starvation
-  rule.
+- Latency and throughput (O5, O6, O7's figures), and in B0 the rule's
+  threshold of 512 cycles, which the model shortens to 2. The ring stop's
+  ``STATUS.starve`` bit is not modelled.
 - Write beats are never refused by the stop in the message model. In the
   pipeline model ``fab_req_ready`` and ``fab_own_ready`` are free inputs,
   except that the stop refuses a beat that would overrun its ordering

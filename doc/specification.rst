@@ -605,7 +605,7 @@ The drain's pass enable is ``CTRL.ooo_enable`` and not the active flag. While th
 position 0 of its window, the oldest pending range, or it waits. A range that has already started is finished, and an
 issued atomic is sent as before, so atomics that have issued still complete. The rule pauses nothing that the fabric stop
 could take. The assertion ``starve_oldest_only`` in ``aob_drain`` checks that no younger position starts while the rule is
-active.
+active. The pipeline model checks the rule, with its threshold shortened, on a drain that can pass (chapter Models).
 
 We considered pausing every range younger than the head atomic instead, and dropped it. One slow or lost acknowledgment of
 an earlier write would then stop the whole port, and the atomic would issue no sooner, because the fabric stop makes writes

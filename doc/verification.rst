@@ -307,7 +307,10 @@ Reference model
 requests. The bench checks its own expected request header against the model's for every request, and at the end
 compares the fabric's memory image and the error counts with the model's. ``python3 model/aob_ref.py --check`` runs the
 model's self-test (it includes a swapped same-line pair that the O1 checker must flag) and fails when a committed case
-file differs from a fresh one.
+file differs from a fresh one. With ``--revision B0`` the self-test also checks B0's wait count (active from
+the 512th held cycle until the issue, saturating, cleared by an empty head and by the data-path reset), its design code,
+and a rule check that must flag a younger write started while the rule is active. The case files are the same for both
+revisions.
 
 Coverage and mutants
 --------------------

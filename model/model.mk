@@ -57,9 +57,23 @@ pipeline_no_pass_limit.deadlock := stuttering
 pipeline_no_pass_limit.edits    := 's/^\(\s*PASS_LIMITED\s*:\s*\)true;/\1false;/'
 pipeline_no_pass_limit.expect   := deadlock
 
+# Revision B0: the anti-starvation rule, and the same counter with the pass
+# enable left open, which the rule's check must catch.
+pipeline_b0.source   := aob_pipeline
+pipeline_b0.deadlock := stuttering
+pipeline_b0.edits    := 's/^\(\s*ANTI_STARVATION\s*:\s*\)false;/\1true;/'
+pipeline_b0.expect   := pass
+
+pipeline_b0_no_gate.source   := aob_pipeline
+pipeline_b0_no_gate.deadlock := stuttering
+pipeline_b0_no_gate.edits    := $(pipeline_b0.edits) \
+                                's/^\(\s*STARVE_GATE\s*:\s*\)true;/\1false;/'
+pipeline_b0_no_gate.expect   := younger range started while the anti-starvation rule is active
+
 MODEL_RUNS := messages_two_ports messages_one_port messages_own_hold \
               messages_no_credit messages_shared_sequence \
-              pipeline pipeline_no_complete_valid pipeline_no_pass_limit
+              pipeline pipeline_no_complete_valid pipeline_no_pass_limit \
+              pipeline_b0 pipeline_b0_no_gate
 
 .PHONY: model model-tool model-force
 .NOTPARALLEL: model

@@ -7,6 +7,7 @@ const
   REQUESTS   : 4;   -- headers offered after each reset
   ATOMICS    : 2;
   PASS_LIMIT : 2;   -- CTRL.pass_limit in beats
+  STARVE_WAIT : 2;  -- cycles held at the head before the B0 rule acts (512 in the RTL)
   STOP_SPACE : 2;   -- ordering space the fabric stop reserves, in beats
   CHOICES    : 3 * LINES - 1;
 
@@ -14,9 +15,14 @@ const
 -- COMPLETE_VALID false drops the completion-valid bit, so an atomic may be
 -- sent on a completion OR that still belongs to the previous atomic.
 -- PASS_LIMITED false lets younger ranges pass the oldest without bound.
-  COMPLETE_VALID : true;
-  PASS_LIMITED   : true;
-  OWN_ENABLE     : true;
+-- ANTI_STARVATION true is revision B0: once the head has been held for
+-- STARVE_WAIT cycles the drain starts only the oldest pending range.
+-- STARVE_GATE false keeps B0's counter but leaves the pass enable open.
+  COMPLETE_VALID  : true;
+  PASS_LIMITED    : true;
+  OWN_ENABLE      : true;
+  ANTI_STARVATION : false;
+  STARVE_GATE     : true;
 
 type
   Line   : 0..LINES-1;
@@ -108,6 +114,7 @@ var
 
   current   : Entry;         -- range being read, undefined between ranges
   passed    : 0..REQUESTS*2; -- beats started ahead of the oldest pending range
+  starve_count : 0..STARVE_WAIT; -- cycles the head has been held, B0 only
   out       : Output;        -- fab_req output register
 
 -- HELPERS
@@ -226,6 +233,17 @@ begin
          & stop_held() >= STOP_SPACE;
 end;
 
+-- the oldest pending range has a beat, and ingress writes its first slot's group
+function oldest_collides() : boolean;
+var s : Count;
+begin
+  s := oldest_pending();
+  if s = REQUESTS | !in_valid then return false; endif;
+  if in_kind != write then return false; endif;
+  return table[entry_of(s)].received > 0
+         & table[entry_of(s)].first_slot % 2 = in_slot % 2;
+end;
+
 function all_done() : boolean;
 begin
   return issued = REQUESTS & !hdr_held & !in_valid & !out.valid & !own_valid
@@ -281,6 +299,7 @@ begin
 
   undefine current;
   passed := 0;
+  starve_count := 0;
   out.valid := false;
   undefine out.kind;
   undefine out.seq;
@@ -322,6 +341,9 @@ var
   own_fire : boolean;
   hit : boolean;
   issue : boolean;
+  held : boolean;
+  starve_active : boolean;
+  pass_enable : boolean;
   send_due : boolean;
   read_entry : Entry;
   read_slot : RingSlot;
@@ -418,6 +440,11 @@ begin
     endif;
     issue := !hit & (!own_valid | own_fire);
   endif;
+  held := !isundefined(head) & !issue;
+
+  -- ANTI-STARVATION RULE
+  starve_active := ANTI_STARVATION & starve_count = STARVE_WAIT;
+  pass_enable := !(starve_active & STARVE_GATE);
 
   -- COMPLETION CONDITION
   send_due := false;
@@ -454,7 +481,7 @@ begin
               if candidate = REQUESTS & u > oldest_range & u < arrivals then
                 if request[u].kind = write then
                   f := entry_of(u);
-                  if table[f].state = range_pending & table[f].received > 0
+                  if pass_enable & table[f].state = range_pending & table[f].received > 0
                      & table[f].first_slot % 2 != busy_group
                      & (!PASS_LIMITED | passed + request[u].beats <= PASS_LIMIT)
                      & !exists g : Entry do
@@ -478,6 +505,9 @@ begin
       if !isundefined(read_entry) then
         read_first := true;
         read_slot := table[read_entry].first_slot;
+        if starve_active & table[read_entry].seq != oldest_range then
+          error "younger range started while the anti-starvation rule is active";
+        endif;
       endif;
     endif;
   endif;
@@ -621,6 +651,17 @@ begin
     out.first := true;
     out.last := true;
     out.slot := oldest;
+  endif;
+
+  -- wait count of the head, cleared when it issues or the head is empty
+  if ANTI_STARVATION then
+    if held then
+      if starve_count < STARVE_WAIT then
+        starve_count := starve_count + 1;
+      endif;
+    else
+      starve_count := 0;
+    endif;
   endif;
 
   -- ownership request register and the head
@@ -769,3 +810,7 @@ cover "younger ranges passed the oldest up to the limit"
 
 cover "fabric stop ordering space full"
   stop_held() >= STOP_SPACE;
+
+-- In A0 the rule does not exist and this cover is met trivially.
+cover "anti-starvation rule active while the oldest pending range collides"
+  !ANTI_STARVATION | (starve_count = STARVE_WAIT & oldest_collides());
