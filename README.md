@@ -16,7 +16,9 @@ drawn by `scripts/layout_picture.py` (`make picture PICTURE_STAGE=6_final` and `
 clock tree and a post-route ECO), is routed to GDS, and the whole `signoff` run on it gave SIGNOFF OPEN (26 checks passed, slack and electrical open). What
 remains open is on the pending list: setup at SS misses by 13.5 ps on 7 endpoints, hold at FF by 5.9 ps on 3, and the
 `scan_en` nets reach 22 clock-gate SE pins at up to 335 ps against the 320 ps slew limit. Routing, DRC, the drop, the
-clock tree and every functional check pass. B0 has not started.
+clock tree and every functional check pass. Revision B0 (the anti-starvation rule, specification section B0
+anti-starvation rule) exists as an RTL patch on A0 in `eco/`. Its ECO on A0's routed database and its sign-off have not
+been run.
 
 ## Targets and measured results
 
@@ -60,6 +62,7 @@ Figures are from the full sign-off run of the second A0 build (`signoff run sign
 | `scripts/` | the project's own checks and the layout picture |
 | `signoff/` | sign-off configuration, the locked limits and the pending list |
 | `doc/` | specification, interface, integration notes, pipeline, models, verification, design review |
+| `eco/` | revision B0: its RTL patch on A0, the make fragment that applies it to a copy, and its design description |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `tests/` | inputs that the project's checks read, including deliberately bad ones |
 
@@ -87,7 +90,8 @@ d54ddac took 16 minutes at 4 threads on this machine, beside a routing run.
 Other targets: `make synth`, `floorplan`, `pdn`, `scan`, `gpl`, `place` (stages, each with a saved database under
 `build/flow`), `make cts`, `groute`, `route`, `eco`, `final` (clock tree, global and detailed routing, the post-route
 ECO, GDS and hand-off views; `FINAL_FROM=6_route` finishes without the ECO), `make landing-points` (the drop
-analysis' landing points from the grid), `make model`, and `make signoff`, which rebuilds everything from a clean checkout, runs the project's own checks
+analysis' landing points from the grid), `make model`, `make b0-rtl` and `b0-synth` (B0's patched RTL under `build/b0`
+with its design description for `signoff/hekla_aob_b0.toml`, and its synthesis), and `make signoff`, which rebuilds everything from a clean checkout, runs the project's own checks
 on the final database and then every sign-off check. A stage runs again when the content of its scripts or sources
 changes. Set `THREADS` to pin the
 thread count (8 by default).
