@@ -8,7 +8,7 @@ B0_TB_PATCH = $(wildcard eco/b0_tb.patch)
 B0_RUNS = $(wildcard eco/b0_runs.txt)
 B0_RTL_FILES = $(patsubst rtl/%,$(B0)/rtl/%,$(RTL_FILES))
 
-.PHONY: b0-rtl b0-synth
+.PHONY: b0-rtl b0-synth b0-reset-x
 
 b0-rtl: $(B0)/design_b0.json
 
@@ -24,3 +24,15 @@ $(B0)/design_b0.json: $(B0_RTL_PATCH) $(B0_TB_PATCH) $(B0_RUNS) $(wildcard rtl/*
 # B0's RTL through the flow's own synthesis, for the cell count and for the equivalence check of the ECO
 b0-synth: $(B0)/design_b0.json
 	$(MAKE) synth BUILD=$(B0)/flow RTL_FILES="$(B0_RTL_FILES)"
+
+# The four-state reset simulation on B0, with the ID value that B0 answers. Its script reads its files relative to the
+# project's root, so it runs inside the copy.
+$(B0)/tests/reset_x/run.sh: eco/b0_tests.patch $(wildcard tests/reset_x/*)
+	rm -rf $(B0)/tests
+	mkdir -p $(B0)/tests
+	cp -r tests/reset_x $(B0)/tests/reset_x
+	patch -p1 --no-backup-if-mismatch -d $(B0) < eco/b0_tests.patch
+
+b0-reset-x: $(B0)/design_b0.json $(B0)/tests/reset_x/run.sh
+	cp design.json $(B0)/design.json
+	cd $(B0) && tests/reset_x/run.sh reset-x $(RTL_FILES)
