@@ -649,5 +649,6 @@ Cost
 ~~~~
 
 The rule adds 11 flops (the count and ``STATUS.starve``), an incrementer, the clear, the gate on the pass enable, the
-status logic and the design code, which is within the ECO's limit of 200 added or moved instances with its hold buffers.
-The count reads the loop's issue decision through one gate, and the pass-enable gate has only flop inputs.
+status logic and the design code. In synthesis that is 11 flops and about 33 gates of the rule's own (run record b0-rtl),
+within the ECO's limit of 200 added or moved instances with its hold buffers. The count reads the loop's issue decision
+through one gate, and the pass-enable gate has only flop inputs.
