@@ -642,8 +642,9 @@ again, and it clears ``STATUS.starve``.
 
 ``STATUS.starve`` is bit 3 of the STATUS register, which had bits 31:3 spare. Like the other STATUS bits it is sticky, is
 set in every cycle in which the rule is active, is cleared by writing 1, and stays set when an active cycle and a clear
-meet. It is set from the counter's flop, so the configuration domain reads no logic of the data path. The rule is
-normally active for a few hundred cycles at most, far shorter than a ring read, so a live bit would rarely be seen.
+meet. It is set from the counter's flop, so the configuration domain reads no logic of the data path. The rule is active
+only until the head issues, so a live bit would show it only to a read that happens to fall in those cycles, while the
+sticky bit records every action between two reads.
 
 Cost
 ~~~~

@@ -14,11 +14,13 @@ odb = "$eco/6_final.odb"
 gds = "$eco/6_final.gds"
 
 # ECO ON A0
-# The clock tree, pins and outline stay as routed in A0. New flops join existing leaves, so the tree check will list
-# them as added sinks; they go under except by their netlist names once the ECO has placed them.
+# The clock tree, pins and outline stay as routed in A0. The rule's 11 new flops join existing leaves of the tree, so
+# they are its only new sinks.
 [frozen]
 start = "$build/6_final.odb"
 keep = ["clock_tree", "pins", "pin_order", "outline"]
+except = ["starve_active*", "u_drain.starve_count_q*", "u_cfg.status_starve*"]
+reason = "the wait count and STATUS.starve of the B0 rule are new flops on existing clock leaves"
 
 # added and moved instances of the ECO, hold buffers included
 [[goal]]
