@@ -88,4 +88,10 @@ Not checked
   bench patch and was not run here.
 - Equivalence, the RTL check, the frozen check and the instance goal need the ECO database, which does not exist yet.
   ``--only lock,design`` passes on ``signoff/hekla_aob_b0.toml``.
+- The frozen check and the instance goal were tried on a stand-in for the ECO database: a copy of A0's final database
+  (the read-only copy of the second build) with one buffer added on ``scan_en`` and one drain flop moved by 0.216 um.
+  Clock tree, pins, pin order and outline passed, and the goal read ``eco_instances=2``. The ``except`` entries for the
+  new flops then failed as "frozen.except names that match no change", as they must on a database without them. A
+  first stand-in with an unconnected buffer counted 0 added cells, so a cell that the ECO places without connecting it
+  does not show in the goal.
 - Timing of the new paths. The count reads the loop's issue decision, so the ECO must show the loop's slack after it.

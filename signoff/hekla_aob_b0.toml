@@ -15,7 +15,7 @@ gds = "$eco/6_final.gds"
 
 # ECO ON A0
 # The clock tree, pins and outline stay as routed in A0. The rule's 11 new flops join existing leaves of the tree, so
-# they are its only new sinks.
+# they are its only new sinks. The names are those of B0's synthesized flops; an entry that matches no change fails.
 [frozen]
 start = "$build/6_final.odb"
 keep = ["clock_tree", "pins", "pin_order", "outline"]
