@@ -345,6 +345,7 @@ picture-routed:
 
 include model/model.mk
 include formal/formal.mk
+include eco/b0.mk
 
 # Cells, area, utilization and the hold, clock, port and scan_en buffers of a stage
 FIGURES_STAGE ?= 6_final
