@@ -362,3 +362,115 @@ What is not checked
 - Reset pulses longer than the minimum, and the scan ports.
 - The tightness of O8: the bench checks the upper bound only. No input reaches a pass (section Coverage and mutants), so
   the O8 check only sees writes leave in arrival order.
+
+Revision B0
+-----------
+
+B0's bench is A0's bench with the changes in ``eco/b0_tb.patch``, which ``make b0-rtl`` applies to a copy of ``tb/``
+beside the patched RTL. A0's bench is unchanged and still runs on A0. The twelve runs and their plusargs are A0's. The
+anti-starvation rule changes no order at the ports (specification, section B0 anti-starvation rule), so every A0 check
+applies to B0 as it stands. The patch adds what B0 shows beyond A0:
+
+- The ID register's design code reads 0xB0.
+- ``STATUS.starve`` (bit 3) is modelled and compared like the other STATUS bits, in every run.
+- While the rule is active, only the oldest unstarted write may start on ``fab_req``.
+- The ``atomics`` run gets an anti-starvation phase before its last stream.
+
+STATUS.starve from the ports
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bench sees neither the head register nor the issue decision, so it bounds each head atomic's wait from the ports,
+with the timing that the specification (section Atomics) and the chapter Pipeline (section A disjoint atomic) give:
+
+- An atomic enters the head register 3 cycles after its header handshake, or in the cycle after the previous atomic
+  issued, whichever is later.
+- It issues in the cycle before its ownership request first shows on ``fab_own``. If ``fab_own`` was stalled (valid
+  high, ready low) in the cycle before that, the atomic may have issued into the skid register in any cycle of that stall,
+  but not before the previous request left the skid.
+
+The wait is the issue cycle less the entry cycle. When its lower bound is 512 or more the rule was active and the bit
+must be set. When its upper bound is below 512 the bit is unchanged. Otherwise the bit is masked until it is next written
+with 1. While a head still waits, the same bounds tell whether the rule is certainly on (the bit must read 1 and the
+start check applies) or may be on (the bit is masked), with two cycles of slack for the ring's read timing. The bit is
+also masked when the rule may have been on within 8 cycles of a ``cfg_rst_n`` release. A debug copy of the bench that
+read the RTL's head register and issue signal confirmed, over all twelve runs, that the true wait of each of 1,245
+atomics lay within the bounds. With ``fab_own`` always ready the bounds are exact.
+
+Only the oldest write starts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+While the bench knows the rule to be on, every write that starts on ``fab_req`` must be the oldest unstarted write, from
+the fourth ``fab_req`` transfer after the rule was known to be on. A write chosen just before can still sit behind two
+beats in the drain's output buffer. This is O8 with a limit of 0 for as long as the rule is active. No input makes the
+drain pass, so on B0 the check sees writes leave in arrival order, as O8 does.
+
+Anti-starvation phase
+~~~~~~~~~~~~~~~~~~~~~
+
+The phase runs with ``fab_own`` always ready, acknowledgments 8 to 40 cycles after the last beat unless stated, and writes
+paced as in the measured runs (three beats in four cycles, on four pages the atomics do not use).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 50 42
+
+   * - Step
+     - Traffic
+     - Checks
+   * - 1
+     - A one-beat write acknowledged 1,500 cycles after its send, an atomic on its line, then 1,700 beats of paced writes.
+     - The atomic is held at least 512 cycles, at least 50 writes start while the rule is on, ``STATUS.starve`` reads 1.
+   * - 2
+     - After a clear: a write acknowledged after 900 cycles, a disjoint atomic, a write acknowledged after 1,600 cycles
+       and an atomic on its line, a write acknowledged after 1,950 cycles and an atomic on its line, then 1,800 beats.
+       ``STATUS.starve`` is cleared again once the second atomic has issued.
+     - The disjoint atomic issues at once and is sent while the second atomic's rule is on. The third atomic starts as
+       head from zero: it is held below 512 cycles and ``STATUS.starve`` reads 0 after it issues.
+   * - 3
+     - Twice, after a clear, a one-beat write and an atomic on its line. The write's acknowledgment is placed so that the
+       atomic is held exactly 511, then 512 cycles, as the bench reckons from the ports.
+     - ``STATUS.starve`` reads 0, then 1.
+   * - 1, 2
+     - Ingress and egress are counted as in the throughput measure in every cycle in which the rule is known to be on.
+     - The run prints ``FIGURE starve_beats_per_kcycle``, which must be 1000: the rule holds back no write.
+
+The scoreboard checks every request of the phase as in the other runs (O1 to O10, the memory image, the headers and
+data).
+
+Bad inputs
+~~~~~~~~~~
+
+``make test-b0-bench`` builds the ``atomics`` run on B0's RTL and on four copies of it with the rule broken in
+``aob_drain`` (``tests/cases/b0_bench_bad/spoil.py``). The run must pass on the first and fail on each copy with the
+message named below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 45 35
+
+   * - Copy
+     - Change
+     - Failure
+   * - ``threshold``
+     - The active flag also needs bit 0, so the saturated count never turns the rule on
+     - ``STATUS.starve reads 0``
+   * - ``no_clear``
+     - The count is not cleared when the head issues
+     - ``STATUS.starve reads 1``
+   * - ``pass``
+     - While the rule is active the drain prefers window position 1, without the pass-enable gate and the assertion
+       ``starve_oldest_only``
+     - a write starts ahead of an older one while the rule is active
+   * - ``pause``
+     - While the rule is active the drain starts nothing (the reading that design review B1 rejected)
+     - too few writes start while the rule is active
+
+Not checked on B0
+~~~~~~~~~~~~~~~~~
+
+- The pass-enable gate itself. No input makes the drain pass, so a copy without the gate passes every run, and the
+  assertion ``starve_oldest_only`` cannot fire either. Only the drain pass proof covers it.
+- The signoff coverage check counts lines and branches, and the count's saturation at 512 is an expression, not a
+  branch. That the count reaches 512 and clears is shown by the phase's ``STATUS.starve`` reads, not by the coverage.
+- Heads whose wait is hidden behind a long ``fab_own`` stall, as in the ``atomics`` run's burst without ownership, leave
+  ``STATUS.starve`` masked until the next clear.

@@ -22,3 +22,12 @@ $(B0)/design_b0.json: $(B0_RTL_PATCH) $(B0_TB_PATCH) $(wildcard rtl/*.sv rtl/mod
 # B0's RTL through the flow's own synthesis, for the cell count and for the equivalence check of the ECO
 b0-synth: $(B0)/design_b0.json
 	$(MAKE) synth BUILD=$(B0)/flow RTL_FILES="$(B0_RTL_FILES)"
+
+# B0 BENCH ON BAD INPUTS
+# The atomics run of the B0 bench must pass on B0's RTL and fail on copies of its drain with the rule broken: a
+# threshold that is never reached, a count kept across the issue, a pass while the rule is active, and a drain that
+# stops while it is active
+B0_BAD_VARIANTS = none threshold no_clear pass pause
+.PHONY: test-b0-bench
+test-b0-bench: $(B0)/design_b0.json
+	tests/cases/b0_bench_bad/run.sh $(B0) $(B0)/bad $(B0_BAD_VARIANTS)

@@ -21,7 +21,7 @@
    int          m_page_count;
    int          m_stray_count;
    int          m_hdr_count;
-@@ -292,8 +292,43 @@
+@@ -292,8 +292,44 @@
    bit          counts_uncertain;
    longint      cfg_release_cycle;
  
@@ -30,7 +30,8 @@
 +  // neither the head register nor the issue, so it keeps bounds on both from the ports. A head enters the register at
 +  // the later of its header handshake plus 3 and the cycle after the previous atomic issued. It issues in the cycle
 +  // before its ownership request appears, or earlier when a stalled request held it in the skid register. STATUS.starve
-+  // is compared only where the bounds agree, with a slack of two cycles either side of the threshold.
++  // is compared only where the bounds agree. While a head still waits, the bit may be set two cycles either side of
++  // the bench's reckoning, because the answer on the ring and the set are not aligned to the cycle.
 +  localparam int STARVE_WAIT = 512;
 +  localparam int STARVE_SLACK = 2;
 +  longint      own_issue_lo;         // issue cycle of the last atomic seen on fab_own, bounds
@@ -65,7 +66,7 @@
      m_page_count = 0;
      m_stray_count = 0;
      m_hdr_count = 0;
-@@ -353,15 +388,17 @@
+@@ -353,15 +389,17 @@
      recent = (now - last_count_event) < 12;
      case (addr)
        0: begin
@@ -85,18 +86,18 @@
        end
        3: value = 32'(sat16(m_page_count));
        4: value = 32'(sat16(m_stray_count));
-@@ -417,6 +454,10 @@
+@@ -417,6 +455,10 @@
          ring_words_checked++;
          if (cfg_out_sop !== ring_exp_sop)
            fail($sformatf("cfg_out_sop %b, expected %b", cfg_out_sop, ring_exp_sop));
 +        if (ring_exp_read == 2 && ((cfg_out_data ^ ring_exp_data) & ring_exp_mask & 32'h8) != 0)
 +          fail($sformatf("STATUS.starve reads %b, expected %b: since it was last cleared %s", cfg_out_data[3],
 +                         ring_exp_data[3], ring_exp_data[3] ? "a head atomic was held past 512 cycles" :
-+                         $sformatf("no head atomic was held %0d cycles or more", STARVE_WAIT - STARVE_SLACK)));
++                         $sformatf("no head atomic was held %0d cycles", STARVE_WAIT)));
          if (((cfg_out_data ^ ring_exp_data) & ring_exp_mask) != 0)
            fail($sformatf("cfg_out_data %08h, expected %08h (mask %08h)%s", cfg_out_data, ring_exp_data, ring_exp_mask,
                           (ring_exp_read >= 0) ? $sformatf(", answer for register %0d", ring_exp_read) : ""));
-@@ -485,7 +526,9 @@
+@@ -485,7 +527,9 @@
          case (ring_pend_addr)
            1: ctrl_set(word);
            2: begin
@@ -107,7 +108,7 @@
              if ((now - last_status_event) < 8)
                last_status_event = now;
            end
-@@ -536,6 +579,14 @@
+@@ -536,6 +580,14 @@
      fab_mask.delete();
      line_last.delete();
      last_occ_event = cycle;
@@ -122,7 +123,7 @@
    endtask
  
    // Class handles are tested only in plain if statements: in compound
-@@ -570,6 +621,100 @@
+@@ -570,6 +622,100 @@
      return w.sent && !w.acked;
    endfunction
  
@@ -162,7 +163,7 @@
 +      i_lo = h_lo;
 +    a.wait_lo = (i_lo > h_hi) ? i_lo - h_hi : 0;
 +    a.wait_hi = (i_hi > h_lo) ? i_hi - h_lo : 0;
-+    if (a.wait_lo >= STARVE_WAIT + STARVE_SLACK) begin
++    if (a.wait_lo >= STARVE_WAIT) begin
 +      starve_long++;
 +      if (a.wait_lo > starve_longest)
 +        starve_longest = a.wait_lo;
@@ -170,7 +171,7 @@
 +        m_status[3] = 1;
 +      else
 +        starve_unknown = 1;
-+    end else if (a.wait_hi >= STARVE_WAIT - STARVE_SLACK) begin
++    end else if (a.wait_hi >= STARVE_WAIT) begin
 +      starve_undecided++;
 +      starve_unknown = 1;
 +    end
@@ -223,7 +224,7 @@
    // MONITOR: fab_own
  
    task automatic own_monitor(longint now);
-@@ -589,6 +734,8 @@
+@@ -589,6 +735,8 @@
                       fab_own_id, fab_own_addr, a.num, a.slot, a.addr[45:4]));
      if (!a.own_seen) begin
        a.own_seen = 1;
@@ -232,7 +233,7 @@
        if (a.hdr_cycle >= now)
          fail("fab_own before the atomic's header handshake");
        foreach (unacked_w[i]) begin
-@@ -665,6 +812,15 @@
+@@ -665,6 +813,15 @@
                           w.num, unsent_w[j].num, w.page_tag, w.start_line, w.end_line,
                           unsent_w[j].start_line, unsent_w[j].end_line));
  
@@ -248,7 +249,7 @@
        // O8: window of four, and the beats of younger started writes within the pass limit
        if (idx > 0) begin
          if (!ooo_enable_any())
-@@ -941,23 +1097,36 @@
+@@ -941,23 +1098,36 @@
      bit could;
      bit did;
      bit atomic_on_req;
@@ -295,7 +296,7 @@
    endtask
  
    function automatic int figure();
-@@ -1057,6 +1226,7 @@
+@@ -1057,6 +1227,7 @@
      measure(now);
      ack_monitor(now);
      own_monitor(now);
@@ -303,7 +304,7 @@
      req_monitor(now);
      if (tl_hdr_valid && tl_hdr_ready)
        hdr_accept(now);
-@@ -1080,6 +1250,14 @@
+@@ -1080,6 +1251,14 @@
      prev_own_ready = fab_own_ready;
      prev_own_addr = fab_own_addr;
      prev_own_id = fab_own_id;
@@ -318,7 +319,7 @@
    endtask
  
    always @(posedge clk) begin
-@@ -2065,6 +2243,8 @@
+@@ -2065,6 +2244,8 @@
      $display("INFO late operands: atomic on fab_req at most %0d cycles after its operand beat", late_operand_worst);
      profile_default();
  
@@ -327,7 +328,7 @@
      // atomics in a stream with overlapping writes
      for (int i = 0; i < 300; i++)
        if (chance(50))
-@@ -2137,6 +2317,159 @@
+@@ -2137,6 +2318,161 @@
        fail($sformatf("OCCUPANCY %h, expected %0d entries and %0d atomics", value, entries, atomics));
    endtask
  
@@ -409,10 +410,11 @@
 +    push_paced(head);
 +    paced_stream(1700);
 +    wait_quiet();
-+    if (starve_long != long_before + 1 || head.wait_lo < STARVE_WAIT + STARVE_SLACK)
++    if (starve_long != long_before + 1 || head.wait_lo < STARVE_WAIT)
 +      fail($sformatf("stimulus: atomic #%0d waited %0d to %0d cycles as the head", head.num, head.wait_lo, head.wait_hi));
 +    if (starve_checked_starts - checked_before < 50)
-+      fail($sformatf("stimulus: only %0d write starts while the rule was active", starve_checked_starts - checked_before));
++      fail($sformatf("only %0d writes started while the rule was active, with writes arriving throughout",
++                     starve_checked_starts - checked_before));
 +    lag = head.own_first - 1 - slow.ack_cycle;
 +    $display("INFO anti-starvation: atomic #%0d held %0d cycles, issued %0d cycles after the acknowledgment, %0d write starts judged while the rule was active",
 +             head.num, head.wait_lo, lag, starve_checked_starts - checked_before);
@@ -441,7 +443,7 @@
 +    wait_own(head);
 +    cfg_write(2, 32'h8);
 +    wait_own(next_head);
-+    if (head.wait_lo < STARVE_WAIT + STARVE_SLACK || next_head.wait_hi >= STARVE_WAIT - STARVE_SLACK)
++    if (head.wait_lo < STARVE_WAIT || next_head.wait_hi >= STARVE_WAIT)
 +      fail($sformatf("stimulus: atomics #%0d and #%0d waited %0d and %0d cycles", head.num, next_head.num, head.wait_lo,
 +                     next_head.wait_hi));
 +    starve_status(0, $sformatf("after atomic #%0d issued and atomic #%0d waited %0d cycles behind it", head.num,
@@ -454,10 +456,10 @@
 +    $display("INFO anti-starvation: atomic #%0d sent in cycle %0d while atomic #%0d was held %0d cycles, atomic #%0d then held %0d",
 +             issued.num, issued.sent_cycle, head.num, head.wait_lo, next_head.num, next_head.wait_hi);
 +
-+    // the threshold: a head held 500 cycles leaves STATUS.starve clear, one held 524 cycles sets it
++    // the threshold: a head held 511 cycles leaves STATUS.starve clear, one held 512 cycles sets it
 +    for (int round = 0; round < 2; round++) begin
 +      longint target;
-+      target = (round == 0) ? 500 : 524;
++      target = STARVE_WAIT - 1 + round;
 +      cfg_write(2, 32'h8);
 +      late = make_write_lines(gen.pages[6], 50, 1);
 +      late.ack_delay = 5000;
@@ -471,6 +473,7 @@
 +        fail($sformatf("stimulus: atomic #%0d held %0d to %0d cycles, %0d planned", head.num, head.wait_lo, head.wait_hi,
 +                       target));
 +      starve_status(round, $sformatf("after atomic #%0d was held %0d cycles", head.num, head.wait_lo));
++      $display("INFO anti-starvation: atomic #%0d held %0d cycles, STATUS.starve %0d", head.num, head.wait_lo, round);
 +    end
 +
 +    starve_measure = 0;
@@ -487,7 +490,7 @@
    task automatic test_acks();
      aob_txn t;
      bit [31:0] value;
-@@ -2511,6 +2844,20 @@
+@@ -2511,6 +2847,20 @@
      out_did = 0;
      max_passed = 0;
      entries_max = 0;
@@ -508,7 +511,7 @@
      last_progress = 0;
      last_status_event = -100;
      last_count_event = -100;
-@@ -2552,9 +2899,15 @@
+@@ -2552,9 +2902,15 @@
        "reset_cfg":   test_reset_cfg();
        "reset_both":  test_reset_both();
        "soak":        test_soak();
@@ -520,7 +523,7 @@
      endcase
  
 +    $display("INFO anti-starvation: %0d heads held %0d cycles or more (longest %0d), %0d undecided from the ports, %0d write starts judged while the rule was active",
-+             starve_long, STARVE_WAIT + STARVE_SLACK, starve_longest, starve_undecided, starve_checked_starts);
++             starve_long, STARVE_WAIT, starve_longest, starve_undecided, starve_checked_starts);
      $display("INFO %0d cycles, %0d ring words checked, %0d register answers", cycle, ring_words_checked, ring_answers);
      $display("FIGURE cycles %0d", cycle);
      if (!failed)
