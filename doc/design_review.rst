@@ -248,8 +248,9 @@ dropped because of B1 and B2. The rule as built is in the specification, section
        for good.
      - While the rule is active only the drain's pass enable is off. The drain still starts the oldest pending range and
        finishes ranges in progress, and nothing that the fabric stop could take is paused.
-     - B0 bench run starvation (a head atomic held past 512 cycles behind a slowly acknowledged earlier write while younger
-       writes keep arriving, with full throughput required while the rule is active). The workload figure on B0.
+     - The anti-starvation phase of B0's ``atomics`` run (a head atomic held past 512 cycles behind a slowly acknowledged
+       earlier write while younger writes keep arriving, with full throughput required while the rule is active). The
+       workload figure on B0.
    * - B2
      - serious
      - The fabric stop makes writes to different lines visible in sequence order. A bench fabric that delays an old write's
@@ -279,5 +280,5 @@ dropped because of B1 and B2. The rule as built is in the specification, section
      - On a gated leaf (a head-load gate or a drain-activity gate) the counter stalls while the head atomic waits, so the rule
        acts late or never.
      - The counter has no load enable in the RTL, and its flops join a clock leaf that runs while a head atomic is held.
-     - B0 bench run starvation (``STATUS.starve`` stays clear after a head held 500 cycles and is set after one held 524).
-       The ECO's leaf choice in its run record.
+     - The anti-starvation phase of B0's ``atomics`` run (``STATUS.starve`` stays clear after a head held 511 cycles and is
+       set after one held 512). The ECO's leaf choice in its run record.

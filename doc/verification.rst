@@ -376,7 +376,7 @@ applies to B0 as it stands. The patch adds what B0 shows beyond A0:
 
 - The ID register's design code reads 0xB0.
 - ``STATUS.starve`` (bit 3) is modelled and compared like the other STATUS bits, in every run.
-- While the rule is active, only the oldest unstarted write may start on ``fab_req``.
+- While the rule is active, only the oldest unstarted write may start on ``fab_req`` (O11).
 - The ``atomics`` run gets an anti-starvation phase before its last stream.
 
 STATUS.starve from the ports
@@ -395,12 +395,11 @@ The wait is the issue cycle less the entry cycle. When its lower bound is 512 or
 must be set. When its upper bound is below 512 the bit is unchanged. Otherwise the bit is masked until it is next written
 with 1. While a head still waits, the same bounds tell whether the rule is certainly on (the bit must read 1 and the
 start check applies) or may be on (the bit is masked), with two cycles of slack for the ring's read timing. The bit is
-also masked when the rule may have been on within 8 cycles of a ``cfg_rst_n`` release. A debug copy of the bench that
-read the RTL's head register and issue signal confirmed, over all twelve runs, that the true wait of each of 1,245
-atomics lay within the bounds. With ``fab_own`` always ready the bounds are exact.
+also masked when the rule may have been on within 8 cycles of a ``cfg_rst_n`` release. With ``fab_own`` always ready
+the bounds are exact. The run record b0-bench compares them with the waits that the RTL's own head register gives.
 
-Only the oldest write starts
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Only the oldest write starts (O11)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 While the bench knows the rule to be on, every write that starts on ``fab_req`` must be the oldest unstarted write, from
 the fourth ``fab_req`` transfer after the rule was known to be on. A write chosen just before can still sit behind two

@@ -237,12 +237,12 @@
                           w.num, unsent_w[j].num, w.page_tag, w.start_line, w.end_line,
                           unsent_w[j].start_line, unsent_w[j].end_line));
  
-+      // B0: while the rule is active only the oldest unstarted write starts. A write chosen before the rule turned on
-+      // may still be behind two beats in the output buffer, so starts are judged from the fourth transfer on.
++      // O11: while the anti-starvation rule is active only the oldest unstarted write starts. A write chosen before the
++      // rule turned on may still be behind two beats in the output buffer, so starts are judged from the fourth transfer.
 +      if (starve_sure && starve_moves >= 4 && now - starve_sure_from >= 4) begin
 +        starve_checked_starts++;
 +        if (idx > 0)
-+          fail($sformatf("write #%0d starts ahead of write #%0d while the anti-starvation rule is active (atomic #%0d held since cycle %0d to %0d)",
++          fail($sformatf("write #%0d starts ahead of write #%0d while the anti-starvation rule is active (O11, atomic #%0d head from cycle %0d to %0d)",
 +                         w.num, unsent_w[0].num, starve_head.num, starve_head_lo, starve_head_hi));
 +      end
 +
