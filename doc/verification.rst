@@ -470,8 +470,8 @@ message named below.
 Not checked on B0
 ~~~~~~~~~~~~~~~~~
 
-- The pass-enable gate itself. No input makes the drain pass, so a copy without the gate passes every run, and the
-  assertion ``starve_oldest_only`` cannot fire either. Only the drain pass proof covers it.
+- The pass-enable gate itself. No input makes the drain pass, so a copy without the gate passes every run (run record
+  b0-bench), and the assertion ``starve_oldest_only`` cannot fire either. Only the drain pass proof covers it.
 - The signoff coverage check counts lines and branches, and the count's saturation at 512 is an expression, not a
   branch. That the count reaches 512 and clears is shown by the phase's ``STATUS.starve`` reads, not by the coverage.
 - Heads whose wait is hidden behind a long ``fab_own`` stall, as in the ``atomics`` run's burst without ownership, leave

@@ -48,14 +48,15 @@ Runs on B0's RTL
 ::
 
    signoff run signoff/hekla_aob_b0.toml -j 4 -D b0=build/b0fix --only design,bench,coverage --out build/signoff/b0fix-bench
-   PASS  design       14 of 14 items passed, 6 s
-   PASS  bench        15 of 15 items passed, 53 s
-   PASS  coverage     3 of 3 items passed, 55 s
+   PASS  design       14 of 14 items passed, 4 s
+   PASS  bench        15 of 15 items passed, 38 s
+   PASS  coverage     3 of 3 items passed, 39 s
    figures: bench_beats_per_kcycle=1000 bench_cycles=10038 bench_atomic_mix_beats_per_kcycle=1000
             bench_starve_beats_per_kcycle=1000 bench_single_beat_beats_per_kcycle=1000
 
-The whole call took 56 s. The twelve runs simulate for 4.2 s together (sign-off's ``rtl_simulation_s``), against 2.4 s
-for A0's bench on A0.
+The whole call took 40 s, most of it in Verilator's build. The twelve runs simulate for 2.3 s together (sign-off's
+``rtl_simulation_s``). A0's bench on A0 gave 2.4 s earlier in the session, and an earlier B0 call under a heavier load of
+the machine 4.2 s, so the added 5,705 cycles of the ``atomics`` run are within the spread of the machine.
 
 .. list-table:: Runs of A0's bench on A0 and of B0's bench on B0
    :header-rows: 1
@@ -176,7 +177,7 @@ Bad inputs
 
 ::
 
-   make test-b0-bench B0=build/b0fix THREADS=4          3 min 53 s
+   make test-b0-bench B0=build/b0fix THREADS=4          3 min 17 s
    b0_bench_bad: the atomics run passes on B0's RTL as built
    b0_bench_bad: threshold caught: BENCH FAIL cycle 7305 (9132000): STATUS.starve reads 0, expected 1: since it was last cleared a head atomic was held past 512 cycles
    b0_bench_bad: no_clear caught: BENCH FAIL cycle 4972 (6216000): STATUS.starve reads 1, expected 0: since it was last cleared no head atomic was held 512 cycles
@@ -205,11 +206,37 @@ The draw is A0's apart from one mutant in the new count (``starve_count_q[9]`` i
 ``reset_cfg`` catches on its STATUS read. The four survivors are those that the verification chapter argues equivalent
 on A0 (``complete`` bit 9, ``valid_filled[3]`` in ``fit_kept``, ``low_half_q`` bit 5, the atomic capture condition).
 
+A second draw (``--seed 2``) fails the bar on B0 and on A0 alike, so the weakness is A0's bench, which B0's inherits:
+
+::
+
+   signoff run signoff/hekla_aob_b0.toml -j 4 -D b0=build/b0fix --only mutants --seed 2    394 s
+   all fail 76.667 % (at least 85), 23 of 30 caught (0 others proved equivalent)
+   control pass 80 % (at least 70), 16 of 20 caught (1 others proved equivalent)
+   signoff run signoff/hekla_aob.toml -j 4 --only mutants --seed 2                          405 s
+   all fail 76.667 % (at least 85), 23 of 30 caught (0 others proved equivalent)
+   control pass 75 % (at least 70), 15 of 20 caught (1 others proved equivalent)
+
+The draws are the same. B0's bench also catches control mutant 106 (``store_drained & ~landing_q`` stuck at 0 in the
+header store's ``path_empty``), in the anti-starvation phase. The survivors on both are listed below and have no better
+test yet. None of them lies in B0's new logic.
+
+- In the drain's passing logic, which by the verification chapter's argument no input reaches: ``overlap_older[1]``
+  inverted in ``start_ok``, and bit 0 of a window index in ``complete``.
+- In the range table: bit 6 of ``atomic_seq - epoch`` inverted, and the same bit stuck at 1, in ``hit_candidate``, and
+  ``valid_q[entry] & ~free_now[entry]`` stuck at 0 in ``completion_candidate``. We have not yet worked out why no run
+  sees them.
+- The clock pin of entry 34's clock gate inverted, the gate enable of entry 114 stuck at 0, and ``load_valid`` stuck at 1
+  in the gate enable of entry 91.
+- The write enable of the atomic header rows' SRAM stuck at 1, ``ring_full_next`` stuck at 0 in ``tl_dat_ready``, and
+  the reset of the drain's ``meta_valid_q`` lost.
+
 Not checked
 -----------
 
 - Everything above except the first section ran on B0's RTL with the count corrected by hand, not on the committed patch.
-- The pass-enable gate. No input makes the drain pass, so a copy without the gate passes every run, and the assertion
-  ``starve_oldest_only`` cannot fire either. Only the drain pass proof covers it.
+- The pass-enable gate. No input makes the drain pass, and a copy with ``pass_enable`` tied to ``ooo_enable`` passed
+  all twelve runs (Verilator, this branch's bench), the assertion ``starve_oldest_only`` included. Only the drain pass
+  proof covers the gate.
 - Gate-level runs of B0's bench (sign-off's gatesim) were not made. B0 has no final netlist yet.
 - The patched bench was not run on A0's RTL. It expects design code 0xB0 and would fail at the first ID read.
