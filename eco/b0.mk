@@ -36,3 +36,12 @@ $(B0)/tests/reset_x/run.sh: eco/b0_tests.patch $(wildcard tests/reset_x/*)
 b0-reset-x: $(B0)/design_b0.json $(B0)/tests/reset_x/run.sh
 	cp design.json $(B0)/design.json
 	cd $(B0) && tests/reset_x/run.sh reset-x $(RTL_FILES)
+
+# B0 BENCH ON BAD INPUTS
+# The atomics run of the B0 bench must pass on B0's RTL and fail on copies of its drain with the rule broken: a
+# threshold that is never reached, a count kept across the issue, a pass while the rule is active, and a drain that
+# stops while it is active
+B0_BAD_VARIANTS = none threshold no_clear pass pause
+.PHONY: test-b0-bench
+test-b0-bench: $(B0)/design_b0.json
+	tests/cases/b0_bench_bad/run.sh $(B0) $(B0)/bad $(B0_BAD_VARIANTS)
