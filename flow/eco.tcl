@@ -20,6 +20,7 @@ foreach {corner tag} {slow SS fast FF typical TT} {
 }
 
 read_db $build/6_route.odb
+source flow/eco_route.tcl
 set_thread_count $::env(THREADS)
 source $platform/setRC.tcl
 set_routing_layers -signal M2-M7 -clock M4-M5
@@ -35,23 +36,15 @@ proc timing_line {label} {
   puts "eco: $label [join $figures {, }]"
 }
 
-# CELLS BEFORE REPAIR
-proc cell_state {block} {
-  set state {}
-  foreach inst [$block getInsts] {
-    dict set state [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-  }
-  return $state
-}
-set cells_before [cell_state $block]
-set status_before {}
-foreach inst [$block getInsts] { dict set status_before [$inst getName] [$inst getPlacementStatus] }
+# CELLS AND NETS BEFORE REPAIR
+set cells_before [eco_cell_state $block]
+set pins_before [eco_net_pins $block]
 
 # PARASITICS OF THE ROUTED WIRES
 # The extraction of the routed database, made in a session of its own, is read for every corner.
 # Nets that repair changes are estimated from their placement. Incremental global routing is left
 # out here, because both the guides kept in the database and a new global route miss pins of nets
-# that repair touches (RSZ-0074, GRT-0703). The block is routed globally once repair is done.
+# that repair touches (RSZ-0074, GRT-0703). The changed nets are routed globally once repair is done.
 remove_fillers
 est::set_parasitics_src placement
 foreach corner $corners { read_spef -corner $corner $build/6_route.spef }
@@ -61,38 +54,6 @@ foreach corner $corners { read_spef -corner $corner $build/6_route.spef }
 set ::clock_tree_built 1
 read_sdc constraints/hekla_aob_func.sdc
 timing_line "before repair:"
-
-# PORT BUFFERS
-# Every port that switches gets a buffer of its own beside its pin: inputs that reach logic other
-# than a buffer, and outputs driven by anything but a buffer. Tied outputs and the clock are left alone.
-set buffered 0
-foreach port [$block getBTerms] {
-  set net [$port getNet]
-  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
-  set direct 0
-  foreach iterm [$net getITerms] {
-    set master [[$iterm getInst] getMaster]
-    if {[regexp {^(BUF|HB)} [$master getName]]} continue
-    if {[$port getIoType] eq "INPUT" && [$iterm isInputSignal]} { set direct 1 }
-    if {[$port getIoType] eq "OUTPUT" && [$iterm isOutputSignal] && ![string match TIE* [$master getName]]} { set direct 1 }
-  }
-  if {!$direct} continue
-  set box [[lindex [$port getBPins] 0] getBBox]
-  set x [expr {max([$box xMin], [[$block getCoreArea] xMin]) / double([$block getDbUnitsPerMicron])}]
-  set y [expr {min(max([$box yMin], [[$block getCoreArea] yMin]), [[$block getCoreArea] yMax] - 300) / double([$block getDbUnitsPerMicron])}]
-  set x [expr {min($x, [[$block getCoreArea] xMax] / double([$block getDbUnitsPerMicron]) - 0.5)}]
-  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets [$net getName]] -location [list $x $y] \
-    -buffer_name port_buffer_$buffered -net_name port_net_$buffered
-  incr buffered
-}
-puts "eco: $buffered ports given a buffer"
-
-# A buffer at an output port leaves the port's name on the net inside it, which the written netlist
-# would join to the port, so that net is renamed
-foreach port [$block getBTerms] {
-  set net [$block findNet [$port getName]]
-  if {$net ne "NULL" && $net ne [$port getNet]} { $net rename "[$port getName]_inner" }
-}
 
 # REPAIR, FUNCTIONAL MODE
 # scan_en is held at 0 in this mode, so its buffer tree, which misses the slew limit at the clock
@@ -131,64 +92,18 @@ if {[sta::worst_slack_cmd max] < $setup_margin * 1e-12} {
 }
 
 # LEGALIZATION
-# Cells that repair left alone are locked, so that only new and resized cells move
-set cells_repaired [cell_state $block]
-set locked 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $cells_before $name]} continue
-  if {[dict get $cells_before $name] ne [dict get $cells_repaired $name]} continue
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    incr locked
-  }
-}
-set_placement_padding -global -left 0 -right 0
-detailed_placement
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $status_before $name]} { $inst setPlacementStatus [dict get $status_before $name] }
-}
-check_placement -verbose
-global_connect
-
-# CHANGED CELLS AND NETS
-set cells_after [cell_state $block]
-set added 0
-set changed 0
-dict for {name state} $cells_after {
-  if {![dict exists $cells_before $name]} {
-    incr added
-  } elseif {[dict get $cells_before $name] ne $state} {
-    incr changed
-  }
-}
-set removed [llength [lmap name [dict keys $cells_before] { if {[dict exists $cells_after $name]} continue; set name }]]
-puts "eco: $added cells added, $changed resized or moved, $removed removed, $locked held in place"
+set locked [eco_legalize $block $cells_before]
 
 # WIRES TO REDO
-# Every signal wire is taken off and the block is routed again from the global route. Routes that kept
-# the untouched wires stopped with DRT-1231 at flop pins beside the supply stacks, on nets that repair
-# had not changed, while the full route of the same cells finds access to every pin.
-set rerouted 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set wire [$net getWire]
-  if {$wire eq "NULL"} continue
-  odb::dbWire_destroy $wire
-  incr rerouted
-}
-puts "eco: $rerouted nets to route again"
-
-# GLOBAL ROUTE
-# With the adjustments of flow/groute.tcl
-set_global_routing_layer_adjustment M2 0.25
-set_global_routing_layer_adjustment M3 0.25
-set_global_routing_layer_adjustment M4 0.15
-set_global_routing_layer_adjustment M5 0.15
-set_global_routing_layer_adjustment M6 0.15
-set_global_routing_layer_adjustment M7 0.10
-global_route -congestion_iterations 30 -congestion_report_file $build/reports/congestion_eco.rpt -verbose
+# Only the nets that repair changed lose their wires, with the few whose wires end on a router tile
+# edge over their own pins (flow/eco_route.tcl). Every clock wire and every other signal wire stays.
+lassign [eco_changed_nets $block $cells_before $pins_before] changed_cells nets
+set skip {}
+foreach name $nets { dict set skip $name 1 }
+set edge_nets [eco_tile_edge_nets $block $skip]
+set clock_nets [eco_remove_wires $block [concat $nets $edge_nets]]
+puts "eco: $changed_cells cells added, resized or moved, $locked held in place"
+puts "eco: [llength $nets] changed nets and [llength $edge_nets] nets with a wire end on a tile edge to route, $clock_nets of them clock nets"
 
 # The database is written ahead of the router, so that routing can be run again alone
 write_db $build/6_eco_unrouted.odb
@@ -206,11 +121,7 @@ while {[available_gb] < 25} {
   puts "eco: [format %.1f [available_gb]] GB available, waiting for 25"
   after 60000
 }
-detailed_route -output_drc $build/reports/eco_drc.rpt -droute_end_iter 6 -verbose 1
-
-set handle [open $build/reports/eco_drc.rpt]
-set markers [regexp -all -line {^\s*violation type:} [read $handle]]
-close $handle
+set markers [eco_route $build/reports/eco_drc.rpt]
 puts "eco: $markers router violations"
 set violations [check_antennas -report_file $build/reports/antenna_eco.rpt]
 puts "eco: $violations antenna violations"
