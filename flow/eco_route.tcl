@@ -75,7 +75,7 @@ proc eco_changed_nets {block cells_before pins_before} {
   return [list [dict size $changed_cells] $nets]
 }
 
-# WIRE ENDS ON WORKER LINES
+# WIRE ENDS ON TILE EDGES
 # The detailed router works in tiles of 7 by 7 gcells. A wire of the full route can end exactly on a
 # tile edge over a flop pin's M2 shape while every access point of the pin lies in the neighbouring
 # tile. A later run that keeps the wire finds the pin in the tile beyond the edge, with no access point

@@ -18,3 +18,4 @@ eco-a0 (repair only; route not finished),6_eco_unrouted,+10.1 (repair session ov
 a0-build2-route,6_route,-35.1 (global route repair report),-292.7,-10.9 FF (groute report),0,0 router,not measured,not measured,not measured,7043346,2026-12-23
 a0-build2-eco,6_eco,-13.5,-49.5,-5.9 FF,0,0 router,not measured,not measured,not measured,924347b,2026-12-23
 signoff-a0-build2,6_final,-13.5,-49.5 (7 endpoints),-5.9 FF,0,0 routing; DRC pass,14062,77319,52.01 at floorplan,ec49e25,2026-12-23
+eco-incremental (changed nets only),6_eco,-0.6,-1.0,-4.8 FF,0,0 router,not measured,86516 instances (514 added),not measured,uncommitted,2026-12-23

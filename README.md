@@ -95,10 +95,11 @@ thread count (8 by default).
 ## Open items
 
 - Setup at SS misses by 13.5 ps on 7 endpoints (worst `u_header_store.read_q[2]` to `u_drain.fill_entry[7]`) and hold
-  at FF by 5.9 ps on 3 SRAM write-data inputs. The ECO repairs to +11.0 ps setup and +8.0 ps hold, but it must route
-  every net again, because routes that kept the untouched wires stopped with DRT-1231 at flop pins beside the supply
-  stacks, and the full route takes the margin back (runs/eco-a0.rst). A swap of threshold flavour after the route,
-  which keeps the wires, stopped with a segmentation fault in `repair_timing` and is not in the flow.
+  at FF by 5.9 ps on 3 SRAM write-data inputs, after an ECO that routed every net again. The ECO repairs to +11.0 ps
+  setup and +8.0 ps hold, and it now routes only the nets that repair changed, with every clock wire and every other
+  signal wire kept. On a copy of the second A0 build that left -0.6 ps setup at SS on 2 SRAM inputs and -4.8 ps hold
+  at FF on 2 port inputs, without port buffers (run record Incremental routing in the ECO stage). A swap of threshold
+  flavour after the route, which keeps the wires, stopped with a segmentation fault in `repair_timing` and is not in the flow.
 - The `scan_en` nets to the range-table entry gates' SE pins reach 335 ps at SS and 333 ps at FF after the ECO's route
   (limit 320 ps, 22 pins at FF). The ECO's `repair_design` ran with 10% slew margin on placement estimates.
 - The clock tree has about 3,400 more buffers than the first build's, from its fanout limit of 8 and the leaf split, and hold repair
