@@ -39,7 +39,7 @@ $(eval $(call stamp,place,flow/place_detail.tcl flow/scan_enable_tree.tcl $(LIBR
 $(eval $(call stamp,cts,flow/cts.tcl flow/scan_order.tcl flow/cts_shift.tcl flow/margins.tcl $(LIBRARIES) $(SDC) constraints/hekla_aob_shift.sdc))
 $(eval $(call stamp,groute,flow/groute.tcl flow/margins.tcl flow/layer_rc.tcl $(LIBRARIES) $(SDC)))
 $(eval $(call stamp,route,flow/route.tcl $(LIBRARIES) $(SDC)))
-$(eval $(call stamp,eco,flow/eco.tcl flow/margins.tcl flow/layer_rc.tcl flow/port_buffers.tcl scripts/extract_spef.tcl scripts/corner_timing.tcl $(SDC) constraints/hekla_aob_shift.sdc))
+$(eval $(call stamp,eco,flow/eco.tcl flow/eco_route.tcl flow/margins.tcl flow/layer_rc.tcl flow/port_buffers.tcl scripts/extract_spef.tcl scripts/corner_timing.tcl $(SDC) constraints/hekla_aob_shift.sdc))
 $(eval $(call stamp,final,flow/finish.tcl flow/m8_pads.tcl $(LIBRARIES) $(SDC)))
 $(eval $(call stamp,gds,scripts/stream_gds.py))
 $(eval $(call stamp,views_abstract,flow/views_abstract.tcl $(LIBRARIES)))

@@ -21,3 +21,4 @@ signoff-a0-build2,6_final,-13.5,-49.5 (7 endpoints),-5.9 FF,0,0 routing; DRC pas
 estimate-gap (extraction; global-route estimate -35.4 with the kit's RC and -24.3 with the proposed RC),6_route,-26.7,-188.1,not run,not run,not run,not measured,not measured,not measured,9acdfa6,2026-12-23
 views-a0-build2,views (delivered netlist SPEF and SDC in OpenSTA),-13.5,-48.5 (6 endpoints),-5.9 FF,not measured,not measured,not measured,not measured,not measured,306390d,2026-12-23
 b0-rtl (make b0-synth; A0 same script 62291 cells 23150 um2),1_synth,not run,not run,not run,not placed,not routed,23155 (synthesis),62215,not placed,7220153,2026-12-23
+eco-incremental (changed nets only),6_eco,-0.6,-1.0,-4.8 FF,0,0 router,not measured,86516 instances (514 added),not measured,47de3ed,2026-12-23
