@@ -301,6 +301,13 @@ is one more reason for the synchronous reset. The synchronizer flops stay out of
 consecutive flops share a clock buffer and a shift path needs a hold buffer only where the chain moves to another leaf.
 The chains then differ in length by up to one leaf (1,070 to 1,083 flops in the run clock-tree-rework).
 
+``scan_en`` reaches about 17,500 SE pins (every scan flop and every clock gate) and is built at placement as a tree of its
+own. The placed sinks are split at their widest gap into groups of at most 16 within 12 um, each driven by a BUFx4f at its
+centre, and the buffers again into groups of 8 within 40 um (BUFx8), 8 within 100 um (BUFx12f) and 6 (BUFx16f) up to one
+root beside the pin. The three lower levels are kept from later repair, so that the slew at the entry gates' SE pins is
+set at placement with room for the routed wire, against the 320 ps limit. Every other switching port has a BUFx4 of its
+own beside its pin, placed with the logic, and the nets between those buffers and their pins are kept from repair too.
+
 Floorplan and clocking
 ----------------------
 
@@ -514,6 +521,13 @@ the path, and for port paths 30 ps for a port register away from the mean clock 
 The loop keeps about 260 ps at the slow corner, and B0's change lands in the same region, so long paths found in trial
 synthesis are fixed in the RTL until placed timing at SS, with scan flops, clock gates, derates and uncertainty, is within
 about 5% of the period. Every other path is pipelined for 800 MHz.
+
+Repair after the clock tree works on estimated wires, and the routed block reads worse. On the second A0 build the ECO
+repaired setup to +11.0 ps and hold to +8.0 ps, and the full route that followed read -13.5 ps and -5.9 ps, the hold misses
+at SRAM write-data pins. Setup repair from global route on therefore aims 25 ps above zero (the 95th percentile of the
+estimate's error per endpoint near the limit, run record estimate-gap), and hold repair at the SRAM inputs 15 ps above the
+other endpoints. The global-route estimate uses layer RC fitted to the extraction, and the ECO routes only the nets it
+changes, which halves the loss of its own route.
 
 Every SRAM input needs about 50 ps of hold, and we expect hold buffers on most of the 1,515 SRAM input pins. At up to five
 buffers a pin that is about 550 um\ :sup:`2`, which the 6,000 um\ :sup:`2` of channel rows take easily.
