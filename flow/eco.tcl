@@ -62,12 +62,16 @@ source flow/port_buffers.tcl
 puts "eco: [buffer_ports $block] ports given a buffer"
 
 # REPAIR, FUNCTIONAL MODE
-# scan_en is held at 0 in this mode, so its buffer tree, which misses the slew limit at the clock
-# gates' SE pins, is repaired with the enable freed
+# scan_en is held at 0 in this mode, so its tree is checked with the enable freed. A net that feeds
+# two output ports' buffers stopped repair_design at RSZ-3006, since a kept buffer's input cannot
+# be moved behind a new one, so the port buffers are open to change for this step only.
 set_dont_use {*x1p*_SL* *xp*_SL* SDF* ICG* DFFHQx4*}
 unset_dont_use {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R}
 unset_case_analysis [get_ports scan_en]
+set port_buffers [lmap inst [$block getInsts] { if {![string match port_buffer* [$inst getName]]} continue; set inst }]
+foreach inst $port_buffers { $inst setDoNotTouch 0 }
 repair_design -slew_margin 10 -cap_margin 10
+foreach inst $port_buffers { $inst setDoNotTouch 1 }
 set_case_analysis 0 [get_ports scan_en]
 timing_line "after repair_design:"
 
