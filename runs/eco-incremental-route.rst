@@ -73,10 +73,11 @@ The four offset-0 pins on the first build are the two where the A0 routes stoppe
 The stacks of that grid were 13-cut ``VIA23`` to ``via8_9`` stacks, 0.46 um wide. They fixed whole columns of flops
 at the same x, which is why the failures clustered beside them, but the stack shapes do not enter the condition: the
 fourth pin has no stack near it, and on the rebuilt grid (two-cut stacks at a 114 nm cut pitch) the same pieces occur
-at x = 2.85, 38.76, 70.68 and 102.60 um on other tilings. The access points were not what changed either. Every V1 via of a
-kept wire on a pin sits on an access point of the pin's class (231,213 vias in the second build's full route and
-229,115 in its ECO), and the ECO's pin access gave the two pins where the A0 routes stopped the same access points as
-the full route.
+at x = 2.85, 38.76, 70.68 and 102.60 um on other tilings. The access points were not what changed either. On the second
+build the pin access of the ECO database, after legalization, gave all 282,362 pins of unchanged cells the same access
+points as the full route, and the same preferred point to all but 2. Every V1 via of a kept wire on a pin sits on an
+access point of the pin's class (231,213 vias in the full route, 229,115 in the ECO). On the first build the ECO gave
+the two pins where the routes stopped the same access points as the full route.
 
 Fix
 ---
@@ -104,7 +105,9 @@ Results
 All runs start from a copy of the second A0 build's ``6_route.odb`` and its extraction. Repair is the same in each
 (514 cells added, 43 resized, 3 removed, 76,386 held in place). The first route below is the stage without the tile
 edge nets, run with 6 threads under the route lock, and the second is ``flow/eco.tcl`` as committed, run with the
-commands of the ``eco`` rule. The full route is that of the second A0 build's stage, at 8 threads and with 382 port
+commands of the ``eco`` rule. That run was ended by SIGTERM from outside in the router's second iteration, and a
+second try, routing alone from its ``6_eco_unrouted.odb``, was ended the same way 6 min 44 s into the first
+iteration, so the committed stage has no routed result yet. The full route is that of the second A0 build's stage, at 8 threads and with 382 port
 buffers.
 
 .. code-block:: text
@@ -140,7 +143,7 @@ buffers.
      - -4.8 ps, 2
    * - changed nets and tile edge nets
      - 1,154
-     - ended from outside in the second iteration, after 13 min 36 s for the first (3,639 violations)
+     - not finished: the first iteration took 13 min 36 s (3,639 violations, no DRT-1231)
      - 38.5 GB
      - not finished
      - not measured
@@ -148,17 +151,21 @@ buffers.
 
 Timing is from a fresh extraction of each routed database, one ``scripts/corner_timing.tcl`` session for each mode and
 corner. Before routing, the repair session read +11.0 ps setup and +8.0 ps hold over the three corners. Keeping the
-untouched wires saves 12.9 ps of setup against the full route. Hold at FF loses about as much as before: both
+untouched wires saves 12.9 ps of setup against the full route. That ECO also inserted 382 port buffers before repair,
+so the comparison is close but not exact. Hold at FF loses about as much as before: both
 misses are port paths (``cfg_in_data[1]`` to ``ooo_enable$_SDFFE_PN1P_``, -4.8 ps, and ``cfg_in_valid`` to
 ``u_cfg.pending_address[1]``, -0.3 ps), which the port buffers are to take once placement inserts them. The setup misses
 end at two bank SRAMs from ``u_drain.window_q[1][135]``.
 
 The router's time barely falls. Its pin access takes 6 min 45 s, its first iteration visits every tile (16 min 49 s,
-3,187 violations) and the second clears them (15 min 42 s), while memory stays at the full route's level.
+3,187 violations), the second takes them to 266 (15 min 42 s) and two more clear them (2 min 26 s). Memory stays at the
+full route's level.
 
 What was not checked
 --------------------
 
+- A finished route of the committed stage (1,154 nets), its violations and its timing. Only its first iteration ran
+  through, without DRT-1231.
 - ``make eco`` itself: this build folder holds only the routed database, so the rule's commands were run by a script
   with the same arguments.
 - ``signoff run --only timing`` and ``make final`` on the new ``6_eco.odb``.
