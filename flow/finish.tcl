@@ -12,7 +12,14 @@ source flow/m8_pads.tcl
 filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
   FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 check_placement -verbose
+
+# SUPPLY PINS
+# global_connect skips cells kept from repair (ODB-0383), which left the port buffers' supply pins off
+# VDD and VSS in the database, so they are opened for it
+set kept [lmap inst [[ord::get_db_block] getInsts] { if {![$inst isDoNotTouch]} continue; set inst }]
+foreach inst $kept { $inst setDoNotTouch 0 }
 global_connect
+foreach inst $kept { $inst setDoNotTouch 1 }
 
 # DATABASE
 # Written before extraction, which drops the router's patches
