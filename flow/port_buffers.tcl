@@ -45,6 +45,9 @@ proc buffer_ports {block {skip {}}} {
     set box [[lindex [$port getBPins] 0] getBBox]
     set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - 500)}]
     set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - 300)}]
+    # global_connect skips cells kept from repair (ODB-0383), so the supply pins are joined here
+    [$buffer findITerm VDD] connect [$block findNet VDD]
+    [$buffer findITerm VSS] connect [$block findNet VSS]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     $buffer setDoNotTouch 1
