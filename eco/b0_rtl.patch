@@ -72,7 +72,7 @@
 +    if (!rst_n) begin
 +      starve_count_q <= '0;
 +    end else if (head_held) begin
-+      starve_count_q <= starve_count_q + 10'(~starve_count_q[9]);
++      starve_count_q <= starve_count_q + {9'd0, ~starve_count_q[9]};
 +    end else begin
 +      starve_count_q <= '0;
 +    end
