@@ -6,11 +6,14 @@ import os
 import pickle
 import random
 import re
+import shutil
+import subprocess
 import sys
+import tempfile
 import time
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from netlist import Netlist, Simulator, kit_liberty, register_name  # noqa: E402
+from netlist import Netlist, Simulator, compile_function, kit_liberty, register_name  # noqa: E402
 
 # (joined draws, AND or OR, width): 1/2, 1/4, 3/4, 1/16 and 15/16, then runs in which every bus leans to 0 or
 # to 1 as a whole, which reach decodes of several buses at once (an address read with its strobe)
@@ -90,6 +93,7 @@ def main():
     parser.add_argument("--new", required=True, help="synthesized netlist of the new revision")
     parser.add_argument("--old", required=True, help="netlist written from the routed database")
     parser.add_argument("--out", required=True, help="patch in JSON")
+    parser.add_argument("--tcl", help="the patch as commands for flow/eco_b0.tcl")
     parser.add_argument("--flow-home", default=os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
     parser.add_argument("--cache", help="pickled cell library, made when missing")
     parser.add_argument("--prefix", default="b0_eco")
@@ -175,12 +179,24 @@ def main():
         if driver[0] and old.kind(old.instances[driver[0]][0]) == "icg":
             continue
         rank = (buffer_depth(net), len(old.loads.get(net, [])))
-        if value not in table or rank < table[value][0]:
-            table[value] = (rank, net)
+        table.setdefault(value, []).append((rank, net))
+    for value in table:
+        table[value].sort()
 
     def old_net_for(value):
         entry = table.get(value)
-        return entry[1] if entry else None
+        return entry[0][1] if entry else None
+
+    # A signature match is only a likely one, so every match that the patch uses is proved with a SAT
+    # check of the two cones over the shared registers, ports and macro outputs
+    prover = Prover(new, old, keys)
+
+    def proved_net_for(net, inverted=False):
+        value = new_sig[net] ^ (mask if inverted else 0)
+        for _, candidate in table.get(value, []):
+            if prover.equal(net, candidate, inverted):
+                return candidate
+        return None
 
     # CHANGED POINTS
     points = []
@@ -241,14 +257,14 @@ def main():
         elif net in new_flop_nets:
             patched = f"{new_flop_nets[net][0]}/{new_flop_nets[net][1]}"
             patched = flop_net(*new_flop_nets[net])
-        elif old_net_for(new_sig[net]) is not None:
-            patched = old_net_for(new_sig[net])
+        elif old_net_for(new_sig[net]) is not None and proved_net_for(net) is not None:
+            patched = proved_net_for(net)
         else:
             driver = new.driver[net]
             master, pins = new.instances[driver[0]]
             inputs = [input_net for pin, input_net in pins.items() if new.direction(master, pin) != "output"]
             copy_cost = 1 + sum(cost(input_net) for input_net in inputs)
-            complement = old_net_for(mask ^ new_sig[net])
+            complement = proved_net_for(net, True) if old_net_for(mask ^ new_sig[net]) is not None else None
             if complement is not None and copy_cost > 1:
                 patched = patch.fresh("net")
                 patch.cells[patch.fresh("inv")] = ["INVx1_ASAP7_75t_L", {"A": complement, "Y": patched}]
@@ -283,7 +299,7 @@ def main():
     def flop_net(name, pin):
         key = (name, pin)
         if key not in flop_nets:
-            flop_nets[key] = f"{name}__{pin}"
+            flop_nets[key] = f"{register_name(name)}_{pin.lower()}"
         return flop_nets[key]
 
     # NEW REGISTERS
@@ -379,10 +395,136 @@ def main():
     dead = sweep(old, patch, flops)
     summary["removed"] = dead
     json.dump(summary, open(args.out, "w"), indent=1)
+    if args.tcl:
+        write_tcl(args.tcl, summary)
+    print(f"cone_patch: {prover.count} signature matches checked by SAT")
     print(f"cone_patch: {len(flops)} flops and {len(patch.cells)} gates added, {len(patch.reconnect)} pins reconnected,"
           f" {len(dead)} dead gates swept, {remaining} points differ after the patch ({time.time() - started:.0f} s)")
     if remaining:
         sys.exit(1)
+
+
+class Prover:
+    """Proves two nets equal, each in its own netlist, with Yosys' SAT solver on the cones down to registers,
+    ports and macro outputs."""
+
+    def __init__(self, new, old, keys):
+        self.netlists = {"n": new, "o": old}
+        self.keys = keys
+        self.cache = {}
+        self.count = 0
+
+    def leaf(self, side, net):
+        netlist = self.netlists[side]
+        if net in ("<0>", "<1>"):
+            return None
+        driver = netlist.driver.get(net)
+        if driver is None:
+            return "undriven"
+        if not driver[0]:
+            return "port_" + net
+        master = netlist.instances[driver[0]][0]
+        kind = netlist.kind(master)
+        if kind == "seq":
+            name = register_name(driver[0])
+            name = self.keys.get(name, name)
+            return ("regn_" if driver[1] == "QN" else "reg_") + name
+        if kind in ("macro", "icg"):
+            return f"macro_{driver[0]}/{driver[1]}"
+        return None
+
+    def cone(self, side, net, lines, inputs, seen):
+        stack = [net]
+        while stack:
+            net = stack.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            name = self.wire(side, net)
+            if net == "<0>" or net == "<1>":
+                lines.append(f"assign {name} = 1'b{net[1]};")
+                continue
+            leaf = self.leaf(side, net)
+            if leaf is not None:
+                if leaf == "undriven":
+                    lines.append(f"assign {name} = 1'b0;")
+                else:
+                    inputs.add(leaf)
+                    lines.append(f"assign {name} = {self.port(leaf)};")
+                continue
+            netlist = self.netlists[side]
+            instance, pin = netlist.driver[net]
+            master, pins = netlist.instances[instance]
+            expression = compile_function(netlist.library[master]["functions"][pin])
+            expression = re.sub(r"v\['(\w+)'\]", lambda m: self.wire(side, pins.get(m.group(1), "<0>")), expression)
+            expression = expression.replace("mask ^ ", "~").replace("mask", "1'b1")
+            lines.append(f"assign {name} = {expression};")
+            stack += [input_net for input_pin, input_net in pins.items() if netlist.direction(master, input_pin) != "output"]
+
+    def wire(self, side, net):
+        if net in ("<0>", "<1>"):
+            return f"const{net[1]}"
+        return "w_" + side + "_" + re.sub(r"\W", "_", net) + f"_{abs(hash(net)) % 100000}"
+
+    def port(self, leaf):
+        if leaf.startswith("regn_"):
+            return "~" + self.port("reg_" + leaf[5:])
+        return "i_" + re.sub(r"\W", "_", leaf) + f"_{abs(hash(leaf)) % 100000}"
+
+    def equal(self, new_net, old_net, inverted=False):
+        key = (new_net, old_net, inverted)
+        if key in self.cache:
+            return self.cache[key]
+        lines = ["wire const0 = 1'b0;", "wire const1 = 1'b1;"]
+        inputs = set()
+        seen = set()
+        self.cone("n", new_net, lines, inputs, seen)
+        seen = set()
+        self.cone("o", old_net, lines, inputs, seen)
+        ports = sorted({self.port(leaf if not leaf.startswith("regn_") else "reg_" + leaf[5:]) for leaf in inputs})
+        wires = sorted({line.split()[1] for line in lines if line.startswith("assign")})
+        difference = f"{self.wire('n', new_net)} ^ {'~' if inverted else ''}{self.wire('o', old_net)}"
+        text = ["module miter(" + ", ".join(ports + ["differ"]) + ");"]
+        text += [f"  input {port};" for port in ports]
+        text.append("  output differ;")
+        text += [f"  wire {wire};" for wire in wires]
+        text += ["  " + line for line in lines if not line.startswith("wire")]
+        text.append(f"  assign differ = {difference};")
+        text.append("endmodule")
+        folder = tempfile.mkdtemp(prefix="cone_patch_")
+        path = os.path.join(folder, "miter.v")
+        with open(path, "w") as handle:
+            handle.write("\n".join(text) + "\n")
+        result = subprocess.run(["yosys", "-q", "-p", f"read_verilog {path}; sat -prove differ 0 -verify miter"],
+                                capture_output=True, text=True)
+        proved = result.returncode == 0
+        shutil.rmtree(folder)
+        self.cache[key] = proved
+        self.count += 1
+        if not proved:
+            print(f"cone_patch: {new_net} and {'~' if inverted else ''}{old_net} have one signature but differ")
+        return proved
+
+
+def write_tcl(path, summary):
+    def quote(name):
+        return "{" + name + "}"
+
+    with open(path, "w") as handle:
+        handle.write("# Written by eco/cone_patch.py\n")
+        handle.write("# NEW REGISTERS\n")
+        for name, pins in summary["new_registers"].items():
+            handle.write(f"eco_flop {quote(name)} {quote(pins['D'])} {quote(pins['QN'])}\n")
+        handle.write("\n# NEW GATES\n")
+        for name, (master, pins) in summary["cells"].items():
+            connections = " ".join(f"{pin} {quote(net)}" for pin, net in pins.items())
+            handle.write(f"eco_cell {name} {master} {{{connections}}}\n")
+        handle.write("\n# CHANGED LOADS\n")
+        for instance, pin, net in summary["reconnect"]:
+            handle.write(f"eco_reconnect {quote(instance)} {pin} {quote(net)}\n")
+        handle.write("\n# DEAD GATES\n")
+        for instance in summary["removed"]:
+            handle.write(f"eco_remove {quote(instance)}\n")
 
 
 def patched_netlist(old, patch, flops, reconnect):

@@ -1,0 +1,337 @@
+source flow/libraries.tcl
+set out $::env(B0_DIR)
+read_db $::env(B0_FROM)
+source flow/eco_route.tcl
+set_thread_count $::env(THREADS)
+source $platform/setRC.tcl
+set_routing_layers -signal M2-M7 -clock M4-M5
+set db [ord::get_db]
+set block [ord::get_db_block]
+file mkdir $out/reports
+
+# Fill goes back in after the ECO, as in the final stage
+remove_fillers
+set cells_before [eco_cell_state $block]
+set pins_before [eco_net_pins $block]
+
+# PATCH COMMANDS
+# Names come from the written netlist, where a bracket outside a port's name is plain; the database
+# keeps it escaped.
+proc db_name {name} { string map {[ \\[ ] \\]} $name }
+
+proc find_net {name} {
+  set net [$::block findNet $name]
+  if {$net eq "NULL"} { set net [$::block findNet [db_name $name]] }
+  return $net
+}
+
+proc find_inst {name} {
+  set inst [$::block findInst $name]
+  if {$inst eq "NULL"} { set inst [$::block findInst [db_name $name]] }
+  if {$inst eq "NULL"} { error "eco_b0: instance $name is not in the database" }
+  return $inst
+}
+
+proc patch_net {name} {
+  set net [find_net $name]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $::block [db_name $name]]
+    lappend ::new_nets $net
+  }
+  return $net
+}
+
+proc new_cell {name master} {
+  set cell [$::db findMaster $master]
+  if {$cell eq "NULL"} { error "eco_b0: no master $master" }
+  set inst [odb::dbInst_create $::block $cell [db_name $name]]
+  lappend ::new_cells $inst
+  return $inst
+}
+
+set new_cells {}
+set new_nets {}
+set new_flops {}
+
+proc eco_flop {name d qn} {
+  set inst [new_cell $name SDFHx1_ASAP7_75t_L]
+  [$inst findITerm D] connect [patch_net $d]
+  [$inst findITerm QN] connect [patch_net $qn]
+  lappend ::new_flops $inst
+}
+
+proc eco_cell {name master pins} {
+  set inst [new_cell $name $master]
+  foreach {pin net} $pins { [$inst findITerm $pin] connect [patch_net $net] }
+}
+
+set anchors {}
+proc eco_reconnect {name pin net} {
+  set inst [find_inst $name]
+  dict set ::anchors [$inst getName] 1
+  set iterm [$inst findITerm $pin]
+  $iterm disconnect
+  $iterm connect [patch_net $net]
+}
+
+set removed 0
+proc eco_remove {name} {
+  set inst [find_inst $name]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    $iterm disconnect
+    if {$net ne "NULL" && ![$net isSpecial] && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+      odb::dbNet_destroy $net
+    }
+  }
+  odb::dbInst_destroy $inst
+  incr ::removed
+}
+
+source $::env(B0_PATCH)
+puts "eco_b0: [llength $new_flops] flops and [expr {[llength $new_cells] - [llength $new_flops]}] gates added,\
+  $removed dead gates removed"
+
+# FIRST PLACES
+# Each new cell starts at the weighted mean of the cells it shares a net with, over rounds in which new
+# cells follow each other. Nets of more than 16 pins are left out. The old cells whose pins the patch
+# moved weigh 20, because the paths from the new registers to them are the tight ones (the pass enable
+# into the drain's range choice).
+proc inst_center {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+set placed {}
+for {set round 0} {$round < 40} {incr round} {
+  foreach inst $new_cells {
+    set sum_x 0.0
+    set sum_y 0.0
+    set weight 0.0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [llength [$net getITerms]] > 16} continue
+      foreach other [$net getITerms] {
+        set neighbour [$other getInst]
+        if {$neighbour eq $inst} continue
+        if {[lsearch -exact $new_cells $neighbour] >= 0 && ![dict exists $placed [$neighbour getName]]} continue
+        set share [expr {[dict exists $anchors [$neighbour getName]] ? 20.0 : 1.0}]
+        lassign [inst_center $neighbour] x y
+        set sum_x [expr {$sum_x + $share * $x}]
+        set sum_y [expr {$sum_y + $share * $y}]
+        set weight [expr {$weight + $share}]
+      }
+    }
+    if {$weight > 0} {
+      $inst setLocation [expr {round($sum_x / $weight)}] [expr {round($sum_y / $weight)}]
+      $inst setPlacementStatus PLACED
+      dict set placed [$inst getName] 1
+    }
+  }
+}
+foreach inst $new_cells {
+  if {![dict exists $placed [$inst getName]]} { error "eco_b0: [$inst getName] has no placed neighbour" }
+}
+
+# A new flop that drives more than four pins is taken at twice the drive
+foreach flop $new_flops {
+  if {[llength [[[$flop findITerm QN] getNet] getITerms]] > 5} {
+    $flop swapMaster [$db findMaster SDFHx2_ASAP7_75t_L]
+  }
+}
+
+# CLOCK LEAVES
+# A new flop joins a leaf of the ungated register tree, whose buffers go back to the clock port without a
+# clock gate. A gated leaf would stop the wait count while the head atomic waits. Only the tree builder's
+# leaf nets count, not the split nets that hold sinks apart.
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return ""
+}
+
+proc ungated {net} {
+  for {set level 0} {$level < 40} {incr level} {
+    if {[llength [$net getBTerms]]} { return 1 }
+    set driver [net_driver $net]
+    if {$driver eq ""} { return 0 }
+    set input [[$driver getInst] findITerm A]
+    if {$input eq "NULL"} { return 0 }
+    set net [$input getNet]
+  }
+  return 0
+}
+
+set leaves {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]] || [lsearch -exact $new_flops $inst] >= 0} continue
+  dict lappend leaves [[[$inst findITerm CLK] getNet] getName] $inst
+}
+set ungated_leaves {}
+dict for {name sinks} $leaves {
+  set net [$block findNet $name]
+  if {[string match clknet_leaf_* $name] && [ungated $net]} { lappend ungated_leaves [list $net [inst_center [[net_driver $net] getInst]] $sinks] }
+}
+puts "eco_b0: [llength $ungated_leaves] ungated leaves of [dict size $leaves]"
+
+# SCAN CHAINS
+# Each chain is walked from its scan_in through buffers, inverters and flops to its scan_out
+proc chain_step {net} {
+  set pending [list $net]
+  for {set level 0} {$level < 8 && [llength $pending]} {incr level} {
+    set next {}
+    foreach net $pending {
+      foreach bterm [$net getBTerms] {
+        if {[string match scan_out* [$bterm getName]]} { return [list port $net $bterm] }
+      }
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} { return [list flop $net $iterm] }
+        if {[regexp {^(BUF|HB|INV)} $master]} { lappend next [[$inst findITerm Y] getNet] }
+      }
+    }
+    set pending $next
+  }
+  error "eco_b0: a scan chain ends at [$net getName]"
+}
+
+set chain_of {}
+set chain_length {}
+for {set chain 0} {$chain < 16} {incr chain} {
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set length 0
+  while 1 {
+    lassign [chain_step $net] kind at pin
+    if {$kind eq "port"} break
+    set flop [$pin getInst]
+    dict set chain_of [$flop getName] $chain
+    incr length
+    set net [[$flop findITerm QN] getNet]
+  }
+  dict set chain_length $chain $length
+}
+puts "eco_b0: chains before, [dict values $chain_length]"
+
+# Each new flop joins one of the ungated leaves within 10 um of its nearest one, the leaf whose chain is
+# shortest, at most three new flops to a leaf, and goes on the chain right after a flop of that leaf, so
+# that its shift path stays on the leaf
+set joined {}
+foreach flop $new_flops {
+  lassign [inst_center $flop] x y
+  set distances {}
+  foreach leaf $ungated_leaves {
+    lassign [lindex $leaf 1] leaf_x leaf_y
+    lappend distances [list [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}] $leaf]
+  }
+  set distances [lsort -real -index 0 $distances]
+  set nearest [lindex $distances 0 0]
+  set best ""
+  foreach item $distances {
+    lassign $item distance leaf
+    if {$distance > $nearest + 10000} break
+    lassign $leaf leaf_net center sinks
+    if {[dict exists $joined [$leaf_net getName]] && [dict get $joined [$leaf_net getName]] >= 3} continue
+    set previous ""
+    foreach sink $sinks {
+      if {![dict exists $chain_of [$sink getName]]} continue
+      lassign [chain_step [[$sink findITerm QN] getNet]] kind at pin
+      if {$kind eq "flop"} { set previous $sink; break }
+    }
+    if {$previous eq ""} continue
+    set length [dict get $chain_length [dict get $chain_of [$previous getName]]]
+    if {$best eq "" || $length < [lindex $best 0]} { set best [list $length $distance $leaf $previous] }
+  }
+  if {$best eq ""} { error "eco_b0: no ungated leaf with a chain flop near [$flop getName]" }
+  lassign $best length distance leaf previous
+  lassign $leaf leaf_net center sinks
+  dict incr joined [$leaf_net getName]
+  [$flop findITerm CLK] connect $leaf_net
+  set chain [dict get $chain_of [$previous getName]]
+  lassign [chain_step [[$previous findITerm QN] getNet]] kind at next_si
+  $next_si disconnect
+  [$flop findITerm SI] connect $at
+  $next_si connect [[$flop findITerm QN] getNet]
+  [$flop findITerm SE] connect [[$previous findITerm SE] getNet]
+  dict set chain_of [$flop getName] $chain
+  dict incr chain_length $chain
+  puts "eco_b0: [$flop getName] on leaf [$leaf_net getName] ([format %.1f [expr {$distance / 1000.0}]] um),\
+    chain $chain after [$previous getName]"
+}
+puts "eco_b0: chains after, [dict values $chain_length]"
+
+# LEGALIZATION
+set locked [eco_legalize $block $cells_before]
+puts "eco_b0: $locked unchanged cells held in place"
+
+# REPAIR OF THE NEW PATHS
+# Wires of the unchanged nets come from the extraction of the start database and new nets are estimated
+# from their placement. Every old cell is dont_touch meanwhile, so repair sizes and buffers only the
+# patch's own cells and nets.
+estimate_parasitics -placement
+foreach corner {slow fast} { read_spef -corner $corner $::env(B0_SPEF) }
+set ::clock_tree_built 1
+read_sdc constraints/hekla_aob_func.sdc
+
+proc timing_line {label} {
+  set figures {}
+  foreach side {max min} {
+    lappend figures "$side [format %.1f [expr {[sta::worst_slack_cmd $side] * 1e12}]] ps"
+    lappend figures "[sta::endpoint_violation_count $side] failing"
+  }
+  puts "eco_b0: $label [join $figures {, }]"
+}
+
+set new_pins [get_pins -of_objects [get_cells -filter "name =~ b0_eco_*"]]
+foreach flop $new_flops { lappend new_pins {*}[get_pins -of_objects [sta::find_instance [$flop getName]]] }
+proc new_path_slack {side} {
+  set path [lindex [find_timing_paths -path_delay $side -through $::new_pins -group_path_count 1] 0]
+  if {$path eq ""} { return "none" }
+  format %.1f [expr {[$path slack] * 1e12}]
+}
+timing_line "before repair:"
+puts "eco_b0: new paths before repair, setup [new_path_slack max] ps, hold [new_path_slack min] ps"
+
+set old_insts {}
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $new_cells $inst] < 0 && ![[$inst getMaster] isBlock]} { lappend old_insts [sta::find_instance [$inst getName]] }
+}
+set_dont_touch $old_insts
+set_dont_use {*x1p*_SL* *xp*_SL* SDF* ICG* DFFHQNx4*}
+unset_dont_use {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R}
+# Repair stops with RSZ-3006 where it tries to buffer an old net, so each step may fail alone
+foreach step {
+  {repair_design -slew_margin 10 -cap_margin 10}
+  {repair_timing -setup -setup_margin 10 -repair_tns 0 -max_passes 20}
+  {repair_timing -hold -hold_margin 8 -setup_margin 10 -max_buffer_percent 1}
+} {
+  if {[catch $step message]} { puts "eco_b0: [lindex $step 0] stopped: $message" }
+}
+unset_dont_touch $old_insts
+timing_line "after repair:"
+puts "eco_b0: new paths after repair, setup [new_path_slack max] ps, hold [new_path_slack min] ps"
+set report $out/reports/b0_placed_paths.rpt
+report_checks -path_delay max -through $new_pins -group_path_count 5 -format full_clock_expanded > $report
+report_checks -path_delay min -through $new_pins -group_path_count 5 -format full_clock_expanded >> $report
+
+set locked [eco_legalize $block $cells_before]
+
+# WIRES TO REDO
+lassign [eco_changed_nets $block $cells_before $pins_before] changed_cells nets
+set skip {}
+foreach name $nets { dict set skip $name 1 }
+set edge_nets [eco_tile_edge_nets $block $skip]
+set clock_nets [eco_remove_wires $block [concat $nets $edge_nets]]
+set added 0
+foreach inst [$block getInsts] {
+  if {![dict exists $cells_before [$inst getName]]} { incr added }
+}
+puts "eco_b0: $changed_cells cells added, resized or moved, $added of them added"
+puts "eco_b0: [llength $nets] changed nets and [llength $edge_nets] nets with a wire end on a tile edge to route,\
+  $clock_nets of them clock nets"
+set handle [open $out/reports/b0_nets.txt w]
+puts $handle [join [concat $nets $edge_nets] \n]
+close $handle
+write_db $out/6_eco_unrouted.odb
