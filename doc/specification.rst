@@ -229,6 +229,16 @@ beats already sent of writes younger than that range, plus its own beat count, s
 passing). Otherwise the drain waits for the oldest range. The exact rule that the testbench checks is O8 in the chapter
 Interface, and the fabric stop reserves that much ordering space (integration notes).
 
+In revision A0 the passing logic is unreachable. While the drain starts only the oldest range it reads ring slots in
+increasing order, so it never reads one bank group in two consecutive cycles. A hold register then always empties in the
+cycle after it fills, no group becomes urgent, and the slots are written in ring order. A younger range is therefore
+complete only when the oldest range's first slot has been written, and the oldest range can start. The drain pass proof
+(chapter Verification, section Drain pass proof) shows by k-induction that no input sequence after a reset makes the
+drain start a range other than the oldest one, with ``CTRL`` at any value. ``CTRL.ooo_enable`` and ``CTRL.pass_limit``
+therefore do not change what the data path does in A0, and O8 holds with no beat passing. The passing logic takes 1,770
+cells of the synthesized block, 132 of them flops (run record Drain pass proof). It is kept in A0 because the RTL is
+frozen.
+
 Atomic queue rates
 ~~~~~~~~~~~~~~~~~~
 
@@ -290,6 +300,13 @@ is one more reason for the synchronous reset. The synchronizer flops stay out of
 ``scan_in`` unread until then. Once the clock tree is built, each chain is rebuilt from whole leaf nets of the tree, so that
 consecutive flops share a clock buffer and a shift path needs a hold buffer only where the chain moves to another leaf.
 The chains then differ in length by up to one leaf (1,070 to 1,083 flops in the run clock-tree-rework).
+
+``scan_en`` reaches about 17,500 SE pins (every scan flop and every clock gate) and is built at placement as a tree of its
+own. The placed sinks are split at their widest gap into groups of at most 16 within 12 um, each driven by a BUFx4f at its
+centre, and the buffers again into groups of 8 within 40 um (BUFx8), 8 within 100 um (BUFx12f) and 6 (BUFx16f) up to one
+root beside the pin. The three lower levels are kept from later repair, so that the slew at the entry gates' SE pins is
+set at placement with room for the routed wire, against the 320 ps limit. Every other switching port has a BUFx4 of its
+own beside its pin, placed with the logic, and the nets between those buffers and their pins are kept from repair too.
 
 Floorplan and clocking
 ----------------------
@@ -505,6 +522,13 @@ The loop keeps about 260 ps at the slow corner, and B0's change lands in the sam
 synthesis are fixed in the RTL until placed timing at SS, with scan flops, clock gates, derates and uncertainty, is within
 about 5% of the period. Every other path is pipelined for 800 MHz.
 
+Repair after the clock tree works on estimated wires, and the routed block reads worse. On the second A0 build the ECO
+repaired setup to +11.0 ps and hold to +8.0 ps, and the full route that followed read -13.5 ps and -5.9 ps, the hold misses
+at SRAM write-data pins. Setup repair from global route on therefore aims 25 ps above zero (the 95th percentile of the
+estimate's error per endpoint near the limit, run record estimate-gap), and hold repair at the SRAM inputs 15 ps above the
+other endpoints. The global-route estimate uses layer RC fitted to the extraction, and the ECO routes only the nets it
+changes, which halves the loss of its own route.
+
 Every SRAM input needs about 50 ps of hold, and we expect hold buffers on most of the 1,515 SRAM input pins. At up to five
 buffers a pin that is about 550 um\ :sup:`2`, which the 6,000 um\ :sup:`2` of channel rows take easily.
 
@@ -642,8 +666,9 @@ again, and it clears ``STATUS.starve``.
 
 ``STATUS.starve`` is bit 3 of the STATUS register, which had bits 31:3 spare. Like the other STATUS bits it is sticky, is
 set in every cycle in which the rule is active, is cleared by writing 1, and stays set when an active cycle and a clear
-meet. It is set from the counter's flop, so the configuration domain reads no logic of the data path. The rule is
-normally active for a few hundred cycles at most, far shorter than a ring read, so a live bit would rarely be seen.
+meet. It is set from the counter's flop, so the configuration domain reads no logic of the data path. The rule is active
+only until the head issues, so a live bit would show it only to a read that happens to fall in those cycles, while the
+sticky bit records every action between two reads.
 
 Cost
 ~~~~
