@@ -45,3 +45,57 @@ B0_BAD_VARIANTS = none threshold no_clear pass pause
 .PHONY: test-b0-bench
 test-b0-bench: $(B0)/design_b0.json
 	tests/cases/b0_bench_bad/run.sh $(B0) $(B0)/bad $(B0_BAD_VARIANTS)
+
+# B0 ECO ON A0'S ROUTED DATABASE
+# The patch comes from B0's synthesis against the netlist of the start database (eco/cone_patch.py), and
+# flow/eco_b0.tcl places it with every other cell locked. The route takes the machine's route lock, since a
+# detailed route of this block needs about 35 GB.
+B0_FROM ?= $(BUILD)/6_final.odb
+B0_FROM_SPEF ?= $(BUILD)/handoff/hekla_aob_ss.spef
+B0_ECO = $(BUILD)/b0
+ROUTE_LOCK ?= /var/cache/hekla/route.lock
+B0_ECO_TIMING = $(B0_ECO)/reports/timing
+
+.PHONY: b0 b0-timing
+b0: $(B0_ECO)/6_final.gds b0-timing
+	$(MAKE) views BUILD=$(B0_ECO) -o $(B0_ECO)/6_final.odb -o $(B0_ECO)/6_final.gds
+
+$(B0_ECO)/a0_netlist.v: $(B0_FROM)
+	@mkdir -p $(B0_ECO)/logs
+	echo "read_db $(B0_FROM); write_verilog $@" > $(B0_ECO)/a0_netlist.tcl
+	$(OPENROAD) -no_init -exit $(B0_ECO)/a0_netlist.tcl > $(B0_ECO)/logs/a0_netlist.log 2>&1 || { tail -20 $(B0_ECO)/logs/a0_netlist.log; exit 1; }
+
+$(B0_ECO)/b0_patch.tcl: $(B0)/flow/1_synth.v $(B0_ECO)/a0_netlist.v eco/cone_patch.py eco/netlist.py
+	@$(STAGE_START); python3 eco/cone_patch.py --new $(B0)/flow/1_synth.v --old $(B0_ECO)/a0_netlist.v \
+	  --out $(B0_ECO)/b0_patch.json --tcl $@ --cache $(B0_ECO)/cells.pkl > $(B0_ECO)/logs/b0_patch.log 2>&1 || { tail -20 $(B0_ECO)/logs/b0_patch.log; exit 1; }; $(STAGE_TIME)
+	@grep -v "still differs" $(B0_ECO)/logs/b0_patch.log | tail -4
+
+$(B0_ECO)/6_eco_unrouted.odb: $(B0_ECO)/b0_patch.tcl flow/eco_b0.tcl flow/eco_route.tcl
+	@$(STAGE_START); B0_DIR=$(B0_ECO) B0_FROM=$(B0_FROM) B0_PATCH=$< B0_SPEF=$(B0_FROM_SPEF) \
+	  choom -n 1000 -- $(OPENROAD) -no_init -exit -threads $(THREADS) flow/eco_b0.tcl > $(B0_ECO)/logs/6_eco_b0.log 2>&1 || { tail -20 $(B0_ECO)/logs/6_eco_b0.log; exit 1; }; $(STAGE_TIME)
+	@grep "^eco_b0:" $(B0_ECO)/logs/6_eco_b0.log | grep -v " on leaf "
+
+$(B0_ECO)/6_eco.odb: $(B0_ECO)/6_eco_unrouted.odb flow/eco_b0_route.tcl
+	@$(STAGE_START); B0_DIR=$(B0_ECO) flock $(ROUTE_LOCK) choom -n 1000 -- $(OPENROAD) -no_init -exit -threads $(THREADS) \
+	  flow/eco_b0_route.tcl > $(B0_ECO)/logs/6_eco_b0_route.log 2>&1 || { tail -20 $(B0_ECO)/logs/6_eco_b0_route.log; exit 1; }; $(STAGE_TIME)
+	@grep "^eco_b0:" $(B0_ECO)/logs/6_eco_b0_route.log
+
+$(B0_ECO)/6_final.odb: $(B0_ECO)/6_eco.odb flow/finish.tcl flow/m8_pads.tcl
+	@$(STAGE_START); BUILD_DIR=$(B0_ECO) FINAL_FROM=6_eco $(OPENROAD) -no_init -exit -threads $(THREADS) flow/finish.tcl \
+	  > $(B0_ECO)/logs/6_final.log 2>&1 || { tail -20 $(B0_ECO)/logs/6_final.log; exit 1; }; $(STAGE_TIME)
+
+$(B0_ECO)/6_final.gds: $(B0_ECO)/6_final.odb scripts/stream_gds.py
+	@$(STAGE_START); $(PYTHON_EXE) scripts/stream_gds.py --def $(B0_ECO)/6_final.def --out $@ > $(B0_ECO)/logs/6_gds.log 2>&1 || { tail -20 $(B0_ECO)/logs/6_gds.log; exit 1; }; $(STAGE_TIME)
+
+# Each mode and corner in a session of its own from the final extraction, shift mode with scan_en freed
+b0-timing: $(B0_ECO)/6_final.odb
+	@mkdir -p $(B0_ECO_TIMING)
+	@$(STAGE_START); EXTRACT_ODB=$< EXTRACT_SPEF=$(B0_ECO)/6_final_timing.spef \
+	  $(OPENROAD) -no_init -exit -threads $(THREADS) scripts/extract_spef.tcl > $(B0_ECO)/logs/b0_extract.log 2>&1 || { tail -20 $(B0_ECO)/logs/b0_extract.log; exit 1; }; \
+	for mode in func shift; do for corner in SS FF TT; do \
+	  TIMING_ODB=$< TIMING_SPEF=$(B0_ECO)/6_final_timing.spef TIMING_SDC=constraints/hekla_aob_$$mode.sdc TIMING_CORNER=$$corner \
+	    TIMING_FREE_SCAN_EN=$$([ $$mode = shift ] && echo 1) \
+	    TIMING_REPORT=$(B0_ECO_TIMING)/$${mode}_$$corner.rpt $(OPENROAD) -no_init -exit scripts/corner_timing.tcl \
+	    > $(B0_ECO)/logs/b0_timing_$${mode}_$$corner.log 2>&1 || { tail -20 $(B0_ECO)/logs/b0_timing_$${mode}_$$corner.log; exit 1; }; \
+	  grep "^corner_timing:" $(B0_ECO)/logs/b0_timing_$${mode}_$$corner.log; \
+	done; done; $(STAGE_TIME)

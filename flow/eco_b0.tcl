@@ -310,6 +310,38 @@ foreach step {
   if {[catch $step message]} { puts "eco_b0: [lindex $step 0] stopped: $message" }
 }
 unset_dont_touch $old_insts
+
+# HOLD DELAY CELLS
+# Repair cannot buffer a net whose driver is an old cell while every old cell is dont_touch, so a hold miss
+# on a new path gets a delay cell here, at the first new cell's input on the path
+set hold_cells 0
+for {set round 0} {$round < 8} {incr round} {
+  estimate_parasitics -placement
+  set path [lindex [find_timing_paths -path_delay min -through $new_pins -group_path_count 1] 0]
+  if {$path eq "" || [$path slack] >= 8e-12} break
+  set load ""
+  foreach point [get_property $path points] {
+    set iterm [sta::sta_to_db_pin [get_property $point pin]]
+    if {$iterm eq "NULL" || $iterm eq "" || [$iterm isOutputSignal]} continue
+    if {[lsearch -exact $new_cells [$iterm getInst]] >= 0} {
+      set load $iterm
+      break
+    }
+  }
+  if {$load eq ""} break
+  set net [$load getNet]
+  incr hold_cells
+  set buffer [new_cell b0_eco_hold_$hold_cells HB4xp67_ASAP7_75t_L]
+  set buffered [patch_net b0_eco_hold_net_$hold_cells]
+  $load disconnect
+  $load connect $buffered
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $buffered
+  $buffer setLocation {*}[[$load getInst] getLocation]
+  $buffer setPlacementStatus PLACED
+  lappend new_pins {*}[get_pins -of_objects [sta::find_instance [$buffer getName]]]
+  puts "eco_b0: hold [format %.1f [expr {[$path slack] * 1e12}]] ps, delay cell before [[$load getInst] getName]/[[$load getMTerm] getName]"
+}
 timing_line "after repair:"
 puts "eco_b0: new paths after repair, setup [new_path_slack max] ps, hold [new_path_slack min] ps"
 set report $out/reports/b0_placed_paths.rpt
