@@ -1,7 +1,8 @@
+source flow/libraries.tcl
 set out $::env(B0_DIR)
 read_db $out/6_eco_unrouted.odb
 source flow/eco_route.tcl
-source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+source $platform/setRC.tcl
 set_thread_count $::env(THREADS)
 set_routing_layers -signal M2-M7 -clock M4-M5
 
