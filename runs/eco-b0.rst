@@ -1,0 +1,196 @@
+Functional ECO of B0 on A0's routed database
+============================================
+
+B0 is A0 with the anti-starvation rule (specification, B0 anti-starvation rule). ``make b0`` applies it to A0's final
+database as a functional ECO: the clock tree, the SRAMs and the pins stay, and at most 200 instances may be added or
+moved. This record covers the development run on a copy of the second A0 build's final database (``6_final.odb`` with
+its extraction, taken from the A0 build copy of 23 December), B0's synthesis by ``make b0-synth`` from
+``eco/b0_rtl.patch`` with the corrected wait-count increment, and the flow of this branch.
+
+Patch
+-----
+
+No tool computes the patch. ``eco/cone_patch.py`` reads B0's synthesized netlist and the netlist written from the start
+database, and works in four steps:
+
+- Registers are paired by name. The 11 flops that only B0 has are the new registers (``starve_active``, which is bit 9
+  of the wait count, ``u_drain.starve_count_q[0]`` to ``[8]`` and ``u_cfg.status_starve``). Two unnamed flops pair by
+  the signature of their D input.
+- Both netlists are simulated on 12,288 random patterns of register states, ports and SRAM outputs, of which 8,192
+  come from runs in which every bus leans to 0 or to 1 as a whole. Fair coins alone missed the design-code bit, which
+  needs an address of 0 and a read strobe together. 739 register, SRAM and port inputs differ.
+- The D cone of each new register, and of each changed register whose cone is small, is copied from B0 down to nets
+  whose signature the start database already carries. Every such match is proved with a SAT check of the two cones in
+  Yosys before the patch uses it. 14 of the 48 candidate matches had the right signature and were wrong, mostly reset
+  terms that differ only in rare states.
+- The 735 changed inputs left all depend on one net of B0 that reads like ``ooo_enable`` while the new registers are 0:
+  the pass enable. Its cone (an inverter and a NAND2 on ``ooo_enable`` and ``starve_active``) is copied, and the loads
+  of ``ooo_enable``'s nets are moved to it one at a time, keeping a move when fewer inputs differ. Three of six loads
+  make all of them agree; the others are the CTRL read select and the flop's own scan path.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Part of the patch
+     - Cells
+   * - New registers (SDFH scan flops)
+     - 11
+   * - Wait count with its issue gate and saturation
+     - 29
+   * - STATUS.starve set and clear
+     - 2
+   * - Pass enable (inverter and NAND2)
+     - 2
+   * - STATUS read select bit 3 (``cfg_out_data[3]``)
+     - 6
+   * - ID read select bit 4, design code 0xB0 (``cfg_out_data[4]``)
+     - 4
+   * - Old gates left without loads and removed
+     - 9
+
+After the patch, the simulation finds no differing input. The patch takes 281 s, most of it in simulation.
+
+The first patch, before the SAT check of matches, was seen to fail: sign-off's ``equiv`` and ``rtl`` both found 13
+registers differing (the 11 new ones and ``cfg_out_data[3]``, ``[4]``), because a signature match had joined the read
+select of bit 4 to a net that differs from it when ``write_count[27]`` is set.
+
+Placement, clock and scan
+-------------------------
+
+``flow/eco_b0.tcl`` removes the fill, runs the patch commands, and gives each new cell the weighted mean place of the cells
+it shares a net with. The three drain gates whose pins moved weigh 20, so that ``starve_active`` and the pass-enable
+NAND2 sit next to them. With equal weights, ``starve_active`` landed 80 um away and the estimated setup slack of the
+pass-enable path was -192 ps. With the weights it was +42 ps.
+
+Each new flop joins a leaf of the ungated register tree (a ``clknet_leaf_*`` net whose buffers reach the clock port
+without a clock gate; 450 of the 3,792 leaves). It takes the leaf with the shortest scan chain among those within 10 um of
+its nearest leaf, with at most three new flops to a leaf. On the chain, it goes right after a flop of the same leaf,
+so that its shift path stays on one leaf. Its SE comes from that neighbour's ``scan_en`` branch. The chains went from
+1,069 to 1,082 flops before and stay at 1,069 to 1,082 after (chains 10 to 13 gained 3, 2, 5 and 1 flops).
+
+The new cells are then legalized with every unchanged cell LOCKED (77,310 cells) and released afterwards.
+
+Repair
+------
+
+Repair runs with every old cell dont_touch, on the start database's extraction for old nets and placement estimates
+for new ones. It mended nothing here. ``repair_design`` stopped at RSZ-3006, ``repair_timing -setup`` at ODB-0370 and
+``-hold`` at RSZ-3009, because each wanted to buffer a net that an old cell drives. A hold miss on a new path therefore
+gets an HB4xp67 delay cell ahead of the first new cell on the path, up to 8 ps of estimated margin:
+
+.. code-block:: text
+
+   eco_b0: hold -40.9 ps, delay cell before b0_eco_cell_82/A1
+   eco_b0: hold -3.0 ps, delay cell before b0_eco_hold_1/A
+   eco_b0: hold 1.7 ps, delay cell before b0_eco_cell_72/A1
+   eco_b0: hold 4.6 ps, delay cell before b0_eco_cell_10/B
+   eco_b0: hold 6.7 ps, delay cell before b0_eco_cell_8/A
+
+The first three sit on the input-port paths from ``cfg_in_data[3]`` and ``[4]`` into the new read-select gates, which
+the A0 flow had padded on its own gates. The last two sit on wait-count paths between flops of one leaf.
+
+Routing
+-------
+
+``flow/eco_route.tcl`` is taken unchanged from the incremental ECO route work (runs/eco-incremental-route.rst). The nets
+whose pins or cells changed lose their wires, with the nets whose wires end on a router tile edge over their own pins
+(DRT-1231). Every other wire stays. The route runs alone under the machine's route lock.
+
+On the development copy, 119 nets changed and 63 more end on a tile edge, so 182 nets lost their wires. 8 of them are
+clock leaf nets that gained a new flop (a kept wire would leave the new CLK pin open, since the router routes only
+nets without a wire). The other 3,784 leaf nets and the rest of the tree keep their wires. Global route took 15 s for
+181 nets. The first iteration of the detailed route left 1,507 violations, and in the second the kernel stopped it at
+35.7 GB after 27 min 45 s (out of memory, with a sign-off run of A0 starting beside it; the route runs with
+the higher OOM score, as it should). So no routed B0 database exists yet. The first route attempt had stopped at once
+with ORD-0013, because the route session read the platform RC before any library.
+
+Results
+-------
+
+Functional checks ran on the placed, unrouted B0 database (``6_eco_unrouted.odb`` copied as ``6_final.odb``), whose
+netlist is the one that the route keeps:
+
+::
+
+   signoff run signoff/hekla_aob_b0.toml -j 2 -D eco=build/flow/b0-pre --only equiv,rtl,frozen,goals --out build/signoff-b0-pre
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Check
+     - Result
+   * - equiv
+     - PASS, 6 of 6 items (130 s), no undecided point, scan_en held at 0
+   * - rtl
+     - PASS, 7 of 7 items (356 s); 9 of 54,125 compare points rest on random cycles (``u_drain.window_filled[0]``,
+       ``u_ingress.ahead_q[0..7][6]``), the same 9 as in A0's own rtl run
+   * - frozen
+     - PASS, 5 of 5 items (207 s); the except list takes the 11 new sinks of the clock tree
+   * - goals
+     - eco_instances = 60 against the bound of 200; cells_added 60, cells_moved 0, cells_resized 0, cells_removed 9,
+       nets_rerouted 131 (against the start, before routing)
+   * - scan shift
+     - PASS, 16 chains, 17,226 of 17,226 scan flops, lengths 1,069 to 1,082 (``scripts/scan_shift.py`` on the same
+       database, 137 s)
+
+The 60 added instances are 11 flops, 43 gates and 6 HB4xp67 delay cells. No unchanged cell moved.
+
+Timing of the start database, for comparison, from our own sessions (``scripts/corner_timing.tcl`` on A0's final
+extraction, one session for each mode and corner):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Mode, corner
+     - Setup WNS (ps)
+     - Setup TNS (ps)
+     - Hold WNS (ps)
+     - Hold failing
+   * - func SS
+     - -13.5
+     - -49.5
+     - 0.3 (met)
+     - 0
+   * - func FF
+     - 200.6 (met)
+     - 0
+     - -5.9
+     - 3
+   * - shift SS
+     - 1180.4 (met)
+     - 0
+     - 0.3 (met)
+     - 0
+   * - shift FF
+     - 1213.5 (met)
+     - 0
+     - -5.9
+     - 3
+
+On the placed B0 database with A0's extraction for old nets and placement estimates for new ones, the worst path
+through the new cells had +42.0 ps of setup before the delay cells and 8.6 ps of hold after them. After the delay cells
+the session re-estimated every net from placement, and the worst setup path through new cells read -97.1 ps on those
+estimates. That figure was not checked on routed wires.
+
+Runtimes: patch 281 s, placement and delay cells about 6 min, equiv 130 s, rtl 356 s, frozen 207 s, scan shift
+137 s, route 27 min 45 s until it was stopped.
+
+What was not run or is open
+---------------------------
+
+- The ECO route must run again (``make b0``, or the route step alone once the unrouted database exists), while no
+  other large job runs. Fill, GDS, views, B0's timing at SS, FF and TT in both modes, and the sign-off run on the
+  routed database follow it and have not been run. Setup and hold closure on B0 is therefore not shown.
+- The routed figures to record are router violations (the first iteration left 1,507), clock wires kept, and WNS,
+  TNS and hold per mode and corner. The -97.1 ps estimate on the new paths must be judged on extraction.
+- The start database misses setup by 13.5 ps at SS and hold by 5.9 ps at FF before the ECO. The ECO does not repair
+  those, and ``make b0`` repairs only new cells.
+- Repair of new paths cannot buffer a net that an old cell drives (RSZ-3006, ODB-0370, RSZ-3009 with old cells
+  dont_touch). Hold delay cells are therefore placed by the script, and setup has no repair beyond placement.
+- rtl keeps 9 compare points on random cycles, as A0 does. drc, lvs, ir, structure, crossings and the timing group of
+  sign-off were not run on B0.
+- The development run used a copy of the second A0 build, not the closed A0 database. Views for B0 are written by
+  ``make views`` into ``build/flow/b0/handoff``; no ``[[rebuilt]]`` entries for them are in the B0 configuration yet.
