@@ -107,3 +107,46 @@ Figures
    * - ECO before its route
      - +11.0 / +8.0 ps
      - +20.4 / +10.0 ps; 499 cells changed
+   * - ECO after its route (extracted, own sessions)
+     - -13.5 / -5.9 ps
+     - SS setup -27.1 ps on 55 endpoints; hold met everywhere (worst +2.8 ps, shift at FF); 0 router violations
+   * - Sign-off
+     - SIGNOFF OPEN, 26 passed
+     - SIGNOFF OPEN, 27 passed (rebuilt added); open slack and electrical; power 79.7 mW
+
+Sign-off run
+------------
+
+``signoff run signoff/hekla_aob.toml -j 8 --record --out build/signoff/a0-build3`` ran once on ``make final`` of this
+build, with the hand-off views copied into ``handoff/``. It took 1,562 s.
+
+.. code-block:: text
+
+   OPEN  electrical   7 of 13 items passed, 398 s
+           fail slew/func/SS: 2 pins over; worst u_ingress.staged_frame_q[6]$_SDFF_PP0_/D 0.412 ns (at most 0.32),
+                u_ingress.g_group[0].u_hold_gate.u_icg/SE 0.3843 ns (at most 0.32)
+   OPEN  slack        41 of 42 items passed, 405 s
+           fail setup/func/SS: -0.027086 ns (at least 0), u_ingress.hold_valid_q[1]$_SDFF_PN0_/QN to
+                u_data_buffer.g_group[1].g_bank[0].u_bank.u_macro/wd_in[33]; 55 of 36269 endpoints miss, by 0.7681 ns in all
+   SIGNOFF OPEN hekla_aob (not signed off): 27 passed; open: slack, electrical
+
+What is still open
+------------------
+
+- Setup. The 55 endpoints are SRAM write-data pins. Their path runs from ``u_ingress.hold_valid_q[1]`` through a chain
+  of four placement buffers (``place14844`` to ``place14841``, 53 and 60 loads on the last two, 527 ps) and then through
+  two HB4xp67 hold cells (114 and 156 ps) that the hold margin at the SRAM inputs put on the same path. The ECO read
+  +20.4 ps before its route and -27.1 ps after it, although it rerouted only 1,050 nets, so the estimate of the new
+  cells' nets, not the route, lost most of it. The fix is a timing-driven tree for that select at placement, so that
+  the write data keeps room for its hold delay.
+- Slew. The hold gate ``u_ingress.g_group[0].u_hold_gate`` sits at (69, 192) um, 155 um from the leaf of the
+  ``scan_en`` tree it was grouped with at (79, 347); it moved after the tree was built, and the kept leaf net could
+  not be repaired. The tree should be regrouped after the clock tree stage, or kept leaves checked for moved sinks.
+  ``u_ingress.staged_frame_q[6]`` D at 412 ps was not read.
+- Clock power and hold cells were not changed (7,781 hold cells, 5,234 clock buffers, 79.7 mW against 7,580, 5,121 and
+  79.5 mW on the second build, counted by ``make figures``).
+- The project's own checks (``make port-skew``, ``make check-floorplan CHECK_STAGE=6_final``, ``make scan-shift
+  SCAN_STAGE=6_final``) were not run on this build. After it, commit bd1cb8a made the port buffers join their supply
+  pins at placement (the finish stage did it for this build), which changes the placement stage's content, so these
+  targets now rebuild the flow first. Two of them started that rebuild and were stopped.
+- CI (``make ci``) passed on a clean clone of bd1cb8a in 18 min 17 s at 4 threads.

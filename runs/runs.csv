@@ -22,3 +22,9 @@ estimate-gap (extraction; global-route estimate -35.4 with the kit's RC and -24.
 views-a0-build2,views (delivered netlist SPEF and SDC in OpenSTA),-13.5,-48.5 (6 endpoints),-5.9 FF,not measured,not measured,not measured,not measured,not measured,306390d,2026-12-23
 b0-rtl (make b0-synth; A0 same script 62291 cells 23150 um2),1_synth,not run,not run,not run,not placed,not routed,23155 (synthesis),62215,not placed,7220153,2026-12-23
 eco-incremental (changed nets only),6_eco,-0.6,-1.0,-4.8 FF,0,0 router,not measured,86516 instances (514 added),not measured,47de3ed,2026-12-23
+a0-build3-place,4_place,+2.7 (SS ideal clock),0,not run,not routed,not routed,11357,65178,55.92 (cells and SRAMs over core),6d61c33,2026-12-23
+a0-build3-cts,5_cts,-2.4 (SS estimate),-62.3,-11.9 FF (estimate),not routed,not routed,13938,77241,61.64,6d61c33,2026-12-23
+a0-build3-groute,6_groute,+7.9 (SS estimate),0,-34.0 FF (estimate with 15 ps more at SRAM pins),0,not routed,14126,79081,62.06,6d61c33,2026-12-23
+a0-build3-route,6_route,-51.7 (extracted),not measured,-14.9 FF,0,5 router,14126,79081,62.06,6d61c33,2026-12-23
+a0-build3-eco,6_eco,-27.1,-768.1,+2.8 shift FF,0,0 router,14174,79537,62.16,6d8ce67,2026-12-23
+signoff-a0-build3,6_final,-27.1,-768.1 (55 endpoints),+7.6,0,0 routing; DRC pass,14174,79537,62.16,6d8ce67,2026-12-23

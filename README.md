@@ -15,40 +15,43 @@ each layer's opacity following its wire density, over the placed cells in grey (
 outlined. It is drawn by `scripts/routed_picture.py` (`make picture-routed`), the placed one by
 `scripts/layout_picture.py` (`make picture`).
 
-**Status: not signed off.** Revision A0 (its RTL frozen at 905e88e with one change after the freeze, 7043346), in its second build (a rebuilt power grid, a bounded
-clock tree and a post-route ECO), is routed to GDS, and the whole `signoff` run on it gave SIGNOFF OPEN (26 checks passed, slack and electrical open). What
-remains open is on the pending list: setup at SS misses by 13.5 ps on 7 endpoints, hold at FF by 5.9 ps on 3, and the
-`scan_en` nets reach 22 clock-gate SE pins at up to 335 ps against the 320 ps slew limit. Routing, DRC, the drop, the
-clock tree and every functional check pass. Revision B0 (the anti-starvation rule, specification section B0
-anti-starvation rule) exists as an RTL patch on A0 in `eco/`, and `make b0` applies it to A0's final database as a
-functional ECO (run record eco-b0). It has been run on a copy of the second A0 build, not yet on the closed A0 database.
+**Status: not signed off.** Revision A0 (its RTL frozen at 905e88e with one change after the freeze, 7043346) was built a
+third time with the closure fixes of runs/closure-a0.rst: port buffers and a designed `scan_en` tree at placement, repair
+margins for the estimate-to-extraction gap, layer RC fitted to extraction and an ECO that routes only the nets it changes.
+The full `signoff` run on it (`signoff run signoff/hekla_aob.toml -j 8 --record`, 1,562 s, on `make final` with the flow
+of commit 6d8ce67) gave SIGNOFF OPEN: 27 checks passed, hold passes at every corner, and two items are open on the
+pending list. Setup at SS misses by 27.1 ps on 55 SRAM write-data endpoints, and two pins exceed the 320 ps slew limit
+(412 ps and 384 ps). Revision B0 (the anti-starvation rule, specification section B0 anti-starvation rule) exists as an
+RTL and bench patch in `eco/` with a placed ECO database that proves equivalent (runs/eco-b0.rst). Its routed ECO and
+its sign-off have not been run.
 
 ## Targets and measured results
 
-Figures are from the full sign-off run of the second A0 build (`signoff run signoff/hekla_aob.toml --record`, recorded in
-`runs/signoff.csv`, runs/signoff-a0-build2.rst), unless the row names another run.
+Figures are from the full sign-off run of the third A0 build (`signoff run signoff/hekla_aob.toml -j 8 --record`, recorded in
+`runs/signoff.csv`, runs/closure-a0.rst), unless the row names another run. Rows that name the second build were not
+measured again on the third.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup, func, SS, 5% derates, 38 ps uncertainty | 1,250 ps, slack >= 0 | -13.5 ps, 7 of 36,269 endpoints, -49.5 ps in all | full sign-off run |
-| Hold, FF, 8 ps uncertainty | slack >= 0 | -5.9 ps on 3 endpoints (func and shift); SS and TT met | full sign-off run |
-| Port registers' clock against the mean arrival | within 62.5 ps | 56.8 ps at SS, 51.1 ps at FF (0 of 6,708 over) | `make port-skew`; clocks passes in the full run |
-| Clock slew at TT | at most 60 ps | 43.2 ps | full sign-off run |
-| Signal slew | at most 320 ps | 335.2 ps at SS (1 pin), 332.7 ps at FF (22 pins), all on `scan_en` at clock-gate SE pins | full sign-off run |
-| Routing | no open, short or spacing violation | 0 router violations, no open or short; 1,037,000 um of signal wire | full sign-off run |
+| Setup, func, SS, 5% derates, 38 ps uncertainty | 1,250 ps, slack >= 0 | -27.1 ps, 55 of 36,269 endpoints, -768 ps in all (SRAM write data) | full sign-off run (third build) |
+| Hold, FF, 8 ps uncertainty | slack >= 0 | met at every corner and mode, worst +7.6 ps | full sign-off run (third build) |
+| Port registers' clock against the mean arrival | within 62.5 ps | clocks passes in the third build's run; `make port-skew` was not run on it (second build: 56.8 ps at SS) | full sign-off run (third build) |
+| Clock slew at TT | at most 60 ps | clocks passes | full sign-off run (third build) |
+| Signal slew | at most 320 ps | 2 pins over at each corner: 412 ps at `u_ingress.staged_frame_q[6]` D and 384 ps at SS at one ingress hold gate SE; every range-table entry gate within the limit | full sign-off run (third build) |
+| Routing | no open, short or spacing violation | routing passes; 1,047,600 um of signal wire | full sign-off run (third build) |
 | DRC (ASAP7 deck) | no class of error beyond a stock block's | pass; 61,945 markers lie in 17 rules that stock blocks break too (95 of 473 windows sampled) | full sign-off run |
 | LVS (metal traced to pins) | every pin on its net | pass | full sign-off run |
-| Static IR drop per rail | within 3% | VDD 1.30% (9.1 mV), VSS 1.35% (9.4 mV), from 468 landing points | full sign-off run |
+| Static IR drop per rail | within 3% | ir passes from 468 landing points (second build: VDD 1.30%, VSS 1.35%) | full sign-off run (third build) |
 | Equivalence and RTL match of the final netlist | proved | pass | full sign-off run |
 | Throughput, workload run | 1000 beats per kcycle | 1000 (seeds 5 and 9) | bench, full sign-off run |
 | Atomic mix throughput | stated in the interface | 1000 | bench `atomic_mix` |
 | Ownership request of a disjoint atomic | at most 6 cycles | cycle 4, asserted in the bench | bench `atomics` |
-| Cells | about 50,000 | 62,280 synthesized at 128 range entries (first synthesis: 81,926 at 192); 77,319 routed, fill and taps aside | full sign-off run, `make check-floorplan CHECK_STAGE=6_final` |
-| Outline and utilization | 4:1, 52% at the start | core 106.16 x 424.71 um, 52.01% | `make floorplan`, `make check-floorplan` |
-| SLVT share | at most 32% of cells | 0.2% (188 of 77,319) | `make check-floorplan CHECK_STAGE=6_final` |
+| Cells | about 50,000 | 62,280 synthesized at 128 range entries (first synthesis: 81,926 at 192); 79,537 routed, fill and taps aside, of them 1,512 port buffers, 2,076 in the `scan_en` tree and 7,781 hold cells | full sign-off run, `make figures` (third build) |
+| Outline and utilization | 4:1, 52% at the start | core 106.164 x 424.710 um fixed, die 46,240 um2 (goal at most 46,241); 52.01% at the floorplan | `make floorplan`, goals pass in the full run |
+| SLVT share | at most 32% of cells | 0.4% (347 of 79,537) | `make figures` (third build) |
 | Signals M1 to M7, power M8 and M9 | as stated | signals M2 to M7; M8 and M9 straps over the whole core | `make check-floorplan CHECK_STAGE=6_final` |
-| Power at 800 MHz, workload activity | none stated | 79.5 mW | full sign-off run |
-| Scan | 16 chains through every scan flop | 17,215 flops, 1,069 to 1,082 a chain, shift simulated on the routed netlist | `make scan-shift SCAN_STAGE=6_final` |
+| Power at 800 MHz, workload activity | none stated | 79.7 mW | full sign-off run (third build) |
+| Scan | 16 chains through every scan flop | 17,215 flops in 16 chains; shift simulated on the second build's routed netlist and on the third build's placement in CI, not on its routed netlist | `make scan-shift` |
 | Control outputs after reset | never X | pass, three reset lengths | `make reset-x` |
 | Mutants | 85% of 30, 70% of 20 control | 27 of 30 and 19 of 20 caught (90% and 95%) | full sign-off run |
 | Line and branch coverage | 90% | 98.3% of lines, 97.9% of branches, no exclusion | full sign-off run |
