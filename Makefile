@@ -158,7 +158,7 @@ SHIFT_SDC = constraints/hekla_aob_shift.sdc
 STAGE_START = start=$$(date +%s)
 STAGE_TIME = echo "$@: $$(( $$(date +%s) - start )) s"
 
-.PHONY: cts groute route eco final views handoff port-skew test-port-skew signoff figures
+.PHONY: cts groute route eco eco2 final views handoff port-skew test-port-skew signoff figures
 
 cts: $(BUILD)/5_cts.odb
 groute: $(BUILD)/6_groute.odb
@@ -181,28 +181,37 @@ $(BUILD)/6_route.odb: $(BUILD)/6_groute.odb $(STAMPS)/route.sum
 	@$(STAGE_START); $(OPENROAD) -no_init -exit -threads $(THREADS) flow/route.tcl > $(LOGS)/6_route.log 2>&1 || { tail -20 $(LOGS)/6_route.log; exit 1; }; $(STAGE_TIME)
 	@grep "^route:" $(LOGS)/6_route.log
 
-# Timing and slew repair on the routed database with its extracted wires, and routing of what it changed.
-# Each mode and corner is then timed in a session of its own from a fresh extraction, shift mode with
-# scan_en freed so that the gated flops are timed.
+# Timing and slew repair on the routed database with its extracted wires, and routing of what it changed,
+# in two rounds: the second repairs again with the routed wires of what the first changed. After each
+# round every mode and corner is timed in a session of its own from a fresh extraction (six sessions side
+# by side), shift mode with scan_en freed so that the gated flops are timed.
 ECO_TIMING = $(BUILD)/reports/eco
-$(BUILD)/6_eco.odb: $(BUILD)/6_route.odb $(STAMPS)/eco.sum
-	@$(STAGE_START); EXTRACT_ODB=$(BUILD)/6_route.odb EXTRACT_SPEF=$(BUILD)/6_route.spef \
-	  $(OPENROAD) -no_init -exit -threads $(THREADS) scripts/extract_spef.tcl > $(LOGS)/6_eco_extract_route.log 2>&1 || { tail -20 $(LOGS)/6_eco_extract_route.log; exit 1; }; \
-	  $(OPENROAD) -no_init -exit -threads $(THREADS) flow/eco.tcl > $(LOGS)/6_eco.log 2>&1 || { tail -20 $(LOGS)/6_eco.log; exit 1; }; $(STAGE_TIME)
-	@grep "^eco:" $(LOGS)/6_eco.log
-	@$(STAGE_START); mkdir -p $(ECO_TIMING); EXTRACT_ODB=$@ EXTRACT_SPEF=$(BUILD)/6_eco.spef \
-	  $(OPENROAD) -no_init -exit -threads $(THREADS) scripts/extract_spef.tcl > $(LOGS)/6_eco_extract.log 2>&1 || { tail -20 $(LOGS)/6_eco_extract.log; exit 1; }; \
+define eco_round
+$$(BUILD)/$(2).odb: $$(BUILD)/$(1).odb $(3) $$(STAMPS)/eco.sum
+	@$$(STAGE_START); $(4) \
+	  ECO_FROM=$(1) ECO_OUT=$(2) $$(OPENROAD) -no_init -exit -threads $$(THREADS) flow/eco.tcl > $$(LOGS)/$(2).log 2>&1 || { tail -20 $$(LOGS)/$(2).log; exit 1; }; $$(STAGE_TIME)
+	@grep "^eco:" $$(LOGS)/$(2).log
+	@$$(STAGE_START); mkdir -p $$(ECO_TIMING); EXTRACT_ODB=$$@ EXTRACT_SPEF=$$(BUILD)/$(2).spef \
+	  $$(OPENROAD) -no_init -exit -threads $$(THREADS) scripts/extract_spef.tcl > $$(LOGS)/$(2)_extract.log 2>&1 || { tail -20 $$(LOGS)/$(2)_extract.log; exit 1; }; \
 	for mode in func shift; do for corner in SS FF TT; do \
-	  TIMING_ODB=$@ TIMING_SPEF=$(BUILD)/6_eco.spef TIMING_SDC=constraints/hekla_aob_$$mode.sdc TIMING_CORNER=$$corner \
-	    TIMING_FREE_SCAN_EN=$$([ $$mode = shift ] && echo 1) \
-	    TIMING_REPORT=$(ECO_TIMING)/$${mode}_$$corner.rpt $(OPENROAD) -no_init -exit scripts/corner_timing.tcl \
-	    > $(LOGS)/6_eco_timing_$${mode}_$$corner.log 2>&1 || { tail -20 $(LOGS)/6_eco_timing_$${mode}_$$corner.log; exit 1; }; \
-	  grep "^corner_timing:" $(LOGS)/6_eco_timing_$${mode}_$$corner.log; \
-	done; done; $(STAGE_TIME)
+	  TIMING_ODB=$$@ TIMING_SPEF=$$(BUILD)/$(2).spef TIMING_SDC=constraints/hekla_aob_$$$$mode.sdc TIMING_CORNER=$$$$corner \
+	    TIMING_FREE_SCAN_EN=$$$$([ $$$$mode = shift ] && echo 1) \
+	    TIMING_REPORT=$$(ECO_TIMING)/$(2)_$$$${mode}_$$$$corner.rpt $$(OPENROAD) -no_init -exit scripts/corner_timing.tcl \
+	    > $$(LOGS)/$(2)_timing_$$$${mode}_$$$$corner.log 2>&1 & \
+	done; done; wait; \
+	for mode in func shift; do for corner in SS FF TT; do \
+	  grep -q "^corner_timing: .* slew violators" $$(LOGS)/$(2)_timing_$$$${mode}_$$$$corner.log || { tail -20 $$(LOGS)/$(2)_timing_$$$${mode}_$$$$corner.log; exit 1; }; \
+	  grep "^corner_timing:" $$(LOGS)/$(2)_timing_$$$${mode}_$$$$corner.log; \
+	done; done; $$(STAGE_TIME)
+endef
+$(eval $(call eco_round,6_route,6_eco,,EXTRACT_ODB=$$(BUILD)/6_route.odb EXTRACT_SPEF=$$(BUILD)/6_route.spef \
+  $$(OPENROAD) -no_init -exit -threads $$(THREADS) scripts/extract_spef.tcl > $$(LOGS)/6_eco_extract_route.log 2>&1 || { tail -20 $$(LOGS)/6_eco_extract_route.log; exit 1; };))
+$(eval $(call eco_round,6_eco,6_eco2,,))
+eco2: $(BUILD)/6_eco2.odb
 
 # Fill, the database and DEF, and a timing report. FINAL_FROM=6_route finishes the routed database without
 # the ECO.
-FINAL_FROM ?= 6_eco
+FINAL_FROM ?= 6_eco2
 $(BUILD)/6_final.odb: $(BUILD)/$(FINAL_FROM).odb $(STAMPS)/final.sum
 	@$(STAGE_START); FINAL_FROM=$(FINAL_FROM) $(OPENROAD) -no_init -exit -threads $(THREADS) flow/finish.tcl > $(LOGS)/6_final.log 2>&1 || { tail -20 $(LOGS)/6_final.log; exit 1; }; $(STAGE_TIME)
 

@@ -2,6 +2,14 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform/lib/NLDM
 set build $::env(BUILD_DIR)
 
+# ROUNDS
+# A round reads a routed database and the extraction of it, and writes the repaired and rerouted one.
+# The first reads 6_route; the second reads the first's result, so that it repairs with the routed wires of
+# every net the first round changed, whose placement estimates had been optimistic.
+set from [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "6_route"}]
+set out [expr {[info exists ::env(ECO_OUT)] ? $::env(ECO_OUT) : "6_eco"}]
+puts "eco: round from $from to $out"
+
 # CORNERS
 # Sign-off also times hold at TT, where scan paths missed on the routed database, so this stage
 # reads the typical views beside the two corners of flow/libraries.tcl
@@ -19,7 +27,7 @@ foreach {corner tag} {slow SS fast FF typical TT} {
   }
 }
 
-read_db $build/6_route.odb
+read_db $build/$from.odb
 source flow/eco_route.tcl
 set_thread_count $::env(THREADS)
 source $platform/setRC.tcl
@@ -48,7 +56,7 @@ set pins_before [eco_net_pins $block]
 # that repair touches (RSZ-0074, GRT-0703). The changed nets are routed globally once repair is done.
 remove_fillers
 est::set_parasitics_src placement
-foreach corner $corners { read_spef -corner $corner $build/6_route.spef }
+foreach corner $corners { read_spef -corner $corner $build/$from.spef }
 
 # The port budgets count from the registers' mean clock arrival, which the SDC measures when it is
 # read, so it is read after the parasitics
@@ -68,10 +76,17 @@ puts "eco: [buffer_ports $block] ports given a buffer"
 set_dont_use {*x1p*_SL* *xp*_SL* SDF* ICG* DFFHQx4*}
 unset_dont_use {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R}
 unset_case_analysis [get_ports scan_en]
+# The kept nets of the scan_en tree are opened as well: a sink that legalization moved away from the leaf it
+# was grouped with (the SE pin of an ingress hold gate, 155 um from its leaf, read 384 ps at SS) can only
+# be mended on its leaf net.
 set port_buffers [lmap inst [$block getInsts] { if {![string match port_buffer* [$inst getName]]} continue; set inst }]
+set tree_nets [lmap net [$block getNets] { if {![string match scan_en_tree_net_* [$net getName]] || ![$net isDoNotTouch]} continue; $net getName }]
 foreach inst $port_buffers { $inst setDoNotTouch 0 }
+foreach name $tree_nets { [$block findNet $name] setDoNotTouch 0 }
 repair_design -slew_margin 10 -cap_margin 10
 foreach inst $port_buffers { $inst setDoNotTouch 1 }
+foreach name $tree_nets { set net [$block findNet $name]; if {$net ne "NULL"} { $net setDoNotTouch 1 } }
+puts "eco: [llength $tree_nets] kept scan_en tree nets opened for repair_design"
 set_case_analysis 0 [get_ports scan_en]
 timing_line "after repair_design:"
 
@@ -97,7 +112,7 @@ if {[sta::worst_slack_cmd min] < $hold_margin * 1e-12} {
 }
 read_sdc constraints/hekla_aob_func.sdc
 timing_line "functional mode again:"
-report_checks -path_delay max -format full_clock_expanded > $build/reports/eco_repaired_setup.rpt
+report_checks -path_delay max -format full_clock_expanded > $build/reports/${out}_repaired_setup.rpt
 if {[sta::worst_slack_cmd max] < $setup_margin * 1e-12} {
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100
   timing_line "functional mode after setup repair:"
@@ -118,7 +133,7 @@ puts "eco: $changed_cells cells added, resized or moved, $locked held in place"
 puts "eco: [llength $nets] changed nets and [llength $edge_nets] nets with a wire end on a tile edge to route, $clock_nets of them clock nets"
 
 # The database is written ahead of the router, so that routing can be run again alone
-write_db $build/6_eco_unrouted.odb
+write_db $build/${out}_unrouted.odb
 
 # DETAILED ROUTE
 # The router took up to 33 GB on this design and the machine is shared, so it starts only once
@@ -133,9 +148,14 @@ while {[available_gb] < 25} {
   puts "eco: [format %.1f [available_gb]] GB available, waiting for 25"
   after 60000
 }
-set markers [eco_route $build/reports/eco_drc.rpt]
-puts "eco: $markers router violations"
-set violations [check_antennas -report_file $build/reports/antenna_eco.rpt]
+# A round that changed no net keeps every wire and is not routed
+if {[llength $nets] + [llength $edge_nets] == 0} {
+  puts "eco: nothing changed, no routing"
+} else {
+  set markers [eco_route $build/reports/${out}_drc.rpt]
+  puts "eco: $markers router violations"
+}
+set violations [check_antennas -report_file $build/reports/antenna_${out}.rpt]
 puts "eco: $violations antenna violations"
 
-write_db $build/6_eco.odb
+write_db $build/$out.odb

@@ -13,6 +13,18 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_SL}
 estimate_parasitics -placement
 
 source flow/scan_enable_tree.tcl
+
+# TIE CELLS
+# Synthesis gives each constant one tie cell, whose net can cross the core: scan_tie_low_0 joined a
+# flop's D, two SRAMs and five output ports from one TIELOx1 and read 716 ps at SS after placement,
+# where repair_design does not buffer it. Each load gets a tie cell of its own beside it instead.
+foreach {cell port} {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H} {
+  set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
+  repair_tie_fanout -separation 0.5 $library/$cell/$port
+}
+set ties 0
+foreach inst [[ord::get_db_block] getInsts] { if {[string match TIE* [[$inst getMaster] getName]]} { incr ties } }
+puts "place: $ties tie cells after one a load"
 estimate_parasitics -placement
 
 # ELECTRICAL REPAIR
