@@ -305,6 +305,10 @@ signoff: final
 	$(MAKE) check-floorplan test-check-floorplan CHECK_STAGE=6_final || status=1; \
 	$(MAKE) scan-shift test-scan-shift SCAN_STAGE=6_final || status=1; \
 	signoff run signoff/hekla_aob.toml -j $(THREADS) -D build=$(BUILD) --out build/signoff/full || status=1; \
+	$(MAKE) b0 || status=1; \
+	$(MAKE) b0-reset-x test-b0-bench || status=1; \
+	$(MAKE) scan-shift BUILD=$(BUILD)/b0 SCAN_STAGE=6_final SCAN_SHIFT=build/scan-shift-b0 -o $(BUILD)/b0/6_final.odb || status=1; \
+	signoff run signoff/hekla_aob_b0.toml -j $(THREADS) -D build=$(BUILD) -D eco=$(BUILD)/b0 --out build/signoff/full-b0 || status=1; \
 	exit $$status
 
 # ESTIMATE AGAINST EXTRACTION

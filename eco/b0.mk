@@ -56,9 +56,15 @@ B0_ECO = $(BUILD)/b0
 ROUTE_LOCK ?= /var/cache/hekla/route.lock
 B0_ECO_TIMING = $(B0_ECO)/reports/timing
 
-.PHONY: b0 b0-timing
+.PHONY: b0 b0-timing b0-handoff
 b0: $(B0_ECO)/6_final.gds b0-timing
 	$(MAKE) views BUILD=$(B0_ECO) -o $(B0_ECO)/6_final.odb -o $(B0_ECO)/6_final.gds
+
+# B0's small views are kept in handoff/b0/, beside A0's; the copy does not rebuild anything
+b0-handoff:
+	@for view in $(COMMITTED_VIEWS); do test -f $(B0_ECO)/handoff/$$view || { echo "b0-handoff: $(B0_ECO)/handoff/$$view is missing (make b0)"; exit 1; }; done
+	mkdir -p handoff/b0
+	cp $(addprefix $(B0_ECO)/handoff/,$(COMMITTED_VIEWS)) handoff/b0/
 
 $(B0_ECO)/a0_netlist.v: $(B0_FROM)
 	@mkdir -p $(B0_ECO)/logs

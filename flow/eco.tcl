@@ -92,6 +92,15 @@ timing_line "after repair_design:"
 
 source flow/margins.tcl
 sram_hold_margin 15
+# A pin's clock uncertainty replaces the clock's for setup as well as hold, so the SRAM clock pins that
+# sram_hold_margin gives a hold uncertainty were timed with no setup uncertainty at all. The fourth A0 build's
+# second round read +20.3 ps here and -17.7 ps on the same path, with the same delays, in the sign-off session:
+# the 38 ps of the SDC's setup uncertainty. Those pins get that setup uncertainty back. The clock tree and
+# global route stages still repair with the flaw (flow/margins.tcl).
+proc sram_setup_uncertainty {} {
+  set_clock_uncertainty -setup 38 [get_pins -of_objects [get_cells -filter "is_memory" *] -filter "name == clk"]
+}
+sram_setup_uncertainty
 set setup_margin 20
 set hold_margin 10
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
@@ -104,6 +113,7 @@ timing_line "after hold repair:"
 # paths are timed with the enable freed, as in flow/cts_shift.tcl. Setup is then checked again
 # against the functional constraints, because a shift hold buffer can sit on a functional path.
 read_sdc constraints/hekla_aob_shift.sdc
+sram_setup_uncertainty
 unset_case_analysis [get_ports scan_en]
 timing_line "shift mode:"
 if {[sta::worst_slack_cmd min] < $hold_margin * 1e-12} {
@@ -111,6 +121,7 @@ if {[sta::worst_slack_cmd min] < $hold_margin * 1e-12} {
   timing_line "shift mode after hold repair:"
 }
 read_sdc constraints/hekla_aob_func.sdc
+sram_setup_uncertainty
 timing_line "functional mode again:"
 report_checks -path_delay max -format full_clock_expanded > $build/reports/${out}_repaired_setup.rpt
 if {[sta::worst_slack_cmd max] < $setup_margin * 1e-12} {

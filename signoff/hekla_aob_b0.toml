@@ -13,6 +13,20 @@ synth = "$b0/flow/1_synth.v"
 odb = "$eco/6_final.odb"
 gds = "$eco/6_final.gds"
 
+# HAND-OFF VIEWS
+# B0's abstract, timing models and constraints are kept in handoff/b0/ and must equal what make b0 writes
+[[rebuilt]]
+committed = "handoff/b0/hekla_aob.lef"
+built = "$eco/handoff/hekla_aob.lef"
+
+[[rebuilt]]
+committed = "handoff/b0/hekla_aob_*.lib"
+built = "$eco/handoff/hekla_aob_*.lib"
+
+[[rebuilt]]
+committed = "handoff/b0/hekla_aob_*.sdc"
+built = "$eco/handoff/hekla_aob_*.sdc"
+
 # ECO ON A0
 # The clock tree, pins and outline stay as routed in A0. The rule's 11 new flops join existing leaves of the tree, so
 # they are its only new sinks. The names are those of B0's synthesized flops; an entry that matches no change fails.
