@@ -181,8 +181,8 @@ $(BUILD)/6_route.odb: $(BUILD)/6_groute.odb $(STAMPS)/route.sum
 	@$(STAGE_START); $(OPENROAD) -no_init -exit -threads $(THREADS) flow/route.tcl > $(LOGS)/6_route.log 2>&1 || { tail -20 $(LOGS)/6_route.log; exit 1; }; $(STAGE_TIME)
 	@grep "^route:" $(LOGS)/6_route.log
 
-# Timing and slew repair on the routed database with its extracted wires, and routing of what it changed,
-# in two rounds: the second repairs again with the routed wires of what the first changed. After each
+# Timing and slew repair on the routed database with its extracted wires, and routing of what it changed.
+# A second round (make eco2) repairs again with the routed wires of what the first changed. After each
 # round every mode and corner is timed in a session of its own from a fresh extraction (six sessions side
 # by side), shift mode with scan_en freed so that the gated flops are timed.
 ECO_TIMING = $(BUILD)/reports/eco
@@ -211,7 +211,9 @@ eco2: $(BUILD)/6_eco2.odb
 
 # Fill, the database and DEF, and a timing report. FINAL_FROM=6_route finishes the routed database without
 # the ECO.
-FINAL_FROM ?= 6_eco2
+# The first ECO round closes the fourth A0 build (runs/closure-a0-build4.rst), so the final stage starts from it;
+# FINAL_FROM=6_eco2 finishes after the second round.
+FINAL_FROM ?= 6_eco
 $(BUILD)/6_final.odb: $(BUILD)/$(FINAL_FROM).odb $(STAMPS)/final.sum
 	@$(STAGE_START); FINAL_FROM=$(FINAL_FROM) $(OPENROAD) -no_init -exit -threads $(THREADS) flow/finish.tcl > $(LOGS)/6_final.log 2>&1 || { tail -20 $(LOGS)/6_final.log; exit 1; }; $(STAGE_TIME)
 

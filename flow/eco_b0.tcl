@@ -32,11 +32,23 @@ proc find_inst {name} {
   return $inst
 }
 
+# A port's own net joins only its port buffer, which placement keeps from repair (dont_touch). The synthesized
+# netlist names the logic's net after the port, so a patch pin on such a net goes to the buffer's other side: the
+# output of an input port's buffer, the input of an output port's buffer.
 proc patch_net {name} {
   set net [find_net $name]
   if {$net eq "NULL"} {
     set net [odb::dbNet_create $::block [db_name $name]]
     lappend ::new_nets $net
+    return $net
+  }
+  if {[$net isDoNotTouch] && [llength [$net getBTerms]]} {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![string match port_buffer* [$inst getName]]} continue
+      if {[$iterm isInputSignal]} { return [[$inst findITerm Y] getNet] }
+      return [[$inst findITerm A] getNet]
+    }
   }
   return $net
 }
@@ -254,7 +266,12 @@ foreach flop $new_flops {
   $next_si disconnect
   [$flop findITerm SI] connect $at
   $next_si connect [[$flop findITerm QN] getNet]
-  [$flop findITerm SE] connect [[$previous findITerm SE] getNet]
+  # The lower levels of the scan_en tree are kept from repair (dont_touch); the new flop joins its neighbour's leaf
+  set se_net [[$previous findITerm SE] getNet]
+  set kept [$se_net isDoNotTouch]
+  $se_net setDoNotTouch 0
+  [$flop findITerm SE] connect $se_net
+  $se_net setDoNotTouch $kept
   dict set chain_of [$flop getName] $chain
   dict incr chain_length $chain
   puts "eco_b0: [$flop getName] on leaf [$leaf_net getName] ([format %.1f [expr {$distance / 1000.0}]] um),\
