@@ -87,7 +87,144 @@ The worst path is the same as in the third build: ``u_ingress.hold_valid_q[0]`` 
 select (``place14874`` to ``place14869``, two BUFx2 at 112 and 190 ps of slew, 57 and 64 loads on the last two) to a
 NOR2, a HB4xp67 hold cell (121 ps), an AO21 and a second HB4xp67 (158 ps) before ``wd_in[34]``.
 
-RESULTS_OF_RERUN
+The first round, run again with the fix (``make final``, commit b1dd396; the second round was stopped once the first
+had closed, and the final stage now starts from the first round, commit 356a28e):
+
+.. code-block:: text
+
+   eco: round from 6_route to 6_eco
+   eco: before repair: max -34.3 ps, 60 failing, min -15.8 ps, 39 failing
+   eco: 2059 kept scan_en tree nets opened for repair_design
+   eco: after setup repair: max 20.2 ps, 0 failing, min -30.3 ps, 50 failing
+   eco: after hold repair: max 20.2 ps, 0 failing, min 10.0 ps, 0 failing
+   eco: functional mode again: max 20.2 ps, 0 failing, min 10.0 ps, 0 failing
+   eco: 544 cells added, resized or moved, 79045 held in place
+   eco: 1074 changed nets and 58 nets with a wire end on a tile edge to route, 0 of them clock nets
+   eco: 0 router violations
+   corner_timing: func SS setup wns 0.0 ps worst 11.6 ps tns 0.0 ps failing 0
+   corner_timing: func SS hold wns 0.0 ps worst 18.8 ps tns 0.0 ps failing 0
+   corner_timing: func FF setup wns 0.0 ps worst 225.9 ps tns 0.0 ps failing 0
+   corner_timing: func FF hold wns 0.0 ps worst 2.8 ps tns 0.0 ps failing 0
+   corner_timing: func TT setup wns 0.0 ps worst 191.8 ps tns 0.0 ps failing 0
+   corner_timing: func TT hold wns 0.0 ps worst 13.9 ps tns 0.0 ps failing 0
+   corner_timing: shift (scan_en free) SS setup wns 0.0 ps worst 1174.7 ps tns 0.0 ps failing 0
+   corner_timing: shift (scan_en free) SS hold wns 0.0 ps worst 15.8 ps tns 0.0 ps failing 0
+   corner_timing: shift (scan_en free) FF setup wns 0.0 ps worst 1210.3 ps tns 0.0 ps failing 0
+   corner_timing: shift (scan_en free) FF hold wns 0.0 ps worst 2.8 ps tns 0.0 ps failing 0
+   corner_timing: shift (scan_en free) TT setup wns 0.0 ps worst 1197.7 ps tns 0.0 ps failing 0
+   corner_timing: shift (scan_en free) TT hold wns 0.0 ps worst 13.9 ps tns 0.0 ps failing 0
+
+Every session reads 0 slew violators; the worst clock-gate SE slew is 285.2 ps at SS, 242.3 ps at FF and 255.8 ps at
+TT. The ECO's repair read +20.2 ps and the extracted session +11.6 ps, a gap of 8.6 ps. The worst setup path is now
+``u_range_table.read_select_q[114]`` to ``u_drain.fill_entry[136]``, no longer an SRAM input.
+
+Figures
+-------
+
+From ``make figures`` on each stage's database and the stage logs (this build):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cells
+     - Utilization
+     - Hold cells
+     - Clock buffers
+     - Timing
+   * - Placement
+     - 65,190 (1,512 port buffers, 2,076 in the scan_en tree, 14 tie cells)
+     - 55.92%
+     - 0
+     - 0
+     - SS +2.7 ps (ideal clock), no slew violator
+   * - Clock tree
+     - 77,253
+     - 61.64%
+     - 5,588
+     - 5,234
+     - mean arrival 446.5 ps at SS, 274.6 ps at FF
+   * - Global route
+     - 79,089
+     - 62.06%
+     - 7,365
+     - 5,234
+     - SS -0.7 ps, FF hold -33.1 ps with the SRAM pins' extra 15 ps; 0 overflow, M3 55.2%
+   * - Detailed route
+     - 79,089
+     - 62.06%
+     - 7,365
+     - 5,234
+     - 8 router violations after six iterations; extracted SS -34.3 ps (60 endpoints), hold -15.8 ps (39, with the
+       SRAM margin)
+   * - ECO and final
+     - 79,589
+     - 62.17%
+     - 7,818
+     - 5,234
+     - SS setup +11.6 ps, hold +2.8 ps (FF), 0 router violations; SLVT 344 cells
+
+The flow's own checks on ``6_final.odb`` (commit 356a28e): ``make port-skew`` passes (func: worst 40.6 ps from the mean
+at SS and 29.1 ps at FF over 6,708 port registers, limit 62.5 ps; shift: 40.5 and 33.9 ps), and fails on a 1 ps limit
+as it should; ``make check-floorplan CHECK_STAGE=6_final`` passes and rejects the spoiled floorplan; ``make scan-shift
+SCAN_STAGE=6_final`` passes (16 chains, 17,215 of 17,215 scan flops, lengths 1,070 to 1,082, 1,274 shift cycles).
+
+Sign-off run
+------------
+
+The first full run on this build (commit 356a28e) was stopped after 16 of its checks had reported: slack and electrical
+each failed only on their pending rows (``nothing fails under the pending row ... remove the row``), since every item
+under them passed. The rows were removed (commit bffbc30) and the run was made again from the start:
+``signoff run signoff/hekla_aob.toml -j 8 --record --out build/signoff/a0-build4``, 1,417 s.
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 492 s
+   PASS  slack        42 of 42 items passed, 494 s
+   PASS  ir           2 of 2 items passed, 1111 s
+   PASS  drc          3 of 3 items passed, 1164 s
+   PASS  clocks       10 of 10 items passed, 1244 s
+   PASS  routing      6 of 6 items passed, 1406 s
+   figures: ... cell_area_um2=14178 wire_length_um=1.0468e+06 power_mw=79.725 period_ns=1.25 setup_slack_ns=0.011602
+            hold_slack_ns=0.002814 timed_endpoints=74146 exceptions=6 excepted_endpoints=16 max_delays_ns=1.25
+   SIGNOFF PASS hekla_aob: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+Per mode and corner (worst slack; no endpoint fails, so TNS is 0 everywhere):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup
+     - Hold
+   * - func SS
+     - +11.6 ps (``u_range_table.read_select_q[114]`` to ``u_drain.fill_entry[136]``)
+     - +18.8 ps
+   * - func TT
+     - +213.5 ps
+     - +13.9 ps
+   * - func FF
+     - +315.5 ps
+     - +2.8 ps (``operand_write_data[130]`` to ``u_ingress.g_group[0].hold_data_q[130]``)
+   * - shift SS, TT, FF
+     - +1,174.7, +1,197.7, +1,210.3 ps
+     - +18.8, +13.9, +2.8 ps
+
+Electrical: 0 pins over the slew or capacitance limit at any corner or mode; worst slew 316.7 ps at SS
+(``port_buffer_fab_req_hdr_78`` A), worst capacitance 12.15 fF. Routing: 0 opens in 80,593 signal nets, 0 shorts, 0
+rule violations. DRC: 258 rules run, 61,863 markers, in rules that stock blocks break too. LVS passes (metal traced to the
+cells' pins; the kit has no LVS deck). IR drop: VSS 1.31% (9.15 mV), VDD 1.10% (7.73 mV). Power 79.72 mW at TT on the
+workload run. Clocks: port skew 40.6 ps at SS, 30.9 ps at TT, 29.1 ps at FF (limit 62.5 ps); clock slew 33.7 ps at TT.
+
+What is still open
+------------------
+
+- The tree and global-route stages keep the SRAM setup-uncertainty flaw; the next full build should fix it in
+  ``flow/margins.tcl``.
+- Hold at FF closes by 2.8 ps and slew by 3.3 ps. Hold cells (7,818) and clock buffers (5,234) were not reduced, and no
+  designed subtree was built for the port registers.
+- The own checks and the sign-off run were run as separate commands on one build rather than in one ``make signoff``
+  invocation.
 
 Runtimes
 --------

@@ -137,7 +137,9 @@ What is still open
   of four placement buffers (``place14844`` to ``place14841``, 53 and 60 loads on the last two, 527 ps) and then through
   two HB4xp67 hold cells (114 and 156 ps) that the hold margin at the SRAM inputs put on the same path. The ECO read
   +20.4 ps before its route and -27.1 ps after it, although it rerouted only 1,050 nets, so the estimate of the new
-  cells' nets, not the route, lost most of it. The fix is a timing-driven tree for that select at placement, so that
+  cells' nets, not the route, lost most of it. (Corrected by the fourth build's record: most of the loss was the SDC's
+  38 ps setup uncertainty, which the SRAM clock pins lost in the flow's sessions when ``sram_hold_margin`` gave them a
+  hold uncertainty.) The fix is a timing-driven tree for that select at placement, so that
   the write data keeps room for its hold delay.
 - Slew. The hold gate ``u_ingress.g_group[0].u_hold_gate`` sits at (69, 192) um, 155 um from the leaf of the
   ``scan_en`` tree it was grouped with at (79, 347); it moved after the tree was built, and the kept leaf net could

@@ -28,3 +28,8 @@ a0-build3-groute,6_groute,+7.9 (SS estimate),0,-34.0 FF (estimate with 15 ps mor
 a0-build3-route,6_route,-51.7 (extracted),not measured,-14.9 FF,0,5 router,14126,79081,62.06,6d61c33,2026-12-23
 a0-build3-eco,6_eco,-27.1,-768.1,+2.8 shift FF,0,0 router,14174,79537,62.16,6d8ce67,2026-12-23
 signoff-a0-build3,6_final,-27.1,-768.1 (55 endpoints),+7.6,0,0 routing; DRC pass,14174,79537,62.16,6d8ce67,2026-12-23
+a0-build4-place,4_place,+2.7 (ideal clock),0.0,not run,not routed,not routed,11358,65190,55.92,c1dd9cd,2026-12-23
+a0-build4-groute,6_groute,-0.7,-0.7,-33.1 FF (with SRAM margin),0,not routed,14126,79089,62.06,c1dd9cd,2026-12-23
+a0-build4-route,6_route,-34.3 (extracted),not measured,-15.8 (with SRAM margin),0,8 router,14126,79089,62.06,c1dd9cd,2026-12-24
+a0-build4-eco-flawed,6_eco,-17.7,-157.7,+2.9 FF,0,0 router,not counted (database replaced),not counted,not counted,c1dd9cd,2026-12-24
+a0-build4-eco,6_eco,+11.6,0.0,+2.8 FF,0,0 router,14178,79589,62.17,b1dd396,2026-12-24

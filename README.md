@@ -15,43 +15,43 @@ each layer's opacity following its wire density, over the placed cells in grey (
 outlined. It is drawn by `scripts/routed_picture.py` (`make picture-routed`), the placed one by
 `scripts/layout_picture.py` (`make picture`).
 
-**Status: not signed off.** Revision A0 (its RTL frozen at 905e88e with one change after the freeze, 7043346) was built a
-third time with the closure fixes of runs/closure-a0.rst: port buffers and a designed `scan_en` tree at placement, repair
-margins for the estimate-to-extraction gap, layer RC fitted to extraction and an ECO that routes only the nets it changes.
-The full `signoff` run on it (`signoff run signoff/hekla_aob.toml -j 8 --record`, 1,562 s, on `make final` with the flow
-of commit 6d8ce67) gave SIGNOFF OPEN: 27 checks passed, hold passes at every corner, and two items are open on the
-pending list. Setup at SS misses by 27.1 ps on 55 SRAM write-data endpoints, and two pins exceed the 320 ps slew limit
-(412 ps and 384 ps). Revision B0 (the anti-starvation rule, specification section B0 anti-starvation rule) exists as an
-RTL and bench patch in `eco/` with a placed ECO database that proves equivalent (runs/eco-b0.rst). Its routed ECO and
-its sign-off have not been run.
+**Status: A0 signed off; B0 not signed off.** Revision A0 (its RTL frozen at 905e88e with one change after the freeze,
+7043346) was built a fourth time from an empty build folder (`make final THREADS=8`; synthesis to detailed route with the
+scripts of commit c1dd9cd, the ECO, finish and views with those of commit 356a28e). The full `signoff` run on it
+(`signoff run signoff/hekla_aob.toml -j 8 --record`, 1,417 s, commit bffbc30) gave **SIGNOFF PASS**: 29 checks passed,
+and frozen, antenna, levels, faults and record had nothing to judge. The project's own checks passed on the same
+database: `make port-skew`, `make check-floorplan CHECK_STAGE=6_final` and `make scan-shift SCAN_STAGE=6_final`, each with
+its bad-input test (runs/closure-a0-build4.rst). These were run as separate commands on one build, not as one `make
+signoff` invocation. Revision B0 (the anti-starvation rule, specification section B0 anti-starvation rule) exists as
+an RTL and bench patch in `eco/`, and its ECO on A0's signed-off database was placed and is being routed; its routed
+timing, its views and its sign-off are open (pending list, runs/eco-b0.rst). Release 1.0 has not been run.
 
 ## Targets and measured results
 
-Figures are from the full sign-off run of the third A0 build (`signoff run signoff/hekla_aob.toml -j 8 --record`, recorded in
-`runs/signoff.csv`, runs/closure-a0.rst), unless the row names another run. Rows that name the second build were not
-measured again on the third.
+Figures are from the full sign-off run of the fourth A0 build (`signoff run signoff/hekla_aob.toml -j 8 --record`, commit
+bffbc30, recorded in `runs/signoff.csv`, runs/closure-a0-build4.rst), unless the row names another run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup, func, SS, 5% derates, 38 ps uncertainty | 1,250 ps, slack >= 0 | -27.1 ps, 55 of 36,269 endpoints, -768 ps in all (SRAM write data) | full sign-off run (third build) |
-| Hold, FF, 8 ps uncertainty | slack >= 0 | met at every corner and mode, worst +7.6 ps | full sign-off run (third build) |
-| Port registers' clock against the mean arrival | within 62.5 ps | clocks passes in the third build's run; `make port-skew` was not run on it (second build: 56.8 ps at SS) | full sign-off run (third build) |
-| Clock slew at TT | at most 60 ps | clocks passes | full sign-off run (third build) |
-| Signal slew | at most 320 ps | 2 pins over at each corner: 412 ps at `u_ingress.staged_frame_q[6]` D and 384 ps at SS at one ingress hold gate SE; every range-table entry gate within the limit | full sign-off run (third build) |
-| Routing | no open, short or spacing violation | routing passes; 1,047,600 um of signal wire | full sign-off run (third build) |
-| DRC (ASAP7 deck) | no class of error beyond a stock block's | pass; 61,945 markers lie in 17 rules that stock blocks break too (95 of 473 windows sampled) | full sign-off run |
-| LVS (metal traced to pins) | every pin on its net | pass | full sign-off run |
-| Static IR drop per rail | within 3% | ir passes from 468 landing points (second build: VDD 1.30%, VSS 1.35%) | full sign-off run (third build) |
-| Equivalence and RTL match of the final netlist | proved | pass | full sign-off run |
+| Setup, func, SS, 5% derates, 38 ps uncertainty | 1,250 ps, slack >= 0 | +11.6 ps (`u_range_table.read_select_q[114]` to `u_drain.fill_entry[136]`); TT +213.5 ps, FF +315.5 ps; shift met by over 1.17 ns | full sign-off run (fourth build) |
+| Hold, FF, 8 ps uncertainty | slack >= 0 | met at every corner and mode: FF +2.8 ps, TT +13.9 ps, SS +18.8 ps | full sign-off run (fourth build) |
+| Port registers' clock against the mean arrival | within 62.5 ps | 40.6 ps at SS, 30.9 ps at TT, 29.1 ps at FF over 6,708 port registers; `make port-skew` reads the same 40.6 and 29.1 ps | full sign-off run and `make port-skew` (fourth build) |
+| Clock slew at TT | at most 60 ps | 33.7 ps, 0 of 17,221 pins over | full sign-off run (fourth build) |
+| Signal slew | at most 320 ps | 0 pins over at every corner and mode; worst 316.7 ps at SS (`port_buffer_fab_req_hdr_78` A) | full sign-off run (fourth build) |
+| Routing | no open, short or spacing violation | 0 opens in 80,593 signal nets, 0 shorts, 0 rule violations; 1,046,780 um of signal wire | full sign-off run (fourth build) |
+| DRC (ASAP7 deck) | no class of error beyond a stock block's | pass; 258 rules run, 61,863 markers in rules that stock blocks break too | full sign-off run (fourth build) |
+| LVS (metal traced to pins) | every pin on its net | pass | full sign-off run (fourth build) |
+| Static IR drop per rail | within 3% | VSS 1.31% (9.15 mV), VDD 1.10% (7.73 mV) | full sign-off run (fourth build) |
+| Equivalence and RTL match of the final netlist | proved | equiv 6 of 6, rtl 7 of 7 | full sign-off run (fourth build) |
 | Throughput, workload run | 1000 beats per kcycle | 1000 (seeds 5 and 9) | bench, full sign-off run |
 | Atomic mix throughput | stated in the interface | 1000 | bench `atomic_mix` |
 | Ownership request of a disjoint atomic | at most 6 cycles | cycle 4, asserted in the bench | bench `atomics` |
-| Cells | about 50,000 | 62,280 synthesized at 128 range entries (first synthesis: 81,926 at 192); 79,537 routed, fill and taps aside, of them 1,512 port buffers, 2,076 in the `scan_en` tree and 7,781 hold cells | full sign-off run, `make figures` (third build) |
+| Cells | about 50,000 | 62,280 synthesized at 128 range entries (first synthesis: 81,926 at 192); 79,589 routed, fill and taps aside, of them 1,512 port buffers, 2,076 in the `scan_en` tree, 7,818 hold cells and 5,234 clock buffers | full sign-off run, `make figures` (fourth build) |
 | Outline and utilization | 4:1, 52% at the start | core 106.164 x 424.710 um fixed, die 46,240 um2 (goal at most 46,241); 52.01% at the floorplan | `make floorplan`, goals pass in the full run |
-| SLVT share | at most 32% of cells | 0.4% (347 of 79,537) | `make figures` (third build) |
-| Signals M1 to M7, power M8 and M9 | as stated | signals M2 to M7; M8 and M9 straps over the whole core | `make check-floorplan CHECK_STAGE=6_final` |
-| Power at 800 MHz, workload activity | none stated | 79.7 mW | full sign-off run (third build) |
-| Scan | 16 chains through every scan flop | 17,215 flops in 16 chains; shift simulated on the second build's routed netlist and on the third build's placement in CI, not on its routed netlist | `make scan-shift` |
+| SLVT share | at most 32% of cells | 0.4% (344 of 79,589) | `make figures` (fourth build) |
+| Signals M1 to M7, power M8 and M9 | as stated | signals M2 to M7; M8 and M9 straps over the whole core | `make check-floorplan CHECK_STAGE=6_final` (fourth build) |
+| Power at 800 MHz, workload activity | none stated | 79.7 mW (TT, workload seed 5) | full sign-off run (fourth build) |
+| Scan | 16 chains through every scan flop | 17,215 flops in 16 chains of 1,070 to 1,082; shift simulated on the routed netlist, 1,274 cycles | `make scan-shift SCAN_STAGE=6_final` (fourth build) |
 | Control outputs after reset | never X | pass, three reset lengths | `make reset-x` |
 | Mutants | 85% of 30, 70% of 20 control | 27 of 30 and 19 of 20 caught (90% and 95%) | full sign-off run |
 | Line and branch coverage | 90% | 98.3% of lines, 97.9% of branches, no exclusion | full sign-off run |
@@ -92,44 +92,50 @@ global placement on the full design, the placed-design check in each mode (a con
 unconstrained endpoint, an illegal macro or an unconnected supply fails it) and its bad-input test, `signoff run --early`
 on the placed database, the gate-level scan shift simulation of all 16 chains (`make scan-shift`) and its bad-input test,
 and the floorplan target check (utilization, outline, SRAM placement and orientation, keep-outs, pin sides, layers, scan
-chains, SLVT share) with its bad-input test. `.ci/run` installs what these use and calls it. A clean clone of commit
-d54ddac took 16 minutes at 4 threads on this machine, beside a routing run.
+chains, SLVT share) with its bad-input test. `.ci/run` installs what these use and calls it. `.ci/run` on a clean clone
+of commit c1dd9cd, with an empty HOME and `THREADS=4`, passed in 1,219 s on this machine, beside a routing run.
 
 Other targets: `make synth`, `floorplan`, `pdn`, `scan`, `gpl`, `place` (stages, each with a saved database under
 `build/flow`), `make cts`, `groute`, `route`, `eco`, `final` (clock tree, global and detailed routing, the post-route
-ECO, GDS and hand-off views; `FINAL_FROM=6_route` finishes without the ECO), `make views` (GDS, netlist, LEF, SPEF and
+ECO, GDS and hand-off views; `FINAL_FROM=6_route` finishes without the ECO; `make eco2` runs a second ECO round on the
+first one's routed database, and `FINAL_FROM=6_eco2` finishes from it), `make views` (GDS, netlist, LEF, SPEF and
 Liberty at SS, TT and FF and the SDC of each mode in `build/flow/handoff`, from `6_final.odb` alone), `make handoff`
 (copies the small views into `handoff/`, which sign-off's rebuilt check holds equal to the built ones), `make landing-points` (the drop
 analysis' landing points from the grid), `make model`, `make b0-rtl` and `b0-synth` (B0's patched RTL under `build/b0`
 with its design description for `signoff/hekla_aob_b0.toml`, and its synthesis), `make b0` (B0's functional ECO on
-`$(BUILD)/6_final.odb`, or `B0_FROM`, into `$(BUILD)/b0`: database, GDS, views and timing of each mode and corner), `make prove-drain` and `make test-prove-drain` (the drain pass
+`$(BUILD)/6_final.odb`, or `B0_FROM`, into `$(BUILD)/b0`: database, GDS, views and timing of each mode and corner),
+`make b0-handoff` (copies B0's small views into `handoff/b0/`), `make prove-drain` and `make test-prove-drain` (the drain pass
 proof with SymbiYosys, and the same proof failing on a broken copy of the RTL), `make figures` (cells, area and buffer
 counts of a stage), and `make signoff`, which rebuilds everything from a clean checkout, runs the project's own checks
-on the final database and then every sign-off check. A stage runs again when the content of its scripts or sources
+on the final database and every sign-off check of A0, then B0's ECO, its reset and bench checks, the scan shift on its
+routed netlist and every sign-off check of `signoff/hekla_aob_b0.toml`. A stage runs again when the content of its scripts or sources
 changes. Set `THREADS` to pin the
 thread count (8 by default).
 
 ## Open items
 
-- Setup at SS misses by 13.5 ps on 7 endpoints (worst `u_header_store.read_q[2]` to `u_drain.fill_entry[7]`) and hold
-  at FF by 5.9 ps on 3 SRAM write-data inputs, after an ECO that routed every net again. The ECO repairs to +11.0 ps
-  setup and +8.0 ps hold, and it now routes only the nets that repair changed, with every clock wire and every other
-  signal wire kept. On a copy of the second A0 build that left -0.6 ps setup at SS on 2 SRAM inputs and -4.8 ps hold
-  at FF on 2 port inputs, without port buffers (run record Incremental routing in the ECO stage). A swap of threshold
-  flavour after the route, which keeps the wires, stopped with a segmentation fault in `repair_timing` and is not in the flow.
-- The `scan_en` nets to the range-table entry gates' SE pins reach 335 ps at SS and 333 ps at FF after the ECO's route
-  (limit 320 ps, 22 pins at FF). The ECO's `repair_design` ran with 10% slew margin on placement estimates.
-- The clock tree has about 3,400 more buffers than the first build's, from its fanout limit of 8 and the leaf split, and hold repair
-  needs about 4,700 delay cells, most on the port inputs of `tl_dat_data` and the gated port registers
-  (runs/clock-tree-slew.rst).
+- Revision B0: `make b0` placed the ECO on the fourth A0 build's signed-off database (54 cells added, none moved).
+  Its repair stopped at RSZ-3006 (a kept output-port buffer) and RSZ-3009, and on placement estimates B0 read hold
+  -45.4 ps on a new path; the routed timing, the views, `make b0-handoff` and the B0 sign-off are open (runs/eco-b0.rst,
+  pending list). Release 1.0 (`signoff run --release` per configuration) has not been run, so the block as a whole is
+  not released.
+- The clock tree, its shift-mode hold step and global route repair with the SRAM clock pins' setup uncertainty lost
+  (`flow/margins.tcl` sets a hold uncertainty on those pins, which replaces the clock's 38 ps for setup too). Only the
+  ECO restores it. The next full build should set both in `flow/margins.tcl`; it changes the tree stage, so it was left
+  for that build.
+- Hold at FF closes by 2.8 ps and signal slew by 3.3 ps (316.7 ps at an output-port buffer input); both are thin.
+- Hold repair adds 7,818 delay cells and the tree has 5,234 buffers for 17,221 sinks (79.7 mW). The port registers'
+  skew is 40.6 ps from the mean at SS. No designed subtree for the port registers was built.
+- A leaf of the `scan_en` tree can lose a sink that legalization moves away after the tree is built; the ECO opens the
+  kept tree nets for its electrical repair, which mends it, but the tree is not regrouped after the clock tree stage.
 - The block is about 62,300 cells against the plan's 50,000, at the smallest allowed table of 128 entries. The wide
   entry read mux and the atomic slots' line addresses in flops are the largest causes.
 - The ingress hold registers absorb every bank-group collision, so the drain never passes the oldest range. `make
   prove-drain` proves it by k-induction with SymbiYosys (run record Drain pass proof). The passing branch of the drain
   (all twelve uncovered lines and six uncovered branches) is therefore dead logic in A0, about 1,770 cells, and the
   pass limit never acts.
-- Detailed routing ends after its sixth iteration (`-droute_end_iter 6`), because on the first A0 build the seventh grew past 47 GB. On
-  the second build both routes reached 0 violations within the six.
+- Detailed routing ends after its sixth iteration (`-droute_end_iter 6`), because on the first A0 build the seventh grew
+  past 47 GB. The fourth build's route left 8 violations there, which the ECO's incremental route cleared.
 - The M8 straps are drawn by `flow/pdn.tcl` after pdngen, since pdngen drops every rail stack near an M8 strap of either
   net (runs/power-grid-rework.rst). The SRAM stack pads beside the straps are joined to them before fill
   (`flow/m8_pads.tcl`).
@@ -137,6 +143,7 @@ thread count (8 by default).
   logic rest on the drain pass proof, which also passes on a copy with each of them. One bench check (an atomic sent
   by the fourth cycle after its late operand beat) reads the
   throughput section's bound as covering operand beats.
+- `signoff` checks 9 of A0's 17,301 registers against the RTL by random simulation only (17,292 proved).
 
 ## RTL freeze
 
