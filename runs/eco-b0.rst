@@ -194,3 +194,67 @@ What was not run or is open
   sign-off were not run on B0.
 - The development run used a copy of the second A0 build, not the closed A0 database. Views for B0 are written by
   ``make views`` into ``build/flow/b0/handoff``; no ``[[rebuilt]]`` entries for them are in the B0 configuration yet.
+
+ECO on the fourth A0 build
+--------------------------
+
+``make b0`` was run on the signed-off database of the fourth A0 build (``build/flow/6_final.odb``, commit 356a28e, with
+its SS extraction from ``make views``). Two stops came first, both fixed in ``flow/eco_b0.tcl``:
+
+- ODB-0373 on ``cfg_in_data[3]``: the synthesized netlist names the logic's net after the port, but in A0 the port's
+  own net joins only its kept port buffer. A patch pin on such a net now goes to the buffer's other side.
+- ODB-0373 on ``scan_en_tree_net_0_1528``: a new flop joins its chain neighbour's ``scan_en`` leaf, which placement
+  keeps from repair. The leaf is opened for that one connection.
+
+Then (``build/flow/b0/logs/6_eco_b0.log``):
+
+.. code-block:: text
+
+   eco_b0: 11 flops and 43 gates added, 9 dead gates removed
+   eco_b0: chains after, 1081 1071 1082 1070 1077 1077 1074 1081 1070 1082 1078 1077 1079 1078 1073 1076
+   eco_b0: before repair: max 11.6 ps, 0 failing, min -30.1 ps, 4 failing
+   eco_b0: new paths before repair, setup 67.6 ps, hold -30.1 ps
+   eco_b0: repair_design stopped: RSZ-3006
+   eco_b0: repair_timing stopped: RSZ-3009
+   eco_b0: after repair: max -159.5 ps, 64 failing, min -45.4 ps, 5 failing
+   eco_b0: new paths after repair, setup -3.3 ps, hold -45.4 ps
+   eco_b0: 54 cells added, resized or moved, 54 of them added
+   eco_b0: 111 changed nets and 9 nets with a wire end on a tile edge to route, 7 of them clock nets
+
+Read of these lines:
+
+- ``repair_design`` stopped at RSZ-3006 on ``fab_req_hdr[76]_inner``, whose load is a kept output-port buffer, and hold
+  repair stopped at RSZ-3009 on ``u_drain.starve_count_q[8]`` QN, so neither repaired anything.
+- The hold miss before repair (-30.1 ps) ends on ``u_ingress.g_group[1].hold_data_q[498]`` SI, an old flop whose scan
+  input a new flop now drives. The script's delay-cell loop only puts a cell before a new cell's input, so it placed
+  none this time (the development run on the second build placed 6). The loop should also accept an old cell's input
+  on a net that a new cell drives.
+- The ``after repair`` figures come after the loop has estimated every net from placement, A0's extracted nets
+  included, so -159.5 ps is not comparable with the +11.6 ps before it. Only the routed extraction decides.
+- 54 cells added and none moved: within the goal of 200.
+
+Routed B0 (``make b0-timing``, same build): the ECO route took 1,603 s and left 0 router and 0 antenna violations; finish
+144 s; the six timing sessions 438 s.
+
+.. code-block:: text
+
+   corner_timing: func SS setup wns -166.9 ps worst -166.9 ps tns -4609.5 ps failing 96
+   corner_timing: func SS hold wns 0.0 ps worst 16.4 ps tns 0.0 ps failing 0
+   corner_timing: func SS slew violators 4 worst 642.5 ps at b0_eco_cell_14/B
+   corner_timing: func FF setup wns 0.0 ps worst 225.9 ps tns 0.0 ps failing 0
+   corner_timing: func FF hold wns -8.9 ps worst -8.9 ps tns -16.3 ps failing 2
+   corner_timing: func TT setup wns 0.0 ps worst 191.8 ps tns 0.0 ps failing 0
+   corner_timing: func TT hold wns 0.0 ps worst 1.7 ps tns 0.0 ps failing 0
+   corner_timing: shift (scan_en free) SS hold wns 0.0 ps worst 10.7 ps tns 0.0 ps failing 0
+   corner_timing: shift (scan_en free) FF hold wns -12.0 ps worst -12.0 ps tns -19.3 ps failing 2
+   corner_timing: shift (scan_en free) TT hold wns -1.2 ps worst -1.2 ps tns -1.2 ps failing 1
+
+Shift setup is met at every corner (+1,174.7 ps at SS). The worst SS path runs from ``u_range_table.hit_q[89]`` to
+``next_tag[5]``: the old AO21x1 ``_069528_`` now drives 37.0 fF at 594.8 ps of slew (230.6 ps of delay), because the
+patch hung new loads on its net and ``repair_design``, which stopped at RSZ-3006, buffered nothing. The slew
+violators are the same kind (``b0_eco_cell_14`` B at 642.5 ps at SS). So B0 misses at SS by 166.9 ps on 96
+endpoints, and at FF hold by 8.9 ps (func) and 12.0 ps (shift). The next attempt should buffer the patch's own loads on
+an old net (``insert_buffer -load_pins`` on the new pins, or repair with the kept port-buffer nets left out so that
+RSZ-3006 does not end the step), let the delay-cell loop use an old cell's input on a net that a new cell drives, and
+then route and time again. B0's views, ``make b0-handoff`` and the sign-off run of ``signoff/hekla_aob_b0.toml`` were
+not run.

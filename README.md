@@ -9,7 +9,7 @@ about 62,300 cells and eleven SRAMs.
 
 <img src="doc/images/routed.png" width="180" alt="Routed Hekla-AOB, west edge on the left: the two bank columns with the header store and atomic SRAMs at the north end, logic in the west band, the channel and the east band, with the long signal wires coloured by layer"> <img src="doc/images/placement.png" width="200" alt="Placed Hekla-AOB, same view, cells coloured by layer">
 
-Routed (left) and placed (right) databases of the second A0 build (`make final` at commit ec49e25). The routed picture
+Routed (left) and placed (right) databases of the fourth A0 build, the signed-off one (`make final`, commit 356a28e). The routed picture
 shows every signal wire segment of 8 um or more, M2 blue, M3 red, M4 green, M5 orange, M6 purple and M7 cyan, with
 each layer's opacity following its wire density, over the placed cells in grey (fill and taps left out) and the SRAMs
 outlined. It is drawn by `scripts/routed_picture.py` (`make picture-routed`), the placed one by
@@ -23,8 +23,11 @@ and frozen, antenna, levels, faults and record had nothing to judge. The project
 database: `make port-skew`, `make check-floorplan CHECK_STAGE=6_final` and `make scan-shift SCAN_STAGE=6_final`, each with
 its bad-input test (runs/closure-a0-build4.rst). These were run as separate commands on one build, not as one `make
 signoff` invocation. Revision B0 (the anti-starvation rule, specification section B0 anti-starvation rule) exists as
-an RTL and bench patch in `eco/`, and its ECO on A0's signed-off database was placed and is being routed; its routed
-timing, its views and its sign-off are open (pending list, runs/eco-b0.rst). Release 1.0 has not been run.
+an RTL and bench patch in `eco/`, and `make b0` placed and routed its ECO on A0's signed-off database (54 cells
+added, none moved, 0 router violations). B0's routed timing misses: setup at SS by 166.9 ps on 96 endpoints, hold at
+FF by 8.9 ps (func) and 12.0 ps (shift), and 4 slew pins up to 642.5 ps, because the ECO's repair stopped before it
+buffered the patch's loads on old nets (runs/eco-b0.rst). B0's views and its sign-off run are open, and release 1.0 has
+not been run, so the block as a whole is not signed off or released.
 
 ## Targets and measured results
 
@@ -114,10 +117,11 @@ thread count (8 by default).
 
 ## Open items
 
-- Revision B0: `make b0` placed the ECO on the fourth A0 build's signed-off database (54 cells added, none moved).
-  Its repair stopped at RSZ-3006 (a kept output-port buffer) and RSZ-3009, and on placement estimates B0 read hold
-  -45.4 ps on a new path; the routed timing, the views, `make b0-handoff` and the B0 sign-off are open (runs/eco-b0.rst,
-  pending list). Release 1.0 (`signoff run --release` per configuration) has not been run, so the block as a whole is
+- Revision B0: `make b0` ran on the fourth A0 build's signed-off database (54 cells added, none moved, 0 router
+  violations). Its repair stopped at RSZ-3006 (a kept output-port buffer) and RSZ-3009, so the routed B0 misses setup
+  at SS by 166.9 ps (96 endpoints, TNS -4,609.5 ps), hold at FF by 8.9 ps in func and 12.0 ps in shift, and slew on 4
+  pins (642.5 ps). The views, `make b0-handoff` and the B0 sign-off are open (runs/eco-b0.rst). B0 has no pending rows,
+  since its sign-off has not been run. Release 1.0 (`signoff run --release` per configuration) has not been run, so the block as a whole is
   not released.
 - The clock tree, its shift-mode hold step and global route repair with the SRAM clock pins' setup uncertainty lost
   (`flow/margins.tcl` sets a hold uncertainty on those pins, which replaces the clock's 38 ps for setup too). Only the
