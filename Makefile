@@ -301,16 +301,18 @@ test-scan-shift: $(BUILD)/$(SCAN_STAGE).odb
 
 # From a clean checkout to GDS, the project's own checks, then every sign-off check
 # A failing check does not stop the others; the target fails at the end if any did
+# SIGNOFF_FLAGS=--release gives both sign-off runs the release bars, under which nothing may be open
+SIGNOFF_FLAGS ?=
 signoff: final
 	@status=0; \
 	for target in check-placed test-check-placed port-skew test-port-skew reset-x test-reset-x prove-drain test-prove-drain; do $(MAKE) $$target || status=1; done; \
 	$(MAKE) check-floorplan test-check-floorplan CHECK_STAGE=6_final || status=1; \
 	$(MAKE) scan-shift test-scan-shift SCAN_STAGE=6_final || status=1; \
-	signoff run signoff/hekla_aob.toml -j $(THREADS) -D build=$(BUILD) --out build/signoff/full || status=1; \
+	signoff run signoff/hekla_aob.toml -j $(THREADS) -D build=$(BUILD) $(SIGNOFF_FLAGS) --out build/signoff/full || status=1; \
 	$(MAKE) b0 || status=1; \
 	$(MAKE) b0-reset-x test-b0-bench || status=1; \
 	$(MAKE) scan-shift BUILD=$(BUILD)/b0 SCAN_STAGE=6_final SCAN_SHIFT=build/scan-shift-b0 -o $(BUILD)/b0/6_final.odb || status=1; \
-	signoff run signoff/hekla_aob_b0.toml -j $(THREADS) -D build=$(BUILD) -D eco=$(BUILD)/b0 --out build/signoff/full-b0 || status=1; \
+	signoff run signoff/hekla_aob_b0.toml -j $(THREADS) -D build=$(BUILD) -D eco=$(BUILD)/b0 $(SIGNOFF_FLAGS) --out build/signoff/full-b0 || status=1; \
 	exit $$status
 
 # ESTIMATE AGAINST EXTRACTION

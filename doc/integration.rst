@@ -137,8 +137,14 @@ stop above.
      - as specified
      - the same as A0
    * - Hand-off views
-     - ``make final``
-     - the ECO on A0's routed database, with its own sign-off configuration
+     - ``make final``; ``handoff/``
+     - ``make b0``, the ECO on A0's routed database, with its own sign-off configuration; ``handoff/b0/``
+   * - Abstract (LEF) and constraints (SDC)
+     - as written from A0's final database
+     - byte for byte the same as A0's
+   * - Timing models (Liberty)
+     - A0's
+     - B0's own, from B0's routed database: the drain select and the configuration read paths carry the ECO's cells
 
 Software tells the two revisions apart by the design code. ``STATUS.starve`` is set by ordinary traffic whenever an atomic
 waits 512 cycles behind an earlier overlapping write, for example behind an acknowledgment that takes that long, so it
@@ -336,4 +342,8 @@ Configuration ring
 Revisions A0 and B0
 -------------------
 
-The views in ``handoff/`` are those of revision A0.
+The views in ``handoff/`` are those of revision A0 and those in ``handoff/b0/`` are those of revision B0, each generated
+from its own final database (``make views handoff`` for A0, ``make b0`` and ``make b0-handoff`` for B0). B0's GDS, netlist
+and SPEF are written to ``handoff/`` under B0's build folder (``build/flow/b0``). An integrator takes one revision's set
+whole: B0's abstract and constraints equal A0's, so a top that was closed on A0 needs only B0's timing models and netlist
+to be timed again.

@@ -22,8 +22,7 @@ $(B0)/design_b0.json: $(B0_RTL_PATCH) $(B0_TB_PATCH) $(B0_RUNS) $(wildcard rtl/*
 	python3 eco/design_b0.py --rtl $(B0)/rtl $(if $(B0_TB_PATCH),--tb $(B0)/tb) $(if $(B0_RUNS),--runs $(B0_RUNS)) --out $@
 
 # B0's RTL through the flow's own synthesis, for the cell count and for the equivalence check of the ECO
-b0-synth: $(B0)/design_b0.json
-	$(MAKE) synth BUILD=$(B0)/flow RTL_FILES="$(B0_RTL_FILES)"
+b0-synth: $(B0)/flow/1_synth.v
 
 # The four-state reset simulation on B0, with the ID value that B0 answers. Its script reads its files relative to the
 # project's root, so it runs inside the copy.
@@ -52,9 +51,25 @@ test-b0-bench: $(B0)/design_b0.json
 # detailed route of this block needs about 35 GB.
 B0_FROM ?= $(BUILD)/6_final.odb
 B0_FROM_SPEF ?= $(BUILD)/handoff/hekla_aob_ss.spef
+B0_FROM_FAST_SPEF ?= $(BUILD)/handoff/hekla_aob_ff.spef
 B0_ECO = $(BUILD)/b0
 ROUTE_LOCK ?= /var/cache/hekla/route.lock
 B0_ECO_TIMING = $(B0_ECO)/reports/timing
+B0_STAMPS = $(B0_ECO)/stamps
+
+# As for A0, a B0 stage runs again when the content of its inputs changes, not their dates: the patch and the
+# start database are regenerated or copied with new dates by a clean checkout, so each stamp holds checksums.
+define b0_stamp
+$$(B0_STAMPS)/$(1).sum: $(3) FORCE
+	@mkdir -p $$(B0_STAMPS); sha256sum $(2) > $$@.new; if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+$(eval $(call b0_stamp,b0_eco,$(B0_ECO)/b0_patch.tcl $(B0_FROM) $(B0_FROM_SPEF) $(B0_FROM_FAST_SPEF) flow/eco_b0.tcl \
+  flow/eco_route.tcl flow/libraries.tcl constraints/hekla_aob_func.sdc,$(B0_ECO)/b0_patch.tcl))
+$(eval $(call b0_stamp,b0_route,flow/eco_b0_route.tcl flow/eco_route.tcl flow/libraries.tcl))
+$(eval $(call b0_stamp,b0_final,flow/finish.tcl flow/m8_pads.tcl flow/libraries.tcl $(SDC)))
+$(eval $(call b0_stamp,b0_gds,scripts/stream_gds.py))
+$(eval $(call b0_stamp,b0_timing,scripts/extract_spef.tcl scripts/corner_timing.tcl constraints/hekla_aob_func.sdc \
+  constraints/hekla_aob_shift.sdc))
 
 .PHONY: b0 b0-timing b0-handoff
 b0: $(B0_ECO)/6_final.gds b0-timing
@@ -66,6 +81,10 @@ b0-handoff:
 	mkdir -p handoff/b0
 	cp $(addprefix $(B0_ECO)/handoff/,$(COMMITTED_VIEWS)) handoff/b0/
 
+# B0's synthesis runs under the flow's own content stamps, so that it is repeated only when B0's RTL changes
+$(B0)/flow/1_synth.v: $(B0)/design_b0.json
+	$(MAKE) synth BUILD=$(B0)/flow RTL_FILES="$(B0_RTL_FILES)"
+
 $(B0_ECO)/a0_netlist.v: $(B0_FROM)
 	@mkdir -p $(B0_ECO)/logs
 	echo "read_db $(B0_FROM); write_verilog $@" > $(B0_ECO)/a0_netlist.tcl
@@ -76,25 +95,27 @@ $(B0_ECO)/b0_patch.tcl: $(B0)/flow/1_synth.v $(B0_ECO)/a0_netlist.v eco/cone_pat
 	  --out $(B0_ECO)/b0_patch.json --tcl $@ --cache $(B0_ECO)/cells.pkl > $(B0_ECO)/logs/b0_patch.log 2>&1 || { tail -20 $(B0_ECO)/logs/b0_patch.log; exit 1; }; $(STAGE_TIME)
 	@grep -v "still differs" $(B0_ECO)/logs/b0_patch.log | tail -4
 
-$(B0_ECO)/6_eco_unrouted.odb: $(B0_ECO)/b0_patch.tcl flow/eco_b0.tcl flow/eco_route.tcl
-	@$(STAGE_START); B0_DIR=$(B0_ECO) B0_FROM=$(B0_FROM) B0_PATCH=$< B0_SPEF=$(B0_FROM_SPEF) \
-	  choom -n 1000 -- $(OPENROAD) -no_init -exit -threads $(THREADS) flow/eco_b0.tcl > $(B0_ECO)/logs/6_eco_b0.log 2>&1 || { tail -20 $(B0_ECO)/logs/6_eco_b0.log; exit 1; }; $(STAGE_TIME)
+$(B0_ECO)/6_eco_unrouted.odb: $(B0_STAMPS)/b0_eco.sum
+	@$(STAGE_START); B0_DIR=$(B0_ECO) B0_FROM=$(B0_FROM) B0_PATCH=$(B0_ECO)/b0_patch.tcl B0_SPEF=$(B0_FROM_SPEF) \
+	  B0_FAST_SPEF=$(B0_FROM_FAST_SPEF) choom -n 1000 -- $(OPENROAD) -no_init -exit -threads $(THREADS) flow/eco_b0.tcl \
+	  > $(B0_ECO)/logs/6_eco_b0.log 2>&1 || { tail -20 $(B0_ECO)/logs/6_eco_b0.log; exit 1; }; $(STAGE_TIME)
 	@grep "^eco_b0:" $(B0_ECO)/logs/6_eco_b0.log | grep -v " on leaf "
 
-$(B0_ECO)/6_eco.odb: $(B0_ECO)/6_eco_unrouted.odb flow/eco_b0_route.tcl
+$(B0_ECO)/6_eco.odb: $(B0_ECO)/6_eco_unrouted.odb $(B0_STAMPS)/b0_route.sum
 	@$(STAGE_START); B0_DIR=$(B0_ECO) flock $(ROUTE_LOCK) choom -n 1000 -- $(OPENROAD) -no_init -exit -threads $(THREADS) \
 	  flow/eco_b0_route.tcl > $(B0_ECO)/logs/6_eco_b0_route.log 2>&1 || { tail -20 $(B0_ECO)/logs/6_eco_b0_route.log; exit 1; }; $(STAGE_TIME)
 	@grep "^eco_b0:" $(B0_ECO)/logs/6_eco_b0_route.log
 
-$(B0_ECO)/6_final.odb: $(B0_ECO)/6_eco.odb flow/finish.tcl flow/m8_pads.tcl
+$(B0_ECO)/6_final.odb: $(B0_ECO)/6_eco.odb $(B0_STAMPS)/b0_final.sum
 	@$(STAGE_START); BUILD_DIR=$(B0_ECO) FINAL_FROM=6_eco $(OPENROAD) -no_init -exit -threads $(THREADS) flow/finish.tcl \
 	  > $(B0_ECO)/logs/6_final.log 2>&1 || { tail -20 $(B0_ECO)/logs/6_final.log; exit 1; }; $(STAGE_TIME)
 
-$(B0_ECO)/6_final.gds: $(B0_ECO)/6_final.odb scripts/stream_gds.py
+$(B0_ECO)/6_final.gds: $(B0_ECO)/6_final.odb $(B0_STAMPS)/b0_gds.sum
 	@$(STAGE_START); $(PYTHON_EXE) scripts/stream_gds.py --def $(B0_ECO)/6_final.def --out $@ > $(B0_ECO)/logs/6_gds.log 2>&1 || { tail -20 $(B0_ECO)/logs/6_gds.log; exit 1; }; $(STAGE_TIME)
 
 # Each mode and corner in a session of its own from the final extraction, shift mode with scan_en freed
-b0-timing: $(B0_ECO)/6_final.odb
+b0-timing: $(B0_ECO_TIMING)/summary.txt
+$(B0_ECO_TIMING)/summary.txt: $(B0_ECO)/6_final.odb $(B0_STAMPS)/b0_timing.sum
 	@mkdir -p $(B0_ECO_TIMING)
 	@$(STAGE_START); EXTRACT_ODB=$< EXTRACT_SPEF=$(B0_ECO)/6_final_timing.spef \
 	  $(OPENROAD) -no_init -exit -threads $(THREADS) scripts/extract_spef.tcl > $(B0_ECO)/logs/b0_extract.log 2>&1 || { tail -20 $(B0_ECO)/logs/b0_extract.log; exit 1; }; \
@@ -102,6 +123,9 @@ b0-timing: $(B0_ECO)/6_final.odb
 	  TIMING_ODB=$< TIMING_SPEF=$(B0_ECO)/6_final_timing.spef TIMING_SDC=constraints/hekla_aob_$$mode.sdc TIMING_CORNER=$$corner \
 	    TIMING_FREE_SCAN_EN=$$([ $$mode = shift ] && echo 1) \
 	    TIMING_REPORT=$(B0_ECO_TIMING)/$${mode}_$$corner.rpt $(OPENROAD) -no_init -exit scripts/corner_timing.tcl \
-	    > $(B0_ECO)/logs/b0_timing_$${mode}_$$corner.log 2>&1 || { tail -20 $(B0_ECO)/logs/b0_timing_$${mode}_$$corner.log; exit 1; }; \
+	    > $(B0_ECO)/logs/b0_timing_$${mode}_$$corner.log 2>&1 & \
+	done; done; wait; \
+	for mode in func shift; do for corner in SS FF TT; do \
+	  grep -q "^corner_timing: .* slew violators" $(B0_ECO)/logs/b0_timing_$${mode}_$$corner.log || { tail -20 $(B0_ECO)/logs/b0_timing_$${mode}_$$corner.log; exit 1; }; \
 	  grep "^corner_timing:" $(B0_ECO)/logs/b0_timing_$${mode}_$$corner.log; \
-	done; done; $(STAGE_TIME)
+	done; done > $@.new; mv $@.new $@; cat $@; $(STAGE_TIME)

@@ -145,6 +145,57 @@ foreach inst $new_cells {
   if {![dict exists $placed [$inst getName]]} { error "eco_b0: [$inst getName] has no placed neighbour" }
 }
 
+# TAPS ON OLD NETS
+# (net_driver gives the output pin on a net, or nothing)
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return ""
+}
+# A new cell that reads an old net far from its driver would hang its wire on the old driver, whose paths
+# were closed without it (an AO21x1 in the drain's select once drove 37 fF at 595 ps this way). Such new
+# loads are taken from a buffer of their own at the old driver, so that the old driver sees one short
+# input. The buffer is BUFx4 past 80 um of distance and BUFx2 below it.
+set old_nets {}
+foreach inst $new_cells {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [lsearch -exact $new_nets $net] >= 0} continue
+    set driver [net_driver $net]
+    if {$driver eq "" || [lsearch -exact $new_cells [$driver getInst]] >= 0} continue
+    dict lappend old_nets [$net getName] $iterm
+  }
+}
+set taps 0
+dict for {name loads} $old_nets {
+  set net [$block findNet $name]
+  set driver [[net_driver $net] getInst]
+  lassign [inst_center $driver] driver_x driver_y
+  set farthest 0
+  foreach load $loads {
+    lassign [inst_center [$load getInst]] x y
+    set farthest [expr {max($farthest, abs($x - $driver_x) + abs($y - $driver_y))}]
+  }
+  if {$farthest <= 25000} continue
+  incr taps
+  set master [expr {$farthest > 80000 ? "BUFx4_ASAP7_75t_R" : "BUFx2_ASAP7_75t_R"}]
+  set tap [new_cell b0_eco_tap_$taps $master]
+  set tap_net [patch_net b0_eco_tap_net_$taps]
+  foreach load $loads {
+    $load disconnect
+    $load connect $tap_net
+  }
+  [$tap findITerm A] connect $net
+  [$tap findITerm Y] connect $tap_net
+  $tap setLocation {*}[$driver getLocation]
+  $tap setPlacementStatus PLACED
+  puts "eco_b0: tap $master on $name for [llength $loads] new loads, farthest [format %.1f [expr {$farthest / 1000.0}]] um\
+    from [$driver getName]"
+}
+puts "eco_b0: $taps tap buffers"
+
 # A new flop that drives more than four pins is taken at twice the drive
 foreach flop $new_flops {
   if {[llength [[[$flop findITerm QN] getNet] getITerms]] > 5} {
@@ -156,12 +207,6 @@ foreach flop $new_flops {
 # A new flop joins a leaf of the ungated register tree, whose buffers go back to the clock port without a
 # clock gate. A gated leaf would stop the wait count while the head atomic waits. Only the tree builder's
 # leaf nets count, not the split nets that hold sinks apart.
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { return $iterm }
-  }
-  return ""
-}
 
 proc ungated {net} {
   for {set level 0} {$level < 40} {incr level} {
@@ -284,11 +329,16 @@ set locked [eco_legalize $block $cells_before]
 puts "eco_b0: $locked unchanged cells held in place"
 
 # REPAIR OF THE NEW PATHS
-# Wires of the unchanged nets come from the extraction of the start database and new nets are estimated
-# from their placement. Every old cell is dont_touch meanwhile, so repair sizes and buffers only the
-# patch's own cells and nets.
-estimate_parasitics -placement
-foreach corner {slow fast} { read_spef -corner $corner $::env(B0_SPEF) }
+# Wires of the unchanged nets come from the extraction of the start database, each corner's own, and new
+# nets are estimated from their placement. Every old cell and every old net is dont_touch meanwhile, so
+# repair sizes and buffers only the patch's own cells and nets. Old nets stay out because repair's margins
+# would otherwise reach old nets that pass sign-off near their limit (RSZ-3006 on a kept port buffer's net).
+proc eco_parasitics {} {
+  estimate_parasitics -placement
+  read_spef -corner slow $::env(B0_SPEF)
+  read_spef -corner fast $::env(B0_FAST_SPEF)
+}
+eco_parasitics
 set ::clock_tree_built 1
 read_sdc constraints/hekla_aob_func.sdc
 
@@ -316,39 +366,56 @@ foreach inst [$block getInsts] {
   if {[lsearch -exact $new_cells $inst] < 0 && ![[$inst getMaster] isBlock]} { lappend old_insts [sta::find_instance [$inst getName]] }
 }
 set_dont_touch $old_insts
+set held_nets {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net isDoNotTouch] || [lsearch -exact $new_nets $net] >= 0} continue
+  $net setDoNotTouch 1
+  lappend held_nets $net
+}
+puts "eco_b0: [llength $old_insts] old cells and [llength $held_nets] old nets held from repair"
 set_dont_use {*x1p*_SL* *xp*_SL* SDF* ICG* DFFHQNx4*}
 unset_dont_use {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R}
-# Repair stops with RSZ-3006 where it tries to buffer an old net, so each step may fail alone
 foreach step {
   {repair_design -slew_margin 10 -cap_margin 10}
   {repair_timing -setup -setup_margin 10 -repair_tns 0 -max_passes 20}
-  {repair_timing -hold -hold_margin 8 -setup_margin 10 -max_buffer_percent 1}
 } {
-  if {[catch $step message]} { puts "eco_b0: [lindex $step 0] stopped: $message" }
+  if {[catch $step message]} { error "eco_b0: [lindex $step 0] stopped: $message" }
 }
+foreach net $held_nets { $net setDoNotTouch 0 }
 unset_dont_touch $old_insts
+foreach inst [$block getInsts] {
+  if {![dict exists $cells_before [$inst getName]] && [lsearch -exact $new_cells $inst] < 0} {
+    lappend new_cells $inst
+    lappend new_pins {*}[get_pins -of_objects [sta::find_instance [$inst getName]]]
+  }
+}
 
 # HOLD DELAY CELLS
-# Repair cannot buffer a net whose driver is an old cell while every old cell is dont_touch, so a hold miss
-# on a new path gets a delay cell here, at the first new cell's input on the path
+# Hold is mended by hand, with a delay cell in front of the first load on the path that is a new cell or
+# that a new cell drives, such as an old flop's scan input behind a new flop; the startpoint is left alone.
+# The cell is HB1, HB2 or HB4 by the amount missing against the 8 ps margin at the fast corner.
 set hold_cells 0
 for {set round 0} {$round < 8} {incr round} {
-  estimate_parasitics -placement
+  if {$round} { eco_parasitics }
   set path [lindex [find_timing_paths -path_delay min -through $new_pins -group_path_count 1] 0]
   if {$path eq "" || [$path slack] >= 8e-12} break
   set load ""
-  foreach point [get_property $path points] {
+  foreach point [lrange [get_property $path points] 1 end] {
     set iterm [sta::sta_to_db_pin [get_property $point pin]]
     if {$iterm eq "NULL" || $iterm eq "" || [$iterm isOutputSignal]} continue
-    if {[lsearch -exact $new_cells [$iterm getInst]] >= 0} {
+    set driver [net_driver [$iterm getNet]]
+    if {[lsearch -exact $new_cells [$iterm getInst]] >= 0 ||
+        ($driver ne "" && [lsearch -exact $new_cells [$driver getInst]] >= 0)} {
       set load $iterm
       break
     }
   }
-  if {$load eq ""} break
+  if {$load eq ""} { error "eco_b0: hold miss of [format %.1f [expr {[$path slack] * 1e12}]] ps with no new load on its path" }
+  set missing [expr {8e-12 - [$path slack]}]
+  set master [expr {$missing < 12e-12 ? "HB1xp67_ASAP7_75t_L" : ($missing < 25e-12 ? "HB2xp67_ASAP7_75t_L" : "HB4xp67_ASAP7_75t_L")}]
   set net [$load getNet]
   incr hold_cells
-  set buffer [new_cell b0_eco_hold_$hold_cells HB4xp67_ASAP7_75t_L]
+  set buffer [new_cell b0_eco_hold_$hold_cells $master]
   set buffered [patch_net b0_eco_hold_net_$hold_cells]
   $load disconnect
   $load connect $buffered
@@ -357,8 +424,9 @@ for {set round 0} {$round < 8} {incr round} {
   $buffer setLocation {*}[[$load getInst] getLocation]
   $buffer setPlacementStatus PLACED
   lappend new_pins {*}[get_pins -of_objects [sta::find_instance [$buffer getName]]]
-  puts "eco_b0: hold [format %.1f [expr {[$path slack] * 1e12}]] ps, delay cell before [[$load getInst] getName]/[[$load getMTerm] getName]"
+  puts "eco_b0: hold [format %.1f [expr {[$path slack] * 1e12}]] ps, $master before [[$load getInst] getName]/[[$load getMTerm] getName]"
 }
+eco_parasitics
 timing_line "after repair:"
 puts "eco_b0: new paths after repair, setup [new_path_slack max] ps, hold [new_path_slack min] ps"
 set report $out/reports/b0_placed_paths.rpt
