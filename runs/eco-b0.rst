@@ -258,3 +258,96 @@ an old net (``insert_buffer -load_pins`` on the new pins, or repair with the kep
 RSZ-3006 does not end the step), let the delay-cell loop use an old cell's input on a net that a new cell drives, and
 then route and time again. B0's views, ``make b0-handoff`` and the sign-off run of ``signoff/hekla_aob_b0.toml`` were
 not run.
+
+Second ECO on the signed-off database: closed
+---------------------------------------------
+
+Three changes to ``flow/eco_b0.tcl``, each from the first attempt's cause:
+
+- Tap buffers. A new cell that reads an old net more than 25 um from the net's driver now takes it from a buffer of its
+  own placed at that driver (BUFx4 past 80 um, BUFx2 below), so that the old driver sees one short input instead of the
+  new wire. Five nets got one, among them ``_027863_`` (the AO21x1 ``_069528_`` in the drain select, 179.3 um to
+  ``b0_eco_cell_14``) and the port buffer of ``cfg_in_data[3]`` (87.6 um).
+- Repair holds every old net as well as every old cell (dont_touch), so ``repair_design`` no longer reaches A0's nets
+  near their limits (RSZ-3006 on a kept port buffer's net). A failing repair step now stops the stage instead of being
+  passed over. Hold repair by ``repair_timing`` is no longer called (RSZ-3009).
+- The hold delay-cell loop takes the first load on the path that is a new cell or that a new cell drives (so an old flop's
+  scan input behind a new flop), skips the startpoint, and sizes the cell (HB1, HB2 or HB4) by what is missing against 8
+  ps at the fast corner. Each round estimates the new nets from placement and reads A0's extraction for the old ones.
+
+``eco/b0.mk`` now runs every B0 stage on content stamps (``build/flow/b0/stamps``), so that a clean checkout repeats a
+B0 stage only when its inputs' content changed.
+
+``make b0 THREADS=8`` on the fourth A0 build's ``6_final.odb`` (commit 2b62832 holds these scripts), from
+``build/flow/b0/logs/6_eco_b0.log``:
+
+.. code-block:: text
+
+   eco_b0: 11 flops and 43 gates added, 9 dead gates removed
+   eco_b0: tap BUFx2_ASAP7_75t_R on _017218_ for 1 new loads, farthest 43.9 um from data_rst_n$_DFF_P_
+   eco_b0: tap BUFx4_ASAP7_75t_R on _027863_ for 1 new loads, farthest 179.3 um from _069528_
+   eco_b0: tap BUFx4_ASAP7_75t_R on port_buffer_cfg_in_data_3_net for 2 new loads, farthest 87.6 um from port_buffer_cfg_in_data_3
+   eco_b0: tap BUFx2_ASAP7_75t_R on _017216_ for 2 new loads, farthest 76.2 um from cfg_domain_rst_n$_DFF_P_
+   eco_b0: tap BUFx2_ASAP7_75t_R on _025860_ for 1 new loads, farthest 27.7 um from _067098_
+   eco_b0: chains after, 1081 1071 1082 1070 1077 1077 1074 1081 1070 1082 1078 1077 1079 1078 1073 1076
+   eco_b0: before repair: max 11.6 ps, 0 failing, min -30.1 ps, 4 failing
+   eco_b0: 89142 old cells and 77013 old nets held from repair
+   eco_b0: hold -16.2 ps, HB2xp67_ASAP7_75t_L before u_ingress.g_group\[1\].hold_data_q\[498\]$_DFF_P_/SI
+   eco_b0: hold -17.3 ps, HB4xp67_ASAP7_75t_L before b0_eco_cell_82/A1
+   eco_b0: hold -10.8 ps, HB2xp67_ASAP7_75t_L before b0_eco_hold_1/A
+   eco_b0: hold -2.7 ps, HB1xp67_ASAP7_75t_L before b0_eco_tap_3/A
+   eco_b0: hold 6.1 ps, HB1xp67_ASAP7_75t_L before b0_eco_hold_3/A
+   eco_b0: hold 6.9 ps, HB1xp67_ASAP7_75t_L before b0_eco_hold_4/A
+   eco_b0: after repair: max 11.6 ps, 0 failing, min 2.8 ps, 0 failing
+   eco_b0: new paths after repair, setup 69.1 ps, hold 8.8 ps
+   eco_b0: 66 cells added, resized or moved, 66 of them added
+   eco_b0: 123 changed nets and 9 nets with a wire end on a tile edge to route, 7 of them clock nets
+
+``repair_design`` found nothing to mend on the new nets, and ``repair_timing -setup`` added one buffer. The 66 added
+cells are the patch's 54, 5 taps, 1 repair buffer and 6 delay cells; none moved. The two SPEF files read for the slow and
+the fast corner are copies of one extraction, since the kit has one set of extraction rules.
+
+Stage times at 8 threads: ECO placement and repair 587 s, ECO route 1,662 s (0 router and 0 antenna violations), finish
+172 s, GDS 13 s, six timing sessions 139 s, views about 10 minutes. Routed timing (``make b0-timing``):
+
+.. code-block:: text
+
+   corner_timing: func SS setup wns 0.0 ps worst 11.6 ps tns 0.0 ps failing 0
+   corner_timing: func SS hold wns 0.0 ps worst 18.8 ps tns 0.0 ps failing 0
+   corner_timing: func SS slew violators 0 worst 0.0 ps at
+   corner_timing: func FF setup wns 0.0 ps worst 225.9 ps tns 0.0 ps failing 0
+   corner_timing: func FF hold wns 0.0 ps worst 2.8 ps tns 0.0 ps failing 0
+   corner_timing: func TT setup wns 0.0 ps worst 191.8 ps tns 0.0 ps failing 0
+   corner_timing: func TT hold wns 0.0 ps worst 13.9 ps tns 0.0 ps failing 0
+   corner_timing: shift (scan_en free) SS setup wns 0.0 ps worst 1174.7 ps tns 0.0 ps failing 0
+   corner_timing: shift (scan_en free) SS hold wns 0.0 ps worst 16.1 ps tns 0.0 ps failing 0
+   corner_timing: shift (scan_en free) FF hold wns 0.0 ps worst 2.8 ps tns 0.0 ps failing 0
+   corner_timing: shift (scan_en free) TT hold wns 0.0 ps worst 13.9 ps tns 0.0 ps failing 0
+
+No pin is over its slew limit in either mode at any corner. The worst paths at every corner are A0's own (SS setup
+``u_range_table.read_select_q[114]`` to ``u_drain.fill_entry[136]``, FF hold ``operand_write_data[130]`` to
+``u_ingress.g_group[0].hold_data_q[130]``), so the patch's paths, the changed drain select included, are not the worst
+at SS or FF in either mode. ``make b0-handoff`` copied B0's views to ``handoff/b0/``: the abstract and both SDC files are
+byte for byte A0's, and the three Liberty files differ.
+
+B0 sign-off run
+---------------
+
+``signoff run signoff/hekla_aob_b0.toml -j 8 -D build=build/flow -D eco=build/flow/b0 --record`` at commit 2b62832
+(about 1,700 s, beside a 6-thread A0 run): **SIGNOFF PASS hekla_aob_b0: 30 passed**; antenna, levels, faults and record
+had nothing to judge (record wrote 19 figures to ``runs/signoff.csv``).
+
+- frozen: clock tree, pins, pin order and outline 0 changes (the 11 new flops allowed by ``frozen.except``); 66 cells
+  added, 9 removed, 0 resized, 0 moved, 173 nets rerouted. Goal ``eco_instances`` 66 (at most 200).
+- equiv: 791 of 791 outputs and 17,232 of 17,232 registers proved equal to B0's synthesized netlist.
+- rtl: 791 of 791 outputs proved; 17,303 of 17,312 registers' next states proved, and 9 rest on 64 random runs of
+  20,000 cycles with no difference (``u_drain.window_filled[0]``, ``u_ingress.ahead_q[0..7][6]``: the same 9 as in A0's
+  run). These 9 are not proved.
+- slack: func SS setup +11.6 ps, TT +191.8 ps, FF +225.9 ps; hold SS +18.8 ps, TT +13.9 ps, FF +2.8 ps; shift setup
+  +1,174.7 / +1,197.7 / +1,210.3 ps at SS / TT / FF, hold as in func. TNS 0 everywhere.
+- electrical: 0 pins over at any corner or mode; worst slew 316.7 ps at ``port_buffer_fab_req_hdr_78`` A (A0's pin).
+- clocks: port skew 40.6 / 30.9 / 29.1 ps at SS / TT / FF over 6,709 port registers; clock slew 33.7 ps at TT.
+- routing: 0 opens in 80,650 signal nets, 0 shorts, 0 rule violations; 1,048,113 um of wire.
+- IR VSS 1.31%, VDD 1.10%; power 79.75 mW (TT, workload seed 5); DRC pass; LVS pass.
+- bench 15 of 15 (the starve run among them), coverage 98.3% of lines and 98.0% of branches, mutants 27 of 30 and 19 of
+  20, gatesim 24 of 24.
