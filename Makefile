@@ -310,7 +310,7 @@ signoff: final
 	$(MAKE) scan-shift test-scan-shift SCAN_STAGE=6_final || status=1; \
 	signoff run signoff/hekla_aob.toml -j $(THREADS) -D build=$(BUILD) $(SIGNOFF_FLAGS) --out build/signoff/full || status=1; \
 	$(MAKE) b0 || status=1; \
-	$(MAKE) b0-reset-x test-b0-bench || status=1; \
+	$(MAKE) b0-reset-x test-b0-bench prove-drain-b0 test-prove-drain-b0 || status=1; \
 	$(MAKE) scan-shift BUILD=$(BUILD)/b0 SCAN_STAGE=6_final SCAN_SHIFT=build/scan-shift-b0 -o $(BUILD)/b0/6_final.odb || status=1; \
 	signoff run signoff/hekla_aob_b0.toml -j $(THREADS) -D build=$(BUILD) -D eco=$(BUILD)/b0 $(SIGNOFF_FLAGS) --out build/signoff/full-b0 || status=1; \
 	exit $$status
@@ -362,6 +362,7 @@ picture-routed:
 
 include model/model.mk
 include formal/formal.mk
+include formal/points/points.mk
 include eco/b0.mk
 
 # Cells, area, utilization and the hold, clock, port and scan_en buffers of a stage

@@ -406,6 +406,44 @@ the other group takes a direct write, so a later slot can be written before an e
 from reset, and with the invariants left out ``no_pass`` fails at step 10 on a real pass. The run record also gives the
 runs on the two mutants above and the size of the passing logic.
 
+Next-state proofs
+-----------------
+
+Sign-off's rtl check proves every register of the final netlist against the RTL except 9 in each revision, which it
+leaves to 64 random runs of 20,000 cycles: ``u_drain.window_filled[0]`` (the netlist keeps ``window_q[3]`` under the
+name of the wire it drives, and bit 0 is ``passed``) and bit 6 (``last_stored[6]``) of the eight ``u_ingress.ahead_q``
+entries. ``make prove-points`` takes these 9 on the synthesized netlist of each revision, which the equiv check has
+already proved equal to the final one. For each register it builds a miter of the two next-state cones, with the
+netlist's flops paired to the RTL's registers by name and each pair reading one free input, and proves it with Yosys's
+``sat``. Every leaf of the netlist's cones found its RTL register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Register
+     - A0
+     - B0
+   * - ``u_ingress.ahead_q[0..7][6]``
+     - proved, all 8
+     - proved, all 8
+   * - ``u_drain.window_filled[0]`` (``window_q[3].passed``)
+     - differs
+     - differs
+
+The run takes about 30 s a revision. ``make test-prove-points`` inverts the gate in front of ``ahead_q[0][6]`` in a copy of
+A0's netlist, and the proof then finds that register different, as it must.
+
+The difference in ``window_q[3].passed`` is a difference of the next-state functions for free register values, not a
+difference seen from reset. The RTL clears ``passed`` when a fill lands in place 3 without a start. The netlist clears it
+there only under a further condition on the window's fields. The counterexample that B0's run keeps has a count of 3
+with no valid entry, which the RTL cannot reach, and a run by hand with the valid bits held to the count still found a
+difference (that run is not kept). We have not settled whether a reachable state differs. ``passed`` is set only by a
+pass, which no input makes (section Drain pass proof), so from reset it can only be 1 from its power-up value, since the
+window has no reset. It only keeps the pass count from clearing, which matters only for a pass. Synthesis without ABC
+already gives the difference, and in a bisection of Yosys's generic passes it first appeared with ``opt_merge`` after
+``opt_muxtree``. Its cause is not known. ``make prove-points`` therefore fails, and it is not part of ``make ci`` or ``make signoff``.
+
 What is not checked
 -------------------
 
@@ -522,11 +560,21 @@ message named below.
      - While the rule is active the drain starts nothing (the reading that design review B1 rejected)
      - too few writes start while the rule is active
 
+Drain pass proof on B0
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make prove-drain-b0`` runs the drain pass proof (section Drain pass proof) on B0's RTL, as the tasks ``proof_b0`` and
+``cover_b0`` of ``formal/drain_pass.sby``. The order check's ``head_held`` into the drain is cut and left free, like every
+other signal into the drain from another unit. The k-induction passed in 40 s and the cover task in 5 s.
+``make test-prove-drain-b0`` puts A0's bad-input break (a full hold register that waits while the other group takes a
+direct write) into a copy of B0's RTL, and the proof failed on it from reset in 13 s, as it must. Both ran on their own
+after the release commit, not inside the release run.
+
 Not checked on B0
 ~~~~~~~~~~~~~~~~~
 
 - The pass-enable gate itself. No input makes the drain pass, so a copy without the gate passes every run (run record
-  b0-bench), and the assertion ``starve_oldest_only`` cannot fire either. Only the drain pass proof covers it.
+  b0-bench), and the assertion ``starve_oldest_only`` cannot fire either. Only the drain pass proof covers it, on B0's RTL too.
 - The signoff coverage check counts lines and branches, and the count's saturation at 512 is an expression, not a
   branch. That the count reaches 512 and clears is shown by the phase's ``STATUS.starve`` reads, not by the coverage.
 - Heads whose wait is hidden behind a long ``fab_own`` stall, as in the ``atomics`` run's burst without ownership, leave

@@ -36,6 +36,30 @@ b0-reset-x: $(B0)/design_b0.json $(B0)/tests/reset_x/run.sh
 	cp design.json $(B0)/design.json
 	cd $(B0) && tests/reset_x/run.sh reset-x $(RTL_FILES)
 
+# The drain pass proof on B0's RTL (tasks proof_b0 and cover_b0 of formal/drain_pass.sby). B0's rule only turns
+# passing off, so the drain must still never start a range other than the oldest one. The order check's new head_held
+# into the drain is cut and left free, as every other signal into the drain from another unit is.
+.PHONY: prove-drain-b0
+prove-drain-b0: formal-tool $(B0)/design_b0.json
+	$(call sby_task,proof_b0,$(B0)/rtl,PASS)
+	@grep -q "summary: successful proof by k-induction" $(FORMAL_BUILD)/drain_pass_proof_b0.log || \
+	  { echo "prove-drain-b0: FAIL, no k-induction proof in the log"; exit 1; }
+	$(call sby_task,cover_b0,$(B0)/rtl,PASS)
+	@echo "prove-drain-b0: PASS"
+
+# The same on a copy of B0's RTL with test-prove-drain's break in the ingress: the proof must fail from reset
+FORMAL_BAD_B0 := $(FORMAL_BUILD)/bad_b0/rtl
+.PHONY: test-prove-drain-b0
+test-prove-drain-b0: formal-tool $(B0)/design_b0.json
+	@rm -rf $(FORMAL_BAD_B0); mkdir -p $(FORMAL_BAD_B0); cp $(B0)/rtl/*.sv $(FORMAL_BAD_B0)/
+	@sed -i 's/assign hold_write\[group\] = hold_valid_q\[group\] & ~drain_read\[group\];/assign hold_write[group] = hold_valid_q[group] \& ~drain_read[group] \& ~input_group[1 - group];/' \
+	  $(FORMAL_BAD_B0)/aob_ingress.sv
+	@if cmp -s $(B0)/rtl/aob_ingress.sv $(FORMAL_BAD_B0)/aob_ingress.sv; then echo "test-prove-drain-b0: the edit changed nothing"; exit 1; fi
+	$(call sby_task,broken_b0,$(FORMAL_BAD_B0),FAIL)
+	@grep -q "summary: counterexample trace \[basecase\]" $(FORMAL_BUILD)/drain_pass_broken_b0.log || \
+	  { echo "test-prove-drain-b0: FAIL, the broken copy gave no counterexample from reset"; exit 1; }
+	@echo "test-prove-drain-b0: the proof failed on the broken copy, as it must"
+
 # B0 BENCH ON BAD INPUTS
 # The atomics run of the B0 bench must pass on B0's RTL and fail on copies of its drain with the rule broken: a
 # threshold that is never reached, a count kept across the issue, a pass while the rule is active, and a drain that
