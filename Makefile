@@ -144,7 +144,8 @@ test-reset-x:
 
 # CONTINUOUS INTEGRATION
 # The flow runs through global placement, and the checks read that database
-ci: function test-cfg reset-x test-reset-x prove-drain test-prove-drain gpl check-placed test-check-placed early-gpl scan-shift test-scan-shift
+ci: function test-cfg reset-x test-reset-x prove-drain test-prove-drain gpl check-placed test-check-placed early-gpl scan-shift test-scan-shift \
+  prove-points-a0 test-prove-points test-prove-points-lemma
 	$(MAKE) check-floorplan test-check-floorplan CHECK_STAGE=4_gpl
 
 early-gpl: $(BUILD)/4_gpl.odb
@@ -310,7 +311,7 @@ signoff: final
 	$(MAKE) scan-shift test-scan-shift SCAN_STAGE=6_final || status=1; \
 	signoff run signoff/hekla_aob.toml -j $(THREADS) -D build=$(BUILD) $(SIGNOFF_FLAGS) --out build/signoff/full || status=1; \
 	$(MAKE) b0 || status=1; \
-	$(MAKE) b0-reset-x test-b0-bench prove-drain-b0 test-prove-drain-b0 || status=1; \
+	$(MAKE) b0-reset-x test-b0-bench prove-drain-b0 test-prove-drain-b0 prove-points-b0 || status=1; \
 	$(MAKE) scan-shift BUILD=$(BUILD)/b0 SCAN_STAGE=6_final SCAN_SHIFT=build/scan-shift-b0 -o $(BUILD)/b0/6_final.odb || status=1; \
 	signoff run signoff/hekla_aob_b0.toml -j $(THREADS) -D build=$(BUILD) -D eco=$(BUILD)/b0 $(SIGNOFF_FLAGS) --out build/signoff/full-b0 || status=1; \
 	exit $$status

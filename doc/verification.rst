@@ -414,8 +414,24 @@ leaves to 64 random runs of 20,000 cycles: ``u_drain.window_filled[0]`` (the net
 name of the wire it drives, and bit 0 is ``passed``) and bit 6 (``last_stored[6]``) of the eight ``u_ingress.ahead_q``
 entries. ``make prove-points`` takes these 9 on the synthesized netlist of each revision, which the equiv check has
 already proved equal to the final one. For each register it builds a miter of the two next-state cones, with the
-netlist's flops paired to the RTL's registers by name and each pair reading one free input, and proves it with Yosys's
-``sat``. Every leaf of the netlist's cones found its RTL register.
+netlist's flops paired to the RTL's registers by name and each pair reading one free input. ABC's ``iprove`` proves
+each miter, and when it finds a difference, Yosys's ``sat`` shows one. Every leaf of the netlist's cones finds its RTL
+register.
+
+The RTL cones also read registers that have no netlist flop of their own, because synthesis merged them into another
+flop or replaced them with a constant. A free value for such a register gives the RTL states that no run reaches. The
+script ties such a register in the miter only after it has proved a lemma for it in the same run, and it prints every
+lemma with its result and log.
+
+- Same next-state function as a paired register, for free values of both. The two are then equal from the first
+  clock edge on, and the register reads the input of the paired one.
+- A constant from reset. With ``data_rst_n`` at 0 the next state is the constant (base), and from the constant the
+  next state is the constant again (step). The run then states its one assumption, that ``data_rst_n`` was 0 at a
+  clock edge before the compared state.
+
+A lemma that fails or stays undecided leaves its register free, which can only make the point fail. The x bits of the
+RTL cones read as 0 in the point miters, as ``sat`` reads them. In a lemma they are free inputs, so a lemma holds for
+every value of them.
 
 .. list-table::
    :header-rows: 1
@@ -426,23 +442,43 @@ netlist's flops paired to the RTL's registers by name and each pair reading one 
      - B0
    * - ``u_ingress.ahead_q[0..7][6]``
      - proved, all 8
-     - proved, all 8
+     - not run on B0 yet
    * - ``u_drain.window_filled[0]`` (``window_q[3].passed``)
-     - differs
-     - differs
+     - proved, with three lemmas
+     - not run on B0 yet
 
-The run takes about 30 s a revision. ``make test-prove-points`` inverts the gate in front of ``ahead_q[0][6]`` in a copy of
-A0's netlist, and the proof then finds that register different, as it must.
+The A0 run takes about a minute. ``make test-prove-points`` inverts the gate in front of ``ahead_q[0][6]`` in a copy
+of A0's netlist, and the proof then finds that register different, as it must. ``make test-prove-points-lemma``
+changes a copy of A0's RTL so that ``header_atomic_q`` keeps a 1 until reset and ``written_slot`` steps by 3. Against
+A0's netlist, every lemma for the three registers below then fails and ``window_q[3].passed`` is found different, as
+it must. We also ran that target with the lemma proofs replaced by a plain "proved", and it failed because the changed
+RTL was proved.
 
-The difference in ``window_q[3].passed`` is a difference of the next-state functions for free register values, not a
-difference seen from reset. The RTL clears ``passed`` when a fill lands in place 3 without a start. The netlist clears it
-there only under a further condition on the window's fields. The counterexample that B0's run keeps has a count of 3
-with no valid entry, which the RTL cannot reach, and a run by hand with the valid bits held to the count still found a
-difference (that run is not kept). We have not settled whether a reachable state differs. ``passed`` is set only by a
-pass, which no input makes (section Drain pass proof), so from reset it can only be 1 from its power-up value, since the
-window has no reset. It only keeps the pass count from clearing, which matters only for a pass. Synthesis without ABC
-already gives the difference, and in a bisection of Yosys's generic passes it first appeared with ``opt_merge`` after
-``opt_muxtree``. Its cause is not known. ``make prove-points`` therefore fails, and it is not part of ``make ci`` or ``make signoff``.
+Before the lemmas, the script proved the eight ``ahead_q`` bits in both revisions and found ``window_q[3].passed``
+different for free register values in both. The A0 netlist lacks three registers of that point's RTL cone, and two of
+them make the difference.
+
+- ``u_ingress.header_atomic_q`` and ``u_ingress.event_atomic`` are both loaded with ``atomic_load`` and cleared by the
+  reset. Synthesis kept one flop, ``event_atomic``, which also drives the write enable of the atomic header rows. In
+  the RTL, ``header_atomic_q`` is ``row_write_valid``, which makes ``atomic_sram_busy`` and so holds back
+  ``atomic_go`` in the drain.
+- Bit 0 of ``u_ingress.written_slot[0]`` resets to 0, and the pointer steps by 2, so synthesis replaced the bit with
+  a constant 0. The drain reads it through ``slot_readable``, where it carries into the sign bit of the distance for
+  slots of group 0.
+- Bit 0 of ``u_ingress.written_slot[1]`` is a constant 1 in the same way. It never carries for slots of group 1, and
+  the proof passes without its lemma.
+
+With free values the miter could set ``header_atomic_q`` apart from ``event_atomic``, or bit 0 of ``written_slot[0]``
+to 1. Either one turns ``atomic_go`` or a ``start_ok`` around and with it ``start_go``, which decides whether a fill
+into place 3 clears ``passed``. No run from reset reaches such a state. The lemmas show that ``header_atomic_q`` equals
+``event_atomic`` from the first clock edge on and that the bit is 0 from reset. With both lemmas, A0's miter for
+``passed`` is proved, and with either one alone it still differs. The merge fits the bisection of Yosys's passes, in
+which the difference first appeared with ``opt_merge``. By hand we also proved the point with the x bits of the RTL
+cone as free inputs, and with ``sat`` alone, which took about 20 minutes (these runs are not kept).
+
+``make ci`` runs ``prove-points-a0``, ``test-prove-points`` and ``test-prove-points-lemma`` on the netlist that it
+synthesizes, and ``make signoff`` runs ``prove-points-b0`` after B0's ECO. B0's netlist was not at hand when the lemmas
+were added, so the script with its lemmas has not run on B0 yet.
 
 What is not checked
 -------------------
