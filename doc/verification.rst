@@ -442,10 +442,10 @@ every value of them.
      - B0
    * - ``u_ingress.ahead_q[0..7][6]``
      - proved, all 8
-     - not run on B0 yet
+     - proved, all 8
    * - ``u_drain.window_filled[0]`` (``window_q[3].passed``)
      - proved, with three lemmas
-     - not run on B0 yet
+     - proved, with the same three lemmas
 
 The A0 run takes about a minute. ``make test-prove-points`` inverts the gate in front of ``ahead_q[0][6]`` in a copy
 of A0's netlist, and the proof then finds that register different, as it must. ``make test-prove-points-lemma``
@@ -477,8 +477,9 @@ which the difference first appeared with ``opt_merge``. By hand we also proved t
 cone as free inputs, and with ``sat`` alone, which took about 20 minutes (these runs are not kept).
 
 ``make ci`` runs ``prove-points-a0``, ``test-prove-points`` and ``test-prove-points-lemma`` on the netlist that it
-synthesizes, and ``make signoff`` runs ``prove-points-b0`` after B0's ECO. B0's netlist was not at hand when the lemmas
-were added, so the script with its lemmas has not run on B0 yet.
+synthesizes, and ``make signoff`` runs ``prove-points-b0`` after B0's ECO. On B0's netlist (``make prove-points-b0`` from an empty build
+folder at commit 3603dee, which synthesizes B0 first, 182 s) the same three registers lack a netlist flop, the same
+lemmas are proved, and all 9 points are proved in 66 s.
 
 What is not checked
 -------------------
