@@ -40,6 +40,7 @@ $(eval $(call stamp,cts,flow/cts.tcl flow/scan_order.tcl flow/cts_shift.tcl flow
 $(eval $(call stamp,groute,flow/groute.tcl flow/margins.tcl flow/layer_rc.tcl $(LIBRARIES) $(SDC)))
 $(eval $(call stamp,route,flow/route.tcl $(LIBRARIES) $(SDC)))
 $(eval $(call stamp,eco,flow/eco.tcl flow/eco_route.tcl flow/margins.tcl flow/layer_rc.tcl flow/port_buffers.tcl scripts/extract_spef.tcl scripts/corner_timing.tcl $(SDC) constraints/hekla_aob_shift.sdc))
+$(eval $(call stamp,fix,flow/route_fix.tcl flow/drc_fix.tcl flow/eco_route.tcl flow/layer_rc.tcl flow/libraries.tcl))
 $(eval $(call stamp,final,flow/finish.tcl flow/m8_pads.tcl $(LIBRARIES) $(SDC)))
 $(eval $(call stamp,gds,scripts/stream_gds.py))
 $(eval $(call stamp,views_abstract,flow/views_abstract.tcl $(LIBRARIES)))
@@ -188,10 +189,10 @@ $(BUILD)/6_route.odb: $(BUILD)/6_groute.odb $(STAMPS)/route.sum
 # by side), shift mode with scan_en freed so that the gated flops are timed.
 ECO_TIMING = $(BUILD)/reports/eco
 define eco_round
-$$(BUILD)/$(2).odb: $$(BUILD)/$(1).odb $(3) $$(STAMPS)/eco.sum
+$$(BUILD)/$(2).odb: $$(BUILD)/$(1).odb $(3) $$(STAMPS)/$(6).sum
 	@$$(STAGE_START); $(4) \
-	  ECO_FROM=$(1) ECO_OUT=$(2) $$(OPENROAD) -no_init -exit -threads $$(THREADS) flow/eco.tcl > $$(LOGS)/$(2).log 2>&1 || { tail -20 $$(LOGS)/$(2).log; exit 1; }; $$(STAGE_TIME)
-	@grep "^eco:" $$(LOGS)/$(2).log
+	  ECO_FROM=$(1) ECO_OUT=$(2) $$(OPENROAD) -no_init -exit -threads $$(THREADS) $(5) > $$(LOGS)/$(2).log 2>&1 || { tail -20 $$(LOGS)/$(2).log; exit 1; }; $$(STAGE_TIME)
+	@grep "^\(eco\|fix\|drc_fix\):" $$(LOGS)/$(2).log
 	@$$(STAGE_START); mkdir -p $$(ECO_TIMING); EXTRACT_ODB=$$@ EXTRACT_SPEF=$$(BUILD)/$(2).spef \
 	  $$(OPENROAD) -no_init -exit -threads $$(THREADS) scripts/extract_spef.tcl > $$(LOGS)/$(2)_extract.log 2>&1 || { tail -20 $$(LOGS)/$(2)_extract.log; exit 1; }; \
 	for mode in func shift; do for corner in SS FF TT; do \
@@ -206,15 +207,18 @@ $$(BUILD)/$(2).odb: $$(BUILD)/$(1).odb $(3) $$(STAMPS)/eco.sum
 	done; done; $$(STAGE_TIME)
 endef
 $(eval $(call eco_round,6_route,6_eco,,EXTRACT_ODB=$$(BUILD)/6_route.odb EXTRACT_SPEF=$$(BUILD)/6_route.spef \
-  $$(OPENROAD) -no_init -exit -threads $$(THREADS) scripts/extract_spef.tcl > $$(LOGS)/6_eco_extract_route.log 2>&1 || { tail -20 $$(LOGS)/6_eco_extract_route.log; exit 1; };))
-$(eval $(call eco_round,6_eco,6_eco2,,))
+  $$(OPENROAD) -no_init -exit -threads $$(THREADS) scripts/extract_spef.tcl > $$(LOGS)/6_eco_extract_route.log 2>&1 || { tail -20 $$(LOGS)/6_eco_extract_route.log; exit 1; };,flow/eco.tcl,eco))
+$(eval $(call eco_round,6_eco,6_eco2,,,flow/eco.tcl,eco))
 eco2: $(BUILD)/6_eco2.odb
+
+# Nets that the ECO's route left with a violation are routed again on their own, then timed as after a round
+$(eval $(call eco_round,6_eco,6_fix,,,flow/route_fix.tcl,fix))
 
 # Fill, the database and DEF, and a timing report. FINAL_FROM=6_route finishes the routed database without
 # the ECO.
-# The first ECO round closes the fourth A0 build (runs/closure-a0-build4.rst), so the final stage starts from it;
-# FINAL_FROM=6_eco2 finishes after the second round.
-FINAL_FROM ?= 6_eco
+# The first ECO round closes the fourth A0 build (runs/closure-a0-build4.rst), so the final stage starts from it
+# after the reroute of what its route left; FINAL_FROM=6_eco2 finishes after the second round.
+FINAL_FROM ?= 6_fix
 $(BUILD)/6_final.odb: $(BUILD)/$(FINAL_FROM).odb $(STAMPS)/final.sum
 	@$(STAGE_START); FINAL_FROM=$(FINAL_FROM) $(OPENROAD) -no_init -exit -threads $(THREADS) flow/finish.tcl > $(LOGS)/6_final.log 2>&1 || { tail -20 $(LOGS)/6_final.log; exit 1; }; $(STAGE_TIME)
 

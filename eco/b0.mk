@@ -89,7 +89,7 @@ $$(B0_STAMPS)/$(1).sum: $(3) FORCE
 endef
 $(eval $(call b0_stamp,b0_eco,$(B0_ECO)/b0_patch.tcl $(B0_FROM) $(B0_FROM_SPEF) $(B0_FROM_FAST_SPEF) flow/eco_b0.tcl \
   flow/eco_route.tcl flow/libraries.tcl constraints/hekla_aob_func.sdc,$(B0_ECO)/b0_patch.tcl))
-$(eval $(call b0_stamp,b0_route,flow/eco_b0_route.tcl flow/eco_route.tcl flow/libraries.tcl))
+$(eval $(call b0_stamp,b0_route,flow/eco_b0_route.tcl flow/eco_route.tcl flow/drc_fix.tcl flow/libraries.tcl))
 $(eval $(call b0_stamp,b0_final,flow/finish.tcl flow/m8_pads.tcl flow/libraries.tcl $(SDC)))
 $(eval $(call b0_stamp,b0_gds,scripts/stream_gds.py))
 $(eval $(call b0_stamp,b0_timing,scripts/extract_spef.tcl scripts/corner_timing.tcl constraints/hekla_aob_func.sdc \

@@ -33,3 +33,9 @@ a0-build4-groute,6_groute,-0.7,-0.7,-33.1 FF (with SRAM margin),0,not routed,141
 a0-build4-route,6_route,-34.3 (extracted),not measured,-15.8 (with SRAM margin),0,8 router,14126,79089,62.06,c1dd9cd,2026-12-24
 a0-build4-eco-flawed,6_eco,-17.7,-157.7,+2.9 FF,0,0 router,not counted (database replaced),not counted,not counted,c1dd9cd,2026-12-24
 a0-build4-eco,6_eco,+11.6,0.0,+2.8 FF,0,0 router,14178,79589,62.17,b1dd396,2026-12-24
+b0-eco-first,6_final (B0),-166.9 (extracted),-4609.5,-12.0 shift FF,0,0 router,not counted,79634,not counted,356a28e,2026-12-24
+b0-eco-second,6_final (B0),+11.6 (extracted),0.0,+2.8 FF,0,0 router,14186,79646,62.19,2b62832,2026-12-24
+signoff-b0,6_final (B0),+11.6,0.0,+2.8,0,0 routing; DRC pass,14186,79646,62.19,2b62832,2026-12-24
+a0-build5-place (release run of b5110c9),4_place,+2.7 (ideal clock),0.0,not run,not routed,not routed,not counted,not counted,52.01 at floorplan,b5110c9,2026-12-24
+a0-build5-route,6_route,not measured,not measured,not measured,0,2 router (M3 spacing and short with VDD),not counted,not counted,not counted,b5110c9,2026-12-24
+a0-build5-eco,6_eco,+8.7 (extracted),0.0,+5.0 shift SS; +9.1 FF,0,2 router (M3 shorts of net24071 with VSS),not counted,not counted,not counted,b5110c9,2026-12-24

@@ -1,0 +1,107 @@
+Release 1.0 runs
+================
+
+Release 1.0 needs one ``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` on a clean checkout to give SIGNOFF PASS for
+both configurations. Two such runs were started, and neither has finished, so release 1.0 has no release commit yet.
+
+Run of commit dbc0717
+---------------------
+
+We cloned commit dbc0717 into a fresh working copy and linked its ``build`` to the machine's build folder, which held
+the databases of the fourth A0 build and of B0's second ECO. ``make final`` and ``make b0`` ran under their content
+stamps and found every stage current, so the run built no database again. It regenerated B0's RTL copy and the ECO patch
+(``eco/cone_patch.py``, 285 s), whose content was unchanged, so the B0 ECO stamp held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Step
+     - Result
+   * - ``check-placed``, ``test-check-placed``
+     - pass in both modes, and the bad constraints were rejected
+   * - ``port-skew``, ``test-port-skew``
+     - pass, worst 40.6 ps at SS and 29.1 ps at FF over 6,708 port registers (limit 62.5 ps), and the 1 ps limit was
+       rejected
+   * - ``reset-x``, ``test-reset-x``
+     - pass at three reset lengths, and the RTL without the reset of ``fab_own_valid`` was rejected
+   * - ``prove-drain``, ``test-prove-drain``
+     - k-induction proof in 43 s and cover in 4 s, and the broken copy failed from reset
+   * - ``check-floorplan``, ``test-check-floorplan`` (``CHECK_STAGE=6_final``)
+     - pass, and the bad inputs were rejected
+   * - ``scan-shift``, ``test-scan-shift`` (A0)
+     - 16 chains, 17,215 of 17,215 scan flops, 1,274 shift cycles, and the spoiled chains were rejected
+   * - ``signoff run signoff/hekla_aob.toml --release``
+     - SIGNOFF PASS hekla_aob, 30 passed, record 19 of 19 (frozen, antenna, levels and faults had nothing to judge)
+   * - ``make b0`` (stages current), ``b0-reset-x``, ``test-b0-bench``
+     - reset pass at three lengths, and the atomics run passes on B0 while each of the four broken copies is caught
+   * - ``scan-shift`` on B0's routed netlist
+     - 16 chains, 17,226 of 17,226 scan flops, 1,274 shift cycles
+   * - ``signoff run signoff/hekla_aob_b0.toml --release``
+     - not finished: the machine was shut down while it ran (its ir check had passed at 1,255 s)
+
+The run's log and report folders were lost with the machine, so only the lines above, read while it ran, remain.
+
+Run of commit b5110c9
+---------------------
+
+The next machine had an empty build cache. We cloned commit b5110c9, linked its ``build`` to a new, empty folder and
+started the same command at 06:22 UTC. The run therefore builds everything from the committed files. Its stages took
+much longer than on the earlier machine at the same thread count.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 45
+
+   * - Stage
+     - Wall time
+     - Result
+   * - synthesis to global placement
+     - about 4 min
+     - 62,291 cells, 17,215 scan flops, 52.01% utilization; placement worst slack +2.7 ps (ideal clock), as in the
+       fourth build
+   * - clock tree
+     - 203 s
+     -
+   * - global route
+     - 690 s
+     -
+   * - detailed route
+     - 6,569 s
+     - 2 router violations and 0 antenna violations after six iterations (the fourth build: 3,792 s, 8 violations)
+   * - ECO round, with extraction and six timing sessions
+     - 5,287 s and 203 s
+     - 536 cells added, resized or moved; 2 router violations left (the fourth build's ECO: 0); timing in the table
+       below
+
+``corner_timing`` after the ECO round (extracted, one session a mode and corner):
+
+.. code-block:: text
+
+   corner_timing: func SS setup wns 0.0 ps worst 8.7 ps tns 0.0 ps failing 0
+   corner_timing: func SS hold wns 0.0 ps worst 8.1 ps tns 0.0 ps failing 0
+   corner_timing: func FF hold wns 0.0 ps worst 9.1 ps tns 0.0 ps failing 0
+   corner_timing: func TT hold wns 0.0 ps worst 12.0 ps tns 0.0 ps failing 0
+   corner_timing: shift (scan_en free) SS hold wns 0.0 ps worst 5.0 ps tns 0.0 ps failing 0
+   corner_timing: shift (scan_en free) FF hold wns 0.0 ps worst 9.1 ps tns 0.0 ps failing 0
+
+The detailed route came out different from the fourth build's at the same thread count (2 violations against 8), so
+this build is not a copy of the signed-off one, though its placement slack matched. Its ECO met timing at every mode and
+corner with no slew pin over, but its incremental route left two M3 shorts between ``net24071`` (a slew buffer's
+output in the west band) and a VSS grid via pad at x 23.66 um, y 358.0 and 359.1 um (``reports/6_eco_drc.rpt``).
+Sign-off's routing check allows no short, so we stopped the run by hand at 10:36 UTC, while it wrote the views, rather
+than spend an hour on a sign-off that had to fail.
+
+Stage after the ECO
+-------------------
+
+The router keeps a wire that it has left against a fixed shape through its later passes, and the ECO reroutes only
+the nets that it changed. A new stage, ``6_fix`` (``flow/route_fix.tcl`` with ``flow/drc_fix.tcl``), reads the ECO
+route's violation report, strips the wires of the signal nets named in it, and routes them again, up to three times
+while the count falls. The final stage now starts from it. B0's ECO route calls the same procedure when it leaves a
+violation. On the second run's ECO database (``make build/flow/6_fix.odb THREADS=8`` at this commit, 3,661 s with timing) one round
+routed ``net24071`` again and left 0 router and 0 antenna violations.
+
+The fifth A0 build has not been finished, viewed or signed off since, and B0's ECO has not been run on it.
+
+The same machine ran ``.ci/run`` on clean clones while the release run went on (README, section Test command).

@@ -7,57 +7,61 @@ request line ownership ahead of earlier posted writes whose addresses it does no
 after every earlier write has been acknowledged. The block is one flat ASAP7 design at 800 MHz with 128 range entries,
 about 62,300 cells and eleven SRAMs.
 
-<img src="doc/images/routed.png" width="180" alt="Routed Hekla-AOB, west edge on the left: the two bank columns with the header store and atomic SRAMs at the north end, logic in the west band, the channel and the east band, with the long signal wires coloured by layer"> <img src="doc/images/placement.png" width="200" alt="Placed Hekla-AOB, same view, cells coloured by layer">
+<img src="doc/images/routed.png" width="180" alt="Routed Hekla-AOB, west edge on the left: the two bank columns with the header store and atomic SRAMs at the north end, logic in the west band, the channel and the east band, with the long signal wires coloured by layer">
 
-Routed (left) and placed (right) databases of the fourth A0 build, the signed-off one (`make final`, commit 356a28e). The routed picture
-shows every signal wire segment of 8 um or more, M2 blue, M3 red, M4 green, M5 orange, M6 purple and M7 cyan, with
-each layer's opacity following its wire density, over the placed cells in grey (fill and taps left out) and the SRAMs
-outlined. It is drawn by `scripts/routed_picture.py` (`make picture-routed`), the placed one by
-`scripts/layout_picture.py` (`make picture`).
+The routed database of the fourth A0 build, the signed-off one (`make final`, commit 356a28e). Every signal wire segment
+of 8 um or more is drawn, M2 blue, M3 red, M4 green, M5 orange, M6 purple and M7 cyan, each layer's opacity following
+its wire density, over the placed cells in grey (fill and taps left out) with the SRAMs outlined. It is drawn by
+`scripts/routed_picture.py` (`make picture-routed`). The placed database is in `doc/images/placement.png` (`make
+picture`). B0's layout differs from it by 66 cells and 173 nets.
 
-**Status: A0 signed off; B0 not signed off.** Revision A0 (its RTL frozen at 905e88e with one change after the freeze,
-7043346) was built a fourth time from an empty build folder (`make final THREADS=8`; synthesis to detailed route with the
-scripts of commit c1dd9cd, the ECO, finish and views with those of commit 356a28e). The full `signoff` run on it
-(`signoff run signoff/hekla_aob.toml -j 8 --record`, 1,417 s, commit bffbc30) gave **SIGNOFF PASS**: 29 checks passed,
-and frozen, antenna, levels, faults and record had nothing to judge. The project's own checks passed on the same
-database: `make port-skew`, `make check-floorplan CHECK_STAGE=6_final` and `make scan-shift SCAN_STAGE=6_final`, each with
-its bad-input test (runs/closure-a0-build4.rst). These were run as separate commands on one build, not as one `make
-signoff` invocation. Revision B0 (the anti-starvation rule, specification section B0 anti-starvation rule) exists as
-an RTL and bench patch in `eco/`, and `make b0` placed and routed its ECO on A0's signed-off database (54 cells
-added, none moved, 0 router violations). B0's routed timing misses: setup at SS by 166.9 ps on 96 endpoints, hold at
-FF by 8.9 ps (func) and 12.0 ps (shift), and 4 slew pins up to 642.5 ps, because the ECO's repair stopped before it
-buffered the patch's loads on old nets (runs/eco-b0.rst). B0's views and its sign-off run are open, and release 1.0 has
-not been run, so the block as a whole is not signed off or released.
+**Status: A0 and B0 signed off; release 1.0 not complete, so the block is not released.** The full sign-off run of the
+fourth A0 build (`signoff run signoff/hekla_aob.toml -j 8 --record`, commit bffbc30) and that of B0's ECO on it
+(`signoff run signoff/hekla_aob_b0.toml -j 8 --record`, commit 2b62832) each gave **SIGNOFF PASS**, and the project's
+own checks passed on both databases (runs/closure-a0-build4.rst, runs/eco-b0.rst). B0 is the anti-starvation rule
+(specification, section B0 anti-starvation rule), placed and routed as an ECO on A0's signed-off database by `make b0`:
+66 cells added, 9 removed, none moved or resized, 173 nets rerouted, and the clock tree, pins and outline unchanged.
+Release 1.0 needs one `make signoff THREADS=8 SIGNOFF_FLAGS=--release` on a clean checkout to pass for both
+configurations. The run of commit dbc0717 reused the build folder, passed every own check and A0's release sign-off,
+and was cut off by a machine shutdown during B0's. The run of commit b5110c9 started from an empty build folder on a
+slower machine and was stopped by hand after A0's ECO, whose route left two shorts that sign-off's routing check would fail. A new
+stage after the ECO (`6_fix`) routes such nets again (runs/release-1.0.rst). What is still open is listed
+under Open items.
 
 ## Targets and measured results
 
-Figures are from the full sign-off run of the fourth A0 build (`signoff run signoff/hekla_aob.toml -j 8 --record`, commit
-bffbc30, recorded in `runs/signoff.csv`, runs/closure-a0-build4.rst), unless the row names another run.
+Figures come from the recorded sign-off runs in `runs/signoff.csv`: A0's from the fourth build's run at commit bffbc30 and
+B0's from the run at commit 2b62832, unless the row names another run.
 
-| Target | Specification | Measured | Run |
+| Target | Specification | A0 | B0 |
 |---|---|---|---|
-| Setup, func, SS, 5% derates, 38 ps uncertainty | 1,250 ps, slack >= 0 | +11.6 ps (`u_range_table.read_select_q[114]` to `u_drain.fill_entry[136]`); TT +213.5 ps, FF +315.5 ps; shift met by over 1.17 ns | full sign-off run (fourth build) |
-| Hold, FF, 8 ps uncertainty | slack >= 0 | met at every corner and mode: FF +2.8 ps, TT +13.9 ps, SS +18.8 ps | full sign-off run (fourth build) |
-| Port registers' clock against the mean arrival | within 62.5 ps | 40.6 ps at SS, 30.9 ps at TT, 29.1 ps at FF over 6,708 port registers; `make port-skew` reads the same 40.6 and 29.1 ps | full sign-off run and `make port-skew` (fourth build) |
-| Clock slew at TT | at most 60 ps | 33.7 ps, 0 of 17,221 pins over | full sign-off run (fourth build) |
-| Signal slew | at most 320 ps | 0 pins over at every corner and mode; worst 316.7 ps at SS (`port_buffer_fab_req_hdr_78` A) | full sign-off run (fourth build) |
-| Routing | no open, short or spacing violation | 0 opens in 80,593 signal nets, 0 shorts, 0 rule violations; 1,046,780 um of signal wire | full sign-off run (fourth build) |
-| DRC (ASAP7 deck) | no class of error beyond a stock block's | pass; 258 rules run, 61,863 markers in rules that stock blocks break too | full sign-off run (fourth build) |
-| LVS (metal traced to pins) | every pin on its net | pass | full sign-off run (fourth build) |
-| Static IR drop per rail | within 3% | VSS 1.31% (9.15 mV), VDD 1.10% (7.73 mV) | full sign-off run (fourth build) |
-| Equivalence and RTL match of the final netlist | proved | equiv 6 of 6, rtl 7 of 7 | full sign-off run (fourth build) |
-| Throughput, workload run | 1000 beats per kcycle | 1000 (seeds 5 and 9) | bench, full sign-off run |
-| Atomic mix throughput | stated in the interface | 1000 | bench `atomic_mix` |
-| Ownership request of a disjoint atomic | at most 6 cycles | cycle 4, asserted in the bench | bench `atomics` |
-| Cells | about 50,000 | 62,280 synthesized at 128 range entries (first synthesis: 81,926 at 192); 79,589 routed, fill and taps aside, of them 1,512 port buffers, 2,076 in the `scan_en` tree, 7,818 hold cells and 5,234 clock buffers | full sign-off run, `make figures` (fourth build) |
-| Outline and utilization | 4:1, 52% at the start | core 106.164 x 424.710 um fixed, die 46,240 um2 (goal at most 46,241); 52.01% at the floorplan | `make floorplan`, goals pass in the full run |
-| SLVT share | at most 32% of cells | 0.4% (344 of 79,589) | `make figures` (fourth build) |
-| Signals M1 to M7, power M8 and M9 | as stated | signals M2 to M7; M8 and M9 straps over the whole core | `make check-floorplan CHECK_STAGE=6_final` (fourth build) |
-| Power at 800 MHz, workload activity | none stated | 79.7 mW (TT, workload seed 5) | full sign-off run (fourth build) |
-| Scan | 16 chains through every scan flop | 17,215 flops in 16 chains of 1,070 to 1,082; shift simulated on the routed netlist, 1,274 cycles | `make scan-shift SCAN_STAGE=6_final` (fourth build) |
-| Control outputs after reset | never X | pass, three reset lengths | `make reset-x` |
-| Mutants | 85% of 30, 70% of 20 control | 27 of 30 and 19 of 20 caught (90% and 95%) | full sign-off run |
-| Line and branch coverage | 90% | 98.3% of lines, 97.9% of branches, no exclusion | full sign-off run |
+| Setup, func, SS, 5% derates, 38 ps uncertainty | 1,250 ps, slack >= 0 | +11.6 ps (`u_range_table.read_select_q[114]` to `u_drain.fill_entry[136]`); TT +213.5, FF +315.5 ps | +11.6 ps, same path; TT +191.8, FF +225.9 ps |
+| Setup, shift | slack >= 0 | +1,174.7 / +1,197.7 / +1,210.3 ps at SS / TT / FF | the same |
+| Hold, 8 ps uncertainty | slack >= 0 | FF +2.8 ps (`operand_write_data[130]` to `u_ingress.g_group[0].hold_data_q[130]`), TT +13.9, SS +18.8 ps, both modes | the same paths and figures |
+| TNS, every mode and corner | 0 | 0 | 0 |
+| Port registers' clock against the mean arrival | within 62.5 ps | 40.6 / 30.9 / 29.1 ps at SS / TT / FF over 6,708 port registers | the same, over 6,709 |
+| Clock slew at TT | at most 60 ps | 33.7 ps, 0 of 17,221 pins over | 33.7 ps, 0 of 17,232 pins over |
+| Signal slew | at most 320 ps | 0 pins over; worst 316.7 ps (`port_buffer_fab_req_hdr_78` A, SS) | the same |
+| Routing | no open, short or spacing violation | 0 opens in 80,593 nets, 0 shorts, 0 violations | 0 opens in 80,650 nets, 0 shorts, 0 violations |
+| DRC (ASAP7 deck) and LVS (metal traced to pins) | pass | pass, pass | pass, pass |
+| Static IR drop per rail | within 3% | VSS 1.31%, VDD 1.10% | VSS 1.31%, VDD 1.10% |
+| Equivalence of the final netlist with its synthesis | proved | 791 of 791 outputs, 17,221 of 17,221 registers | 791 of 791 outputs, 17,232 of 17,232 registers |
+| Final netlist against the RTL | proved | 17,292 of 17,301 registers proved, 9 on random cycles only | 17,303 of 17,312 proved, the same 9 on random cycles only |
+| Throughput, workload run | 1000 beats per kcycle | 1000 | 1000, and 1000 in the starve run |
+| Cells | about 50,000 | 62,280 synthesized; 79,589 routed | 62,942 synthesized; 79,646 routed |
+| ECO instances added plus moved | at most 200 | | 66 (66 added, 0 moved) |
+| Clock tree, pins, pin order, outline | frozen in B0 | | 0 changes; the 11 new flops are the tree's only new sinks |
+| Outline | 4:1, 52% at the start | die 46,240 um2 (goal at most 46,241), 52.01% at the floorplan | the same |
+| Power at 800 MHz, workload activity | none stated | 79.7 mW (TT, seed 5) | 79.7 mW |
+| Mutants | 85% of 30, 70% of 20 control | 27 of 30, 19 of 20 | 27 of 30, 19 of 20 |
+| Line and branch coverage | 90% | 98.3%, 97.9% | 98.3%, 98.0% |
+| Scan | 16 chains through every scan flop | 17,215 flops in 16 chains, shift simulated on the routed netlist | 17,226 flops in 16 chains, shift simulated on B0's routed netlist |
+| Control outputs after reset | never X | pass (`make reset-x`) | pass (`make b0-reset-x`) |
+
+Other A0 figures, from the fourth build's record (`make figures`, `make check-floorplan CHECK_STAGE=6_final`): 1,512 port
+buffers, 2,076 cells in the `scan_en` tree, 7,818 hold cells and 5,234 clock buffers in the routed netlist; SLVT 0.4% of
+cells (limit 32%); signals on M2 to M7 and power straps on M8 and M9. The atomic ownership request of a disjoint atomic
+comes at cycle 4 (limit 6), asserted in the bench run `atomics`.
 
 ## Repository
 
@@ -80,7 +84,8 @@ bffbc30, recorded in `runs/signoff.csv`, runs/closure-a0-build4.rst), unless the
 
 The project needs the machine's `signoff` command (the sign-off), OpenROAD with OpenSTA, Yosys with `read_slang`,
 Verilator, Icarus Verilog, KLayout with its Python module ($PYTHON_EXE), the ASAP7 platform under
-`$FLOW_HOME/platforms/asap7`, GNU make and Python 3. `make model` also needs Debian's `rumur` and a C compiler, and `make prove-drain` SymbiYosys (`sby`) with yices.
+`$FLOW_HOME/platforms/asap7`, GNU make and Python 3. `make model` also needs Debian's `rumur` and a C compiler, `make prove-drain` SymbiYosys (`sby`) with Yices, and
+`make prove-points` `yosys-abc`.
 
 ## Test command
 
@@ -94,35 +99,37 @@ bench, the four-state reset simulation (Icarus, `make reset-x`) and its bad-inpu
 global placement on the full design, the placed-design check in each mode (a constraint that matches nothing, an
 unconstrained endpoint, an illegal macro or an unconnected supply fails it) and its bad-input test, `signoff run --early`
 on the placed database, the gate-level scan shift simulation of all 16 chains (`make scan-shift`) and its bad-input test,
-and the floorplan target check (utilization, outline, SRAM placement and orientation, keep-outs, pin sides, layers, scan
-chains, SLVT share) with its bad-input test. `.ci/run` installs what these use and calls it. `.ci/run` on a clean clone
-of commit c1dd9cd, with an empty HOME and `THREADS=4`, passed in 1,219 s on this machine, beside a routing run.
+the floorplan target check (utilization, outline, SRAM placement and orientation, keep-outs, pin sides, layers, scan
+chains, SLVT share) with its bad-input test, and the next-state proofs of the 9 registers that sign-off's rtl check
+leaves to random runs (`make prove-points-a0`) on the synthesized netlist, with their two bad-input tests. `.ci/run`
+installs what these use and calls it. `.ci/run` on a clean clone of commit 3603dee, with an empty HOME and `THREADS=4`, passed in
+2,843 s on this machine, beside the release run's ECO route.
 
 Other targets: `make synth`, `floorplan`, `pdn`, `scan`, `gpl`, `place` (stages, each with a saved database under
 `build/flow`), `make cts`, `groute`, `route`, `eco`, `final` (clock tree, global and detailed routing, the post-route
-ECO, GDS and hand-off views; `FINAL_FROM=6_route` finishes without the ECO; `make eco2` runs a second ECO round on the
+ECO, the reroute of the nets that the ECO's route left with a violation (`6_fix`), GDS and hand-off views; `FINAL_FROM=6_route` finishes without the ECO; `make eco2` runs a second ECO round on the
 first one's routed database, and `FINAL_FROM=6_eco2` finishes from it), `make views` (GDS, netlist, LEF, SPEF and
 Liberty at SS, TT and FF and the SDC of each mode in `build/flow/handoff`, from `6_final.odb` alone), `make handoff`
 (copies the small views into `handoff/`, which sign-off's rebuilt check holds equal to the built ones), `make landing-points` (the drop
 analysis' landing points from the grid), `make model`, `make b0-rtl` and `b0-synth` (B0's patched RTL under `build/b0`
 with its design description for `signoff/hekla_aob_b0.toml`, and its synthesis), `make b0` (B0's functional ECO on
 `$(BUILD)/6_final.odb`, or `B0_FROM`, into `$(BUILD)/b0`: database, GDS, views and timing of each mode and corner),
-`make b0-handoff` (copies B0's small views into `handoff/b0/`), `make prove-drain` and `make test-prove-drain` (the drain pass
+`make b0-handoff` (copies B0's small views into `handoff/b0/`), `make prove-drain-b0` and `make test-prove-drain-b0` (the drain pass proof on B0's RTL and on a broken copy of it), `make prove-points` (the next-state proofs on both revisions' netlists), `make prove-drain` and `make test-prove-drain` (the drain pass
 proof with SymbiYosys, and the same proof failing on a broken copy of the RTL), `make figures` (cells, area and buffer
 counts of a stage), and `make signoff`, which rebuilds everything from a clean checkout, runs the project's own checks
-on the final database and every sign-off check of A0, then B0's ECO, its reset and bench checks, the scan shift on its
-routed netlist and every sign-off check of `signoff/hekla_aob_b0.toml`. A stage runs again when the content of its scripts or sources
+on the final database and every sign-off check of A0, then B0's ECO, its reset, bench, drain pass proof and next-state proof checks, the scan shift on its
+routed netlist and every sign-off check of `signoff/hekla_aob_b0.toml`; `SIGNOFF_FLAGS=--release` gives both sign-off runs the release bars. A stage runs again when the content of its scripts or sources
 changes. Set `THREADS` to pin the
 thread count (8 by default).
 
 ## Open items
 
-- Revision B0: `make b0` ran on the fourth A0 build's signed-off database (54 cells added, none moved, 0 router
-  violations). Its repair stopped at RSZ-3006 (a kept output-port buffer) and RSZ-3009, so the routed B0 misses setup
-  at SS by 166.9 ps (96 endpoints, TNS -4,609.5 ps), hold at FF by 8.9 ps in func and 12.0 ps in shift, and slew on 4
-  pins (642.5 ps). The views, `make b0-handoff` and the B0 sign-off are open (runs/eco-b0.rst). B0 has no pending rows,
-  since its sign-off has not been run. Release 1.0 (`signoff run --release` per configuration) has not been run, so the block as a whole is
-  not released.
+- Release 1.0 has not passed. Neither `make signoff THREADS=8 SIGNOFF_FLAGS=--release` run has finished
+  (runs/release-1.0.rst), so no release commit is named and the block is not released. On this machine a run from an
+  empty build folder takes longer than one working session (detailed route 6,569 s, ECO 5,287 s), so the next run
+  should start from the build folder of the second run, whose finished stages its content stamps keep. The fifth A0
+  build in that folder (synthesis through `6_fix`) is not yet finished, viewed or signed off, and B0's ECO must be run
+  again on it.
 - The clock tree, its shift-mode hold step and global route repair with the SRAM clock pins' setup uncertainty lost
   (`flow/margins.tcl` sets a hold uncertainty on those pins, which replaces the clock's 38 ps for setup too). Only the
   ECO restores it. The next full build should set both in `flow/margins.tcl`; it changes the tree stage, so it was left
@@ -147,7 +154,17 @@ thread count (8 by default).
   logic rest on the drain pass proof, which also passes on a copy with each of them. One bench check (an atomic sent
   by the fourth cycle after its late operand beat) reads the
   throughput section's bound as covering operand beats.
-- `signoff` checks 9 of A0's 17,301 registers against the RTL by random simulation only (17,292 proved).
+- tool: `signoff`'s rtl check leaves 9 registers of each revision to its random runs (A0 17,292 of 17,301 proved,
+  B0 17,303 of 17,312): `u_drain.window_filled[0]` and bit 6 (`last_stored[6]`) of the eight `u_ingress.ahead_q`
+  entries. The check passes, as its rules allow, but the release requirement that B0's checks prove with no undecided
+  point is not met by it. The row cannot stand in `signoff/pending`, since a row under which nothing fails must be
+  removed. The project's own `make prove-points` stands in. It proves each of the 9 next-state functions of the
+  synthesized netlist against the RTL's. Synthesis merged `u_ingress.header_atomic_q` into `u_ingress.event_atomic`
+  and replaced bit 0 of `u_ingress.written_slot[0]` by a constant, and the script proves both facts as lemmas in the
+  same run before it uses them (`doc/verification.rst`, section Next-state proofs). All 9 are proved in each revision (A0 in `make ci`, B0 by `make prove-points-b0`
+  at commit 3603dee), and the script's two bad-input tests fail as they must.
+- B0's four mutant survivors are A0's four at shifted lines. Two of the arguments rest on the drain pass proof, which
+  `make prove-drain-b0` also passes on B0's RTL, and its bad-input test `make test-prove-drain-b0` fails as it must.
 
 ## RTL freeze
 
