@@ -102,6 +102,24 @@ while the count falls. The final stage now starts from it. B0's ECO route calls 
 violation. On the second run's ECO database (``make build/flow/6_fix.odb THREADS=8`` at this commit, 3,661 s with timing) one round
 routed ``net24071`` again and left 0 router and 0 antenna violations.
 
-The fifth A0 build has not been finished, viewed or signed off since, and B0's ECO has not been run on it.
+Finish and A0 sign-off of the fifth build
+-----------------------------------------
+
+On the next session the build folder was still there. In a clean clone of commit 1165f7a with ``build`` linked to it,
+every content stamp matched its files, so ``make final THREADS=8`` ran only the finish (298 s), the GDS (25 s) and the
+views (LEF and netlist 45 s, SPEF 101 s, Liberty 180, 193 and 171 s, SDC 319 and 294 s). The built LEF equals the
+committed one; the Liberty and SDC views differ from the fourth build's, so they were copied into ``handoff/``.
+
+``signoff run signoff/hekla_aob.toml -j 7 -D build=build/flow --record --out build/signoff/a0-pre`` on that clone with
+the new views gave **SIGNOFF PASS hekla_aob: 29 passed** (frozen, antenna, levels, faults and record not applicable,
+4,170 s, slowed by B0's ECO running beside it). Its figures, written to ``runs/signoff.csv``, are within 0.4% of the
+fourth build's, except the slacks: setup +8.7 ps (fourth build +11.6), hold +8.1 ps (+2.8), cell area 14,179.7 um2
+(14,178.2), power 79.739 mW (79.725), wire length 1.04678e6 um (the same). The rtl check again proved all but the same
+9 of 54,092 compare points and left those to 20,000 random cycles.
+
+``make b0`` ran beside that sign-off run and failed: the ECO placement and repair passed (65 cells added, setup
++8.7 ps and hold +8.2 ps after repair), but the kernel ended its detailed route at 35.2 GB, 20% into the first
+iteration, as on B0's first ECO. ``make signoff`` therefore now runs B0's ECO alone before it starts A0's sign-off in
+the background.
 
 The same machine ran ``.ci/run`` on clean clones while the release run went on (README, section Test command).

@@ -9,7 +9,8 @@ about 62,300 cells and eleven SRAMs.
 
 <img src="doc/images/routed.png" width="180" alt="Routed Hekla-AOB, west edge on the left: the two bank columns with the header store and atomic SRAMs at the north end, logic in the west band, the channel and the east band, with the long signal wires coloured by layer">
 
-The routed database of the fourth A0 build, the signed-off one (`make final`, commit 356a28e). Every signal wire segment
+The routed database of the fifth A0 build, the one that release 1.0 signs off (`make final`: stages to `6_eco` at
+commit b5110c9, `6_fix` and the finish at commit 1165f7a). Every signal wire segment
 of 8 um or more is drawn, M2 blue, M3 red, M4 green, M5 orange, M6 purple and M7 cyan, each layer's opacity following
 its wire density, over the placed cells in grey (fill and taps left out) with the SRAMs outlined. It is drawn by
 `scripts/routed_picture.py` (`make picture-routed`). The placed database is in `doc/images/placement.png` (`make
@@ -117,8 +118,10 @@ with its design description for `signoff/hekla_aob_b0.toml`, and its synthesis),
 `make b0-handoff` (copies B0's small views into `handoff/b0/`), `make prove-drain-b0` and `make test-prove-drain-b0` (the drain pass proof on B0's RTL and on a broken copy of it), `make prove-points` (the next-state proofs on both revisions' netlists), `make prove-drain` and `make test-prove-drain` (the drain pass
 proof with SymbiYosys, and the same proof failing on a broken copy of the RTL), `make figures` (cells, area and buffer
 counts of a stage), and `make signoff`, which rebuilds everything from a clean checkout, runs the project's own checks
-on the final database and every sign-off check of A0, then B0's ECO, its reset, bench, drain pass proof and next-state proof checks, the scan shift on its
-routed netlist and every sign-off check of `signoff/hekla_aob_b0.toml`; `SIGNOFF_FLAGS=--release` gives both sign-off runs the release bars. A stage runs again when the content of its scripts or sources
+on the final database and B0's ECO (alone, since its detailed route needs more than 35 GB), then every sign-off check
+of A0 in the background while it runs B0's reset, bench, drain pass proof and next-state proof checks, the scan shift on its routed netlist and every sign-off check of
+`signoff/hekla_aob_b0.toml`; each sign-off run gets `SIGNOFF_JOBS` cores (7 by default) and A0's output is printed when
+both have ended. `SIGNOFF_FLAGS=--release` gives both sign-off runs the release bars. A stage runs again when the content of its scripts or sources
 changes. Set `THREADS` to pin the
 thread count (8 by default).
 
