@@ -156,7 +156,10 @@ proc net_driver {net} {
 # A new cell that reads an old net far from its driver would hang its wire on the old driver, whose paths
 # were closed without it (an AO21x1 in the drain's select once drove 37 fF at 595 ps this way). Such new
 # loads are taken from a buffer of their own at the old driver, so that the old driver sees one short
-# input. The buffer is BUFx4 past 80 um of distance and BUFx2 below it.
+# input. The buffer is BUFx4 past 80 um of distance and BUFx2 below it. Past 120 um a second BUFx4 halfway to
+# the farthest load repeats the signal: on the fifth A0 build a BUFx4 tap 179 um from its one load drove 32 fF of
+# routed wire, and the load's input slew at SS was 342 ps against the 320 ps limit. The repair below judges the
+# new nets on placement estimates, which gave that wire too little resistance to catch it.
 set old_nets {}
 foreach inst $new_cells {
   foreach iterm [$inst getITerms] {
@@ -176,7 +179,8 @@ dict for {name loads} $old_nets {
   set farthest 0
   foreach load $loads {
     lassign [inst_center [$load getInst]] x y
-    set farthest [expr {max($farthest, abs($x - $driver_x) + abs($y - $driver_y))}]
+    set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+    if {$distance > $farthest} { set farthest $distance; set far_x $x; set far_y $y }
   }
   if {$farthest <= 25000} continue
   incr taps
@@ -193,6 +197,19 @@ dict for {name loads} $old_nets {
   $tap setPlacementStatus PLACED
   puts "eco_b0: tap $master on $name for [llength $loads] new loads, farthest [format %.1f [expr {$farthest / 1000.0}]] um\
     from [$driver getName]"
+  if {$farthest > 120000} {
+    set repeater [new_cell b0_eco_tap_repeater_$taps BUFx4_ASAP7_75t_R]
+    set repeated_net [patch_net b0_eco_tap_repeated_net_$taps]
+    foreach load $loads {
+      $load disconnect
+      $load connect $repeated_net
+    }
+    [$repeater findITerm A] connect $tap_net
+    [$repeater findITerm Y] connect $repeated_net
+    $repeater setLocation [expr {($driver_x + $far_x) / 2}] [expr {($driver_y + $far_y) / 2}]
+    $repeater setPlacementStatus PLACED
+    puts "eco_b0: repeater BUFx4_ASAP7_75t_R on $name halfway to its farthest new load"
+  }
 }
 puts "eco_b0: $taps tap buffers"
 
