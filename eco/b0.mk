@@ -96,7 +96,10 @@ $(eval $(call b0_stamp,b0_timing,scripts/extract_spef.tcl scripts/corner_timing.
   constraints/hekla_aob_shift.sdc))
 
 .PHONY: b0 b0-timing b0-handoff
+# The views are made by the flow's own rules with B0's database marked old (-o), so that the sub-make does not
+# rebuild it by A0's rules; since -o also hides its date from the views, the views older than it are removed first
 b0: $(B0_ECO)/6_final.gds b0-timing
+	@mkdir -p $(B0_ECO)/handoff; find $(B0_ECO)/handoff -type f ! -newer $(B0_ECO)/6_final.odb -print -delete
 	$(MAKE) views BUILD=$(B0_ECO) -o $(B0_ECO)/6_final.odb -o $(B0_ECO)/6_final.gds
 
 # B0's small views are kept in handoff/b0/, beside A0's; the copy does not rebuild anything
