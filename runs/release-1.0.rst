@@ -122,4 +122,46 @@ fourth build's, except the slacks: setup +8.7 ps (fourth build +11.6), hold +8.1
 iteration, as on B0's first ECO. ``make signoff`` therefore now runs B0's ECO alone before it starts A0's sign-off in
 the background.
 
+B0's ECO on the fifth build
+---------------------------
+
+``make b0 THREADS=8``, run again alone, resumed at the route (3,260 s, 0 router and 0 antenna violations), finished
+(354 s) and timed B0 in six sessions. Func SS setup was +8.9 ps and hold +8.1 ps, but one pin was over the slew limit
+at SS in both modes: ``b0_eco_cell_14/B`` at 342.4 ps against 320 ps. Its net was a tap buffer's: the ECO puts a buffer
+at an old driver for new loads far from it, and this BUFx4 drove one NOR2 input 179 um away (Manhattan, from the
+drain's select in the table region to the anti-starvation counter's logic) over 32 fF of routed wire; the buffer's own
+output slew was 143 ps and the rest was the wire's. The repair in the ECO judges new nets on placement estimates,
+which did not catch it. The fourth build's B0 ECO had the same tap at the same distance and passed, so the margin was
+thin there too.
+
+``flow/eco_b0.tcl`` now adds a BUFx4 repeater halfway to the farthest new load of any tap past 120 um (only this one
+on both builds), commit 021e781. ``make b0 THREADS=8`` from the ECO placement on (the content stamp of the ECO changed):
+66 cells added, resized or moved, all added; 123 changed nets and 14 tile-edge nets routed in 3,522 s with 0 router and
+0 antenna violations; ``corner_timing`` on the extracted B0 database (``build/flow/b0/reports/timing/summary.txt``):
+
+.. code-block:: text
+
+   corner_timing: func SS setup wns 0.0 ps worst 8.9 ps tns 0.0 ps failing 0
+   corner_timing: func SS hold wns 0.0 ps worst 12.1 ps tns 0.0 ps failing 0
+   corner_timing: func FF setup wns 0.0 ps worst 224.2 ps tns 0.0 ps failing 0
+   corner_timing: func FF hold wns 0.0 ps worst 9.1 ps tns 0.0 ps failing 0
+   corner_timing: func TT setup wns 0.0 ps worst 189.8 ps tns 0.0 ps failing 0
+   corner_timing: func TT hold wns 0.0 ps worst 12.0 ps tns 0.0 ps failing 0
+   corner_timing: shift (scan_en free) SS setup wns 0.0 ps worst 1176.3 ps tns 0.0 ps failing 0
+   corner_timing: shift (scan_en free) SS hold wns 0.0 ps worst 5.0 ps tns 0.0 ps failing 0
+   corner_timing: shift (scan_en free) FF setup wns 0.0 ps worst 1210.8 ps tns 0.0 ps failing 0
+   corner_timing: shift (scan_en free) FF hold wns 0.0 ps worst 9.1 ps tns 0.0 ps failing 0
+   corner_timing: shift (scan_en free) TT setup wns 0.0 ps worst 1198.7 ps tns 0.0 ps failing 0
+   corner_timing: shift (scan_en free) TT hold wns 0.0 ps worst 11.5 ps tns 0.0 ps failing 0
+
+and 0 slew violators at every mode and corner. B0's checks that do not need its database ran beside the route at
+commit 021e781 (``make b0-reset-x test-b0-bench prove-drain-b0 test-prove-drain-b0 prove-points-b0``, exit 0): reset
+passed at three reset lengths, the atomics run passed on B0 and the bench caught each of the four broken copies of the
+rule, the drain pass proof passed by k-induction in 144 s (cover 10 s) and failed on its broken copy, and
+prove-points proved 9 of 9 in 85 s.
+
+``make b0`` had kept B0's views from before the repeater: it makes them with B0's database marked old, which also hid
+the new database's date from them. It now removes the views older than the database first (commit edc0db3), and
+they were made again.
+
 The same machine ran ``.ci/run`` on clean clones while the release run went on (README, section Test command).

@@ -39,3 +39,6 @@ signoff-b0,6_final (B0),+11.6,0.0,+2.8,0,0 routing; DRC pass,14186,79646,62.19,2
 a0-build5-place (release run of b5110c9),4_place,+2.7 (ideal clock),0.0,not run,not routed,not routed,not counted,not counted,52.01 at floorplan,b5110c9,2026-12-24
 a0-build5-route,6_route,not measured,not measured,not measured,0,2 router (M3 spacing and short with VDD),not counted,not counted,not counted,b5110c9,2026-12-24
 a0-build5-eco,6_eco,+8.7 (extracted),0.0,+5.0 shift SS; +9.1 FF,0,2 router (M3 shorts of net24071 with VSS),not counted,not counted,not counted,b5110c9,2026-12-24
+signoff-a0-build5 (signoff --record at 1165f7a with 20dd144's views),6_final,+8.7,0.0,+8.1,0,0 routing; DRC pass,14180,not counted,not counted,1165f7a,2026-12-24
+b0-build5-first (slew miss),6_final (B0),+8.9 (extracted),0.0,+5.0 shift SS,0,0 router; 1 slew pin 342.4 ps at SS,not counted,not counted,not counted,1165f7a,2026-12-24
+b0-build5-repeater,6_final (B0),+8.9 (extracted),0.0,+5.0 shift SS,0,0 router; 0 slew pins,not counted,not counted,not counted,021e781,2026-12-24

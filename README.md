@@ -9,47 +9,48 @@ about 62,300 cells and eleven SRAMs.
 
 <img src="doc/images/routed.png" width="180" alt="Routed Hekla-AOB, west edge on the left: the two bank columns with the header store and atomic SRAMs at the north end, logic in the west band, the channel and the east band, with the long signal wires coloured by layer">
 
-The routed database of the fifth A0 build, the one that release 1.0 signs off (`make final`: stages to `6_eco` at
+The routed database of the fifth A0 build, signed off on its recorded run (`make final`: stages to `6_eco` at
 commit b5110c9, `6_fix` and the finish at commit 1165f7a). Every signal wire segment
 of 8 um or more is drawn, M2 blue, M3 red, M4 green, M5 orange, M6 purple and M7 cyan, each layer's opacity following
 its wire density, over the placed cells in grey (fill and taps left out) with the SRAMs outlined. It is drawn by
 `scripts/routed_picture.py` (`make picture-routed`). The placed database is in `doc/images/placement.png` (`make
-picture`). B0's layout differs from it by 66 cells and 173 nets.
+picture`). B0's layout differs from A0's by the 66 cells that its ECO adds and the nets that it routes again.
 
-**Status: A0 and B0 signed off; release 1.0 not complete, so the block is not released.** The full sign-off run of the
-fourth A0 build (`signoff run signoff/hekla_aob.toml -j 8 --record`, commit bffbc30) and that of B0's ECO on it
-(`signoff run signoff/hekla_aob_b0.toml -j 8 --record`, commit 2b62832) each gave **SIGNOFF PASS**, and the project's
-own checks passed on both databases (runs/closure-a0-build4.rst, runs/eco-b0.rst). B0 is the anti-starvation rule
-(specification, section B0 anti-starvation rule), placed and routed as an ECO on A0's signed-off database by `make b0`:
-66 cells added, 9 removed, none moved or resized, 173 nets rerouted, and the clock tree, pins and outline unchanged.
-Release 1.0 needs one `make signoff THREADS=8 SIGNOFF_FLAGS=--release` on a clean checkout to pass for both
-configurations. The run of commit dbc0717 reused the build folder, passed every own check and A0's release sign-off,
-and was cut off by a machine shutdown during B0's. The run of commit b5110c9 started from an empty build folder on a
-slower machine and was stopped by hand after A0's ECO, whose route left two shorts that sign-off's routing check would fail. A new
-stage after the ECO (`6_fix`) routes such nets again (runs/release-1.0.rst). What is still open is listed
-under Open items.
+**Status: A0 and B0 signed off on their recorded runs; release 1.0 not complete, so the block is not released.** The
+fifth A0 build, the one in the picture, gave **SIGNOFF PASS** (`signoff run signoff/hekla_aob.toml -j 7 --record`, at
+commit 1165f7a with the hand-off views that commit 20dd144 holds). B0's ECO on the fourth A0 build gave **SIGNOFF PASS**
+(`signoff run signoff/hekla_aob_b0.toml -j 8 --record`, commit 2b62832: 66 cells added, 9 removed, none moved or
+resized, 173 nets rerouted, the clock tree, pins and outline unchanged), and the project's own checks passed on both
+(runs/closure-a0-build4.rst, runs/eco-b0.rst). B0 is the anti-starvation rule (specification, section B0
+anti-starvation rule), placed and routed as an ECO on A0's final database by `make b0`. On the fifth build B0's ECO
+first left one pin over the slew limit (342 ps at SS on a 179 um tap net); the ECO now adds a repeater on such a tap
+(commit 021e781), and B0 made again closes timing with no slew pin over (66 cells added), but has not had its full
+sign-off run. Release 1.0 needs one `make signoff THREADS=8 SIGNOFF_FLAGS=--release` on a clean checkout to pass for
+both configurations; none has finished (runs/release-1.0.rst). What is still open is listed under Open items.
 
 ## Targets and measured results
 
-Figures come from the recorded sign-off runs in `runs/signoff.csv`: A0's from the fourth build's run at commit bffbc30 and
-B0's from the run at commit 2b62832, unless the row names another run.
+A0's figures are the fifth build's, from `signoff run signoff/hekla_aob.toml -j 7 --record` at commit 1165f7a with the
+views that commit 20dd144 holds (SIGNOFF PASS, recorded in `runs/signoff.csv`; runs/release-1.0.rst). B0's are those of
+its ECO on the fourth build, from the recorded run at commit 2b62832, unless the row names another run; B0's ECO on
+the fifth build has been made again (commit 021e781) but not yet signed off in full.
 
 | Target | Specification | A0 | B0 |
 |---|---|---|---|
-| Setup, func, SS, 5% derates, 38 ps uncertainty | 1,250 ps, slack >= 0 | +11.6 ps (`u_range_table.read_select_q[114]` to `u_drain.fill_entry[136]`); TT +213.5, FF +315.5 ps | +11.6 ps, same path; TT +191.8, FF +225.9 ps |
-| Setup, shift | slack >= 0 | +1,174.7 / +1,197.7 / +1,210.3 ps at SS / TT / FF | the same |
-| Hold, 8 ps uncertainty | slack >= 0 | FF +2.8 ps (`operand_write_data[130]` to `u_ingress.g_group[0].hold_data_q[130]`), TT +13.9, SS +18.8 ps, both modes | the same paths and figures |
+| Setup, func, SS, 5% derates, 38 ps uncertainty | 1,250 ps, slack >= 0 | +8.7 ps (`u_range_table.read_select_q[114]` to `u_drain.fill_entry[136]`); TT +216.6, FF +317.3 ps | +11.6 ps, same path; TT +191.8, FF +225.9 ps |
+| Setup, shift | slack >= 0 | +1,176.3 / +1,198.7 / +1,210.8 ps at SS / TT / FF | +1,174.7 / +1,197.7 / +1,210.3 ps |
+| Hold, 8 ps uncertainty | slack >= 0 | SS +8.1 ps (`tl_hdr_data[41]` to `u_atomic_queue.g_slot[22].fields_q[41]`), FF +9.1, TT +12.0 ps, both modes | FF +2.8 ps (`operand_write_data[130]` to `u_ingress.g_group[0].hold_data_q[130]`), TT +13.9, SS +18.8 ps, both modes |
 | TNS, every mode and corner | 0 | 0 | 0 |
-| Port registers' clock against the mean arrival | within 62.5 ps | 40.6 / 30.9 / 29.1 ps at SS / TT / FF over 6,708 port registers | the same, over 6,709 |
+| Port registers' clock against the mean arrival | within 62.5 ps | 47.3 / 33.8 / 33.2 ps at SS / TT / FF over 6,708 port registers | 40.6 / 30.9 / 29.1 ps over 6,709 |
 | Clock slew at TT | at most 60 ps | 33.7 ps, 0 of 17,221 pins over | 33.7 ps, 0 of 17,232 pins over |
-| Signal slew | at most 320 ps | 0 pins over; worst 316.7 ps (`port_buffer_fab_req_hdr_78` A, SS) | the same |
-| Routing | no open, short or spacing violation | 0 opens in 80,593 nets, 0 shorts, 0 violations | 0 opens in 80,650 nets, 0 shorts, 0 violations |
+| Signal slew | at most 320 ps | 0 pins over; worst 284 ps (a table clock gate's SE pin, SS) | 0 pins over; worst 316.7 ps (`port_buffer_fab_req_hdr_78` A, SS) |
+| Routing | no open, short or spacing violation | 0 opens in 80,606 nets, 0 shorts, 0 violations | 0 opens in 80,650 nets, 0 shorts, 0 violations |
 | DRC (ASAP7 deck) and LVS (metal traced to pins) | pass | pass, pass | pass, pass |
 | Static IR drop per rail | within 3% | VSS 1.31%, VDD 1.10% | VSS 1.31%, VDD 1.10% |
 | Equivalence of the final netlist with its synthesis | proved | 791 of 791 outputs, 17,221 of 17,221 registers | 791 of 791 outputs, 17,232 of 17,232 registers |
 | Final netlist against the RTL | proved | 17,292 of 17,301 registers proved, 9 on random cycles only | 17,303 of 17,312 proved, the same 9 on random cycles only |
 | Throughput, workload run | 1000 beats per kcycle | 1000 | 1000, and 1000 in the starve run |
-| Cells | about 50,000 | 62,280 synthesized; 79,589 routed | 62,942 synthesized; 79,646 routed |
+| Cells | about 50,000 | 62,280 synthesized; 79,602 in the routed DEF (`make picture-routed`) | 62,942 synthesized; 79,646 routed |
 | ECO instances added plus moved | at most 200 | | 66 (66 added, 0 moved) |
 | Clock tree, pins, pin order, outline | frozen in B0 | | 0 changes; the 11 new flops are the tree's only new sinks |
 | Outline | 4:1, 52% at the start | die 46,240 um2 (goal at most 46,241), 52.01% at the floorplan | the same |
@@ -127,17 +128,19 @@ thread count (8 by default).
 
 ## Open items
 
-- Release 1.0 has not passed. Neither `make signoff THREADS=8 SIGNOFF_FLAGS=--release` run has finished
-  (runs/release-1.0.rst), so no release commit is named and the block is not released. On this machine a run from an
-  empty build folder takes longer than one working session (detailed route 6,569 s, ECO 5,287 s), so the next run
-  should start from the build folder of the second run, whose finished stages its content stamps keep. The fifth A0
-  build in that folder (synthesis through `6_fix`) is not yet finished, viewed or signed off, and B0's ECO must be run
-  again on it.
+- Release 1.0 has not passed: no `make signoff THREADS=8 SIGNOFF_FLAGS=--release` run has finished
+  (runs/release-1.0.rst), so no release commit is named and the block is not released. The build folder now holds the
+  fifth A0 build, signed off, and B0's ECO made again on it at commit 021e781 with its views made again at edc0db3.
+  The next run should start from that folder, whose stages its content stamps keep; it then rebuilds only B0's patch
+  (about 15 minutes) before the checks and both sign-off runs, which `make signoff` now runs side by side.
+- B0 on the fifth build: its timing and slew (runs/release-1.0.rst) and the checks named there passed, and its full
+  sign-off run has not been made; the B0 column of the table is still the fourth build's.
 - The clock tree, its shift-mode hold step and global route repair with the SRAM clock pins' setup uncertainty lost
   (`flow/margins.tcl` sets a hold uncertainty on those pins, which replaces the clock's 38 ps for setup too). Only the
   ECO restores it. The next full build should set both in `flow/margins.tcl`; it changes the tree stage, so it was left
   for that build.
-- Hold at FF closes by 2.8 ps and signal slew by 3.3 ps (316.7 ps at an output-port buffer input); both are thin.
+- Hold closes by 8.1 ps on the fifth A0 build (2.8 ps at FF on the fourth) and signal slew there by 36 ps (the
+  fourth build: 3.3 ps, 316.7 ps at an output-port buffer input).
 - Hold repair adds 7,818 delay cells and the tree has 5,234 buffers for 17,221 sinks (79.7 mW). The port registers'
   skew is 40.6 ps from the mean at SS. No designed subtree for the port registers was built.
 - A leaf of the `scan_en` tree can lose a sink that legalization moves away after the tree is built; the ECO opens the
@@ -165,7 +168,8 @@ thread count (8 by default).
   synthesized netlist against the RTL's. Synthesis merged `u_ingress.header_atomic_q` into `u_ingress.event_atomic`
   and replaced bit 0 of `u_ingress.written_slot[0]` by a constant, and the script proves both facts as lemmas in the
   same run before it uses them (`doc/verification.rst`, section Next-state proofs). All 9 are proved in each revision (A0 in `make ci`, B0 by `make prove-points-b0`
-  at commit 3603dee), and the script's two bad-input tests fail as they must.
+  at commit 3603dee, and again at 021e781), and the script's two bad-input tests fail as they must. The same 9 points
+  were left to random runs again by signoff 1.6d on the fifth A0 build.
 - B0's four mutant survivors are A0's four at shifted lines. Two of the arguments rest on the drain pass proof, which
   `make prove-drain-b0` also passes on B0's RTL, and its bad-input test `make test-prove-drain-b0` fails as it must.
 
