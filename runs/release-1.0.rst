@@ -175,5 +175,32 @@ this B0 database (commit edc0db3 clone), beside the views:
            note: clock_tree: frozen.except allows 11 changes
    PASS  electrical   13 of 13 items passed, 837 s
    PASS  slack        42 of 42 items passed, 840 s
+   PASS  routing      6 of 6 items passed, 1895 s
+   SIGNOFF PARTIAL hekla_aob_b0 (not signed off): 4 passed
+
+Its figures: 66 cells added, 9 removed, 0 resized, 0 moved, 175 nets rerouted; clock tree, pins, pin order and
+outline 0 changes; 0 opens in 80,663 signal nets, 0 shorts, 0 router violations; worst slew 287.8 ps (SS, a clock
+gate's SE pin). Worst slack per mode and corner, setup / hold:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - SS
+     - TT
+     - FF
+   * - func
+     - +8.9 / +12.1 ps
+     - +206.5 / +12.0 ps
+     - +308.6 / +9.1 ps
+   * - shift
+     - +1,176.3 / +12.1 ps
+     - +1,198.7 / +12.0 ps
+     - +1,210.8 / +9.1 ps
+
+No endpoint fails, so TNS is 0 in each. This is a partial run: the equivalence, rtl, bench, gatesim, power, IR, DRC,
+LVS and the other checks of B0's configuration have not been run on this database, so B0 on the fifth build is not
+signed off, and release 1.0 still needs its one ``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` run. The build
+folder holds every stage of both revisions for it.
 
 The same machine ran ``.ci/run`` on clean clones while the release run went on (README, section Test command).

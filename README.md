@@ -133,8 +133,9 @@ thread count (8 by default).
   fifth A0 build, signed off, and B0's ECO made again on it at commit 021e781 with its views made again at edc0db3.
   The next run should start from that folder, whose stages its content stamps keep; it then rebuilds only B0's patch
   (about 15 minutes) before the checks and both sign-off runs, which `make signoff` now runs side by side.
-- B0 on the fifth build: its timing and slew (runs/release-1.0.rst) and the checks named there passed, and its full
-  sign-off run has not been made; the B0 column of the table is still the fourth build's.
+- B0 on the fifth build: sign-off's frozen, electrical, slack and routing checks pass on it (66 added, 0 moved, 175 nets
+  rerouted; setup +8.9 ps and hold +9.1 ps at worst; runs/release-1.0.rst), but its full sign-off run has not been
+  made, so the B0 column of the table is still the fourth build's.
 - The clock tree, its shift-mode hold step and global route repair with the SRAM clock pins' setup uncertainty lost
   (`flow/margins.tcl` sets a hold uncertainty on those pins, which replaces the clock's 38 ps for setup too). Only the
   ECO restores it. The next full build should set both in `flow/margins.tcl`; it changes the tree stage, so it was left
