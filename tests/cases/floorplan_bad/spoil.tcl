@@ -31,6 +31,8 @@ set cells [llength [$block getInsts]]
 set swapped 0
 foreach inst [$block getInsts] {
   if {$swapped > 0.4 * $cells} break
+  # The final database keeps its port buffers and the scan_en tree dont_touch, and such a master can't be swapped
+  if {[$inst isDoNotTouch]} continue
   if {![regexp {^(.*_ASAP7_75t_)(R|L)$} [[$inst getMaster] getName] -> stem]} continue
   set fast [$db findMaster ${stem}SL]
   if {$fast ne "NULL" && [$inst swapMaster $fast]} { incr swapped }
