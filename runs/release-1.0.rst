@@ -2,7 +2,7 @@ Release 1.0 runs
 ================
 
 Release 1.0 needs one ``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` on a clean checkout to give SIGNOFF PASS for
-both configurations. Two such runs were started, and neither has finished, so release 1.0 has no release commit yet.
+both configurations.
 
 Run of commit dbc0717
 ---------------------
@@ -204,3 +204,31 @@ signed off, and release 1.0 still needs its one ``make signoff THREADS=8 SIGNOFF
 folder holds every stage of both revisions for it.
 
 The same machine ran ``.ci/run`` on clean clones while the release run went on (README, section Test command).
+
+Run of commit 1450bec
+---------------------
+
+Commit 1450bec was cloned into a fresh working copy, with its ``build`` linked to the build folder that held the fifth
+A0 build and B0's ECO on it. Every content stamp of both revisions (``sha256sum -c`` of each ``stamps/*.sum``) matched
+its files before the start. ``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` ran from 21:16 to 23:13 UTC (about 1 h
+57 min). It built no database again; B0's ECO patch was made again (``eco/cone_patch.py``, 555 s: 11 flops and 43 gates
+added, 5 pins reconnected, 9 dead gates swept, unchanged content, so the ECO stamp held).
+
+Both sign-off runs passed with the release bars:
+
+.. code-block:: text
+
+   SIGNOFF PASS hekla_aob_b0: 31 passed; not applicable: antenna, levels, faults
+   SIGNOFF PASS hekla_aob: 30 passed; not applicable: frozen, antenna, levels, faults
+
+but the target failed (exit 2), because one of the project's own checks failed: the bad-input test of the floorplan
+check, ``test-check-floorplan CHECK_STAGE=6_final``, stopped inside its spoiler. The spoiler swaps cells to SLVT to put
+the copy over the SLVT limit, and on the final database it met a port buffer that placement keeps ``dont_touch``
+(``[ERROR ODB-0368] Attempt to change master of dont_touch instance port_buffer_cfg_id_0``). The check itself had
+passed on the final database. At 4_place, where ``make ci`` runs it, the port buffers' flag is not yet in the stored
+database, so CI had not seen it. Every other own check of the target passed.
+
+The spoiler now skips ``dont_touch`` instances (commit 179a171). ``make test-check-floorplan CHECK_STAGE=6_final``
+then rejected the spoiled copy on all three items (a bank's pins facing west, ``tl_hdr_valid`` on the east edge, SLVT
+98.1% of the cells with fill counted), and so did ``make test-check-floorplan`` at 4_place (SLVT 39.9%). This run is
+not the release run, since its ``make signoff`` failed.
