@@ -308,9 +308,10 @@ test-scan-shift: $(BUILD)/$(SCAN_STAGE).odb
 # A failing check does not stop the others; the target fails at the end if any did
 # SIGNOFF_FLAGS=--release gives both sign-off runs the release bars, under which nothing may be open
 # B0's ECO runs first and alone, since its detailed route needs more than 35 GB. A0's sign-off then runs in the
-# background on SIGNOFF_JOBS cores while B0 is checked, and B0's on as many; A0's output is printed when both end.
+# background on SIGNOFF_JOBS cores while B0's own checks run, and B0's sign-off starts when A0's has ended, because
+# the routing checks of the two side by side ran out of memory (one rule-check tile killed at 14 GB).
 SIGNOFF_FLAGS ?=
-SIGNOFF_JOBS ?= 7
+SIGNOFF_JOBS ?= 8
 signoff: final
 	@status=0; \
 	for target in check-placed test-check-placed port-skew test-port-skew reset-x test-reset-x prove-drain test-prove-drain; do $(MAKE) $$target || status=1; done; \
@@ -322,9 +323,9 @@ signoff: final
 	  > build/signoff/full.log 2>&1; echo $$? > build/signoff/full.rc; } & a0_signoff=$$!; \
 	$(MAKE) b0-reset-x test-b0-bench prove-drain-b0 test-prove-drain-b0 prove-points-b0 || status=1; \
 	$(MAKE) scan-shift BUILD=$(BUILD)/b0 SCAN_STAGE=6_final SCAN_SHIFT=build/scan-shift-b0 -o $(BUILD)/b0/6_final.odb || status=1; \
-	signoff run signoff/hekla_aob_b0.toml -j $(SIGNOFF_JOBS) -D build=$(BUILD) -D eco=$(BUILD)/b0 $(SIGNOFF_FLAGS) --out build/signoff/full-b0 || status=1; \
 	wait $$a0_signoff; echo "A0 sign-off (build/signoff/full.log):"; cat build/signoff/full.log; \
 	test "$$(cat build/signoff/full.rc 2>/dev/null)" = 0 || { echo "A0 sign-off failed or did not finish"; status=1; }; \
+	signoff run signoff/hekla_aob_b0.toml -j $(SIGNOFF_JOBS) -D build=$(BUILD) -D eco=$(BUILD)/b0 $(SIGNOFF_FLAGS) --out build/signoff/full-b0 || status=1; \
 	exit $$status
 
 # ESTIMATE AGAINST EXTRACTION

@@ -120,9 +120,10 @@ with its design description for `signoff/hekla_aob_b0.toml`, and its synthesis),
 proof with SymbiYosys, and the same proof failing on a broken copy of the RTL), `make figures` (cells, area and buffer
 counts of a stage), and `make signoff`, which rebuilds everything from a clean checkout, runs the project's own checks
 on the final database and B0's ECO (alone, since its detailed route needs more than 35 GB), then every sign-off check
-of A0 in the background while it runs B0's reset, bench, drain pass proof and next-state proof checks, the scan shift on its routed netlist and every sign-off check of
-`signoff/hekla_aob_b0.toml`; each sign-off run gets `SIGNOFF_JOBS` cores (7 by default) and A0's output is printed when
-both have ended. `SIGNOFF_FLAGS=--release` gives both sign-off runs the release bars. A stage runs again when the content of its scripts or sources
+of A0 in the background while it runs B0's reset, bench, drain pass proof and next-state proof checks and the scan
+shift on its routed netlist, and then, when A0's sign-off has ended, every sign-off check of `signoff/hekla_aob_b0.toml`
+(the two sign-off runs side by side ran out of memory once, runs/release-1.0.rst); each sign-off run gets
+`SIGNOFF_JOBS` cores (8 by default). `SIGNOFF_FLAGS=--release` gives both sign-off runs the release bars. A stage runs again when the content of its scripts or sources
 changes. Set `THREADS` to pin the
 thread count (8 by default).
 
