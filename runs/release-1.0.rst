@@ -232,3 +232,52 @@ The spoiler now skips ``dont_touch`` instances (commit 179a171). ``make test-che
 then rejected the spoiled copy on all three items (a bank's pins facing west, ``tl_hdr_valid`` on the east edge, SLVT
 98.1% of the cells with fill counted), and so did ``make test-check-floorplan`` at 4_place (SLVT 39.9%). This run is
 not the release run, since its ``make signoff`` failed.
+
+Run of commit 179a171
+---------------------
+
+A fresh clone of commit 179a171 on the same build folder ran ``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` from
+23:18 to 01:08 UTC (6,586 s). Again it built no database; the ECO patch took 624 s and came out unchanged. Every own
+check passed this time:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Step
+     - Result
+   * - ``check-placed``, ``test-check-placed``
+     - pass in both modes, and the constraint naming ``tl_hdr_nothing`` was rejected
+   * - ``port-skew``, ``test-port-skew``
+     - worst 47.3 ps at SS and 33.2 ps at FF over 6,708 port registers (limit 62.5 ps), and the 1 ps limit was rejected
+   * - ``reset-x``, ``test-reset-x``
+     - pass at three reset lengths, and the RTL without the reset of ``fab_own_valid`` was rejected
+   * - ``prove-drain``, ``test-prove-drain``
+     - k-induction proof in 120 s and cover in 9 s, and both broken copies failed
+   * - ``check-floorplan``, ``test-check-floorplan`` (``CHECK_STAGE=6_final``)
+     - all items pass, and the spoiled copy was rejected
+   * - ``scan-shift``, ``test-scan-shift`` (A0, ``6_final``)
+     - 16 chains, 17,215 of 17,215 scan flops, and the shortened and the open chain were rejected
+   * - ``b0-reset-x``, ``test-b0-bench``
+     - pass at three reset lengths, and the bench caught all four broken copies of the rule
+   * - ``prove-drain-b0``, ``test-prove-drain-b0``, ``prove-points-b0``
+     - proof in 103 s, the broken copy failed, and 9 of 9 next-state functions proved in 70 s
+   * - ``scan-shift`` (B0, ``6_final``)
+     - 16 chains, 17,226 of 17,226 scan flops
+
+A0's sign-off gave **SIGNOFF PASS hekla_aob: 30 passed** (frozen, antenna, levels and faults not applicable) with the
+release bars. B0's failed on one item:
+
+.. code-block:: text
+
+   ERROR routing      5 of 6 items passed, 2241 s
+           error rules: openroad exited with -9: [INFO DRT-0177] GCELLGRID Y 0 DO 175 STEP 2428 ;; see .../full-b0/routing/tile17-2.log
+   SIGNOFF FAIL hekla_aob_b0 (not signed off): 30 passed; failed: routing; not applicable: antenna, levels, faults
+
+The kernel log shows the cause: ``Out of memory: Killed process 31006 (openroad.bin) ... anon-rss:14004988kB``. The
+router's rule check of one tile was killed while the two sign-off runs, seven jobs each, ran side by side. It had
+loaded the design and not yet checked anything. The same check on the same database passed in the run of commit
+1450bec, and the routing items that did run (0 opens in 80,663 nets, 0 shorts) passed here too. This is a resource
+failure of the run, not a finding on the layout, but the run is not a release run. ``make signoff`` now starts B0's
+sign-off only after A0's has ended, with 8 jobs each (commit 5502946). The own checks still run beside A0's sign-off,
+since they need little memory.
