@@ -281,3 +281,44 @@ loaded the design and not yet checked anything. The same check on the same datab
 failure of the run, not a finding on the layout, but the run is not a release run. ``make signoff`` now starts B0's
 sign-off only after A0's has ended, with 8 jobs each (commit 5502946). The own checks still run beside A0's sign-off,
 since they need little memory.
+
+B0's sign-off alone at commit 179a171
+-------------------------------------
+
+In the same clone, with nothing else running, ``signoff run signoff/hekla_aob_b0.toml -j 8 -D build=build/flow -D
+eco=build/flow/b0 --release --out build/signoff/b0-release`` ran in 3,260 s and gave **SIGNOFF PASS hekla_aob_b0: 31
+passed** (antenna, levels and faults not applicable). Its routing check found 0 rule violations, 0 opens in 80,663
+signal nets and 0 shorts. Its figures equal those of B0's run at commit 1450bec: 66 cells added, 9 removed, 0 resized,
+0 moved, 175 nets rerouted; clock tree, pins, pin order and outline 0 changes; equivalence 791 of 791 outputs and
+17,232 of 17,232 registers; RTL 17,303 of 17,312 registers proved and the 9 points of the README's tool row on random
+runs.
+
+.. list-table:: Worst slack, setup / hold, in both configurations (A0 from the run of commit 179a171, B0 from this run)
+   :header-rows: 1
+
+   * - Mode and corner
+     - A0
+     - B0
+   * - func SS
+     - +8.7 / +8.1 ps
+     - +8.9 / +12.1 ps
+   * - func TT
+     - +216.6 / +12.0 ps
+     - +206.5 / +12.0 ps
+   * - func FF
+     - +317.3 / +9.1 ps
+     - +308.6 / +9.1 ps
+   * - shift SS
+     - +1,176.3 / +8.1 ps
+     - +1,176.3 / +12.1 ps
+   * - shift TT
+     - +1,198.7 / +12.0 ps
+     - +1,198.7 / +12.0 ps
+   * - shift FF
+     - +1,210.8 / +9.1 ps
+     - +1,210.8 / +9.1 ps
+
+No endpoint fails in either, so TNS is 0 at every mode and corner. Each configuration has therefore passed
+``signoff run --release`` at commit 179a171 on the same databases, but in separate runs. Release 1.0 still needs one
+``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` that passes as a whole. With the two sign-off runs one after the
+other (commit 5502946), it should take about 2 h 30 min on a build folder whose stamps all match.
