@@ -16,53 +16,55 @@ its wire density, over the placed cells in grey (fill and taps left out) with th
 `scripts/routed_picture.py` (`make picture-routed`). The placed database is in `doc/images/placement.png` (`make
 picture`). B0's layout differs from A0's by the 66 cells that its ECO adds and the nets that it routes again.
 
-**Status: A0 and B0 signed off on their recorded runs; release 1.0 not complete, so the block is not released.** The
-fifth A0 build, the one in the picture, gave **SIGNOFF PASS** (`signoff run signoff/hekla_aob.toml -j 7 --record`, at
-commit 1165f7a with the hand-off views that commit 20dd144 holds). B0's ECO on the fourth A0 build gave **SIGNOFF PASS**
-(`signoff run signoff/hekla_aob_b0.toml -j 8 --record`, commit 2b62832: 66 cells added, 9 removed, none moved or
-resized, 173 nets rerouted, the clock tree, pins and outline unchanged), and the project's own checks passed on both
-(runs/closure-a0-build4.rst, runs/eco-b0.rst). B0 is the anti-starvation rule (specification, section B0
-anti-starvation rule), placed and routed as an ECO on A0's final database by `make b0`. On the fifth build B0's ECO
-first left one pin over the slew limit (342 ps at SS on a 179 um tap net); the ECO now adds a repeater on such a tap
-(commit 021e781), and B0 made again closes timing with no slew pin over (66 cells added), but has not had its full
-sign-off run. Release 1.0 needs one `make signoff THREADS=8 SIGNOFF_FLAGS=--release` on a clean checkout to pass for
-both configurations; none has finished (runs/release-1.0.rst). What is still open is listed under Open items.
+**Status: A0 and B0 each pass sign-off with the release bars on the fifth build; release 1.0 is not complete, so the
+block is not released.** On a clean clone of commit 179a171, `make signoff THREADS=8 SIGNOFF_FLAGS=--release` passed
+every own check and gave **SIGNOFF PASS** for A0 (30 passed), but B0's routing rule check lost one tile to the
+kernel's out-of-memory kill while the two sign-off runs went side by side. `signoff run signoff/hekla_aob_b0.toml -j 8
+--release` alone on the same databases and commit then gave **SIGNOFF PASS** (31 passed). The run at commit 1450bec
+had given SIGNOFF PASS for both, but failed on a fault in the floorplan check's bad-input test, fixed in 179a171. B0's
+ECO adds 66 cells, removes 9, and moves or resizes none; it reroutes 175 nets and leaves the clock tree, pins and
+outline unchanged (runs/release-1.0.rst). B0 is the anti-starvation rule (specification, section B0 anti-starvation
+rule), placed and routed as an ECO on A0's final database by `make b0`. `make signoff` now runs the two sign-offs one
+after the other (commit 5502946). One run of it that passes as a whole is still needed, so no release commit is
+named. What is still open is listed under Open items.
 
 ## Targets and measured results
 
 A0's figures are the fifth build's, from `signoff run signoff/hekla_aob.toml -j 7 --record` at commit 1165f7a with the
-views that commit 20dd144 holds (SIGNOFF PASS, recorded in `runs/signoff.csv`; runs/release-1.0.rst). B0's are those of
-its ECO on the fourth build, from the recorded run at commit 2b62832, unless the row names another run; B0's ECO on
-the fifth build has been made again (commit 021e781) but not yet signed off in full.
+views that commit 20dd144 holds (SIGNOFF PASS, recorded in `runs/signoff.csv`; runs/release-1.0.rst), and the release
+runs at commits 1450bec and 179a171 gave the same. B0's are those of its ECO on the fifth build (commit 021e781, views
+of commit edc0db3), from `signoff run signoff/hekla_aob_b0.toml -j 7 --release` in `make signoff` at commit 1450bec
+(SIGNOFF PASS, 31 passed; runs/release-1.0.rst).
 
 | Target | Specification | A0 | B0 |
 |---|---|---|---|
-| Setup, func, SS, 5% derates, 38 ps uncertainty | 1,250 ps, slack >= 0 | +8.7 ps (`u_range_table.read_select_q[114]` to `u_drain.fill_entry[136]`); TT +216.6, FF +317.3 ps | +11.6 ps, same path; TT +191.8, FF +225.9 ps |
-| Setup, shift | slack >= 0 | +1,176.3 / +1,198.7 / +1,210.8 ps at SS / TT / FF | +1,174.7 / +1,197.7 / +1,210.3 ps |
-| Hold, 8 ps uncertainty | slack >= 0 | SS +8.1 ps (`tl_hdr_data[41]` to `u_atomic_queue.g_slot[22].fields_q[41]`), FF +9.1, TT +12.0 ps, both modes | FF +2.8 ps (`operand_write_data[130]` to `u_ingress.g_group[0].hold_data_q[130]`), TT +13.9, SS +18.8 ps, both modes |
+| Setup, func, SS, 5% derates, 38 ps uncertainty | 1,250 ps, slack >= 0 | +8.7 ps (`u_range_table.read_select_q[114]` to `u_drain.fill_entry[136]`); TT +216.6, FF +317.3 ps | +8.9 ps, same path; TT +206.5, FF +308.6 ps |
+| Setup, shift | slack >= 0 | +1,176.3 / +1,198.7 / +1,210.8 ps at SS / TT / FF | +1,176.3 / +1,198.7 / +1,210.8 ps |
+| Hold, 8 ps uncertainty | slack >= 0 | SS +8.1 ps (`tl_hdr_data[41]` to `u_atomic_queue.g_slot[22].fields_q[41]`), FF +9.1, TT +12.0 ps, both modes | FF +9.1 ps (`u_atomic_queue.g_slot[40].fields_q[43]` to the scan input of `g_slot[45].fields_q[43]`), TT +12.0, SS +12.1 ps, both modes |
 | TNS, every mode and corner | 0 | 0 | 0 |
-| Port registers' clock against the mean arrival | within 62.5 ps | 47.3 / 33.8 / 33.2 ps at SS / TT / FF over 6,708 port registers | 40.6 / 30.9 / 29.1 ps over 6,709 |
+| Port registers' clock against the mean arrival | within 62.5 ps | 47.3 / 33.8 / 33.2 ps at SS / TT / FF over 6,708 port registers | 47.3 / 33.8 / 33.2 ps over 6,709 |
 | Clock slew at TT | at most 60 ps | 33.7 ps, 0 of 17,221 pins over | 33.7 ps, 0 of 17,232 pins over |
-| Signal slew | at most 320 ps | 0 pins over; worst 284 ps (a table clock gate's SE pin, SS) | 0 pins over; worst 316.7 ps (`port_buffer_fab_req_hdr_78` A, SS) |
-| Routing | no open, short or spacing violation | 0 opens in 80,606 nets, 0 shorts, 0 violations | 0 opens in 80,650 nets, 0 shorts, 0 violations |
+| Signal slew | at most 320 ps | 0 pins over; worst 284 ps (a table clock gate's SE pin, SS) | 0 pins over; worst 287.8 ps (a hold-register clock gate's SE pin, SS) |
+| Routing | no open, short or spacing violation | 0 opens in 80,606 nets, 0 shorts, 0 violations | 0 opens in 80,663 nets, 0 shorts, 0 violations |
 | DRC (ASAP7 deck) and LVS (metal traced to pins) | pass | pass, pass | pass, pass |
 | Static IR drop per rail | within 3% | VSS 1.31%, VDD 1.10% | VSS 1.31%, VDD 1.10% |
 | Equivalence of the final netlist with its synthesis | proved | 791 of 791 outputs, 17,221 of 17,221 registers | 791 of 791 outputs, 17,232 of 17,232 registers |
 | Final netlist against the RTL | proved | 17,292 of 17,301 registers proved, 9 on random cycles only | 17,303 of 17,312 proved, the same 9 on random cycles only |
 | Throughput, workload run | 1000 beats per kcycle | 1000 | 1000, and 1000 in the starve run |
-| Cells | about 50,000 | 62,280 synthesized; 79,602 in the routed DEF (`make picture-routed`) | 62,942 synthesized; 79,646 routed |
+| Cells | about 50,000 | 62,280 synthesized; 79,602 in the routed DEF (`make picture-routed`) | 62,942 synthesized; 79,659 routed (`make figures`) |
 | ECO instances added plus moved | at most 200 | | 66 (66 added, 0 moved) |
 | Clock tree, pins, pin order, outline | frozen in B0 | | 0 changes; the 11 new flops are the tree's only new sinks |
 | Outline | 4:1, 52% at the start | die 46,240 um2 (goal at most 46,241), 52.01% at the floorplan | the same |
-| Power at 800 MHz, workload activity | none stated | 79.7 mW (TT, seed 5) | 79.7 mW |
+| Power at 800 MHz, workload activity | none stated | 79.7 mW (TT, seed 5) | 79.8 mW |
 | Mutants | 85% of 30, 70% of 20 control | 27 of 30, 19 of 20 | 27 of 30, 19 of 20 |
 | Line and branch coverage | 90% | 98.3%, 97.9% | 98.3%, 98.0% |
 | Scan | 16 chains through every scan flop | 17,215 flops in 16 chains, shift simulated on the routed netlist | 17,226 flops in 16 chains, shift simulated on B0's routed netlist |
 | Control outputs after reset | never X | pass (`make reset-x`) | pass (`make b0-reset-x`) |
 
-Other A0 figures, from the fourth build's record (`make figures`, `make check-floorplan CHECK_STAGE=6_final`): 1,512 port
-buffers, 2,076 cells in the `scan_en` tree, 7,818 hold cells and 5,234 clock buffers in the routed netlist; SLVT 0.4% of
-cells (limit 32%); signals on M2 to M7 and power straps on M8 and M9. The atomic ownership request of a disjoint atomic
+Other A0 figures, from the fifth build's routed database (the script of `make figures`, run at commit 1ec6d7e, and
+`make check-floorplan CHECK_STAGE=6_final` in the release run at commit 179a171): 1,512 port buffers, 2,076 cells in
+the `scan_en` tree, 7,822 hold cells and 5,234 clock buffers (B0: 7,827 hold cells, the rest the same); SLVT 330 of
+79,602 cells, 0.4% (limit 32%); signals on M2 to M7 and power straps on M8 and M9. The atomic ownership request of a disjoint atomic
 comes at cycle 4 (limit 6), asserted in the bench run `atomics`.
 
 ## Repository
@@ -129,22 +131,19 @@ thread count (8 by default).
 
 ## Open items
 
-- Release 1.0 has not passed: no `make signoff THREADS=8 SIGNOFF_FLAGS=--release` run has finished
-  (runs/release-1.0.rst), so no release commit is named and the block is not released. The build folder now holds the
-  fifth A0 build, signed off, and B0's ECO made again on it at commit 021e781 with its views made again at edc0db3.
-  The next run should start from that folder, whose stages its content stamps keep; it then rebuilds only B0's patch
-  (about 15 minutes) before the checks and both sign-off runs, which `make signoff` now runs side by side.
-- B0 on the fifth build: sign-off's frozen, electrical, slack and routing checks pass on it (66 added, 0 moved, 175 nets
-  rerouted; setup +8.9 ps and hold +9.1 ps at worst; runs/release-1.0.rst), but its full sign-off run has not been
-  made, so the B0 column of the table is still the fourth build's.
+- Release 1.0 has not passed as one run: `make signoff THREADS=8 SIGNOFF_FLAGS=--release` has not yet passed as a
+  whole (runs/release-1.0.rst), so no release commit is named and the block is not released. Both configurations and
+  every own check have passed on the fifth build's databases, but in separate runs. The build folder holds every stage
+  of both revisions, and the next run from it (about 2 h 30 min, the two sign-off runs now one after the other)
+  should rebuild only B0's patch.
 - The clock tree, its shift-mode hold step and global route repair with the SRAM clock pins' setup uncertainty lost
   (`flow/margins.tcl` sets a hold uncertainty on those pins, which replaces the clock's 38 ps for setup too). Only the
   ECO restores it. The next full build should set both in `flow/margins.tcl`; it changes the tree stage, so it was left
   for that build.
-- Hold closes by 8.1 ps on the fifth A0 build (2.8 ps at FF on the fourth) and signal slew there by 36 ps (the
-  fourth build: 3.3 ps, 316.7 ps at an output-port buffer input).
-- Hold repair adds 7,818 delay cells and the tree has 5,234 buffers for 17,221 sinks (79.7 mW). The port registers'
-  skew is 40.6 ps from the mean at SS. No designed subtree for the port registers was built.
+- Hold closes by 8.1 ps on the fifth A0 build (2.8 ps at FF on the fourth) and by 9.1 ps on B0, and signal slew by
+  36 ps on A0 and 32 ps on B0 (the fourth build: 3.3 ps, 316.7 ps at an output-port buffer input).
+- Hold repair adds 7,822 delay cells and the tree has 5,234 buffers for 17,221 sinks (79.7 mW). The port registers'
+  skew is 47.3 ps from the mean at SS. No designed subtree for the port registers was built.
 - A leaf of the `scan_en` tree can lose a sink that legalization moves away after the tree is built; the ECO opens the
   kept tree nets for its electrical repair, which mends it, but the tree is not regrouped after the clock tree stage.
 - The block is about 62,300 cells against the plan's 50,000, at the smallest allowed table of 128 entries. The wide
@@ -170,7 +169,7 @@ thread count (8 by default).
   synthesized netlist against the RTL's. Synthesis merged `u_ingress.header_atomic_q` into `u_ingress.event_atomic`
   and replaced bit 0 of `u_ingress.written_slot[0]` by a constant, and the script proves both facts as lemmas in the
   same run before it uses them (`doc/verification.rst`, section Next-state proofs). All 9 are proved in each revision (A0 in `make ci`, B0 by `make prove-points-b0`
-  at commit 3603dee, and again at 021e781), and the script's two bad-input tests fail as they must. The same 9 points
+  at commit 3603dee, again at 021e781, and in the release runs at 1450bec and 179a171), and the script's two bad-input tests fail as they must. The same 9 points
   were left to random runs again by signoff 1.6d on the fifth A0 build.
 - B0's four mutant survivors are A0's four at shifted lines. Two of the arguments rest on the drain pass proof, which
   `make prove-drain-b0` also passes on B0's RTL, and its bad-input test `make test-prove-drain-b0` fails as it must.
