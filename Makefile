@@ -89,6 +89,13 @@ test-check-floorplan: $(BUILD)/1_synth.v $(BUILD)/$(CHECK_STAGE).odb
 	  $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl > $(LOGS)/check_floorplan_bad.log 2>&1; then \
 	  echo "check_floorplan passed a spoiled floorplan"; exit 1; \
 	else for item in sram_pins pin_sides slvt_share; do grep "^FAIL $$item" $(LOGS)/check_floorplan_bad.log || { echo "check_floorplan missed the spoiled $$item"; exit 1; }; done; \
+	  turned=$$(sed -n 's/^spoiled: \(.*\) turned to R0$$/\1/p' $(LOGS)/floorplan_bad.log); \
+	  test -n "$$turned" || { echo "the spoiler turned no bank"; exit 1; }; \
+	  test "$$(grep -c '^FAIL sram_pins/' $(LOGS)/check_floorplan_bad.log)" = 1 && \
+	  grep -qF "FAIL sram_pins/$$turned:" $(LOGS)/check_floorplan_bad.log || \
+	  { echo "check_floorplan did not fail the turned bank alone on sram_pins"; exit 1; }; \
+	  for item in bank_levels channel; do grep "^PASS $$item" $(LOGS)/check_floorplan_bad.log || \
+	  { echo "the spoiler moved a bank as well as turning it ($$item)"; exit 1; }; done; \
 	  echo "check_floorplan rejected the spoiled floorplan as expected"; fi
 
 # Landing points of the drop analysis, from the grid, for the [power] table of signoff/hekla_aob.toml

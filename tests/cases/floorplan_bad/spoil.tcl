@@ -4,10 +4,13 @@ set block [ord::get_db_block]
 # TURNED BANK
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "fakeram_256x128" && [$inst getOrient] eq "MY"} {
+    # getBBox returns the instance's live box, so keep its corner as numbers before the turn moves it
     set box [$inst getBBox]
+    set x [$box xMin]
+    set y [$box yMin]
     $inst setPlacementStatus PLACED
     $inst setOrient R0
-    $inst setLocation [$box xMin] [$box yMin]
+    $inst setLocation $x $y
     $inst setPlacementStatus FIRM
     puts "spoiled: [$inst getName] turned to R0"
     break
