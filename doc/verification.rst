@@ -604,8 +604,9 @@ Drain pass proof on B0
 ``cover_b0`` of ``formal/drain_pass.sby``. The order check's ``head_held`` into the drain is cut and left free, like every
 other signal into the drain from another unit. The k-induction passed in 40 s and the cover task in 5 s.
 ``make test-prove-drain-b0`` puts A0's bad-input break (a full hold register that waits while the other group takes a
-direct write) into a copy of B0's RTL, and the proof failed on it from reset in 13 s, as it must. Both ran on their own
-after the release commit, not inside the release run.
+direct write) into a copy of B0's RTL, and the proof failed on it from reset in 13 s, as it must. Those figures are from
+runs of the two targets on their own. ``make signoff`` runs both, and in the release run at commit a5d5087 the proof
+passed in 136 s, the cover task in 10 s, and the broken copy failed in 34 s.
 
 Not checked on B0
 ~~~~~~~~~~~~~~~~~

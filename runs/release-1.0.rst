@@ -2,7 +2,8 @@ Release 1.0 runs
 ================
 
 Release 1.0 needs one ``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` on a clean checkout to give SIGNOFF PASS for
-both configurations.
+both configurations. That run passed at commit a5d5087, the release commit (section Release run at commit a5d5087,
+8,920 s); the sections before it record the runs that led there.
 
 Run of commit dbc0717
 ---------------------
@@ -322,3 +323,110 @@ No endpoint fails in either, so TNS is 0 at every mode and corner. Each configur
 ``signoff run --release`` at commit 179a171 on the same databases, but in separate runs. Release 1.0 still needs one
 ``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` that passes as a whole. With the two sign-off runs one after the
 other (commit 5502946), it should take about 2 h 30 min on a build folder whose stamps all match.
+
+Release run at commit a5d5087
+-----------------------------
+
+Commit a5d5087 mends the floorplan check's bad-input test. The run of commit 1450bec had shown the spoiled copy
+failing ``sram_pins`` for several banks. The cause was in the spoiler: it read the bank's corner from ``getBBox``,
+which returns the instance's live box, after the turn had moved that box, so the bank was turned and also shifted
+east by its width. The check then found three bank columns and judged the channel from the wrong pair; it failed the
+four east banks and passed the turned bank itself. The spoiler now keeps the corner as numbers before the turn. The test
+now requires ``sram_pins`` to fail for the turned bank and for no other, and ``bank_levels`` and ``channel`` to pass.
+At 4_place, with the corrected spoiler, the test gave exactly the three intended failures: the turned bank's pins
+facing west at x 41.094, ``tl_hdr_valid`` on the east edge, and SLVT 39.9%. With the old spoiler restored, the
+tightened test failed ("check_floorplan did not fail the turned bank alone on sram_pins").
+
+A run that had started at b84aa65 was stopped after 4 minutes, in its port-skew step, and started again on a fresh
+clone of a5d5087. The build folder's content stamps of both revisions (``sha256sum -c`` of each ``stamps/*.sum``)
+all matched before the start. ``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` then ran from 03:51:23 to 06:20:03
+UTC, 8,920 s (2 h 28 min 40 s), and exited 0. It built no database again. B0's ECO patch was made again
+(``eco/cone_patch.py``, 577 s: 11 flops and 43 gates added, 5 pins reconnected, 9 dead gates swept, 0 points differ
+after the patch); its content was unchanged, so the ECO stamp held. The own checks and the patch took until about
+04:29. A0's sign-off then ran until 05:27:09, with B0's own checks beside it. B0's sign-off ran alone from 05:27 to
+06:19:46.
+
+.. list-table:: The project's own checks in the release run
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Step
+     - Result
+   * - ``check-placed``, ``test-check-placed``
+     - pass in both modes, and the constraint naming ``tl_hdr_nothing`` was rejected
+   * - ``port-skew``, ``test-port-skew``
+     - worst 47.3 ps at SS and 33.2 ps at FF over 6,708 port registers (limit 62.5 ps), and the 1 ps limit was rejected
+   * - ``reset-x``, ``test-reset-x``
+     - pass at three reset lengths, and the RTL without the reset of ``fab_own_valid`` was rejected
+   * - ``prove-drain``, ``test-prove-drain``
+     - k-induction proof in 88 s and cover in 9 s, and both broken copies failed
+   * - ``check-floorplan``, ``test-check-floorplan`` (``CHECK_STAGE=6_final``)
+     - all items pass (SLVT 330 of 79,602 cells, 0.4%); the spoiled copy failed ``sram_pins`` for the turned bank
+       alone, ``pin_sides`` and ``slvt_share``, and passed ``bank_levels`` and ``channel``
+   * - ``scan-shift``, ``test-scan-shift`` (A0, ``6_final``)
+     - 16 chains, 17,215 of 17,215 scan flops, and the spoiled chains were rejected
+   * - ``b0-reset-x``, ``test-b0-bench``
+     - pass at three reset lengths, and the bench caught all four broken copies of the rule (threshold, no_clear,
+       pass, pause)
+   * - ``prove-drain-b0``, ``test-prove-drain-b0``, ``prove-points-b0``
+     - proof in 136 s and cover in 10 s, the broken copy failed, and 9 of 9 next-state functions proved in 83 s
+   * - ``scan-shift`` (B0, ``6_final``)
+     - 16 chains, 17,226 of 17,226 scan flops
+
+Both sign-off runs passed with the release bars:
+
+.. code-block:: text
+
+   SIGNOFF PASS hekla_aob: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS hekla_aob_b0: 31 passed; not applicable: antenna, levels, faults
+
+Each report's ``release`` field is true and its ``not_run`` list is empty. Commit a5d5087 is the release commit of
+release 1.0.
+
+B0's ECO, from the frozen check of B0's run: 66 cells added, 9 removed, 0 resized, 0 moved, 175 nets rerouted; the
+clock tree, pins, pin order and outline 0 changes; 66 ECO instances against the goal of at most 200. Routing: A0 0
+opens in 80,606 signal nets, B0 0 in 80,663, 0 shorts and 0 rule violations in both; the ASAP7 deck ran 258 rules and
+passed in both.
+
+Equivalence and RTL checks:
+
+- A0 against its synthesis: 791 of 791 outputs, 17,221 of 17,221 registers' next states, clocks and resets, and 1,526
+  of 1,526 macro inputs proved. Against the RTL: 791 of 791 outputs and 17,292 of 17,301 registers proved, and 0
+  differences in 64 random runs of 20,000 cycles.
+- B0 against its resynthesis: 791 of 791 outputs, 17,232 of 17,232 registers, 1,526 of 1,526 macro inputs proved.
+  Against the patched RTL: 791 of 791 outputs and 17,303 of 17,312 registers proved, and 0 differences in 64 random
+  runs.
+- The 9 registers in each revision that the rtl check leaves to its random runs are those of the README's tool row.
+  ``make prove-points-b0`` proved all 9 in this run, and ``make ci`` proves A0's.
+
+.. list-table:: Worst slack, setup / hold, in the release run
+   :header-rows: 1
+
+   * - Mode and corner
+     - A0
+     - B0
+   * - func SS
+     - +8.7 / +8.1 ps
+     - +8.9 / +12.1 ps
+   * - func TT
+     - +216.6 / +12.0 ps
+     - +206.5 / +12.0 ps
+   * - func FF
+     - +317.3 / +9.1 ps
+     - +308.6 / +9.1 ps
+   * - shift SS
+     - +1,176.3 / +8.1 ps
+     - +1,176.3 / +12.1 ps
+   * - shift TT
+     - +1,198.7 / +12.0 ps
+     - +1,198.7 / +12.0 ps
+   * - shift FF
+     - +1,210.8 / +9.1 ps
+     - +1,210.8 / +9.1 ps
+
+Every setup, recovery, output, hold, pulse width and period item of the slack check has a worst slack of 0 or more
+(42 of 42 items in each configuration), so no endpoint fails and TNS is 0 at every mode and corner. The worst setup
+path at func SS is ``u_range_table.read_select_q[114]`` to ``u_drain.fill_entry[136]`` in both revisions; the worst
+hold at SS is ``tl_hdr_data[41]`` to ``u_atomic_queue.g_slot[22].fields_q[41]``. Port registers' clock against the mean
+arrival: 47.3 / 33.8 / 33.2 ps at SS / TT / FF (limit 62.5 ps); clock slew at TT 33.7 ps (limit 60). The figures equal
+those of the runs at commits 1450bec and 179a171, as the databases are the same.

@@ -16,25 +16,24 @@ its wire density, over the placed cells in grey (fill and taps left out) with th
 `scripts/routed_picture.py` (`make picture-routed`). The placed database is in `doc/images/placement.png` (`make
 picture`). B0's layout differs from A0's by the 66 cells that its ECO adds and the nets that it routes again.
 
-**Status: A0 and B0 each pass sign-off with the release bars on the fifth build; release 1.0 is not complete, so the
-block is not released.** On a clean clone of commit 179a171, `make signoff THREADS=8 SIGNOFF_FLAGS=--release` passed
-every own check and gave **SIGNOFF PASS** for A0 (30 passed), but B0's routing rule check lost one tile to the
-kernel's out-of-memory kill while the two sign-off runs went side by side. `signoff run signoff/hekla_aob_b0.toml -j 8
---release` alone on the same databases and commit then gave **SIGNOFF PASS** (31 passed). The run at commit 1450bec
-had given SIGNOFF PASS for both, but failed on a fault in the floorplan check's bad-input test, fixed in 179a171. B0's
-ECO adds 66 cells, removes 9, and moves or resizes none; it reroutes 175 nets and leaves the clock tree, pins and
-outline unchanged (runs/release-1.0.rst). B0 is the anti-starvation rule (specification, section B0 anti-starvation
-rule), placed and routed as an ECO on A0's final database by `make b0`. `make signoff` now runs the two sign-offs one
-after the other (commit 5502946). One run of it that passes as a whole is still needed, so no release commit is
-named. What is still open is listed under Open items.
+**Status: release 1.0 is signed off at commit a5d5087, the release commit.** On a clean clone of that commit, with the
+build folder of the fifth A0 build and B0's ECO on it, `make signoff THREADS=8 SIGNOFF_FLAGS=--release` ran in 8,920 s
+(2 h 29 min) and exited 0: every own check passed, and both configurations gave **SIGNOFF PASS** with the release bars,
+A0 (`signoff/hekla_aob.toml`) with 30 checks passed and B0 (`signoff/hekla_aob_b0.toml`) with 31
+(runs/release-1.0.rst, section Release run at commit a5d5087). B0 is the anti-starvation rule (specification, section
+B0 anti-starvation rule), placed and routed as an ECO on A0's final database by `make b0`. Its ECO adds 66 cells,
+removes 9, and moves or resizes none; it reroutes 175 nets and leaves the clock tree, pins, pin order and outline
+unchanged. Targets that the sign-off limits do not hold, and the known weaknesses, are listed under Open items: the
+cell count is 62,300 against the plan's 50,000, and sign-off's rtl check leaves 9 registers of each revision to random
+runs, which the project's own next-state proofs close.
 
 ## Targets and measured results
 
-A0's figures are the fifth build's, from `signoff run signoff/hekla_aob.toml -j 7 --record` at commit 1165f7a with the
-views that commit 20dd144 holds (SIGNOFF PASS, recorded in `runs/signoff.csv`; runs/release-1.0.rst), and the release
-runs at commits 1450bec and 179a171 gave the same. B0's are those of its ECO on the fifth build (commit 021e781, views
-of commit edc0db3), from `signoff run signoff/hekla_aob_b0.toml -j 7 --release` in `make signoff` at commit 1450bec
-(SIGNOFF PASS, 31 passed; runs/release-1.0.rst).
+Both columns are from the release run, `make signoff THREADS=8 SIGNOFF_FLAGS=--release` on a clean clone of commit
+a5d5087 with signoff 1.6d (SIGNOFF PASS for each; runs/release-1.0.rst, section Release run at commit a5d5087). A0's
+database is the fifth build (stages to `6_eco` at commit b5110c9, `6_fix` and the finish at commit 1165f7a, views of
+commit 20dd144); its figures equal those of `signoff run signoff/hekla_aob.toml -j 7 --record` at commit 1165f7a,
+recorded in `runs/signoff.csv`. B0's database is its ECO on that build (commit 021e781, views of commit edc0db3).
 
 | Target | Specification | A0 | B0 |
 |---|---|---|---|
@@ -62,7 +61,7 @@ of commit edc0db3), from `signoff run signoff/hekla_aob_b0.toml -j 7 --release` 
 | Control outputs after reset | never X | pass (`make reset-x`) | pass (`make b0-reset-x`) |
 
 Other A0 figures, from the fifth build's routed database (the script of `make figures`, run at commit 1ec6d7e, and
-`make check-floorplan CHECK_STAGE=6_final` in the release run at commit 179a171): 1,512 port buffers, 2,076 cells in
+`make check-floorplan CHECK_STAGE=6_final` in the release run at commit a5d5087): 1,512 port buffers, 2,076 cells in
 the `scan_en` tree, 7,822 hold cells and 5,234 clock buffers (B0: 7,827 hold cells, the rest the same); SLVT 330 of
 79,602 cells, 0.4% (limit 32%); signals on M2 to M7 and power straps on M8 and M9. The atomic ownership request of a disjoint atomic
 comes at cycle 4 (limit 6), asserted in the bench run `atomics`.
@@ -131,11 +130,10 @@ thread count (8 by default).
 
 ## Open items
 
-- Release 1.0 has not passed as one run: `make signoff THREADS=8 SIGNOFF_FLAGS=--release` has not yet passed as a
-  whole (runs/release-1.0.rst), so no release commit is named and the block is not released. Both configurations and
-  every own check have passed on the fifth build's databases, but in separate runs. The build folder holds every stage
-  of both revisions, and the next run from it (about 2 h 30 min, the two sign-off runs now one after the other)
-  should rebuild only B0's patch.
+- The release run started from a build folder whose content stamps all matched commit a5d5087, so it rebuilt no
+  database: the fifth A0 build's stages were made at commits b5110c9 and 1165f7a and B0's ECO at 021e781, each by the
+  same make targets. A `make signoff` from an empty build folder at the release commit has not been run; the stamps
+  show that its inputs' content is the same.
 - The clock tree, its shift-mode hold step and global route repair with the SRAM clock pins' setup uncertainty lost
   (`flow/margins.tcl` sets a hold uncertainty on those pins, which replaces the clock's 38 ps for setup too). Only the
   ECO restores it. The next full build should set both in `flow/margins.tcl`; it changes the tree stage, so it was left
@@ -169,8 +167,8 @@ thread count (8 by default).
   synthesized netlist against the RTL's. Synthesis merged `u_ingress.header_atomic_q` into `u_ingress.event_atomic`
   and replaced bit 0 of `u_ingress.written_slot[0]` by a constant, and the script proves both facts as lemmas in the
   same run before it uses them (`doc/verification.rst`, section Next-state proofs). All 9 are proved in each revision (A0 in `make ci`, B0 by `make prove-points-b0`
-  at commit 3603dee, again at 021e781, and in the release runs at 1450bec and 179a171), and the script's two bad-input tests fail as they must. The same 9 points
-  were left to random runs again by signoff 1.6d on the fifth A0 build.
+  at commit 3603dee, again at 021e781, in the runs at 1450bec and 179a171, and in the release run at a5d5087), and the script's two bad-input tests fail as they must. The same 9 points
+  were left to random runs again by signoff 1.6d on the fifth A0 build, and on both revisions in the release run.
 - B0's four mutant survivors are A0's four at shifted lines. Two of the arguments rest on the drain pass proof, which
   `make prove-drain-b0` also passes on B0's RTL, and its bad-input test `make test-prove-drain-b0` fails as it must.
 
