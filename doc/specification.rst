@@ -7,8 +7,10 @@ the fabric. Each of the eight x16 root ports has its own copy, and the copies sh
 
 PCIe does not allow an AtomicOp to pass an earlier posted write. Holding every atomic behind the whole write backlog would
 cost the device latency, so the block lets an atomic claim its line as soon as no earlier write overlaps it, and completes it
-once every earlier write has been acknowledged by the fabric. Posted writes leave out of order where that keeps the data
-banks busy, but never ahead of an older write to an overlapping range.
+once every earlier write has been acknowledged by the fabric. Posted writes leave in the order in which they arrived. The
+drain has logic that would let a younger write pass the oldest one to keep the data banks busy, bounded by
+``CTRL.pass_limit`` and never ahead of an older write to an overlapping range, but in revision A0 that logic is unreachable:
+the section Drain and pass limit shows that the drain always starts the oldest range, and revision B0 keeps A0's order.
 
 The block is one flat level, ``hekla_aob``, in ASAP7 at 800 MHz. It holds about 50,000 cells and eleven SRAMs and moves one
 64-byte beat per cycle in each direction (51.2 GB/s). We keep it flat because the loop that sets the clock runs from the
@@ -650,7 +652,8 @@ this for every input sequence from reset. Its result is recorded in the run reco
    * - Drain pass proof
      - Result
    * - The A0 drain never starts a window position other than 0
-     - to be entered from the run record drain-pass-proof
+     - Proved by k-induction for every input sequence from reset and any ``CTRL`` (``make prove-drain``, run record
+       Drain pass proof); the release runs prove it again on A0 and on B0
 
 Given that result, B0 shows at ``tl_*``, ``fab_*`` and ``cfg_out`` exactly the cycles and order of A0, apart from two
 register fields on the ring: the ID register's design code reads 0xB0, and ``STATUS.starve`` (bit 3) is set by the rule.

@@ -71,13 +71,14 @@ test-b0-bench: $(B0)/design_b0.json
 
 # B0 ECO ON A0'S ROUTED DATABASE
 # The patch comes from B0's synthesis against the netlist of the start database (eco/cone_patch.py), and
-# flow/eco_b0.tcl places it with every other cell locked. The route takes the machine's route lock, since a
-# detailed route of this block needs about 35 GB.
+# flow/eco_b0.tcl places it with every other cell locked. The route takes a route lock, since a detailed route of
+# this block needs about 35 GB. The lock file lies in the build folder, which a new machine starts empty; ROUTE_LOCK
+# may name one file that several build folders on one machine share.
 B0_FROM ?= $(BUILD)/6_final.odb
 B0_FROM_SPEF ?= $(BUILD)/handoff/hekla_aob_ss.spef
 B0_FROM_FAST_SPEF ?= $(BUILD)/handoff/hekla_aob_ff.spef
 B0_ECO = $(BUILD)/b0
-ROUTE_LOCK ?= /var/cache/hekla/route.lock
+ROUTE_LOCK ?= $(BUILD)/route.lock
 B0_ECO_TIMING = $(B0_ECO)/reports/timing
 B0_STAMPS = $(B0_ECO)/stamps
 
@@ -129,7 +130,7 @@ $(B0_ECO)/6_eco_unrouted.odb: $(B0_STAMPS)/b0_eco.sum
 	@grep "^eco_b0:" $(B0_ECO)/logs/6_eco_b0.log | grep -v " on leaf "
 
 $(B0_ECO)/6_eco.odb: $(B0_ECO)/6_eco_unrouted.odb $(B0_STAMPS)/b0_route.sum
-	@$(STAGE_START); B0_DIR=$(B0_ECO) flock $(ROUTE_LOCK) choom -n 1000 -- $(OPENROAD) -no_init -exit -threads $(THREADS) \
+	@mkdir -p $(dir $(ROUTE_LOCK)); $(STAGE_START); B0_DIR=$(B0_ECO) flock $(ROUTE_LOCK) choom -n 1000 -- $(OPENROAD) -no_init -exit -threads $(THREADS) \
 	  flow/eco_b0_route.tcl > $(B0_ECO)/logs/6_eco_b0_route.log 2>&1 || { tail -20 $(B0_ECO)/logs/6_eco_b0_route.log; exit 1; }; $(STAGE_TIME)
 	@grep "^eco_b0:" $(B0_ECO)/logs/6_eco_b0_route.log
 

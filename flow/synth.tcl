@@ -8,7 +8,7 @@ file mkdir $build/reports
 # Slow corner only. LVT and RVT are offered to the mapper, SLVT is left to timing repair.
 set cell_libs {}
 foreach vt {LVT RVT} {
-  lappend cell_libs {*}[glob $lib_dir/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE}_${vt}_SS_nldm_*.lib.gz]
+  lappend cell_libs {*}[lsort [glob $lib_dir/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE}_${vt}_SS_nldm_*.lib.gz]]
   lappend cell_libs $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
 }
 set flop_lib $lib_dir/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib

@@ -9,7 +9,7 @@ set tag [string toupper $corner]
 # in a session of its own
 define_corners $corner
 foreach vt {LVT RVT SLVT} {
-  foreach lib [glob $lib_dir/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE}_${vt}_${tag}_nldm_*.lib.gz] { read_liberty $lib }
+  foreach lib [lsort [glob $lib_dir/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE}_${vt}_${tag}_nldm_*.lib.gz]] { read_liberty $lib }
   read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
 }
 foreach sram {fakeram_256x128 fakeram_256x64 fakeram7_128x64 fakeram7_64x256} { read_liberty $lib_dir/$sram.lib }

@@ -10,7 +10,7 @@ define_corners ss tt ff
 foreach corner {ss tt ff} {
   set tag [string toupper $corner]
   foreach vt {LVT RVT SLVT} {
-    foreach lib [glob $lib_dir/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE}_${vt}_${tag}_nldm_*.lib.gz] {
+    foreach lib [lsort [glob $lib_dir/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE}_${vt}_${tag}_nldm_*.lib.gz]] {
       read_liberty -corner $corner $lib
     }
     read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib

@@ -17,7 +17,7 @@ set corner $::env(FIGURES_CORNER)
 # Clock slew is judged at the typical corner, loaded alone as sign-off does; timing at SS and FF together
 if {$corner eq "typical"} {
   foreach vt {LVT RVT SLVT} {
-    foreach lib [glob $lib_dir/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE}_${vt}_TT_nldm_*.lib.gz] { read_liberty $lib }
+    foreach lib [lsort [glob $lib_dir/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE}_${vt}_TT_nldm_*.lib.gz]] { read_liberty $lib }
     read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_TT_nldm_220123.lib
   }
   foreach sram {fakeram_256x128 fakeram_256x64 fakeram7_128x64 fakeram7_64x256} { read_liberty $lib_dir/$sram.lib }

@@ -1,4 +1,4 @@
-foreach variable {TIMING_ODB TIMING_SPEF TIMING_SDC TIMING_CORNER} {
+foreach variable {TIMING_ODB TIMING_SPEF TIMING_SDC TIMING_CORNER TIMING_REPORT} {
   if {![info exists ::env($variable)] || $::env($variable) eq ""} {
     puts "corner_timing: FAIL $variable is not set"
     exit 1
@@ -10,13 +10,13 @@ if {$tag ni {SS FF TT}} {
   exit 1
 }
 set mode [string map {hekla_aob_ {}} [file rootname [file tail $::env(TIMING_SDC)]]]
-set report [expr {[info exists ::env(TIMING_REPORT)] ? $::env(TIMING_REPORT) : "/dev/null"}]
+set report $::env(TIMING_REPORT)
 
 # ONE CORNER
 # Every view of the corner that flow/libraries.tcl reads for the slow and fast corners, and the SRAMs' typical view
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 foreach vt {LVT RVT SLVT} {
-  foreach lib [glob $lib_dir/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE}_${vt}_${tag}_nldm_*.lib.gz] { read_liberty $lib }
+  foreach lib [lsort [glob $lib_dir/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE}_${vt}_${tag}_nldm_*.lib.gz]] { read_liberty $lib }
   read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
 }
 foreach sram {fakeram_256x128 fakeram_256x64 fakeram7_128x64 fakeram7_64x256} { read_liberty $lib_dir/$sram.lib }
@@ -45,7 +45,7 @@ foreach {check side} {setup max hold min} {
 
 # SLEW
 # Liberty's max_transition binds (320 ps on the standard cells); report_check_types lists each pin over its limit
-set slew_report [expr {$report eq "/dev/null" ? "/tmp/corner_timing_[pid]_slew.rpt" : "[file rootname $report]_slew.rpt"}]
+set slew_report "[file rootname $report]_slew.rpt"
 report_check_types -max_slew -violators > $slew_report
 set violators 0
 set worst_slew 0.0

@@ -11,7 +11,7 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 # SS CORNER
 set lib_dir $platform/lib/NLDM
 foreach vt {LVT RVT SLVT} {
-  foreach lib [glob $lib_dir/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE}_${vt}_SS_nldm_*.lib.gz] { read_liberty $lib }
+  foreach lib [lsort [glob $lib_dir/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE}_${vt}_SS_nldm_*.lib.gz]] { read_liberty $lib }
   read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
 }
 foreach sram {fakeram_256x128 fakeram_256x64 fakeram7_128x64 fakeram7_64x256} { read_liberty $lib_dir/$sram.lib }
