@@ -385,6 +385,15 @@ include formal/formal.mk
 include formal/points/points.mk
 include eco/b0.mk
 
+# Section checksums of a stage's database (its DEF's pins, components, special nets and nets with their wires), for
+# comparing two builds of one stage: make stage-digest DIGEST_STAGE=5_cts BUILD=... in each build folder
+DIGEST_STAGE ?= 6_final
+.PHONY: stage-digest
+stage-digest:
+	@mkdir -p $(BUILD)/digest
+	DIGEST_ODB=$(BUILD)/$(DIGEST_STAGE).odb DIGEST_DEF=$(BUILD)/digest/$(DIGEST_STAGE).def $(OPENROAD) -no_init -exit \
+	  scripts/stage_digest.tcl 2>&1 | grep "^stage_digest"; test $${PIPESTATUS[0]} -eq 0
+
 # Cells, area, utilization and the hold, clock, port and scan_en buffers of a stage
 FIGURES_STAGE ?= 6_final
 figures: $(BUILD)/$(FIGURES_STAGE).odb
