@@ -400,20 +400,23 @@ figures: $(BUILD)/$(FIGURES_STAGE).odb
 	FIGURES_ODB=$(BUILD)/$(FIGURES_STAGE).odb $(OPENROAD) -no_init -exit scripts/stage_figures.tcl 2>&1 | grep "^figures"; test $${PIPESTATUS[0]} -eq 0
 
 # Instance power and cell area by class, hold cells by the endpoint they serve, and the clock tree's leaves, from a
-# routed database and sign-off's power table of it. It reads files only, so it has no prerequisites and builds nothing.
+# routed database and a sign-off run of it. It reads files only, so it has no prerequisites and builds nothing.
 CLASSES_ODB ?= $(BUILD)/6_final.odb
 CLASSES_SPEF ?= $(HANDOFF)/hekla_aob_ss.spef
 CLASSES_STAGES ?= $(foreach stage,5_1_cts 5_cts 6_groute 6_eco,$(BUILD)/$(stage).odb)
 CLASSES_SIGNOFF ?= build/signoff/full
 CLASSES_OUT ?= build/power-classes
+CLASSES_TIMING = $(foreach corner,SS TT FF,$(CLASSES_SIGNOFF)/timing/func/$(corner)/sta.tsv)
 .PHONY: power-classes
 power-classes:
+	@for file in $(CLASSES_SIGNOFF)/power/instances.tsv $(CLASSES_SIGNOFF)/report.json $(CLASSES_TIMING); do \
+	  test -f $$file || { echo "power_classes: FAIL $$file is missing"; exit 1; }; done
 	@mkdir -p $(CLASSES_OUT)
-	CLASSES_ODB=$(CLASSES_ODB) CLASSES_SPEF=$(CLASSES_SPEF) CLASSES_SDC=$(SDC) CLASSES_STAGES="$(CLASSES_STAGES)" \
-	  CLASSES_POWER=$(CLASSES_SIGNOFF)/power/instances.tsv CLASSES_REPORT=$(CLASSES_SIGNOFF)/report.json CLASSES_OUT=$(CLASSES_OUT) \
+	CLASSES_ODB=$(CLASSES_ODB) CLASSES_SPEF=$(CLASSES_SPEF) CLASSES_SDC=$(SDC) CLASSES_STAGES="$(CLASSES_STAGES)" CLASSES_OUT=$(CLASSES_OUT) \
 	  $(OPENROAD) -no_init -exit scripts/power_classes.tcl > $(CLASSES_OUT)/power_classes.log 2>&1 || \
 	  { grep "^power_classes" $(CLASSES_OUT)/power_classes.log || tail -20 $(CLASSES_OUT)/power_classes.log; exit 1; }
 	@grep "^power_classes" $(CLASSES_OUT)/power_classes.log
 	$(PYTHON_EXE) scripts/power_classes.py --tables $(CLASSES_OUT) --power $(CLASSES_SIGNOFF)/power/instances.tsv \
-	  --report $(CLASSES_SIGNOFF)/report.json --limits signoff/hekla_aob.limits.toml | tee $(CLASSES_OUT)/power_classes.txt; \
+	  --report $(CLASSES_SIGNOFF)/report.json --limits signoff/hekla_aob.limits.toml \
+	  --signoff-timing $(CLASSES_TIMING) | tee $(CLASSES_OUT)/power_classes.txt; \
 	  test $${PIPESTATUS[0]} -eq 0

@@ -82,9 +82,10 @@ parser.add_argument("--tables", type=Path, required=True)
 parser.add_argument("--power", type=Path, required=True)
 parser.add_argument("--report", type=Path, required=True)
 parser.add_argument("--limits", type=Path, required=True)
+parser.add_argument("--signoff-timing", type=Path, nargs="+", required=True)
 arguments = parser.parse_args()
 
-for path in (arguments.power, arguments.report, arguments.limits):
+for path in (arguments.power, arguments.report, arguments.limits, *arguments.signoff_timing):
     if not path.is_file():
         fail(f"{path} is missing")
 
@@ -256,6 +257,26 @@ print("power_classes: hold cells by the first stage whose database holds them")
 table(["endpoint class"] + stages + ["sum"],
       [[label] + [by_stage[(kind, stage)] for stage in stages] + [sum(by_stage[(kind, stage)] for stage in stages)]
        for kind, label in HOLD_CLASSES])
+# Sign-off's own hold slack of the same endpoints, the worst over its corners, checks the session's timing
+signoff_slack = {}
+for path in arguments.signoff_timing:
+    with open(path) as handle:
+        for number_of_line, line in enumerate(handle, start=1):
+            if not line.startswith("slack\tmin\t"):
+                continue
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) < 6:
+                fail(f"{path} line {number_of_line} is not a slack line: {line.strip()[:80]}")
+            value = number(fields[4], f"{path} line {number_of_line}") * 1e3
+            signoff_slack[fields[5]] = min(signoff_slack.get(fields[5], value), value)
+ours = {row["endpoint"]: float(row["slack_ps"]) for row in holds if row["slack_ps"]}
+found = [name for name in ours if name in signoff_slack]
+if not found:
+    fail("sign-off's timing tables hold none of the served endpoints")
+offsets = [ours[name] - signoff_slack[name] for name in found]
+print(f"power_classes: {len(found)} of {len(ours)} served endpoints are in sign-off's hold tables "
+      f"({len(arguments.signoff_timing)} corners); this session's slack less sign-off's worst is median "
+      f"{statistics.median(offsets):.1f} ps, from {min(offsets):.1f} to {max(offsets):.1f} ps")
 corners = Counter(row["corner"] for row in holds if row["corner"])
 off_path = sum(1 for row in holds if row["on_path"] == "no")
 print(f"power_classes: worst path corner of the cells: {dict(sorted(corners.items()))}; "

@@ -1,12 +1,10 @@
-foreach variable {CLASSES_ODB CLASSES_SPEF CLASSES_SDC CLASSES_POWER CLASSES_REPORT CLASSES_OUT} {
+foreach variable {CLASSES_ODB CLASSES_SPEF CLASSES_SDC CLASSES_OUT} {
   if {![info exists ::env($variable)] || $::env($variable) eq ""} {
     puts "power_classes: FAIL $variable is not set"
     exit 1
   }
 }
-
-# The power table and the report are summed afterwards, but a missing one is caught before the long session
-foreach variable {CLASSES_ODB CLASSES_SPEF CLASSES_SDC CLASSES_POWER CLASSES_REPORT} {
+foreach variable {CLASSES_ODB CLASSES_SPEF CLASSES_SDC} {
   if {![file isfile $::env($variable)]} {
     puts "power_classes: FAIL $variable names no file ($::env($variable))"
     exit 1
