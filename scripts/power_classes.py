@@ -2,6 +2,7 @@ import argparse
 import csv
 import json
 import math
+import re
 import statistics
 import sys
 import tomllib
@@ -314,6 +315,18 @@ for low, high in zip(bins, bins[1:]):
                       sum(int(row["registers"]) for row in members)])
 print(f"power_classes: {len(gates)} gated groups, span is the larger side of the box around their registers' clock pins")
 table(["span um", "groups", "registers"], span_rows)
+# Gates of one kind differ only in their indices
+kinds = defaultdict(list)
+for row in gates:
+    kinds[re.sub(r"\[\d+\]", "[]", row["gate"])].append(row)
+kind_rows = []
+for name, members in sorted(kinds.items(), key=lambda item: -len(item[1])):
+    registers = [int(row["registers"]) for row in members]
+    widths = [float(row["width_um"]) for row in members]
+    heights = [float(row["height_um"]) for row in members]
+    kind_rows.append([name, len(members), f"{min(registers)} to {max(registers)}", f"{min(widths):.1f} to {max(widths):.1f}",
+                      f"{min(heights):.1f} to {max(heights):.1f}", f"{statistics.median(heights):.1f}"])
+table(["gate", "groups", "registers", "width um", "height um", "median height um"], kind_rows)
 widest = sorted(spans, key=lambda item: -item[0])[:10]
 table(["gate", "registers", "width um", "height um"],
       [[row["gate"], row["registers"], row["width_um"], row["height_um"]] for _, row in widest])
