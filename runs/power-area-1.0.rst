@@ -534,8 +534,8 @@ commit 2768e73. The two bad power tables were given to ``scripts/power_classes.p
   ``power_classes: FAIL build/power-classes-bad/instances.tsv line 68227 is not six tab-separated fields``;
 - a copy with ``hold16603`` renamed ``hold99999``:
   ``power_classes: FAIL build/power-classes-bad/unknown.tsv line 68227: instance hold99999 is not in the database``;
-- ``CLASSES_SIGNOFF`` naming a missing folder: ``power_classes: FAIL build/no-such-run/power/instances.tsv is missing``, before the
-  OpenROAD session starts.
+- ``CLASSES_SIGNOFF`` naming a missing folder, before the OpenROAD session starts:
+  ``power_classes: FAIL build/no-such-run/power/instances.tsv is missing``.
 
 It also fails when a database instance is missing from the table, when a table's cell differs from the database's
 master, or when the sums disagree with the report by 1 uW or more. Those cases were not tried.
