@@ -10,11 +10,11 @@ tree, the hold repair and the other repair buffers cost and why the hold cells a
 Measurement
 -----------
 
-``make power-classes`` (``scripts/power_classes.tcl`` and ``scripts/power_classes.py``) ran at commit 2768e73 with
+``make power-classes`` (``scripts/power_classes.tcl`` and ``scripts/power_classes.py``) ran at commit 687227f with
 ``BUILD`` set to the build folder of the fifth A0 build and ``CLASSES_SIGNOFF`` to the sign-off folder that the release
 run left (``build/signoff/full`` of its clone). The SHA-256 of the database read equals the one in that run's
 ``report.json`` input list (``e626b27e...``). The target has no prerequisites, so it built nothing. It took 294 s and
-3.9 GB on two cores. Two earlier runs of the same scripts, at commits ff189b3 and 41eba6d, gave the same figures.
+3.9 GB on two cores. Two earlier runs of the same scripts, at commits df49c15 and 38b184b, gave the same figures.
 
 .. code-block:: text
 
@@ -528,7 +528,7 @@ Bad input
 ---------
 
 The target fails with a line starting ``power_classes: FAIL`` and a non-zero exit on each bad input that we tried at
-commit 2768e73. The two bad power tables were given to ``scripts/power_classes.py`` with the tables of the run above:
+commit 687227f. The two bad power tables were given to ``scripts/power_classes.py`` with the tables of the run above:
 
 - a copy of ``instances.tsv`` with the line of ``hold16603`` cut after 40 characters:
   ``power_classes: FAIL build/power-classes-bad/instances.tsv line 68227 is not six tab-separated fields``;
