@@ -1,4 +1,5 @@
 source flow/libraries.tcl
+source flow/mirror.tcl
 set build $::env(BUILD_DIR)
 read_db $build/5_1_cts.odb
 source $platform/setRC.tcl
@@ -25,7 +26,7 @@ repair_timing -hold -allow_setup_violations -max_buffer_percent 30
 
 set_placement_padding -global -left 0 -right 0
 detailed_placement
-optimize_mirroring
+mirror_cells
 check_placement -verbose
 global_connect
 write_db $build/5_cts.odb

@@ -1,4 +1,5 @@
 source flow/libraries.tcl
+source flow/mirror.tcl
 set build $::env(BUILD_DIR)
 read_db $build/4_gpl.odb
 read_sdc constraints/hekla_aob_func.sdc
@@ -44,7 +45,7 @@ repair_timing -setup -repair_tns 0 -max_passes 20
 # LEGALIZATION
 set_placement_padding -global -left 0 -right 0
 detailed_placement
-optimize_mirroring
+mirror_cells
 check_placement -verbose
 
 # SLOW-CORNER REPORT
