@@ -27,6 +27,16 @@ unchanged. Targets that the sign-off limits do not hold, and the known weaknesse
 cell count is 62,300 against the plan's 50,000, and sign-off's rtl check leaves 9 registers of each revision to random
 runs, which the project's own next-state proofs close.
 
+**Release 1.0.1 is in progress and not signed off.** A rebuild of release 1.0 from an empty build folder gave another
+layout, so its views failed sign-off's rebuilt check. The first stage that differed is the clock tree's, where
+`optimize_mirroring` flipped a few cells whose flip leaves the wire length equal in some runs and not in others from
+the same database (run record Rebuild repeatability). Commit 1e8f175 flips cells by the flow's own `flow/mirror.tcl`
+instead, and every stage repeated so far gives a byte-identical database from the same input. From that commit on, a
+build gives another layout than the fifth build, so the views in `handoff/` and `handoff/b0/` are still release 1.0's
+and the rebuilt check fails on a new build until release 1.0.1's views replace them. Release 1.0.1 is `make signoff
+THREADS=8 SIGNOFF_FLAGS=--release` from an empty build folder at commit 1e8f175, started at 12:06 UTC on 2026-12-25;
+the stages that it has built are listed in runs/release-1.0.1.rst.
+
 ## Targets and measured results
 
 Both columns are from the release run, `make signoff THREADS=8 SIGNOFF_FLAGS=--release` on a clean clone of commit
@@ -131,10 +141,12 @@ thread count (8 by default).
 
 ## Open items
 
-- The release run started from a build folder whose content stamps all matched commit a5d5087, so it rebuilt no
-  database: the fifth A0 build's stages were made at commits b5110c9 and 1165f7a and B0's ECO at 021e781, each by the
-  same make targets. A `make signoff` from an empty build folder at the release commit has not been run; the stamps
-  show that its inputs' content is the same.
+- Release 1.0 was signed off on a build folder whose stages were made at commits b5110c9 and 1165f7a (B0's ECO at
+  021e781). A rebuild from an empty build folder at commit 2a780fd, on another machine, failed the rebuilt check, and
+  one at commit e71fe6d on this machine first differed from the fifth build at the clock tree stage, in
+  `optimize_mirroring` (run record Rebuild repeatability). Release 1.0.1 is the rebuild with the flow's own mirroring
+  and is not finished. The detailed route and the ECO's route have not been repeated from one input, and two whole
+  `make signoff` runs from empty build folders have not been compared.
 - The clock tree, its shift-mode hold step and global route repair with the SRAM clock pins' setup uncertainty lost
   (`flow/margins.tcl` sets a hold uncertainty on those pins, which replaces the clock's 38 ps for setup too). Only the
   ECO restores it. The next full build should set both in `flow/margins.tcl`; it changes the tree stage, so it was left
