@@ -108,6 +108,44 @@ where the half-perimeter of the cell's nets (those of at most 100 pins, supplies
 4,423.9 um in 35 s, and two runs gave the same orientations. It changes the layout from ``4_place`` on, so release
 1.0.1 is a new build.
 
+Repeats with the fix
+--------------------
+
+Release 1.0.1's build (``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` from an empty build folder at commit 1e8f175,
+started at 12:06 UTC) made ``1_synth`` to ``4_gpl`` byte-identical to the fifth build's, since their inputs did not
+change. As each later stage's database appeared, its stage script ran again from the build's own input database at
+``-threads 8`` (``/var/cache`` folder of its own, cores 8 to 14, beside the build), and the two ``.odb`` files were
+compared:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - Stage, input
+     - Build
+     - Repeat
+     - Result
+   * - ``flow/place_detail.tcl`` from ``4_gpl``
+     - ``09a690e2...``
+     - ``09a690e2...``
+     - byte-identical (159 s)
+   * - ``flow/cts.tcl`` from ``4_place``
+     - ``f263f518...``
+     - ``f263f518...``
+     - byte-identical (429 s)
+   * - ``flow/cts_shift.tcl`` from ``5_1_cts``
+     - ``7885c6a8...``
+     - ``7885c6a8...``
+     - byte-identical (147 s)
+   * - ``flow/groute.tcl`` from ``5_cts``
+     - ``1bc5123e...``
+     - ``1bc5123e...``
+     - byte-identical (804 s)
+
+``mirror_cells`` flipped 18,296 cells at placement (half-perimeter 4,529.4 um shorter) and 25,032 at the clock tree
+stage (8,709.5 um). The placement's worst setup slack on the ideal clock is +2.3 ps (the fifth build: +2.7 ps), and
+the clock tree stage split or moved 1,029 leaves (1,028).
+
 What was not tested
 -------------------
 
