@@ -141,6 +141,11 @@ compared:
      - ``1bc5123e...``
      - ``1bc5123e...``
      - byte-identical (804 s)
+   * - ``flow/eco.tcl`` from ``6_route`` and its extraction, up to ``6_eco_unrouted`` (the repaired and legalized
+       database written before the ECO's route; the repeat was stopped there)
+     - ``c348806b...``
+     - ``c348806b...``
+     - byte-identical (781 s)
 
 ``mirror_cells`` flipped 18,296 cells at placement (half-perimeter 4,529.4 um shorter) and 25,032 at the clock tree
 stage (8,709.5 um). The placement's worst setup slack on the ideal clock is +2.3 ps (the fifth build: +2.7 ps), and
@@ -150,6 +155,7 @@ What was not tested
 -------------------
 
 - The detailed route (``flow/route.tcl``) and the ECO's route were not repeated from one input, because each needs
-  about 35 GB and the build ran beside the repeats.
+  about 35 GB and the build ran beside the repeats. The ECO's repeat above started from the build's own routed
+  database, so it shows that the ECO's repair repeats, not that the route does.
 - The rebuild on the other machine left no databases here, so its first differing stage is not known. Its figures
   differ from the fifth build's from the ECO on, which ``optimize_mirroring`` at the clock tree stage explains.

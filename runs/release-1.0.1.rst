@@ -47,3 +47,11 @@ Wall times are the differences of the files' times, or the stage's own time line
      - 519 s
      - worst setup slack -22.6 ps at SS and TNS -31.9 ps, on 2 endpoints, with the SRAM clock pins' setup uncertainty
        lost (the fifth build: +11.8 ps); worst hold slack -4.3 ps at SS and -34.1 ps at FF with the repair margins
+   * - detailed route
+     - 7,385 s
+     - 1 router violation and 0 antenna violations after six iterations (the fifth build: 6,569 s, 2 violations)
+   * - ECO repair, to ``6_eco_unrouted``
+     - about 780 s
+     - extracted timing before repair: setup -98.0 ps on 83 endpoints, hold -24.4 ps on 52; after setup repair +20.2 ps,
+       after hold repair +10.0 ps, shift mode +10.0 ps after its hold repair; 616 cells added, resized or moved and
+       1,229 changed nets to route (the fifth build: -57.0 ps on 55 endpoints before repair, 536 cells)
