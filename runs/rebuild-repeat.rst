@@ -31,7 +31,8 @@ We cloned commit e71fe6d, linked ``build`` to a new, empty folder and started ``
 SIGNOFF_FLAGS=--release`` at 10:48 UTC. As each stage's database appeared, it was compared with the same stage of the
 fifth A0 build, which this machine made on 2026-12-24 with the same stage inputs (content stamps) and thread count:
 first the SHA-256 of the ``.odb`` file, then, where those differed, ``make stage-digest`` (the DEF's sections) and the
-DEF lines themselves.
+DEF lines themselves. ``make stage-digest`` fails, as it must, on a database that is missing
+(``stage_digest: FAIL ... is missing``).
 
 .. list-table::
    :header-rows: 1

@@ -129,7 +129,7 @@ with its design description for `signoff/hekla_aob_b0.toml`, and its synthesis),
 `$(BUILD)/6_final.odb`, or `B0_FROM`, into `$(BUILD)/b0`: database, GDS, views and timing of each mode and corner),
 `make b0-handoff` (copies B0's small views into `handoff/b0/`), `make prove-drain-b0` and `make test-prove-drain-b0` (the drain pass proof on B0's RTL and on a broken copy of it), `make prove-points` (the next-state proofs on both revisions' netlists), `make prove-drain` and `make test-prove-drain` (the drain pass
 proof with SymbiYosys, and the same proof failing on a broken copy of the RTL), `make figures` (cells, area and buffer
-counts of a stage), `make power-classes` (sign-off's instance power and the cell area by class, the hold cells by the
+counts of a stage), `make stage-digest` (checksums of a stage's database by DEF section, `DIGEST_STAGE`, for comparing two builds of one stage), `make power-classes` (sign-off's instance power and the cell area by class, the hold cells by the
 endpoint they serve and the clock tree's leaves, from a routed database and a sign-off run's folder, `CLASSES_SIGNOFF`), and `make signoff`, which rebuilds everything from a clean checkout, runs the project's own checks
 on the final database and B0's ECO (alone, since its detailed route needs more than 35 GB), then every sign-off check
 of A0 in the background while it runs B0's reset, bench, drain pass proof and next-state proof checks and the scan
