@@ -147,6 +147,10 @@ compared:
      - ``c348806b...``
      - ``c348806b...``
      - byte-identical (781 s)
+   * - ``flow/finish.tcl`` from ``6_fix``
+     - ``551861f1...``
+     - ``551861f1...``
+     - byte-identical, and the DEF too (233 s)
 
 ``mirror_cells`` flipped 18,296 cells at placement (half-perimeter 4,529.4 um shorter) and 25,032 at the clock tree
 stage (8,709.5 um). The placement's worst setup slack on the ideal clock is +2.3 ps (the fifth build: +2.7 ps), and
