@@ -118,8 +118,10 @@ SS, FF hold and TT hold equal sign-off's; sign-off read +8.1 ps and +12.0 ps for
 State at the session's end
 --------------------------
 
-At 16:15 UTC the run had built A0 through its views and begun the project's own checks. The session ended before
-B0's ECO and both sign-off runs, and ending the session stopped the run. Nothing is signed off yet. The build folder
+At 16:15 UTC the run had built A0 through its views and begun the project's own checks. We stopped it at 16:18 UTC,
+in its first check (``check-placed``) and before any stage of B0, so that the session's end could not cut a stage's
+database short. B0's ECO and both sign-off runs have not run, and nothing is signed off yet. Every content stamp of
+the build folder matches commit 08fd0f6 as well (``sha256sum -c`` of ``stamps/*.sum``). The build folder
 keeps every finished stage. The run resumes from them with a fresh clone of commit 1e8f175 (or of a later commit
 that changes no stage input, since every stage is judged by its content stamps) whose ``build`` is linked to the same
 folder. A0's views from this build are not committed yet. The views in ``handoff/`` are release 1.0's, so A0's

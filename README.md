@@ -36,8 +36,8 @@ build gives another layout than the fifth build, so the views in `handoff/` and 
 and the rebuilt check fails on a new build until release 1.0.1's views replace them. Release 1.0.1 is `make signoff
 THREADS=8 SIGNOFF_FLAGS=--release` from an empty build folder at commit 1e8f175, started at 12:06 UTC on 2026-12-25.
 By 16:15 it had built A0 through its views (func SS setup +16.3 ps, hold +8.1 ps or more at every mode and corner
-by the flow's own timing sessions, 616 ECO cells, 79,852 cells); B0's ECO and both sign-off runs had not run when the
-session's end stopped it (runs/release-1.0.1.rst). It resumes from the saved stages.
+by the flow's own timing sessions, 616 ECO cells, 79,852 cells); it was stopped there, before B0's ECO and both sign-off runs,
+ahead of the session's end (runs/release-1.0.1.rst). It resumes from the saved stages.
 
 ## Targets and measured results
 
