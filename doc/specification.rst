@@ -453,6 +453,22 @@ drives its leaves through one BUFx12f beside it. Every other leaf that drives on
 Chains of BUFx4f in front of those gates bring their flops to the middle of the other flops' arrivals at the slow corner,
 within half a buffer.
 
+The tree's size follows from the gates and the Liberty fanout limit of 8:
+
+- The 320 small gates hold 10,496 flops: each of the 128 range entries has a gate for its 7 epoch flops and one for
+  its 50 fields, and each of the 64 atomic-queue slots one for its 50 fields. An epoch gate needs one leaf, and a
+  50-flop gate 7 leaves and a trunk buffer, so the rebuilt trees hold 128 + 192 x 7 = 1,472 leaf buffers and 192
+  trunk buffers.
+- The tree builder serves the other 6,725 flops, the 325 gate clock pins and the 11 SRAMs, 7,061 sinks. At 8 a leaf
+  they need at least 883 leaves and about 128 buffers above them, about 1,011 buffers.
+- The chains in front of the rebuilt gates add about 120 buffers, and the builder's balancing loads about 100.
+
+That gives about 2,800 buffers and 100 loads, against about 2,500 when every leaf holds 8. The flow's tree has more,
+because a builder leaf whose sinks spread over more than 40 um is split, each SRAM gets a copy of its leaf buffer,
+and a gate's flops are cut by position, so its groups hold fewer than 8 where the cut falls unevenly. The run Clock tree and hold fixes
+together, to global route counted 3,165 buffers and 105 loads, 2,487 leaves of 7.06 sinks on average in the run Clock
+tree of the gated groups (run D), against 5,232 buffers and 1,113 loads in 4,007 leaves of 4.4 sinks in release 1.0.1.
+
 Sizes and margins
 -----------------
 
