@@ -448,7 +448,10 @@ are counted from the mean clock arrival at the registers, so the port registers 
 
 The tree builder clusters sinks only on nets of more than 200, so the flow builds the gated trees of the range entries and
 the atomic-queue slots (7, 50 and 50 flops) itself, as one level of leaves. The flops of a gate are cut by position into
-groups of at most 8 and gathered at the centre of their group, where a BUFx4f drives them. A gate with more than one leaf
+groups of at most 8, each driven by a BUFx4f at its centre. The flops stay where placement put them: gathering each
+group at its centre packed the table column with more pins than the detailed route could clear (run record Detailed
+route of the gathered groups), and a group of a field gate spans up to about 100 um (half perimeter). The leaf split of
+the builder's leaves leaves these groups alone. A gate with more than one leaf
 drives its leaves through one BUFx12f beside it. Every other leaf that drives only flops within 20 um is also a BUFx4f.
 Chains of BUFx4f in front of those gates bring their flops to the middle of the other flops' arrivals at the slow corner,
 within half a buffer.

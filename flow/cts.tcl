@@ -49,11 +49,13 @@ set_max_fanout 1000000 [current_design]
 # The builder clusters sinks only on nets of more than 200, so the gate of each range entry and atomic-queue slot got
 # a bare H-tree: 3 buffers for an entry's 7 epoch flops, and 11 to 13 for the 50 fields, whose leaves held 4 flops on
 # average and were split again where they spread over 40 um. Those trees are rebuilt here as one level of leaves.
-# The flops are cut at the middle of their longer side into groups of at most 8, and each group is gathered into two
-# columns at its centre, under a BUFx4f, before legalization. An entry's fields follow their read ORs across the table,
-# so a group moves its flops by up to half of its 25 um by 30 um. Gathering whole entries in global placement instead
-# raised the wirelength by a quarter to a half and did not converge. A gate with more than one leaf drives them through
-# one BUFx12f beside it, because the leaves of a field gate reach 190 um along the column.
+# The flops are cut at the middle of their longer side into groups of at most 8, and a BUFx4f at each group's centre
+# drives it. The flops stay where placement put them: an entry's fields follow their read ORs across the table, so a
+# group spans up to 25 um by 30 um. Gathering each group into two columns at its centre packed up to 45 flops into a
+# 4 um square, and the detailed route of that placement still had 2,409 violations, all in the table column, after its
+# last iteration (release 1.0.1's route, without the rebuilt subtrees, had 1). Gathering whole entries in global placement raised the wirelength by a quarter
+# to a half and did not converge. A gate with more than one leaf drives them through one BUFx12f beside it, because
+# the leaves of a field gate reach 190 um along the column.
 set gated_leaf_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
 set gated_trunk_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 proc clock_subtree {net} {
@@ -122,9 +124,9 @@ foreach inst [$block getInsts] {
   dict set gated_trees $inst [list $buffers $sinks]
 }
 set removed 0
+set widest_group 0
 set leaf_buffers 0
 set trunk_buffers 0
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 dict for {gate tree} $gated_trees {
   lassign $tree buffers sinks
   set gated_net [[$gate findITerm GCLK] getNet]
@@ -149,17 +151,10 @@ dict for {gate tree} $gated_trees {
     incr trunk_buffers
   }
   foreach group $groups {
-    lassign [centre_of $group] centre_x centre_y
-    set rows [expr {([llength $group] + 1) / 2}]
-    set index 0
-    foreach point $group {
-      set inst [[lindex $point 0] getInst]
-      set column [expr {$index % 2}]
-      set x [expr {$column ? $centre_x : $centre_x - [[$inst getMaster] getWidth]}]
-      set y [expr {$centre_y + ($index / 2 - $rows / 2) * $row_height}]
-      $inst setLocation $x $y
-      incr index
-    }
+    set xs [lmap point $group { lindex $point 1 }]
+    set ys [lmap point $group { lindex $point 2 }]
+    set group_span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$group_span > $widest_group} { set widest_group $group_span }
     set buffer [odb::dbInst_create $block $gated_leaf_master "clkbuf_gated_$leaf_buffers"]
     set leaf_net [odb::dbNet_create $block "clknet_gated_$leaf_buffers"]
     $leaf_net setSigType CLOCK
@@ -171,7 +166,8 @@ dict for {gate tree} $gated_trees {
     incr leaf_buffers
   }
 }
-puts "cts: [dict size $gated_trees] gated trees rebuilt, $removed buffers and loads removed, $trunk_buffers trunk and $leaf_buffers leaf buffers"
+puts "cts: [dict size $gated_trees] gated trees rebuilt, $removed buffers and loads removed, $trunk_buffers trunk and $leaf_buffers leaf buffers,\
+  widest group [format %.1f [expr {double($widest_group) / [$block getDbUnitsPerMicron]}]] um (half perimeter)"
 
 # BUILDER LEAVES
 # The builder's leaves that drive at most 8 flops and nothing else within 20 um (half perimeter, buffer included),
@@ -315,7 +311,9 @@ repair_clock_nets
 # A leaf whose sinks lie far apart, or far from its buffer, is split at the widest gap between the
 # sinks until each group spans at most 40 um (half perimeter). The buffer and its balancing loads
 # move to the middle of the first group, and each further group gets a copy of the buffer on the same
-# input net, so the leaf keeps its depth and the balance of the tree is kept.
+# input net, so the leaf keeps its depth and the balance of the tree is kept. The leaves of the gated
+# subtrees are left as they are: each is a group of the bisection above with its buffer at the centre.
+# Without this exception, 905 leaves were split or moved and 1,252 copies added on ungathered groups.
 proc pin_center {iterm} {
   set box [$iterm getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -372,7 +370,7 @@ foreach net [$block getNets] {
     lappend points [list $iterm {*}[pin_center $iterm]]
   }
   if {$driver eq "" || $other || [llength $points] == 0} continue
-  if {![string match clkbuf* [$driver getName]]} continue
+  if {![string match clkbuf* [$driver getName]] || [string match clkbuf_gated_* [$driver getName]]} continue
   set driver_point [list "" {*}[pin_center [$driver findITerm Y]]]
   if {[span [concat $points [list $driver_point]]] > $split_limit} { lappend leaves [list $net $driver $dummies $points] }
 }

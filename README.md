@@ -193,7 +193,9 @@ goals in `signoff/hekla_aob.toml`, so a sign-off of the current flow fails until
 release commit contains these changes, none of them built beyond global route yet:
 
 - The gated trees of the range entries and atomic-queue slots are built by the flow as one level of leaves of at most
-  8 flops, gathered at their centre (run record Clock tree of the gated groups). Placing each entry compactly in
+  8 flops with a buffer at their centre (run record Clock tree of the gated groups). Gathering each leaf's flops at its
+  centre left 2,409 violations after the detailed route and was taken out (run record Detailed route of the gathered
+  groups). Placing each entry compactly in
   global placement did not converge, because each field bit feeds its own read OR across the table.
 - Each SRAM is clocked from an earlier net of the register tree, the chains are stitched in the order of a walk of the
   clock tree, the `scan_en` tree is built again after the clock tree, and `flow/margins.tcl` restores the SRAM clock
