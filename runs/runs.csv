@@ -48,10 +48,12 @@ b0-release-179a171 (signoff --release alone),6_final (B0),+8.9,0.0,+9.1,0,0 rout
 release-a5d5087 (make signoff --release; release 1.0),6_final A0 and B0,+8.7 A0 / +8.9 B0,0.0,+8.1 A0 / +9.1 B0,0,0 routing in both; DRC pass,14180 A0 / 14188 B0,79602 / 79659,not counted,a5d5087,2026-12-25
 power-classes-1.0 (make power-classes on the release database; measurement only),6_final A0,not run,not run,not run,not run,not run,14180,79602,not counted,687227f,2026-12-25
 release-1.0.1 (make signoff --release from an empty build folder; stopped once and resumed; B0 sign-off again after its record renewal),6_final A0 and B0,+16.3 A0 / +15.0 B0,0.0,+8.6 A0 / +8.7 B0,0,0 routing in both; DRC pass,14204 A0 / 14212 B0,79852 / 79907,62.23 / 62.25,814decf,2026-12-25
-hold-causes-run1 (SRAM taps within 30 ps of setup; 3,389 hold cells),6_groute,+10.1,0.0,-12.2,0,not routed,13734,75216,61.19,61fde13,2026-12-25
-hold-causes-run2 (SRAM taps within 80 ps of setup; 2,959 hold cells),6_groute,+16.2,0.0,-11.4,0,not routed,13691,74800,61.09,1235769,2026-12-25
-hold-causes-run4 (run 2 repeated with the final scripts; 2,959 hold cells),6_groute,+16.2,0.0,-11.4,0,not routed,13691,74800,61.09,fa179e7,2026-12-25
+"hold-causes-run1 (SRAM taps within 30 ps of setup; 3,389 hold cells)",6_groute,+10.1,0.0,-12.2,0,not routed,13734,75216,61.19,61fde13,2026-12-25
+"hold-causes-run2 (SRAM taps within 80 ps of setup; 2,959 hold cells)",6_groute,+16.2,0.0,-11.4,0,not routed,13691,74800,61.09,1235769,2026-12-25
+"hold-causes-run4 (run 2 repeated with the final scripts; 2,959 hold cells)",6_groute,+16.2,0.0,-11.4,0,not routed,13691,74800,61.09,fa179e7,2026-12-25
 clock-tree-groups A (release 1.0.1 placement; cts and groute at 4 threads),6_groute,-30.9,-40.7,-22.1 FF / -1.1 SS,0,not routed,12541,74955,58.54 placed,4221275,2026-12-25
 clock-tree-groups B (release 1.0.1 placement; cts and groute at 4 threads),6_groute,-27.0,-116.4,-28.8 FF / -7.2 SS,0,not routed,12511,74647,58.48 placed,739c327,2026-12-25
 clock-tree-groups D (release 1.0.1 placement; cts and groute at 4 threads),6_groute,-32.6,-48.8,-10.4 FF / -1.2 SS,0,not routed,12579,75028,58.63 placed,6f13672,2026-12-25
 power-area-1.1-groute (clock tree and hold fixes merged; release 1.0.1 placement; cts and groute at 6 threads),6_groute,+0.9,0.0,-14.5 FF / -3.1 SS,0,not routed,12263,71901,57.93,3c75799,2026-12-25
+release-1.1-first (make signoff at 0d95170 from an empty folder; groups gathered; stopped in the ECO stage),6_route,not measured,not measured,not measured,0,"2,409 router (M2 to V4, table column)",12263,71901,57.93,0d95170,2026-12-26
+gathered-groups-route (groups not gathered; the same 4_place as release 1.0.1; cts and groute at 8 threads),6_groute,+15.7,0.0,-8.3 FF / +1.7 SS,0,not routed,12250,71822,57.90,926d13f,2026-12-26

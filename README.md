@@ -202,10 +202,13 @@ release commit contains these changes, none of them built beyond global route ye
   pins' setup uncertainty (run record Hold cells at their causes).
 - Global route estimates the clock wires as the tree stage does before its repair.
 
-Together, on release 1.0.1's placement, they gave 3,270 tree cells, 3,099 hold cells, 12,263 um2 of cells, setup
-+0.9 ps and hold -14.5 ps at FF at global route, before the ECO (run record Clock tree and hold fixes together, to
-global route). The power, the routed figures, B0's ECO and sign-off of the new flow have not been run. The port
-registers have no subtree of their own yet, and the detailed route has not been repeated on one database.
+Together, with the groups gathered, on release 1.0.1's placement, they gave 3,270 tree cells, 3,099 hold cells,
+12,263 um2 of cells, setup +0.9 ps and hold -14.5 ps at FF at global route, before the ECO (run record Clock tree and
+hold fixes together, to global route). The first release run of 1.1 (commit 0d95170) stopped after its detailed route
+with those 2,409 violations. Without the gathering (commit 926d13f), global route gave 3,224 tree cells, 3,103 hold
+cells, setup +15.7 ps and hold -8.3 ps at FF (run record Detailed route of the gathered groups). The power, the
+routed figures, B0's ECO and sign-off of the new flow have not been run. The port registers have no subtree of their
+own yet, and the detailed route has not been repeated on one database.
 
 ## RTL freeze
 
