@@ -133,3 +133,52 @@ above:
    * - Pins in a 4 um bin, largest
      - 402
      - 273
+
+Detailed route without the gathering
+------------------------------------
+
+We routed that ``6_groute.odb`` (``make route THREADS=8``, pinned to cores 0 to 7, beside the release run's stages
+through global route and ``.ci/run``). It took 6,100 s, peak 35.1 GB, and left 25 violations, all but one on M1 to
+M3 (end-of-line keep-out, spacing and shorts; one spacing on M6), against 1 in release 1.0.1 and 2,409 with the
+gathering:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 12 12 12 12 12 12
+
+   * - Iteration
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+   * - Release 1.0.1
+     - 34,317
+     - 6,719
+     - 5,399
+     - 207
+     - 11
+     - 1
+     - 1
+   * - Gathered (commit 0d95170)
+     - 47,260
+     - 19,514
+     - 17,246
+     - 6,474
+     - 4,239
+     - 3,265
+     - 2,409
+   * - Not gathered (commit 926d13f)
+     - 34,850
+     - 7,391
+     - 6,152
+     - 399
+     - 126
+     - 30
+     - 25
+
+The ECO stage, whose route cleared release 1.0.1's one violation, has not yet been run on this database. Its
+``6_route.odb`` has MD5 ``fd20dc99537c806f7038727bbc0153b0``; the release run will route the same ``6_groute.odb`` at
+the same thread count, which gives the first repeat of a detailed route on one database.

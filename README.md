@@ -113,8 +113,8 @@ on the placed database, the gate-level scan shift simulation of all 16 chains (`
 the floorplan target check (utilization, outline, SRAM placement and orientation, keep-outs, pin sides, layers, scan
 chains, SLVT share) with its bad-input test, and the next-state proofs of the 9 registers that sign-off's rtl check
 leaves to random runs (`make prove-points-a0`) on the synthesized netlist, with their two bad-input tests. `.ci/run`
-installs what these use and calls it. `.ci/run` on a clean clone of commit 3c75799, with an empty HOME and `THREADS=4`, passed in
-2,065 s on this machine, pinned to 8 cores beside a global-route run (at a5d5087, with nothing else running: 2,090 s).
+installs what these use and calls it. `.ci/run` on a clean clone of commit 4f129d6, with an empty HOME and `THREADS=4`, passed in
+2,075 s on this machine, pinned to 7 cores beside a detailed route (at a5d5087, with nothing else running: 2,090 s).
 
 Other targets: `make synth`, `floorplan`, `pdn`, `scan`, `gpl`, `place` (stages, each with a saved database under
 `build/flow`), `make cts`, `groute`, `route`, `eco`, `final` (clock tree, global and detailed routing, the post-route
@@ -206,9 +206,10 @@ Together, with the groups gathered, on release 1.0.1's placement, they gave 3,27
 12,263 um2 of cells, setup +0.9 ps and hold -14.5 ps at FF at global route, before the ECO (run record Clock tree and
 hold fixes together, to global route). The first release run of 1.1 (commit 0d95170) stopped after its detailed route
 with those 2,409 violations. Without the gathering (commit 926d13f), global route gave 3,224 tree cells, 3,103 hold
-cells, setup +15.7 ps and hold -8.3 ps at FF (run record Detailed route of the gathered groups). The power, the
-routed figures, B0's ECO and sign-off of the new flow have not been run. The port registers have no subtree of their
-own yet, and the detailed route has not been repeated on one database.
+cells, setup +15.7 ps and hold -8.3 ps at FF (run record Detailed route of the gathered groups). The release run at
+commit 926d13f has built A0 through global route and waits to resume at its detailed route (run record Release 1.1
+run). The power, the routed figures, B0's ECO and sign-off of the new flow have not been run. The port registers have
+no subtree of their own yet, and the detailed route has not been repeated on one database.
 
 ## RTL freeze
 
