@@ -57,3 +57,4 @@ clock-tree-groups D (release 1.0.1 placement; cts and groute at 4 threads),6_gro
 power-area-1.1-groute (clock tree and hold fixes merged; release 1.0.1 placement; cts and groute at 6 threads),6_groute,+0.9,0.0,-14.5 FF / -3.1 SS,0,not routed,12263,71901,57.93,3c75799,2026-12-25
 release-1.1-first (make signoff at 0d95170 from an empty folder; groups gathered; stopped in the ECO stage),6_route,not measured,not measured,not measured,0,"2,409 router (M2 to V4, table column)",12263,71901,57.93,0d95170,2026-12-26
 gathered-groups-route (groups not gathered; the same 4_place as release 1.0.1; cts and groute at 8 threads),6_groute,+15.7,0.0,-8.3 FF / +1.7 SS,0,not routed,12250,71822,57.90,926d13f,2026-12-26
+gathered-groups-route (groups not gathered; detailed route of that 6_groute at 8 threads),6_route,not measured,not measured,not measured,0,25 router (M1 to M3 and one on M6),12250,71822,57.90,926d13f,2026-12-26
