@@ -110,12 +110,18 @@ check-placed: $(BUILD)/4_gpl.odb
 	CHECK_SDC=constraints/hekla_aob_func.sdc $(OPENROAD) -no_init -exit flow/check_placed.tcl 2>&1 | grep "^check_placed"; test $${PIPESTATUS[0]} -eq 0
 	CHECK_SDC=constraints/hekla_aob_shift.sdc $(OPENROAD) -no_init -exit flow/check_placed.tcl 2>&1 | grep "^check_placed"; test $${PIPESTATUS[0]} -eq 0
 
-# The check must fail on constraints that name a missing port
+# The check must fail on constraints that name a missing port, and on a shift mode whose clock gates have SE held
 test-check-placed: $(BUILD)/4_gpl.odb tests/cases/check_placed_bad/unmatched.sdc
 	@if CHECK_SDC=tests/cases/check_placed_bad/unmatched.sdc $(OPENROAD) -no_init -exit flow/check_placed.tcl > $(LOGS)/check_placed_bad.log 2>&1; then \
 	  echo "check_placed passed constraints that match nothing"; exit 1; \
 	else grep "^check_placed: FAIL.*tl_hdr_nothing" $(LOGS)/check_placed_bad.log || { echo "check_placed failed for another reason"; exit 1; }; \
 	  echo "check_placed rejected the bad constraints as expected"; fi
+	@mkdir -p $(BUILD)/check_placed_bad
+	@{ cat constraints/hekla_aob_shift.sdc; echo "set_case_analysis 1 [get_ports scan_en]"; } > $(BUILD)/check_placed_bad/shift_gates_held.sdc
+	@if CHECK_SDC=$(BUILD)/check_placed_bad/shift_gates_held.sdc $(OPENROAD) -no_init -exit flow/check_placed.tcl > $(LOGS)/check_placed_gates_held.log 2>&1; then \
+	  echo "check_placed passed a shift mode in which the gated registers have no check"; exit 1; \
+	else grep "^check_placed: FAIL.*registers have no hold check" $(LOGS)/check_placed_gates_held.log || { echo "check_placed failed for another reason"; exit 1; }; \
+	  echo "check_placed rejected the shift mode with its clock gates held as expected"; fi
 
 # FUNCTION
 # Lock, design description and every bench run, then mutants
@@ -193,7 +199,7 @@ $(BUILD)/6_route.odb: $(BUILD)/6_groute.odb $(STAMPS)/route.sum
 # Timing and slew repair on the routed database with its extracted wires, and routing of what it changed.
 # A second round (make eco2) repairs again with the routed wires of what the first changed. After each
 # round every mode and corner is timed in a session of its own from a fresh extraction (six sessions side
-# by side), shift mode with scan_en freed so that the gated flops are timed.
+# by side).
 ECO_TIMING = $(BUILD)/reports/eco
 define eco_round
 $$(BUILD)/$(2).odb: $$(BUILD)/$(1).odb $(3) $$(STAMPS)/$(6).sum
@@ -204,7 +210,6 @@ $$(BUILD)/$(2).odb: $$(BUILD)/$(1).odb $(3) $$(STAMPS)/$(6).sum
 	  $$(OPENROAD) -no_init -exit -threads $$(THREADS) scripts/extract_spef.tcl > $$(LOGS)/$(2)_extract.log 2>&1 || { tail -20 $$(LOGS)/$(2)_extract.log; exit 1; }; \
 	for mode in func shift; do for corner in SS FF TT; do \
 	  TIMING_ODB=$$@ TIMING_SPEF=$$(BUILD)/$(2).spef TIMING_SDC=constraints/hekla_aob_$$$$mode.sdc TIMING_CORNER=$$$$corner \
-	    TIMING_FREE_SCAN_EN=$$$$([ $$$$mode = shift ] && echo 1) \
 	    TIMING_REPORT=$$(ECO_TIMING)/$(2)_$$$${mode}_$$$$corner.rpt $$(OPENROAD) -no_init -exit scripts/corner_timing.tcl \
 	    > $$(LOGS)/$(2)_timing_$$$${mode}_$$$$corner.log 2>&1 & \
 	done; done; wait; \

@@ -7,8 +7,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # TEST CONTROL
-# Shift mode: every scan flop takes SI and every clock gate is open
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free. It is the SE pin of every clock gate as well as of every scan flop, and with SE held at 1
+# OpenSTA passes no clock through a gate, which would leave every gated flop without a check. Free, the mode times the
+# scan paths, the capture paths and scan_en itself at the shift clock.
 
 # ON-CHIP VARIATION
 set_timing_derate -early 0.95 -cell_delay

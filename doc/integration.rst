@@ -198,7 +198,8 @@ from the mean clock arrival on, and that an output does not change before it.
      -
      - BUFx4_ASAP7_75t_R
 
-In mode ``shift`` every port gets 3,000 ps (min 0), 30% of the 10 ns period, and ``scan_en`` is held at 1.
+In mode ``shift`` every port gets 3,000 ps (min 0), 30% of the 10 ns period, and ``scan_en`` is left free, so the mode
+times the scan paths, the capture paths and ``scan_en`` itself, gated flops included.
 
 Each input is timed as driven by a BUFx4_ASAP7_75t_R over a short abutment wire, and each output as loaded with 10 fF, the
 far pin and its wire. Every port that switches, ``clk`` aside, has a buffer of its own beside its pin, so an input presents

@@ -290,7 +290,9 @@ Clock and test
 --------------
 
 There is one clock, ``clk``, at 800 MHz in the functional mode and 100 MHz in the scan shift mode. The mode ``func`` holds
-``scan_en`` at 0 and the mode ``shift`` holds it at 1. ``cfg_id`` is a strap, timed like the ring. The only asynchronous
+``scan_en`` at 0. The mode ``shift`` leaves it free, because it is also the test enable of every clock gate and a gate
+whose enable is held passes no clock in timing analysis, so the mode times the scan paths, the capture paths and
+``scan_en`` itself at 100 MHz. ``cfg_id`` is a strap, timed like the ring. The only asynchronous
 inputs are the two resets, and their synchronizers are the only crossings.
 
 Clock gates are instantiated through ``aob_clock_gate``, which wraps the kit's ICG cell with its test enable on ``scan_en``.

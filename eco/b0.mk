@@ -141,7 +141,7 @@ $(B0_ECO)/6_final.odb: $(B0_ECO)/6_eco.odb $(B0_STAMPS)/b0_final.sum
 $(B0_ECO)/6_final.gds: $(B0_ECO)/6_final.odb $(B0_STAMPS)/b0_gds.sum
 	@$(STAGE_START); $(PYTHON_EXE) scripts/stream_gds.py --def $(B0_ECO)/6_final.def --out $@ > $(B0_ECO)/logs/6_gds.log 2>&1 || { tail -20 $(B0_ECO)/logs/6_gds.log; exit 1; }; $(STAGE_TIME)
 
-# Each mode and corner in a session of its own from the final extraction, shift mode with scan_en freed
+# Each mode and corner in a session of its own from the final extraction
 b0-timing: $(B0_ECO_TIMING)/summary.txt
 $(B0_ECO_TIMING)/summary.txt: $(B0_ECO)/6_final.odb $(B0_STAMPS)/b0_timing.sum
 	@mkdir -p $(B0_ECO_TIMING)
@@ -149,7 +149,6 @@ $(B0_ECO_TIMING)/summary.txt: $(B0_ECO)/6_final.odb $(B0_STAMPS)/b0_timing.sum
 	  $(OPENROAD) -no_init -exit -threads $(THREADS) scripts/extract_spef.tcl > $(B0_ECO)/logs/b0_extract.log 2>&1 || { tail -20 $(B0_ECO)/logs/b0_extract.log; exit 1; }; \
 	for mode in func shift; do for corner in SS FF TT; do \
 	  TIMING_ODB=$< TIMING_SPEF=$(B0_ECO)/6_final_timing.spef TIMING_SDC=constraints/hekla_aob_$$mode.sdc TIMING_CORNER=$$corner \
-	    TIMING_FREE_SCAN_EN=$$([ $$mode = shift ] && echo 1) \
 	    TIMING_REPORT=$(B0_ECO_TIMING)/$${mode}_$$corner.rpt $(OPENROAD) -no_init -exit scripts/corner_timing.tcl \
 	    > $(B0_ECO)/logs/b0_timing_$${mode}_$$corner.log 2>&1 & \
 	done; done; wait; \

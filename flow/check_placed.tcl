@@ -23,8 +23,6 @@ foreach line [split $text "\n"] {
 }
 
 # UNCONSTRAINED ENDPOINTS
-# OpenSTA passes no edge through a clock gate whose SE is held at 1, so shift mode is checked with scan_en free
-if {[string match *shift* $sdc]} { unset_case_analysis [get_ports scan_en] }
 set log $build/reports/check_setup_[file rootname [file tail $sdc]].log
 sta::redirect_file_begin $log
 check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
@@ -45,6 +43,39 @@ foreach line $lines {
   }
   if {[llength [find_timing_paths -to $pins -path_delay max]] == 0} {
     lappend failures "$sdc: unconstrained endpoint $line"
+  }
+}
+
+# TIMED REGISTERS
+# A clock arc that a constant disables takes the checks of every flop behind it, and check_setup does not list
+# them, so each register must have a setup and a hold check at one of its data pins. Only the synchronizers'
+# first stages, fed from the reset ports alone, go without a hold check, as the SDC's false path says.
+set setup_slack {}
+set hold_slack {}
+foreach pin [all_registers -edge_triggered -data_pins] {
+  set reg [get_full_name [get_cells -of_objects $pin]]
+  foreach {property table} {slack_max setup_slack slack_min hold_slack} {
+    set slack [get_property $pin $property]
+    if {$slack ne "INF" && $slack ne "-INF" && abs($slack) < 1e20} { dict set $table $reg 1 }
+  }
+}
+set registers [lmap reg [all_registers -edge_triggered] { get_full_name $reg }]
+set no_setup {}
+set no_hold {}
+foreach reg $registers {
+  if {![dict exists $setup_slack $reg]} { lappend no_setup $reg }
+  if {[dict exists $hold_slack $reg]} continue
+  set data_pins [get_pins -of_objects [get_cells $reg] -filter "direction == input && is_clock == 0"]
+  set paths [find_timing_paths -to $data_pins -path_delay max -group_path_count 100 -endpoint_path_count 100 -unique_paths_to_endpoint]
+  set from_reset [expr {[llength $paths] > 0}]
+  foreach path $paths {
+    if {[get_full_name [get_property $path startpoint]] ni {rst_n cfg_rst_n}} { set from_reset 0 }
+  }
+  if {!$from_reset} { lappend no_hold $reg }
+}
+foreach {kind list} [list setup $no_setup hold $no_hold] {
+  if {[llength $list]} {
+    lappend failures "$sdc: [llength $list] of [llength $registers] registers have no $kind check, for example [lrange $list 0 2]"
   }
 }
 
@@ -97,4 +128,4 @@ if {[llength $failures]} {
   foreach failure $failures { puts "check_placed: FAIL $failure" }
   exit 1
 }
-puts "check_placed: PASS [file tail $database] with [file tail $sdc]: SDC names all match, no unconstrained endpoint, 11 SRAMs legal, supplies connected"
+puts "check_placed: PASS [file tail $database] with [file tail $sdc]: SDC names all match, no unconstrained endpoint, 11 SRAMs legal, supplies connected, every register timed for setup and hold"

@@ -16,9 +16,6 @@ source flow/margins.tcl
 sram_hold_margin 15
 
 # HOLD REPAIR, SHIFT MODE
-# With scan_en held at 1 OpenSTA passes no edge through the clock gates, which would leave the
-# gated flops' scan paths untimed. The enable is freed for the repair.
-unset_case_analysis [get_ports scan_en]
 set_dont_use {*x1p*_SL* *xp*_SL* SDF* ICG* DFFHQx4*}
 unset_dont_use {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R}
 estimate_parasitics -placement

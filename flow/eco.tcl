@@ -109,12 +109,10 @@ repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_b
 timing_line "after hold repair:"
 
 # REPAIR, SHIFT MODE
-# With scan_en held at 1 OpenSTA passes no edge through the clock gates, so the gated flops' scan
-# paths are timed with the enable freed, as in flow/cts_shift.tcl. Setup is then checked again
-# against the functional constraints, because a shift hold buffer can sit on a functional path.
+# Setup is checked again against the functional constraints afterwards, because a shift hold buffer
+# can sit on a functional path.
 read_sdc constraints/hekla_aob_shift.sdc
 sram_setup_uncertainty
-unset_case_analysis [get_ports scan_en]
 timing_line "shift mode:"
 if {[sta::worst_slack_cmd min] < $hold_margin * 1e-12} {
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5

@@ -26,13 +26,6 @@ read_spef $::env(TIMING_SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(TIMING_SDC)
 
-# With scan_en held at 1 OpenSTA passes no edge through the clock gates and leaves the gated flops
-# untimed, so shift mode is timed with the enable freed when TIMING_FREE_SCAN_EN is 1
-if {[info exists ::env(TIMING_FREE_SCAN_EN)] && $::env(TIMING_FREE_SCAN_EN) eq "1"} {
-  unset_case_analysis [get_ports scan_en]
-  append mode " (scan_en free)"
-}
-
 # FIGURES
 proc ps {seconds} { format %.1f [expr {$seconds * 1e12}] }
 set label "$mode $tag"

@@ -108,7 +108,7 @@ It runs `signoff run signoff/hekla_aob.toml --only lock,design,bench,mutants,cov
 bench, the four-state reset simulation (Icarus, `make reset-x`) and its bad-input test, the drain pass proof
 (SymbiYosys with Yices, `make prove-drain`) and its bad-input test, the flow from synthesis through
 global placement on the full design, the placed-design check in each mode (a constraint that matches nothing, an
-unconstrained endpoint, an illegal macro or an unconnected supply fails it) and its bad-input test, `signoff run --early`
+unconstrained endpoint, a register without a setup or a hold check, an illegal macro or an unconnected supply fails it) and its two bad-input tests, `signoff run --early`
 on the placed database, the gate-level scan shift simulation of all 16 chains (`make scan-shift`) and its bad-input test,
 the floorplan target check (utilization, outline, SRAM placement and orientation, keep-outs, pin sides, layers, scan
 chains, SLVT share) with its bad-input test, and the next-state proofs of the 9 registers that sign-off's rtl check
