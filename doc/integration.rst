@@ -50,6 +50,10 @@ handoff`` after every change to the final database.
 
 - The GDS holds the four SRAM masters (``fakeram_256x128``, ``fakeram_256x64``, ``fakeram7_128x64``, ``fakeram7_64x256``) as
   empty cells, because the kit ships no layout for them. The chip merges their layout from its own SRAM views.
+- The four SRAMs have only the kit's placeholder views, with one typical corner (0.7 V, 25 C) and flat setup and hold times.
+  Every corner of the block's timing uses them, and the SDC's 10% derate scales their delay arcs but not their setup and
+  hold checks, so the SRAM timing is typical-only. The chip must time the block again with its own SRAM views, starting
+  with the setup and hold checks at the SRAM pins.
 - The kit has one set of extraction rules, so the three SPEF files are copies of one extraction. The corners differ only in
   their cell libraries.
 - Each timing model is written in a session that loads only its own corner. With several corners loaded, the fast model
@@ -283,6 +287,9 @@ The fabric stop has these obligations, with their reasons below and in section C
 - it acknowledges each sent write exactly once, after global observation,
 - it shares ``rst_n`` with the block and discards everything in flight with it at a reset,
 - it handles requests with ``hdr_err`` or ``page_err`` as errors.
+
+Beyond these, the fabric stop may hold ``fab_req_ready`` and ``fab_own_ready`` low for any finite number of cycles, on any
+request, atomic operations included.
 
 Write ordering
 ~~~~~~~~~~~~~~

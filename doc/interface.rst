@@ -225,7 +225,8 @@ Channel rules
   - ``rst_n`` is low, or the block is still leaving reset (section Resets),
   - 8 accepted headers await data,
   - no range entry is free (for any header),
-  - the presented header is an atomic and the atomic queue is full or the 128x64 is busy with other atomics (O6).
+  - the presented header is an atomic and the atomic queue is full or the 128x64 is busy with other atomics (O6). An
+    atomic header that meets no other holding condition is taken by its fourth cycle on offer.
 
   A full atomic queue never holds a write, so ``tl_hdr_ready`` may depend combinationally on ``tl_hdr_data[1:0]``, but
   never on ``tl_hdr_valid``. For a write header it is high at the latest one cycle after every holding condition has
@@ -364,8 +365,9 @@ always have equal tags, and writes to different pages with equal tags (aliases) 
      - A write that arrived after an atomic may leave, and be acknowledged, before the atomic is sent. The order between an
        atomic and later writes is free.
    * - O5
-     - When an atomic's header transfer is in cycle 0, the atomic queue holds no other atomic, ``CTRL.own_enable`` is 1 and
-       no unacknowledged write that arrived before it overlaps it, ``fab_own_valid`` is high for it in cycle 6 at the latest.
+     - When an atomic's header transfer is in cycle 0, the atomic queue holds no other atomic, ``CTRL.own_enable`` is 1 from
+       cycle -3 to cycle 2 and every write that arrived before it and overlaps it was acknowledged in cycle 0 or earlier,
+       ``fab_own_valid`` is high for it in cycle 6 at the latest.
        An atomic that overlaps an earlier unacknowledged write does not request ownership until every such write has been
        acknowledged.
    * - O6
@@ -431,7 +433,7 @@ Where requests meet
      - They use alternate cycles, and ``tl_hdr_ready`` is never lowered for the header store.
    * - A page-crossing write
      - Sent truncated at the page end with page_err (section Write beats). For the order checks it covers lines start to 63.
-   * - An event and a clear of the same ``STATUS`` bit in one cycle
+   * - An event in cycle e and a clear of the same ``STATUS`` bit whose word 1 arrives in cycle e + 2
      - The bit stays set.
    * - A counter at its maximum
      - The 16-bit counters stay at 0xFFFF. The 32-bit counters wrap.
@@ -490,7 +492,8 @@ Idle cycles may come between the two words.
   0 precedes (a packet cut by reset).
 - A word with sop at 1 always starts a new packet.
 - Unknown register addresses read 0 and ignore writes. Writes to read-only registers and to bits marked 0 are ignored.
-- A register write takes effect in the data path within 3 cycles of the edge that receives word 1.
+- A register write takes effect in the data path within 3 cycles of the edge that receives word 1, except a change of
+  own_enable, which applies from the next head load (section Registers).
 
 Registers
 ~~~~~~~~~
@@ -555,7 +558,8 @@ All registers are 32 bits. Bits not listed read 0.
 With ``RANGE_ENTRIES`` at 128 and ``cfg_id`` at 5, ID reads 0x0004_05A0.
 
 - own_enable at 1 lets a disjoint atomic request ownership early. At 0 an atomic requests ownership only when no earlier
-  write is unacknowledged.
+  write is unacknowledged. A change of own_enable applies from the next head load. An atomic already at the head keeps the
+  setting that it was loaded with.
 - ooo_enable at 1 lets the drain pass by bank group within O8. At 0 the drain sends strictly oldest first.
 - pass_limit is the limit of O8, 64 after reset. At 0 no write passes. A change applies to writes started after it takes
   effect.
@@ -563,6 +567,9 @@ With ``RANGE_ENTRIES`` at 128 and ``cfg_id`` at 5, ID reads 0x0004_05A0.
   up to two cycles late, so the testbench checks it only while traffic is at rest.
 - Counters and STATUS bits count events of the data path while ``cfg_rst_n`` is high. Events during a configuration reset
   are lost.
+- An event whose transfer is in cycle e is in its counter and STATUS bit from cycle e + 3. A read whose word 1 arrives in
+  cycle e + 3 or later shows it, and a STATUS clear whose word 1 arrives in cycle e + 2 or earlier leaves the bit set. This
+  holds for page errors, header errors, framing errors, stray acknowledgments and the write and atomic counts.
 
 Revision B0
 ~~~~~~~~~~~
@@ -570,8 +577,8 @@ Revision B0
 B0 adds the anti-starvation rule (specification, section B0 anti-starvation rule) and changes two register fields.
 
 - ID bits 7:0 read 0xB0, so with ``RANGE_ENTRIES`` at 128 and ``cfg_id`` at 5 ID reads 0x0004_05B0.
-- STATUS bit 3 is starve, sticky like the other STATUS bits and cleared by writing 1. It is set in every cycle in which the
-  rule is active, that is once an atomic has been held at the head for 512 cycles, until it issues.
+- STATUS bit 3 is starve, sticky like the other STATUS bits and cleared by writing 1. It is set at the end of every cycle in
+  which the rule is active, that is once an atomic has been held at the head for 512 cycles, until it issues.
 
 At the ports B0 adds one rule to O1 to O10, which hold unchanged. O11: while the rule is active, a write is started on
 ``fab_req`` only if it is the oldest write not yet started. Because the drain never passes in either revision, O11 leaves

@@ -84,7 +84,7 @@ Atomics
 ~~~~~~~
 
 An atomic header takes the next slot of the atomic queue in ring order. Its loop fields (tag, line and 7-bit sequence
-number) are kept in flops, the rest of its header in two rows of the 128x64, and its operand beat in one row of the
+number) are kept in flops, the rest of its header in one row of the 128x64, and its operand beat in one row of the
 64x256.
 
 The atomic at the head of the queue is compared in one cycle against every valid range that arrived before it. When no
@@ -494,7 +494,7 @@ Buffers and queues
 
 - The data ring has 512 slots because eight 256x128 banks hold 512 beats (32 KB). That is eight maximum-size writes and covers
   a fabric stall of 512 cycles at full input rate before ``tl_dat_ready`` falls.
-- The atomic queue is 64 deep, which matches the transaction layer's atomic credit. The 128x64 gives two rows to each slot and
+- The atomic queue is 64 deep, which matches the transaction layer's atomic credit. The 128x64 gives one row to each slot and
   the 64x256 one 256-bit row, the largest operand (a 128-bit CAS).
 - The header-ahead queue holds at least 8 accepted headers that await data, which covers the skew between the transaction
   layer's header and data queues.

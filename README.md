@@ -45,9 +45,9 @@ figures equal those of sign-off's `report.json` of each configuration.
 
 | Target | Specification | A0 | B0 |
 |---|---|---|---|
-| Setup, func, SS, 5% derates, 38 ps uncertainty | 1,250 ps, slack >= 0 | +16.3 ps (`u_ingress.hold_valid_q[1]` to the write data of bank 0 of group 1); TT +190.1, FF +224.5 ps on output paths, +233.0, +324.0 ps on register paths | +15.0 ps, same path; TT +190.1, FF +224.5 ps on output paths, +208.7, +310.1 ps on register paths |
+| Setup, func, SS, 5% derates, 38 ps uncertainty | 1,250 ps, slack >= 0 | estimate: +16.3 ps (`u_ingress.hold_valid_q[1]` to the write data of bank 0 of group 1); TT +190.1, FF +224.5 ps on output paths, +233.0, +324.0 ps on register paths | estimate: +15.0 ps, same path; TT +190.1, FF +224.5 ps on output paths, +208.7, +310.1 ps on register paths |
 | Setup, shift | slack >= 0 | +1,172.0 / +1,194.5 / +1,206.9 ps at SS / TT / FF | +1,172.0 / +1,194.5 / +1,206.9 ps |
-| Hold, 8 ps uncertainty | slack >= 0 | FF +8.6 ps (`record_fields[3]` to the scan input of `u_range_table.entry_fields[2800]`), TT +12.9, SS +13.9 ps, both modes | FF +8.7 ps, same path; TT +13.0, SS +14.1 ps, both modes |
+| Hold, 8 ps uncertainty | slack >= 0 | estimate: FF +8.6 ps (`record_fields[3]` to the scan input of `u_range_table.entry_fields[2800]`), TT +12.9, SS +13.9 ps, both modes | estimate: FF +8.7 ps, same path; TT +13.0, SS +14.1 ps, both modes |
 | TNS, every mode and corner | 0 | 0 | 0 |
 | Port registers' clock against the mean arrival | within 62.5 ps | 41.1 / 30.7 / 28.8 ps at SS / TT / FF over 6,708 port registers | 41.2 / 30.6 / 28.8 ps over 6,709 |
 | Clock slew at TT | at most 60 ps | 31.7 ps, 0 of 17,221 pins over | 31.7 ps, 0 of 17,232 pins over |
@@ -62,11 +62,16 @@ figures equal those of sign-off's `report.json` of each configuration.
 | ECO instances added plus moved | at most 200 | | 64 (64 added, 0 moved) |
 | Clock tree, pins, pin order, outline | frozen in B0 | | 0 changes; the 11 new flops are the tree's only new sinks |
 | Outline | 4:1, 52% at the start | die 46,240 um2 (goal at most 46,241), 52.01% at the floorplan | the same |
-| Power at 800 MHz, workload activity | none stated | 79.8 mW (TT, seed 5) | 79.8 mW |
+| Power at 800 MHz, workload activity | none stated | estimate: 79.8 mW (TT, seed 5) | estimate: 79.8 mW |
 | Mutants | 85% of 30, 70% of 20 control | 27 of 30, 19 of 20 | 27 of 30, 19 of 20 |
 | Line and branch coverage | 90% | 98.3%, 97.9% | 98.3%, 98.0% |
 | Scan | 16 chains through every scan flop | 17,215 flops in 16 chains, shift simulated on the routed netlist | 17,226 flops in 16 chains, shift simulated on B0's routed netlist |
 | Control outputs after reset | never X | pass (`make reset-x`) | pass (`make b0-reset-x`) |
+
+The figures marked as estimates rest on the kit's SRAM placeholder views, which have one typical corner (0.7 V, 25 C)
+with flat setup and hold times that the SDC's 10% derate does not scale. The worst setup path ends at an SRAM write-data
+pin, the hold repair at the SRAM inputs is sized against the same typical hold time, and the power includes the
+placeholders' Liberty power.
 
 Other figures of the same databases (`scripts/stage_figures.tcl` on each `6_final.odb`, and `make check-floorplan
 CHECK_STAGE=6_final` in the run): cell area 14,204 um2 (B0 14,212 um2), 1,512 port buffers, 2,076 cells in the
