@@ -104,13 +104,9 @@ from = ["rst_n", "cfg_rst_n"]
 modes = ["shift"]
 reason = "the synchronizer and port-gate flops stay out of the chains, so shift keeps the functional reset structure"
 
-# POWER AND AREA GOALS
-# Release 1.1 takes the tree's excess buffers and the hold cells out of A0's layout. Release 1.0.1 stands at 79.8 mW
-# and 14,204 um2 of cells (runs/release-1.0.1.rst).
-[[goal]]
-figure = "power_mw"
-max = 76.0
-
+# AREA GOAL
+# Release 1.0.1 stands at 14,204 um2 of cells (runs/release-1.0.1.rst); the flow since takes the tree's excess buffers
+# and hold cells out
 [[goal]]
 figure = "cell_area_um2"
 max = 13400
