@@ -59,7 +59,7 @@
    input  logic [31:0]        push_data,
    input  range_fields_t      push_fields,
 @@ -187,6 +190,25 @@
-   assign atomic_go = ~active_q & send_captured & send_owned & operand_ready & completion_ready & ~atomic_sram_busy & room;
+   assign atomic_go = ~active_q & send_captured & send_owned & operand_ready & completion_ready & room;
    assign send_issue = atomic_go;
  
 +  // ANTI-STARVATION WAIT
@@ -158,7 +158,7 @@
      .send_seq           (send_seq),
      .send_done          (send_issue),
      .earlier_pending    (earlier_pending),
-@@ -367,6 +371,8 @@
+@@ -366,6 +370,8 @@
      .ooo_enable        (ooo_enable),
      .pass_limit        (pass_limit),
      .port_id           (cfg_id),

@@ -31,7 +31,6 @@ module aob_atomic_queue (
   input  logic         send_issue,
   output logic [6:0]   send_seq,
   output logic         operand_ready,
-  output logic         sram_busy,
   output logic [63:0]  row_read_data,
   output logic [255:0] operand_read_data
 );
@@ -55,10 +54,16 @@ module aob_atomic_queue (
   logic [6:0] send_next;
   logic [6:0] operand_next;
   logic       operand_ready_q;  // an operand is written for the oldest unsent atomic
+  logic       row_write;
+  logic       operand_write;
+
+  // A send has both SRAMs to itself, and a write requested in its cycle stays requested in the next.
+  assign row_write = row_write_valid & ~send_issue;
+  assign operand_write = operand_write_valid & ~send_issue;
 
   assign tail_next = tail_q + 7'(load_valid);
   assign send_next = send_q + 7'(send_issue);
-  assign operand_next = operand_q + 7'(operand_write_valid);
+  assign operand_next = operand_q + 7'(operand_write);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -80,8 +85,11 @@ module aob_atomic_queue (
 
   assign ready_next = 7'(tail_next - send_next) < 7'd64;
 
+  // The slot of the row in the ingress header register, kept while that row waits
   always_ff @(posedge clk) begin
-    row_slot_q <= tail_q[5:0];
+    if (!(row_write_valid && send_issue)) begin
+      row_slot_q <= tail_q[5:0];
+    end
   end
 
   // SLOT FLOPS
@@ -129,14 +137,11 @@ module aob_atomic_queue (
   assign operand_ready = operand_ready_q;
 
   // SRAMS
-  // Ingress writes have priority. The drain sends only in a cycle that has none.
-  assign sram_busy = row_write_valid | operand_write_valid;
-
   aob_sram_128x64 u_header_rows (
     .clk   (clk),
     .ce    (row_write_valid | send_issue),
-    .we    (row_write_valid),
-    .addr  ({1'b0, row_write_valid ? row_slot_q : send_q[5:0]}),
+    .we    (row_write),
+    .addr  ({1'b0, send_issue ? send_q[5:0] : row_slot_q}),
     .wdata (row_write_data),
     .rdata (row_read_data)
   );
@@ -144,8 +149,8 @@ module aob_atomic_queue (
   aob_sram_64x256 u_operands (
     .clk   (clk),
     .ce    (operand_write_valid | send_issue),
-    .we    (operand_write_valid),
-    .addr  (operand_write_valid ? operand_q[5:0] : send_q[5:0]),
+    .we    (operand_write),
+    .addr  (send_issue ? send_q[5:0] : operand_q[5:0]),
     .wdata (operand_write_data),
     .rdata (operand_read_data)
   );
@@ -153,7 +158,7 @@ module aob_atomic_queue (
   // CHECKS
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      send_without_write: assert (!(send_issue) || (!sram_busy && send_pending && operand_ready));
+      send_with_operand: assert (!(send_issue) || (send_pending && operand_ready));
     end
   end
 

@@ -43,7 +43,6 @@ module aob_drain
   input  logic               send_owned,
   input  logic               operand_ready,
   input  logic               completion_ready,
-  input  logic               atomic_sram_busy,
   output logic               send_captured,
   output logic               send_issue,
   input  logic [63:0]        row_read_data,
@@ -182,9 +181,10 @@ module aob_drain
   assign continue_go = active_q & available(written_slot, current_slot_q) & ~urgent[current_slot_q[0]] & room;
 
   // ATOMIC SEND
+  // The send has the atomic SRAMs first. An ingress write due in the same cycle waits one cycle in its register.
   logic atomic_go;
 
-  assign atomic_go = ~active_q & send_captured & send_owned & operand_ready & completion_ready & ~atomic_sram_busy & room;
+  assign atomic_go = ~active_q & send_captured & send_owned & operand_ready & completion_ready & room;
   assign send_issue = atomic_go;
 
   // RANGE CHOICE

@@ -29,6 +29,7 @@ module aob_ingress
   output logic [63:0]          row_write_data,
   output logic                 operand_write_valid,
   output logic [255:0]         operand_write_data,
+  input  logic                 atomic_send,
 
   output logic                 record_valid,
   output logic [31:0]          record_data,
@@ -104,17 +105,18 @@ module aob_ingress
   assign hdr_error = reserved_error | size_error | align_error;
 
   // HEADER HANDSHAKE
-  // A full atomic queue holds back only an atomic header, so writes keep flowing past waiting atomics. This is the
-  // block's one combinational path from an input (the op bits) to an output.
+  // A full atomic queue, or a row that waits for a send, holds back only an atomic header, so writes keep flowing past
+  // waiting atomics. The op bits give the block's one combinational path from an input to an output.
   logic       ready_q;
   logic       atomic_full_q;
+  logic       row_wait;
   logic       hdr_fire;
   logic [9:0] write_count_q;   // write sequence number of the next write
   logic [6:0] atomic_count_q;  // epoch of the next write, sequence number of the next atomic
 
-  assign tl_hdr_ready = ready_q & ~(atomic_full_q & is_atomic);
+  assign tl_hdr_ready = ready_q & ~((atomic_full_q | row_wait) & is_atomic);
   assign table_load = tl_hdr_valid & ready_q & ~is_atomic;
-  assign atomic_load = tl_hdr_valid & ready_q & ~atomic_full_q & is_atomic;
+  assign atomic_load = tl_hdr_valid & ready_q & ~atomic_full_q & ~row_wait & is_atomic;
   assign hdr_fire = table_load | atomic_load;
 
   assign table_fields.size = size;
@@ -139,31 +141,42 @@ module aob_ingress
   assign atomic_dw = dw_address[3:0];
 
   // HEADER REGISTER
-  // Loaded every cycle; the fire bit says whether it holds a new header.
-  logic [99:26] header_q;
+  // Loaded every cycle; the fire bit says whether it holds a new header. The row part keeps its atomic row while the
+  // row waits for a send, and no atomic header is taken in that cycle.
+  logic [49:26] header_q;
+  logic [99:50] row_header_q;
   logic [7:0]   header_entry_q;
   logic [9:0]   header_seq_q;
   logic         header_error_q;
   logic         header_write_q;
   logic         header_atomic_q;
+  logic         row_held_q;  // the row waited in the previous cycle
 
   always_ff @(posedge clk) begin
-    header_q <= tl_hdr_data[99:26];
+    header_q <= tl_hdr_data[49:26];
     header_entry_q <= table_alloc_id;
     record_fields <= table_fields;
-    header_seq_q <= write_count_q;
-    header_error_q <= hdr_error;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!row_wait) begin
+      row_header_q <= tl_hdr_data[99:50];
+      header_seq_q <= write_count_q;
+      header_error_q <= hdr_error;
+    end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       header_write_q <= 1'b0;
       header_atomic_q <= 1'b0;
+      row_held_q <= 1'b0;
       write_count_q <= '0;
       atomic_count_q <= '0;
     end else begin
       header_write_q <= table_load;
       header_atomic_q <= atomic_load;
+      row_held_q <= row_wait;
       write_count_q <= write_count_q + 10'(table_load);
       atomic_count_q <= atomic_count_q + 7'(atomic_load);
     end
@@ -174,9 +187,10 @@ module aob_ingress
   assign record_valid = header_write_q;
   assign record_data = {header_entry_q, header_q[49:26]};
 
-  assign row_write_valid = header_atomic_q;
-  assign row_write_data = {3'd0, header_error_q, header_seq_q, header_q[59:50], header_q[73:68], header_q[67:64],
-                           header_q[63:60], header_q[99:90], header_q[89:74]};
+  assign row_write_valid = header_atomic_q | row_held_q;
+  assign row_wait = row_write_valid & atomic_send;
+  assign row_write_data = {3'd0, header_error_q, header_seq_q, row_header_q[59:50], row_header_q[73:68],
+                           row_header_q[67:64], row_header_q[63:60], row_header_q[99:90], row_header_q[89:74]};
 
   // EVENTS
   logic frame_error;
@@ -274,17 +288,23 @@ module aob_ingress
     end
   end
 
+  logic dat_ready_q;
+  logic operand_wait;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ready_q <= 1'b0;
       atomic_full_q <= 1'b0;
-      tl_dat_ready <= 1'b0;
+      dat_ready_q <= 1'b0;
     end else begin
       ready_q <= table_ready_next & ahead_space_next;
       atomic_full_q <= ~atomic_ready_next;
-      tl_dat_ready <= ~ring_full_next;
+      dat_ready_q <= ~ring_full_next;
     end
   end
+
+  // An operand beat that waits for a send keeps the input register, so no beat is taken in that cycle.
+  assign tl_dat_ready = dat_ready_q & ~operand_wait;
 
   // BEAT FRAMING
   frame_t     frame;
@@ -317,29 +337,48 @@ module aob_ingress
   end
 
   // INPUT REGISTER
-  // Loaded every cycle. Its beat always leaves in the next cycle, to a bank, a hold register or the operand SRAM.
+  // Loaded every cycle. A write beat leaves in the next cycle, to a bank or a hold register. An operand beat goes to
+  // the operand SRAM, one cycle later when a send reads it first, and the operand half is kept for that cycle.
   logic [511:0] input_data_q;
   logic [9:0]   input_slot_q;
   logic         input_stored_q;
   logic         input_operand_q;
+  logic         operand_held_q;  // the operand waited in the previous cycle
 
   always_ff @(posedge clk) begin
-    input_data_q <= tl_dat_data;
+    input_data_q[511:256] <= tl_dat_data[511:256];
     input_slot_q <= accept_slot;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!operand_wait) begin
+      input_data_q[255:0] <= tl_dat_data[255:0];
+    end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       input_stored_q <= 1'b0;
       input_operand_q <= 1'b0;
+      operand_held_q <= 1'b0;
     end else begin
       input_stored_q <= beat_stored;
       input_operand_q <= beat_operand;
+      operand_held_q <= operand_wait;
     end
   end
 
-  assign operand_write_valid = input_operand_q;
+  assign operand_write_valid = input_operand_q | operand_held_q;
+  assign operand_wait = operand_write_valid & atomic_send;
   assign operand_write_data = input_data_q[255:0];
+
+  // CHECKS
+  // Sends are at least four cycles apart, so a row or operand write never waits twice.
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      write_waits_once: assert (!(row_wait && row_held_q) && !(operand_wait && operand_held_q));
+    end
+  end
 
   // BANK GROUP WRITES
   // The drain reads first. A beat whose group is being read waits in its group's hold register, which flips the

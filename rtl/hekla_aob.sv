@@ -182,7 +182,6 @@ module hekla_aob
   logic              send_owned;
   logic              operand_ready;
   logic              completion_ready;
-  logic              atomic_sram_busy;
   logic [63:0]       row_read_data;
   logic [255:0]      operand_read_data;
   logic              head_record_valid;
@@ -221,6 +220,7 @@ module hekla_aob
     .row_write_data      (row_write_data),
     .operand_write_valid (operand_write_valid),
     .operand_write_data  (operand_write_data),
+    .atomic_send         (send_issue),
     .record_valid        (record_valid),
     .record_data         (record_data),
     .record_fields       (record_fields),
@@ -327,7 +327,6 @@ module hekla_aob
     .send_issue          (send_issue),
     .send_seq            (send_seq),
     .operand_ready       (operand_ready),
-    .sram_busy           (atomic_sram_busy),
     .row_read_data       (row_read_data),
     .operand_read_data   (operand_read_data)
   );
@@ -396,7 +395,6 @@ module hekla_aob
     .send_owned        (send_owned),
     .operand_ready     (operand_ready),
     .completion_ready  (completion_ready),
-    .atomic_sram_busy  (atomic_sram_busy),
     .send_captured     (send_captured),
     .send_issue        (send_issue),
     .row_read_data     (row_read_data),
