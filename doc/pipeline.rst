@@ -141,9 +141,9 @@ either port. A full hold register always writes before the input register, so it
 row and data, and the drain's read decision only enables the write.
 
 A hold register that still holds a beat when the next beat of its group arrives is urgent: it takes its group in that
-cycle and the drain waits one cycle (or starts a younger range in the other group, see below). Every beat therefore
-leaves the input register in the cycle after its handshake, and ``tl_dat_ready`` is low only while the ring has no free
-slot. The ring is freed from the start slot of the oldest range not completely read, so a passing range keeps its slots
+cycle and the drain waits one cycle (or starts a younger range in the other group, see below). Every write beat
+therefore leaves the input register in the cycle after its handshake, and the bank groups never lower ``tl_dat_ready``.
+The ring is freed from the start slot of the oldest range not completely read, so a passing range keeps its slots
 until the ranges it passed are read.
 
 A hold register takes every beat of its group, whether or not the beat must wait there, and its contents count only
@@ -250,11 +250,24 @@ The drain sends the oldest atomic at a request boundary when:
 - its ownership handshake has taken place,
 - its operand has been written,
 - completion-valid is set and the OR is 0,
-- neither the 128x64 nor the 64x256 is written by ingress in this cycle, and the output buffer has room.
+- the output buffer has room.
 
 The ownership and operand conditions are flags registered from the next values of their counts, so the decision reads
 flops only. Both SRAMs are read in that cycle, and the request is formed from the read data in the next one. The age counter restarts
 with the send, so back-to-back atomics leave every four cycles. The slot is freed by the send.
+
+The send has both atomic SRAMs to itself in its cycle, and an ingress write due in that cycle waits one cycle:
+
+- A row write waits in the row part of the header register (bits 99:50, the write sequence number and the error bit),
+  which keeps its value, and the queue keeps the row's slot. ``tl_hdr_ready`` is low for an atomic header in that cycle.
+  Writes need only the record part, so a write header is still taken.
+- An operand write waits in the input register, which keeps its operand half. ``tl_dat_ready`` is low in that cycle for
+  every beat, because a write beat would need the whole register.
+
+The waiting write goes to its SRAM in the next cycle, which has no send, because sends are at least four cycles apart.
+Each side of ingress therefore loses at most one cycle for each send. With a header every cycle from cycle 0 and each
+operand beat in the cycle after its header, the drain sends the first atomic in cycle 5, and it is on ``fab_req`` in
+cycle 7 as a lone atomic is. The others follow every four cycles.
 
 Header store
 ------------
@@ -274,10 +287,12 @@ Ready and resets
 ----------------
 
 ``tl_hdr_ready`` is a ready register, high when an entry is free for the next header and the header-ahead queue has
-space, ANDed with the inverse of ``atomic_full_q & (tl_hdr_data[1:0] != 0)``. A full atomic queue therefore holds back only
-an atomic header, and writes keep flowing. This AND is the only combinational path from an input to an output, and it is
-timed by the two port budgets (440 ps in and 440 ps out of 1,250 ps). ``tl_dat_ready`` is a register that is low only
-while the ring is full. Both are 0 in reset and rise at the first edge after the logic leaves reset, which is also the edge
+space, ANDed with the inverse of ``(atomic_full_q | row_wait) & (tl_hdr_data[1:0] != 0)``. A full atomic queue or a row
+that waits for a send therefore holds back only an atomic header, and writes keep flowing. This AND is the only
+combinational path from an input to an output, and it is timed by the two port budgets (440 ps in and 440 ps out of
+1,250 ps). ``tl_dat_ready`` is a ready register that is low while the ring is full, ANDed with the inverse of
+``operand_wait``. ``row_wait`` and ``operand_wait`` are the send decision ANDed with a write request, all from registers
+(specification, section Sizes and margins). Both ready outputs are 0 in reset and rise at the first edge after the logic leaves reset, which is also the edge
 at which the port enable rises.
 
 An acknowledgment is checked against the waiting bits straight from ``fab_ack_id``, and its result sets the ready register
@@ -319,8 +334,10 @@ Assertions
      - A hold register is written only when empty or draining, and the drain never reads an urgent group.
    * - ``range_read_available``
      - The drain reads only written slots.
-   * - ``send_without_write``, ``load_with_space``
-     - An atomic's SRAM reads never meet an ingress write, and the atomic queue never overflows.
+   * - ``send_with_operand``, ``load_with_space``
+     - An atomic is sent only with its operand written, and the atomic queue never overflows.
+   * - ``write_waits_once``
+     - A row or operand write never waits for a send in two consecutive cycles.
    * - ``own_push_has_space``, ``output_space``
      - The ownership skid and the output buffer never overflow.
    * - ``pending_space``, ``ring_space``, ``prefetch_bound``

@@ -251,6 +251,10 @@ write at acceptance and one row read at its send, and the 64x256 takes one write
 restarts the completion-valid count, so back-to-back atomics leave one every four cycles, and the queue takes a burst of up to
 64 headers at one per cycle.
 
+The send has priority on both SRAMs. A row or operand write that falls in a send's cycle waits one cycle in its ingress
+register, and the header channel (for an atomic header) or the data channel is held for that cycle. The sends therefore
+keep their rate of one every four cycles at any header rate, and each channel loses at most one cycle for each send.
+
 Resets
 ------
 
@@ -537,6 +541,10 @@ the path, and for port paths 30 ps for a port register away from the mean clock 
      - input delay 440, decode and gate 40, wire 40, output delay 440
      - 960
      - 1,000
+   * - Send decision to ``tl_hdr_ready`` and ``tl_dat_ready``
+     - clock to Q 90, send decision 100, wire from the drain 120, write request and gate 40, output delay 440
+     - 790
+     - 870
    * - Port register to a ``fab_*`` output
      - clock to Q 90, port-enable gate and buffer 30, wire 60, output delay 500
      - 680
