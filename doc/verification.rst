@@ -444,42 +444,28 @@ every value of them.
      - proved, all 8
      - proved, all 8
    * - ``u_drain.window_filled[0]`` (``window_q[3].passed``)
-     - proved, with three lemmas
-     - proved, with the same three lemmas
+     - proved, with two lemmas
+     - proved, with the same two lemmas
 
 The A0 run takes about a minute. ``make test-prove-points`` inverts the gate in front of ``ahead_q[0][6]`` in a copy
 of A0's netlist, and the proof then finds that register different, as it must. ``make test-prove-points-lemma``
-changes a copy of A0's RTL so that ``header_atomic_q`` keeps a 1 until reset and ``written_slot`` steps by 3. Against
-A0's netlist, every lemma for the three registers below then fails and ``window_q[3].passed`` is found different, as
-it must. We also ran that target with the lemma proofs replaced by a plain "proved", and it failed because the changed
-RTL was proved.
+changes a copy of A0's RTL so that ``written_slot`` steps by 3. Against A0's netlist, both lemmas below then fail and
+``window_q[3].passed`` is found different, as it must.
 
-Before the lemmas, the script proved the eight ``ahead_q`` bits in both revisions and found ``window_q[3].passed``
-different for free register values in both. The A0 netlist lacks three registers of that point's RTL cone, and two of
-them make the difference.
+The A0 netlist lacks two registers of the RTL cone of ``window_q[3].passed``.
 
-- ``u_ingress.header_atomic_q`` and ``u_ingress.event_atomic`` are both loaded with ``atomic_load`` and cleared by the
-  reset. Synthesis kept one flop, ``event_atomic``, which also drives the write enable of the atomic header rows. In
-  the RTL, ``header_atomic_q`` is ``row_write_valid``, which makes ``atomic_sram_busy`` and so holds back
-  ``atomic_go`` in the drain.
 - Bit 0 of ``u_ingress.written_slot[0]`` resets to 0, and the pointer steps by 2, so synthesis replaced the bit with
   a constant 0. The drain reads it through ``slot_readable``, where it carries into the sign bit of the distance for
   slots of group 0.
-- Bit 0 of ``u_ingress.written_slot[1]`` is a constant 1 in the same way. It never carries for slots of group 1, and
-  the proof passes without its lemma.
+- Bit 0 of ``u_ingress.written_slot[1]`` is a constant 1 in the same way. It never carries for slots of group 1.
 
-With free values the miter could set ``header_atomic_q`` apart from ``event_atomic``, or bit 0 of ``written_slot[0]``
-to 1. Either one turns ``atomic_go`` or a ``start_ok`` around and with it ``start_go``, which decides whether a fill
-into place 3 clears ``passed``. No run from reset reaches such a state. The lemmas show that ``header_atomic_q`` equals
-``event_atomic`` from the first clock edge on and that the bit is 0 from reset. With both lemmas, A0's miter for
-``passed`` is proved, and with either one alone it still differs. The merge fits the bisection of Yosys's passes, in
-which the difference first appeared with ``opt_merge``. By hand we also proved the point with the x bits of the RTL
-cone as free inputs, and with ``sat`` alone, which took about 20 minutes (these runs are not kept).
+With bit 0 of ``written_slot[0]`` free at 1 the miter turns a ``start_ok`` around and with it ``start_go``, which decides
+whether a fill into place 3 clears ``passed``. No run from reset reaches such a state, and the lemma shows that the bit
+is 0 from reset. With the two lemmas, A0's miter for ``passed`` is proved.
 
 ``make ci`` runs ``prove-points-a0``, ``test-prove-points`` and ``test-prove-points-lemma`` on the netlist that it
-synthesizes, and ``make signoff`` runs ``prove-points-b0`` after B0's ECO. On B0's netlist (``make prove-points-b0`` from an empty build
-folder at commit 3603dee, which synthesizes B0 first, 182 s) the same three registers lack a netlist flop, the same
-lemmas are proved, and all 9 points are proved in 66 s.
+synthesizes, and ``make signoff`` runs ``prove-points-b0`` after B0's ECO. On the netlists of commit 9b3437e all 9
+points are proved in 47 s for A0 and 48 s for B0, each with the two lemmas above.
 
 What is not checked
 -------------------

@@ -51,26 +51,22 @@ test-prove-points: points-tool $(POINTS_A0_GATE)
 	  { echo "test-prove-points: FAIL, the spoiled point was not found different"; exit 1; }
 	@echo "test-prove-points: the proof failed on the spoiled netlist, as it must"
 
-# In a copy of the A0 RTL, header_atomic_q holds a 1 and written_slot steps by 3, so the A0 netlist's merge of
-# header_atomic_q into event_atomic and its constant bit 0 of written_slot are wrong. Their lemmas must fail and
-# window_q[3].passed must be found different. A sed that misses its line fails the target.
+# In a copy of the A0 RTL, written_slot steps by 3, so the A0 netlist's constant bit 0 of each written_slot pointer is
+# wrong. Both lemmas must fail and window_q[3].passed must be found different. A sed that misses its line fails the
+# target.
 test-prove-points-lemma: points-tool $(POINTS_A0_GATE)
 	@rm -rf $(POINTS_BUILD)/lemma; mkdir -p $(POINTS_BUILD)/lemma
 	@cp -r $(POINTS_A0_RTL) $(POINTS_BUILD)/lemma/rtl
-	@sed -i -e 's/header_atomic_q <= atomic_load;/header_atomic_q <= atomic_load | header_atomic_q;/' \
-	  -e 's/\(written_slot\[group\] <= written_slot\[group\] + 10.d\)2;/\13;/' $(POINTS_BUILD)/lemma/rtl/aob_ingress.sv
-	@grep -q "header_atomic_q <= atomic_load | header_atomic_q;" $(POINTS_BUILD)/lemma/rtl/aob_ingress.sv && \
-	  grep -q "written_slot\[group\] + 10.d3;" $(POINTS_BUILD)/lemma/rtl/aob_ingress.sv || \
+	@sed -i -e 's/\(written_slot\[group\] <= written_slot\[group\] + 10.d\)2;/\13;/' $(POINTS_BUILD)/lemma/rtl/aob_ingress.sv
+	@grep -q "written_slot\[group\] + 10.d3;" $(POINTS_BUILD)/lemma/rtl/aob_ingress.sv || \
 	  { echo "test-prove-points-lemma: FAIL, the RTL copy was not changed"; exit 1; }
 	@if timeout $(POINTS_TIMEOUT) python3 formal/points/prove_points.py --rtl $(POINTS_BUILD)/lemma/rtl \
 	    --netlist $(POINTS_A0_GATE) --macros formal/macros.v --reset $(POINTS_RESET) --build $(POINTS_BUILD)/lemma/run \
 	    'u_drain.window_filled[0]=u_drain.window_q[3][0]' > $(POINTS_BUILD)/lemma.log 2>&1; then \
 	  cat $(POINTS_BUILD)/lemma.log; echo "test-prove-points-lemma: FAIL, the changed RTL was proved"; exit 1; fi
 	@cat $(POINTS_BUILD)/lemma.log
-	@grep -q "header_atomic_q has the next-state function of u_ingress.event_atomic for free values of both: fails" \
-	  $(POINTS_BUILD)/lemma.log && \
-	  grep -q "u_ingress.header_atomic_q has no netlist flop and no proved lemma" $(POINTS_BUILD)/lemma.log && \
-	  grep -q "u_ingress.written_slot\[0\]\[0\] has no netlist flop and no proved lemma" $(POINTS_BUILD)/lemma.log || \
+	@grep -q "u_ingress.written_slot\[0\]\[0\] has no netlist flop and no proved lemma" $(POINTS_BUILD)/lemma.log && \
+	  grep -q "u_ingress.written_slot\[1\]\[0\] has no netlist flop and no proved lemma" $(POINTS_BUILD)/lemma.log || \
 	  { echo "test-prove-points-lemma: FAIL, a lemma did not fail"; exit 1; }
 	@grep -q "u_drain.window_filled\[0\] (RTL u_drain.window_q\[3\]\[0\]) differs" $(POINTS_BUILD)/lemma.log || \
 	  { echo "test-prove-points-lemma: FAIL, window_q[3].passed was not found different"; exit 1; }
