@@ -601,6 +601,10 @@ We counted cells with the project's synthesis script (Yosys, ASAP7 LVT and RVT a
      - 128
      - 60,563
      - 17,219
+   * - Atomic send ahead of ingress writes, commit 9b3437e
+     - 128
+     - 63,494
+     - 17,235
 
 The first synthesis came out 64% above the plan's 50,000. A table entry cost about 230 cells rather than the planned 125,
 because the drain reads each entry's fields through a wide read mux, and the atomic slots keep their 42-bit line address in

@@ -243,9 +243,12 @@ registers have no subtree of their own yet.
 
 ## RTL freeze
 
-The RTL of revision A0 is frozen at commit 905e88e (the specification, section RTL freeze). One RTL change has been made
+The RTL of revision A0 is frozen at commit 905e88e (the specification, section RTL freeze). Two RTL changes have been made
 since. Commit 7043346 lets the header store put a record into the drain's prefetch buffer when the field stage is full
 and the SRAM holds no unread record, because the workload run with seed 9 read 999 beats per kcycle against the
 specification's 1000 (runs/throughput-seed9.rst). Synthesis of the changed RTL gives 62,280 cells, against 60,563 at the
-freeze. The second A0 build contains it. The bench changed after the freeze: commit 41dd1aa added a bound on an atomic's send
+freeze. The second A0 build contains it. Commit 9b3437e gives the atomic send priority on the 128x64 and the 64x256,
+because a burst of atomics at one header every one or two cycles held every send back to the end of the burst. A row or
+operand write in the send's cycle waits one cycle in its ingress register. Synthesis of that RTL gives 63,494 cells, and
+no layout contains it yet. The bench changed after the freeze: commit 41dd1aa added a bound on an atomic's send
 after a late operand beat, and commit 4d99a0c judges reset-held outputs from the first clock edge on.
