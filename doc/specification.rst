@@ -251,6 +251,10 @@ write at acceptance and one row read at its send, and the 64x256 takes one write
 restarts the completion-valid count, so back-to-back atomics leave one every four cycles, and the queue takes a burst of up to
 64 headers at one per cycle.
 
+The send has priority on both SRAMs. A row or operand write that falls in a send's cycle waits one cycle in its ingress
+register, and the header channel (for an atomic header) or the data channel is held for that cycle. The sends therefore
+keep their rate of one every four cycles at any header rate, and each channel loses at most one cycle for each send.
+
 Resets
 ------
 
@@ -539,6 +543,10 @@ the path, and for port paths 30 ps for a port register away from the mean clock 
      - input delay 440, decode and gate 40, wire 40, output delay 440
      - 960
      - 1,000
+   * - Send decision to ``tl_hdr_ready`` and ``tl_dat_ready``
+     - clock to Q 90, send decision 100, wire from the drain 120, write request and gate 40, output delay 440
+     - 790
+     - 870
    * - Port register to a ``fab_*`` output
      - clock to Q 90, port-enable gate and buffer 30, wire 60, output delay 500
      - 680
@@ -595,6 +603,10 @@ We counted cells with the project's synthesis script (Yosys, ASAP7 LVT and RVT a
      - 128
      - 60,563
      - 17,219
+   * - Atomic send ahead of ingress writes, commit 9b3437e
+     - 128
+     - 63,494
+     - 17,235
 
 The first synthesis came out 64% above the plan's 50,000. A table entry cost about 230 cells rather than the planned 125,
 because the drain reads each entry's fields through a wide read mux, and the atomic slots keep their 42-bit line address in
