@@ -12,7 +12,7 @@
      bad_last_beat = -1;
 --- a/tb/hekla_aob_tb.sv
 +++ b/tb/hekla_aob_tb.sv
-@@ -280,7 +280,7 @@
+@@ -283,7 +283,7 @@
    bit [31:0]   m_ctrl;
    bit [31:0]   m_ctrl_prev;
    longint      ctrl_change_cycle;
@@ -21,7 +21,7 @@
    int          m_page_count;
    int          m_stray_count;
    int          m_hdr_count;
-@@ -292,8 +292,42 @@
+@@ -295,8 +295,42 @@
    bit          counts_uncertain;
    longint      cfg_release_cycle;
  
@@ -64,7 +64,7 @@
      m_page_count = 0;
      m_stray_count = 0;
      m_hdr_count = 0;
-@@ -353,15 +387,17 @@
+@@ -356,15 +390,17 @@
      recent = (now - last_count_event) < 12;
      case (addr)
        0: begin
@@ -84,7 +84,7 @@
        end
        3: value = 32'(sat16(m_page_count));
        4: value = 32'(sat16(m_stray_count));
-@@ -417,6 +453,10 @@
+@@ -420,6 +456,10 @@
          ring_words_checked++;
          if (cfg_out_sop !== ring_exp_sop)
            fail($sformatf("cfg_out_sop %b, expected %b", cfg_out_sop, ring_exp_sop));
@@ -95,7 +95,7 @@
          if (((cfg_out_data ^ ring_exp_data) & ring_exp_mask) != 0)
            fail($sformatf("cfg_out_data %08h, expected %08h (mask %08h)%s", cfg_out_data, ring_exp_data, ring_exp_mask,
                           (ring_exp_read >= 0) ? $sformatf(", answer for register %0d", ring_exp_read) : ""));
-@@ -485,7 +525,9 @@
+@@ -488,7 +528,9 @@
          case (ring_pend_addr)
            1: ctrl_set(word);
            2: begin
@@ -106,7 +106,7 @@
              if ((now - last_status_event) < 8)
                last_status_event = now;
            end
-@@ -536,6 +578,14 @@
+@@ -539,6 +581,14 @@
      fab_mask.delete();
      line_last.delete();
      last_occ_event = cycle;
@@ -121,7 +121,7 @@
    endtask
  
    // Class handles are tested only in plain if statements: in compound
-@@ -570,6 +620,100 @@
+@@ -573,6 +623,100 @@
      return w.sent && !w.acked;
    endfunction
  
@@ -222,7 +222,7 @@
    // MONITOR: fab_own
  
    task automatic own_monitor(longint now);
-@@ -589,6 +733,8 @@
+@@ -592,6 +736,8 @@
                       fab_own_id, fab_own_addr, a.num, a.slot, a.addr[45:4]));
      if (!a.own_seen) begin
        a.own_seen = 1;
@@ -231,7 +231,7 @@
        if (a.hdr_cycle >= now)
          fail("fab_own before the atomic's header handshake");
        foreach (unacked_w[i]) begin
-@@ -665,6 +811,15 @@
+@@ -668,6 +814,15 @@
                           w.num, unsent_w[j].num, w.page_tag, w.start_line, w.end_line,
                           unsent_w[j].start_line, unsent_w[j].end_line));
  
@@ -247,7 +247,7 @@
        // O8: window of four, and the beats of younger started writes within the pass limit
        if (idx > 0) begin
          if (!ooo_enable_any())
-@@ -941,23 +1096,36 @@
+@@ -944,23 +1099,36 @@
      bit could;
      bit did;
      bit atomic_on_req;
@@ -294,7 +294,7 @@
    endtask
  
    function automatic int figure();
-@@ -1057,6 +1225,7 @@
+@@ -1075,6 +1243,7 @@
      measure(now);
      ack_monitor(now);
      own_monitor(now);
@@ -302,7 +302,7 @@
      req_monitor(now);
      if (tl_hdr_valid && tl_hdr_ready)
        hdr_accept(now);
-@@ -1080,6 +1249,14 @@
+@@ -1098,6 +1267,14 @@
      prev_own_ready = fab_own_ready;
      prev_own_addr = fab_own_addr;
      prev_own_id = fab_own_id;
@@ -317,7 +317,7 @@
    endtask
  
    always @(posedge clk) begin
-@@ -2065,6 +2242,8 @@
+@@ -2083,6 +2260,8 @@
      $display("INFO late operands: atomic on fab_req at most %0d cycles after its operand beat", late_operand_worst);
      profile_default();
  
@@ -326,7 +326,7 @@
      // atomics in a stream with overlapping writes
      for (int i = 0; i < 300; i++)
        if (chance(50))
-@@ -2137,6 +2316,161 @@
+@@ -2262,6 +2441,161 @@
        fail($sformatf("OCCUPANCY %h, expected %0d entries and %0d atomics", value, entries, atomics));
    endtask
  
@@ -488,7 +488,7 @@
    task automatic test_acks();
      aob_txn t;
      bit [31:0] value;
-@@ -2511,6 +2845,20 @@
+@@ -2640,6 +2974,20 @@
      out_did = 0;
      max_passed = 0;
      entries_max = 0;
@@ -509,7 +509,7 @@
      last_progress = 0;
      last_status_event = -100;
      last_count_event = -100;
-@@ -2552,9 +2900,15 @@
+@@ -2682,9 +3030,15 @@
        "reset_cfg":   test_reset_cfg();
        "reset_both":  test_reset_both();
        "soak":        test_soak();

@@ -244,7 +244,10 @@ module hekla_aob_tb;
   bit          hdr_free_now;         // no condition for a low tl_hdr_ready after this edge
   bit          hdr_free_prev;
   int          atomic_hold;          // cycles an atomic header waited with nothing else holding it
-  localparam int ATOMIC_HOLD_MAX = 8;
+  int          atomic_hold_max;
+  bit          dat_ready_single;     // tl_dat_ready may be low only in single cycles
+  bit          dat_ready_low_prev;
+  int          dat_ready_lows;
   longint      trace_from;
   longint      trace_to;
 
@@ -985,11 +988,24 @@ module hekla_aob_tb;
                      dat_q.size(), unacked_w.size(), range_entries));
     if (tl_hdr_valid && atomic_op && !tl_hdr_ready && hdr_free_prev && hdr_free_now && atom_q.size() < 64) begin
       atomic_hold++;
-      if (atomic_hold > ATOMIC_HOLD_MAX)
-        fail($sformatf("atomic header held for %0d cycles with %0d atomics queued and every other condition free",
-                       atomic_hold, atom_q.size()));
+      if (atomic_hold > atomic_hold_max)
+        fail($sformatf("atomic header held for %0d cycles with %0d atomics queued and every other condition free, %0d at most",
+                       atomic_hold, atom_q.size(), atomic_hold_max));
     end else
       atomic_hold = 0;
+  endtask
+
+  // DATA READY
+  // With no write in flight the ring cannot fill, so tl_dat_ready may be low only in single cycles, in which a beat's
+  // write waits for a buffer access.
+
+  task automatic dat_ready_check(longint now);
+    if (!tl_dat_ready) begin
+      dat_ready_lows++;
+      if (dat_ready_low_prev)
+        fail($sformatf("tl_dat_ready low in cycles %0d and %0d with no write in flight", now - 1, now));
+    end
+    dat_ready_low_prev = !tl_dat_ready;
   endtask
 
   // TRACE
@@ -1043,6 +1059,8 @@ module hekla_aob_tb;
       return;
     end
     hdr_ready_check(now);
+    if (dat_ready_single)
+      dat_ready_check(now);
 
     // completions seen by the transaction layer
     while (comp_q.size() > 0 && comp_q[0] <= now) begin
@@ -2072,6 +2090,7 @@ module hekla_aob_tb;
       else
         push(rand_write(4, 8, 15));
     finish_checks();
+    atomic_bursts();
   endtask
 
   // An atomic that is otherwise free to leave must wait for its operand beat, which
@@ -2119,6 +2138,112 @@ module hekla_aob_tb;
         fail($sformatf("a burst of %0d atomics was not taken within %0d cycles", count, 4 * count + 8));
     end
     $display("INFO %0d back-to-back atomics taken in %0d cycles", count, cycle - start);
+  endtask
+
+  // ATOMIC BURSTS
+  // 48 atomics from reset, each on a page of its own and with no write, a header offered every few cycles and each
+  // operand beat in the cycle after its header. A lone atomic has its ownership by cycle 6 (O5), and with nothing else
+  // ahead its operation then takes at most the 4 cycles that a beat takes (section Throughput measure), so every atomic
+  // is due by cycle 10 of its header. Once the queue holds a backlog, each is due 4 cycles after the one before (O6).
+  // The later of the two bounds applies.
+
+  localparam int BURST_ATOMICS = 48;
+  localparam int BURST_DUE = 10;
+  localparam int BURST_SPACING = 4;
+
+  task automatic atomic_burst_run(int interval);
+    aob_txn    burst[$];
+    aob_txn    t;
+    bit [35:0] page;
+    int        op;
+    longint    origin;
+    longint    due;
+    longint    spacing;
+    int        spacing_min;
+    int        spacing_max;
+    int        backlog_sends;
+    int        offer_max;
+
+    req_stall_pct = 0;
+    long_stall_pm = 0;
+    own_ready_pct = 100;
+    reset_pulse(1, 1, 0);
+    wait_cycles(8);
+
+    // each header taken by its fourth cycle on offer, and tl_dat_ready low only in single cycles
+    atomic_hold_max = 3;
+    dat_ready_lows = 0;
+    dat_ready_low_prev = 0;
+    dat_ready_single = 1;
+
+    page = {rnd(), 4'(rnd())};
+    for (int i = 0; i < BURST_ATOMICS; i++) begin
+      op = 1 + i % 3;
+      t = make_atomic(op, 0, page + 36'(i), urange(0, 63), (op == 3) ? 2 * urange(0, 7) : urange(0, 15));
+      if (i > 0)
+        t.pre_gap = interval - 1;
+      burst.push_back(t);
+      push(t);
+    end
+    wait_quiet();
+    dat_ready_single = 0;
+    atomic_hold_max = 8;
+    profile_default();
+
+    // figures, in cycles from the first header transfer
+    origin = burst[0].hdr_cycle;
+    offer_max = 0;
+    backlog_sends = 0;
+    spacing_min = 0;
+    spacing_max = 0;
+    foreach (burst[i]) begin
+      if (!burst[i].sent)
+        fail($sformatf("atomic burst every %0d cycles: atomic %0d of %0d (#%0d) was not sent", interval, i,
+                       BURST_ATOMICS, burst[i].num));
+      if (int'(burst[i].hdr_cycle - burst[i].offer_cycle) + 1 > offer_max)
+        offer_max = int'(burst[i].hdr_cycle - burst[i].offer_cycle) + 1;
+      if (i > 0 && burst[i].hdr_cycle + BURST_DUE <= burst[i - 1].sent_cycle + BURST_SPACING) begin
+        spacing = burst[i].sent_cycle - burst[i - 1].sent_cycle;
+        if (backlog_sends == 0 || spacing < spacing_min)
+          spacing_min = int'(spacing);
+        if (spacing > spacing_max)
+          spacing_max = int'(spacing);
+        backlog_sends++;
+      end
+    end
+    $display("INFO atomic burst every %0d cycles: headers taken in cycles 0 to %0d (at most %0d cycles on offer), ownership in cycles %0d to %0d, sends in cycles %0d to %0d, the last %0d cycles after its header",
+             interval, burst[$].hdr_cycle - origin, offer_max, burst[0].own_cycle - origin, burst[$].own_cycle - origin,
+             burst[0].sent_cycle - origin, burst[$].sent_cycle - origin, burst[$].sent_cycle - burst[$].hdr_cycle);
+    $display("INFO atomic burst every %0d cycles: %0d sends behind a backlog, spaced %0d to %0d cycles, tl_dat_ready low in %0d single cycles",
+             interval, backlog_sends, spacing_min, spacing_max, dat_ready_lows);
+
+    foreach (burst[i]) begin
+      due = burst[i].hdr_cycle + BURST_DUE;
+      if (i > 0 && burst[i - 1].sent_cycle + BURST_SPACING > due) begin
+        due = burst[i - 1].sent_cycle + BURST_SPACING;
+        if (burst[i].sent_cycle > due)
+          fail($sformatf("atomic burst every %0d cycles: atomic %0d of %0d (#%0d) sent %0d cycles after the one before it while the queue held a backlog, %0d at most (O6)",
+                         interval, i, BURST_ATOMICS, burst[i].num, burst[i].sent_cycle - burst[i - 1].sent_cycle,
+                         BURST_SPACING));
+      end else if (burst[i].sent_cycle > due)
+        fail($sformatf("atomic burst every %0d cycles: atomic %0d of %0d (#%0d) sent in cycle %0d of the burst, %0d cycles after its header, %0d at most (O5, O6)",
+                       interval, i, BURST_ATOMICS, burst[i].num, burst[i].sent_cycle - origin,
+                       burst[i].sent_cycle - burst[i].hdr_cycle, BURST_DUE));
+    end
+  endtask
+
+  // every interval from reset, or the one that +burst_interval names
+  task automatic atomic_bursts();
+    int intervals[4] = '{1, 2, 3, 5};
+    int only;
+    if (!$value$plusargs("burst_interval=%d", only))
+      only = 0;
+    if (only > 0)
+      atomic_burst_run(only);
+    else
+      foreach (intervals[i])
+        atomic_burst_run(intervals[i]);
+    finish_checks();
   endtask
 
   task automatic wait_quiet_tl_only();
@@ -2483,6 +2608,10 @@ module hekla_aob_tb;
     scan_in = 0;
     range_entries = 256;
     range_known = 0;
+    atomic_hold_max = 8;
+    dat_ready_single = 0;
+    dat_ready_low_prev = 0;
+    dat_ready_lows = 0;
     stall_left = 0;
     gap_left = 0;
     ring_bg_pct = 0;
@@ -2545,6 +2674,7 @@ module hekla_aob_tb;
       "atomic_mix":  test_workload(12, "atomic_mix_beats_per_kcycle");
       "ordering":    test_ordering();
       "atomics":     test_atomics();
+      "atomic_burst": atomic_bursts();
       "acks":        test_acks();
       "single_beat": test_single_beat();
       "config":      test_config();
