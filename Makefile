@@ -125,6 +125,13 @@ function:
 bench:
 	signoff run signoff/hekla_aob.toml -j $(THREADS) --only lock,design,bench --out build/signoff/bench
 
+# The atomic bursts at the largest table the specification allows, on a copy of the RTL with RANGE_ENTRIES at 256
+BENCH_ENTRIES = build/bench-256
+BENCH_ENTRIES_RUNS ?= "+test=atomic_burst +seed=4"
+.PHONY: bench-256
+bench-256:
+	tests/bench_entries/run.sh $(BENCH_ENTRIES) 256 $(BENCH_ENTRIES_RUNS)
+
 CFG_BENCH = build/cfg-bench
 test-cfg:
 	@mkdir -p $(CFG_BENCH)
