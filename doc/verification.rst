@@ -78,7 +78,8 @@ Scoreboard
    * - O6
      - A queued burst of n atomics is taken within 4n + 8 cycles, and 64 queued atomics are sent within 4 x 63 + 4
        cycles with the fabric always ready. In a burst with no write pending, each atomic is sent at most 4 cycles
-       after the one before it.
+       after the one before it. In the atomic bursts from reset, each atomic is sent by cycle 10 of its header or 4
+       cycles after the one before it, whichever is later (section Atomic bursts).
    * - Late operands
      - An atomic that holds its ownership and has no earlier write pending is not sent while its operand beat is
        held back. It is then presented on ``fab_req`` with that beat's data by the fourth cycle after the beat's
@@ -91,7 +92,10 @@ Scoreboard
      - Never high while ``rst_n`` is low or at the first three rising edges after it rises. Never accepts a write with
        every entry in use or an atomic with 64 queued. With a write header presented (``tl_hdr_data[1:0]`` = 0), high
        whenever fewer than 8 headers await data and an entry is free, and were so after the previous edge too, and from
-       the fifth edge after a reset. An atomic header with every condition free must be taken within 8 cycles.
+       the fifth edge after a reset. An atomic header with every condition free must be taken within 8 cycles, and
+       in the atomic bursts by its fourth cycle on offer.
+   * - ``tl_dat_ready``
+     - In the atomic bursts, where no write is in flight, never low in two consecutive cycles.
    * - Acknowledgments
      - An acknowledgment for an entry that is not waiting for one, including one in the cycle of the entry's last beat,
        is counted as stray by the bench and must leave the entry waiting.
@@ -132,8 +136,8 @@ Runs
    * - ``+test=atomics +seed=4``
      - Lone disjoint atomics (O5 latency), every op and size with aligned and misaligned addresses, a burst of 64 behind
        an unacknowledged write with 40 writes after it, the backlog send rate, a burst of 64 without ownership with 40
-       writes after it, a burst of 32 with no write pending, and eight atomics whose operand beat is held back 10 to 59
-       cycles after the header.
+       writes after it, a burst of 32 with no write pending, eight atomics whose operand beat is held back 10 to 59
+       cycles after the header, and then the atomic bursts.
    * - ``+test=acks +seed=6``
      - Acknowledgment latency 1 to 300 with 10% at 400 to 700, every range entry filled, stray acknowledgments for free
        entries, an id beyond the table, entries mid-transfer and writes in the cycle of their last beat.
@@ -163,6 +167,65 @@ Runs
 The seeds also set ``cfg_id`` (seed modulo 8, 0 taken as 5), so the port field and the ring address see different
 values across runs. The twelve runs take about 4 s of simulation together.
 
+Atomic bursts
+-------------
+
+The ``atomics`` run ends with four bursts of 48 atomics, each after a ``rst_n`` pulse, with ``CTRL`` at its reset value
+and no write. The atomics are FetchAdd, Swap and CAS in turn, all of size 0 and each on a page of its own. A header is
+offered 1, 2, 3 or 5 cycles after the transfer of the one before, each operand beat (``tl_dat_last`` at 1) in the cycle
+after its header, and ``fab_req_ready`` and ``fab_own_ready`` stay high. The burst at 5 cycles builds no backlog and
+is the control. ``+test=atomic_burst`` runs the four bursts alone, and ``+burst_interval=N`` runs only the burst with a
+header every N cycles.
+
+Counting from the first header transfer, the bench checks that:
+
+- every header is taken by its fourth cycle on offer while no other holding condition applies (O6),
+- ``tl_dat_ready`` is never low in two consecutive cycles (chapter Interface, section Channel rules),
+- each atomic is sent by cycle 10 of its header, or 4 cycles after the atomic before it, whichever is later,
+- every ownership request and every send passes the scoreboard, as in the other runs.
+
+The 10 cycles are the 6 within which O5 gives a lone atomic its ownership, followed by the 4 cycles that the chapter
+Interface (section Throughput measure) allows a beat with nothing ahead of it. The 4 cycles after the previous send are
+the rate of O6 once the queue holds a backlog. The first atomic of a burst is therefore due by cycle 10.
+
+The bench reads the table size from the ID register but may not override the design's parameters, so ``make
+bench-256`` builds it on a copy of the RTL with ``RANGE_ENTRIES`` at 256 and runs ``+test=atomic_burst +seed=4``. CI
+does not run that target.
+
+The current RTL fails the bursts with a header every 1, 2 and 3 cycles, at 128 and at 256 range entries, so the
+``atomics`` run fails in A0's bench and in B0's (``make test-b0-bench``). Every header was taken at once and
+``tl_dat_ready`` stayed high. Cycles count from the first header transfer.
+
+.. list-table:: Atomic bursts on the current RTL
+   :header-rows: 1
+   :widths: 16 14 22 22 26
+
+   * - Header every
+     - First send
+     - Last send (after its header)
+     - Spacing behind a backlog
+     - Result
+   * - 1 cycle
+     - 52
+     - 240 (193)
+     - 4
+     - fails, the first atomic is due by cycle 10
+   * - 2 cycles
+     - 99
+     - 287 (193)
+     - 4
+     - fails, the first atomic is due by cycle 10
+   * - 3 cycles
+     - 8
+     - 242 (101)
+     - 4 to 6
+     - fails, the second atomic is sent 11 cycles after its header
+   * - 5 cycles
+     - 7
+     - 242 (7)
+     - no backlog
+     - passes
+
 Review cases and runs
 ---------------------
 
@@ -180,7 +243,8 @@ Review cases and runs
    * - R2
      - atomics
      - Ownership of a lone disjoint atomic by cycle 6, bursts of 64 taken at one every four cycles, 64 queued atomics
-       sent within 256 cycles.
+       sent within 256 cycles. The atomic bursts from reset at a header every 1, 2 and 3 cycles, each atomic sent by
+       cycle 10 of its header or 4 cycles after the one before.
    * - R3
      - workload, acks
      - Out-of-order acknowledgments with 2% (workload) or 10% (acks) at 400 to 700 cycles, every entry filled. The
@@ -488,7 +552,8 @@ What is not checked
 - Register values within 12 cycles of a data-path event, and OCCUPANCY under traffic.
 - Data bytes whose byte enable is 0, and ``fab_req_be`` of atomics whose operand size is undefined.
 - That no ready or valid output depends combinationally on its partner's valid or ready.
-- ``tl_dat_ready``, beyond reset, because single low cycles are allowed. They count against the figure.
+- ``tl_dat_ready`` outside reset and the atomic bursts, because single low cycles are allowed. They count against the
+  figure.
 - Ownership as a revocable prefetch across two ports (C1). One port cannot show it, and the message model covers it.
 - Reset pulses longer than the minimum, and the scan ports.
 - The tightness of O8: the bench checks the upper bound only. No input reaches a pass (section Drain pass proof), so
