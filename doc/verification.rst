@@ -360,8 +360,8 @@ and fails if these exceed 512 slots or 128 entries, the smallest size the specif
      - 77
      - 1000
 
-The atomic-mix figure is expected to be at least floor(1000 b / (b + 1)) for b write beats per atomic, about 985 for
-this run's mix.
+The ``atomic_mix`` run fails when its figure is below floor(1000 b / (b + 1)) for its b write beats sent per atomic,
+which is 986 for this run's mix (7,001 beats for 97 atomics).
 
 Reference model
 ---------------

@@ -317,7 +317,7 @@
    endtask
  
    always @(posedge clk) begin
-@@ -2083,6 +2260,8 @@
+@@ -2104,6 +2281,8 @@
      $display("INFO late operands: atomic on fab_req at most %0d cycles after its operand beat", late_operand_worst);
      profile_default();
  
@@ -326,7 +326,7 @@
      // atomics in a stream with overlapping writes
      for (int i = 0; i < 300; i++)
        if (chance(50))
-@@ -2262,6 +2441,161 @@
+@@ -2283,6 +2462,161 @@
        fail($sformatf("OCCUPANCY %h, expected %0d entries and %0d atomics", value, entries, atomics));
    endtask
  
@@ -488,7 +488,7 @@
    task automatic test_acks();
      aob_txn t;
      bit [31:0] value;
-@@ -2640,6 +2974,20 @@
+@@ -2661,6 +2995,20 @@
      out_did = 0;
      max_passed = 0;
      entries_max = 0;
@@ -509,7 +509,7 @@
      last_progress = 0;
      last_status_event = -100;
      last_count_event = -100;
-@@ -2682,9 +3030,15 @@
+@@ -2703,9 +3051,15 @@
        "reset_cfg":   test_reset_cfg();
        "reset_both":  test_reset_both();
        "soak":        test_soak();

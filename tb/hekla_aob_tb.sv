@@ -1784,13 +1784,34 @@ module hekla_aob_tb;
   endtask
 
   task automatic test_workload(int atomic_pct, string figure_name);
+    longint write_beats;
+    int     atomics;
+    int     value;
+    int     bound;
     measure_on = 1;
     workload(atomic_pct, 7000);
+    write_beats = 0;
+    atomics = 0;
+    foreach (gen_q[i])
+      if (gen_q[i].atomic)
+        atomics++;
+      else
+        write_beats += gen_q[i].sent_beats;
     make_ready_plan(40000);
     ideal_pass();
     finish_checks();
     measure_on = 0;
-    $display("FIGURE %s %0d", figure_name, figure());
+    value = figure();
+    $display("FIGURE %s %0d", figure_name, value);
+
+    // an atomic costs at most one further cycle in each direction
+    if (atomics > 0) begin
+      bound = int'((1000 * write_beats) / (write_beats + atomics));
+      $display("INFO %0d write beats sent for %0d atomics, so the figure is at least %0d", write_beats, atomics, bound);
+      if (value < bound)
+        fail($sformatf("%s %0d, below the %0d that %0d write beats for %0d atomics allow", figure_name, value, bound,
+                       write_beats, atomics));
+    end
   endtask
 
   task automatic test_single_beat();
