@@ -49,22 +49,21 @@ set_max_fanout 1000000 [current_design]
 # The builder clusters sinks only on nets of more than 200, so the gate of each range entry and atomic-queue slot got
 # a bare H-tree: 3 buffers for an entry's 7 epoch flops, and 11 to 13 for the 50 fields, whose leaves held 4 flops on
 # average and were split again where they spread over 40 um. Those trees are rebuilt here as one level of leaves.
-# The flops are cut at the middle of their longer side into groups of at most 8, and a BUFx4f at each group's centre
-# drives it. The flops stay where placement put them: an entry's fields follow their read ORs across the table, so a
-# group spans up to 25 um by 30 um. Gathering each group into two columns at its centre packed up to 45 flops into a
-# 4 um square, and the detailed route of that placement still had 2,409 violations, all in the table column, after its
-# last iteration (release 1.0.1's route, without the rebuilt subtrees, had 1). Gathering whole entries in global placement raised the wirelength by a quarter
-# to a half and did not converge. A gate with more than one leaf drives them through one BUFx12f beside it, because
-# the leaves of a field gate reach 190 um along the column.
+# The flops are cut at the middle of their longer side into groups of at most 8, each halved again until it spans at
+# most 40 um (half perimeter of its clock pins), and a BUFx4f at each group's centre drives it. The flops stay where
+# placement put them: an entry's fields follow their read ORs across the table. Gathering each group into two columns
+# at its centre packed up to 45 flops into a 4 um square, and the detailed route of that placement still had 2,409
+# violations, all in the table column, after its last iteration (release 1.0.1's route, without the rebuilt subtrees,
+# had 1). Gathering whole entries in global placement raised the wirelength by a quarter to a half and did not converge.
+# Leaves by count alone spanned up to 90 um. After the route, BUFx4f leaves up to 50 um read at most 53.5 ps of clock
+# slew at TT (the limit is 60 ps), while 21 wider ones reached 75.5 ps, and a BUFx12f on a 57 um leaf still read
+# 62.8 ps (runs at ef2255b and 24dff20). The gated groups are idle for most of the workload run (their 1,472 leaves drew
+# 0.011 mW), so the extra leaves cost area rather than power.
+# A gate with more than one leaf drives them through BUFx12f trunks, one for every 8 leaves at their centre, because the
+# leaves of a field gate reach 190 um along the column and one trunk for all of them gave its leaves up to 177 ps of
+# input slew at SS by the placement estimate.
 set gated_leaf_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
-# A group wider than 45 um (half perimeter of its clock pins) gets a BUFx12f. In the 1.1 release run at ef2255b, 21
-# BUFx4f leaves of 7 flops, each over 57 um, gave 45 clock pins 60.1 to 75.5 ps of slew at TT after the route
-# (the limit is 60 ps); the 896 leaves up to 50 um stayed at or below 53.5 ps. With the routed wires kept, a BUFx12f on
-# those 21 leaves read 35.8 to 56.9 ps, a BUFx6f up to 65.2 ps, and a BUFx16f at their trunks changed nothing. The
-# gated groups are idle for most of the workload run (their 1,472 leaves drew 0.011 mW), so the size costs area
-# rather than power.
-set gated_wide_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
-set gated_wide_span [expr {45 * [$block getDbUnitsPerMicron]}]
+set gated_span_limit [expr {40 * [$block getDbUnitsPerMicron]}]
 set gated_trunk_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 proc clock_subtree {net} {
   set buffers {}
@@ -87,29 +86,7 @@ proc clock_subtree {net} {
   }
   return [list $buffers $sinks]
 }
-proc pin_point {iterm} {
-  set box [$iterm getBBox]
-  return [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-proc bisect {points count} {
-  if {$count <= 1} { return [list $points] }
-  set xs [lmap point $points { lindex $point 1 }]
-  set ys [lmap point $points { lindex $point 2 }]
-  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
-  set points [lsort -integer -index $axis $points]
-  set left [expr {$count / 2}]
-  set cut [expr {min($left * 8, max([llength $points] - ($count - $left) * 8, round([llength $points] * double($left) / $count)))}]
-  return [concat [bisect [lrange $points 0 [expr {$cut - 1}]] $left] [bisect [lrange $points $cut end] [expr {$count - $left}]]]
-}
-proc centre_of {points} {
-  set sum_x 0
-  set sum_y 0
-  foreach point $points {
-    incr sum_x [lindex $point 1]
-    incr sum_y [lindex $point 2]
-  }
-  return [list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]]
-}
+source flow/clock_groups.tcl
 proc slow_arrival {iterm} {
   set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
   set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
@@ -133,7 +110,6 @@ foreach inst [$block getInsts] {
 }
 set removed 0
 set widest_group 0
-set wide_leaves 0
 set leaf_buffers 0
 set trunk_buffers 0
 dict for {gate tree} $gated_trees {
@@ -147,38 +123,49 @@ dict for {gate tree} $gated_trees {
     if {$output ne "NULL" && $output ne $gated_net} { odb::dbNet_destroy $output }
     incr removed
   }
-  set groups [bisect $points [expr {int(ceil([llength $points] / 8.0))}]]
-  if {[llength $groups] > 1} {
-    set trunk [odb::dbInst_create $block $gated_trunk_master "clkbuf_gated_trunk_$trunk_buffers"]
-    set trunk_net [odb::dbNet_create $block "clknet_gated_trunk_$trunk_buffers"]
-    $trunk_net setSigType CLOCK
-    [$trunk findITerm A] connect $gated_net
-    [$trunk findITerm Y] connect $trunk_net
-    $trunk setLocation {*}[$gate getLocation]
-    $trunk setPlacementStatus PLACED
-    set gated_net $trunk_net
-    incr trunk_buffers
+  set groups {}
+  foreach group [bisect $points [expr {int(ceil([llength $points] / 8.0))}]] {
+    lappend groups {*}[halve_to_span $group $gated_span_limit]
   }
-  foreach group $groups {
-    set xs [lmap point $group { lindex $point 1 }]
-    set ys [lmap point $group { lindex $point 2 }]
-    set group_span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    if {$group_span > $widest_group} { set widest_group $group_span }
-    set master [expr {$group_span > $gated_wide_span ? $gated_wide_master : $gated_leaf_master}]
-    if {$master eq $gated_wide_master} { incr wide_leaves }
-    set buffer [odb::dbInst_create $block $master "clkbuf_gated_$leaf_buffers"]
-    set leaf_net [odb::dbNet_create $block "clknet_gated_$leaf_buffers"]
-    $leaf_net setSigType CLOCK
-    [$buffer findITerm A] connect $gated_net
-    [$buffer findITerm Y] connect $leaf_net
-    foreach point $group { [lindex $point 0] connect $leaf_net }
-    $buffer setLocation {*}[centre_of $group]
-    $buffer setPlacementStatus PLACED
-    incr leaf_buffers
+  set centres {}
+  foreach group $groups { lappend centres [list [llength $centres] {*}[centre_of $group]] }
+  set trunks [list [list $gated_net $centres]]
+  if {[llength $groups] > 1} {
+    set trunks {}
+    foreach trunk_group [bisect $centres [expr {int(ceil([llength $groups] / 8.0))}]] {
+      set trunk [odb::dbInst_create $block $gated_trunk_master "clkbuf_gated_trunk_$trunk_buffers"]
+      set trunk_net [odb::dbNet_create $block "clknet_gated_trunk_$trunk_buffers"]
+      $trunk_net setSigType CLOCK
+      [$trunk findITerm A] connect $gated_net
+      [$trunk findITerm Y] connect $trunk_net
+      $trunk setLocation {*}[centre_of $trunk_group]
+      $trunk setPlacementStatus PLACED
+      lappend trunks [list $trunk_net $trunk_group]
+      incr trunk_buffers
+    }
+  }
+  foreach entry $trunks {
+    lassign $entry driver_net leaves
+    foreach leaf $leaves {
+      set group [lindex $groups [lindex $leaf 0]]
+      set xs [lmap point $group { lindex $point 1 }]
+      set ys [lmap point $group { lindex $point 2 }]
+      set group_span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+      if {$group_span > $widest_group} { set widest_group $group_span }
+      set buffer [odb::dbInst_create $block $gated_leaf_master "clkbuf_gated_$leaf_buffers"]
+      set leaf_net [odb::dbNet_create $block "clknet_gated_$leaf_buffers"]
+      $leaf_net setSigType CLOCK
+      [$buffer findITerm A] connect $driver_net
+      [$buffer findITerm Y] connect $leaf_net
+      foreach point $group { [lindex $point 0] connect $leaf_net }
+      $buffer setLocation {*}[lrange $leaf 1 2]
+      $buffer setPlacementStatus PLACED
+      incr leaf_buffers
+    }
   }
 }
 puts "cts: [dict size $gated_trees] gated trees rebuilt, $removed buffers and loads removed, $trunk_buffers trunk and $leaf_buffers leaf buffers,\
-  widest group [format %.1f [expr {double($widest_group) / [$block getDbUnitsPerMicron]}]] um (half perimeter), $wide_leaves leaves over 45 um given a BUFx12f"
+  widest group [format %.1f [expr {double($widest_group) / [$block getDbUnitsPerMicron]}]] um (half perimeter)"
 
 # BUILDER LEAVES
 # The builder's leaves that drive at most 8 flops and nothing else within 20 um (half perimeter, buffer included),

@@ -29,6 +29,7 @@ foreach {corner tag} {slow SS fast FF typical TT} {
 
 read_db $build/$from.odb
 source flow/eco_route.tcl
+source flow/clock_groups.tcl
 set_thread_count $::env(THREADS)
 source $platform/setRC.tcl
 source flow/layer_rc.tcl
@@ -63,6 +64,57 @@ foreach corner $corners { read_spef -corner $corner $build/$from.spef }
 set ::clock_tree_built 1
 read_sdc constraints/hekla_aob_func.sdc
 timing_line "before repair:"
+
+# CLOCK LEAVES
+# Sign-off bounds the clock slew at TT, and the routed wires of a leaf can read twice the estimate that the tree
+# stage built it by (a 57 um leaf read 30.6 ps at SS before the route and 62.8 ps at TT after it). A leaf with a
+# register clock pin over 54 ps at TT is halved: its buffer moves to the centre of one half and a copy of it on the
+# same input drives the other, so the leaf keeps its depth. The changed nets are routed again with the rest.
+proc typical_slew {pin} {
+  sta::redirect_string_begin
+  report_slews -scenes typical $pin
+  set text [sta::redirect_string_end]
+  set worst 0.0
+  foreach {-> low high} [regexp -all -inline {([\d.]+):([\d.]+)} $text] { set worst [expr {max($worst, $high)}] }
+  return $worst
+}
+set leaf_limit 54.0
+set halved 0
+set worst_leaf 0.0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver ""
+  set points {}
+  set slow_pins 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver [$iterm getInst]; continue }
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] ne "CLK" || ![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} continue
+    set slew [typical_slew [get_pins "[$inst getName]/CLK"]]
+    set worst_leaf [expr {max($worst_leaf, $slew)}]
+    if {$slew > $leaf_limit} { incr slow_pins }
+    lappend points [pin_point $iterm]
+  }
+  if {$slow_pins == 0 || $driver eq "" || [llength $points] < 2} continue
+  if {![regexp {^BUF} [[$driver getMaster] getName]]} continue
+  lassign [bisect $points 2] first second
+  set copy [odb::dbInst_create $block [$driver getMaster] "clkbuf_eco_${out}_$halved"]
+  set copy_net [odb::dbNet_create $block "clknet_eco_${out}_$halved"]
+  $copy_net setSigType CLOCK
+  [$copy findITerm A] connect [[$driver findITerm A] getNet]
+  [$copy findITerm Y] connect $copy_net
+  foreach point $second {
+    [lindex $point 0] disconnect
+    [lindex $point 0] connect $copy_net
+  }
+  foreach {inst group} [list $driver $first $copy $second] {
+    $inst setLocation {*}[centre_of $group]
+    $inst setPlacementStatus PLACED
+  }
+  puts "eco: clock leaf [$net getName] of [llength $points] registers halved, $slow_pins over $leaf_limit ps at TT"
+  incr halved
+}
+puts "eco: $halved clock leaves halved, worst register clock slew [format %.1f $worst_leaf] ps at TT before"
 
 # PORT BUFFERS
 # Placement gives every switching port its buffer; this finds any port that repair has left unbuffered
