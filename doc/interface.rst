@@ -232,7 +232,7 @@ Channel rules
   never on ``tl_hdr_valid``. For a write header it is high at the latest one cycle after every holding condition has
   ended. An entry freed by an acknowledgment counts as free from the cycle after the acknowledgment.
 - ``tl_dat_ready`` is low while ``rst_n`` is low and while the data ring has no free slot. It may also be low in single
-  cycles in which the beat's write has to wait for a buffer access (the chapter Pipeline lists them), and each such cycle
+  cycles in which a beat's write has to wait for a buffer access (the chapter Pipeline lists them), and each such cycle
   counts against the throughput measure.
 
 Fabric stop
