@@ -52,6 +52,25 @@ foreach line [split [read $handle] \n] {
 close $handle
 puts "corner_timing: $label slew violators $violators worst [format %.1f $worst_slew] ps at $worst_pin"
 
+# CLOCK SLEW
+# Sign-off bounds the slew at the register and SRAM clock pins to 60 ps at TT
+set clock_slew 0.0
+set clock_pin ""
+set clock_over 0
+foreach pin [get_pins -hierarchical */CLK] {
+  if {![regexp {^(SDF|DFF)} [get_property [get_cells -of_objects $pin] ref_name]]} continue
+  set slew [get_property $pin slew_max]
+  if {$slew > 60.0} { incr clock_over }
+  if {$slew > $clock_slew} { set clock_slew $slew; set clock_pin [get_full_name $pin] }
+}
+foreach pin [get_pins -hierarchical */clk] {
+  if {![string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+  set slew [get_property $pin slew_max]
+  if {$slew > 60.0} { incr clock_over }
+  if {$slew > $clock_slew} { set clock_slew $slew; set clock_pin [get_full_name $pin] }
+}
+puts "corner_timing: $label clock pin slew worst [format %.1f $clock_slew] ps at $clock_pin, $clock_over pins over 60 ps"
+
 # SCAN ENABLE AT THE CLOCK GATES
 set gate_slew 0.0
 foreach pin [get_pins -hierarchical */SE] {
