@@ -21,7 +21,14 @@ source flow/port_buffers.tcl
 puts "place: [buffer_ports $block scan_en] ports given a buffer"
 
 # PLACEMENT
+# The timing-driven repair may buffer the net in front of an output port's buffer, which stopped it at RSZ-3006 while
+# that buffer was kept (fab_req_hdr[50], driven from across the east band), so the port buffers are open to change
+# for this step only. Any port that the repair leaves unbuffered gets a buffer again.
+set port_buffers [lmap inst [$block getInsts] { if {![string match port_buffer* [$inst getName]]} continue; $inst getName }]
+foreach name $port_buffers { [$block findInst $name] setDoNotTouch 0 }
 global_placement -density 0.55 -pad_left 1 -pad_right 1 -timing_driven
+foreach name $port_buffers { set inst [$block findInst $name]; if {$inst ne "NULL"} { $inst setDoNotTouch 1 } }
+puts "place: [buffer_ports $block scan_en] ports given a buffer again after timing-driven repair"
 
 # SCAN CHAINS
 # Sixteen chains, each in its own vertical strip: up the west half of the strip and down the east
