@@ -59,9 +59,9 @@ set_max_fanout 1000000 [current_design]
 # slew at TT (the limit is 60 ps), while 21 wider ones reached 75.5 ps, and a BUFx12f on a 57 um leaf still read
 # 62.8 ps (runs at ef2255b and 24dff20). The gated groups are idle for most of the workload run (their 1,472 leaves drew
 # 0.011 mW), so the extra leaves cost area rather than power.
-# A gate with more than one leaf drives them through BUFx12f trunks, one for every 8 leaves at their centre, because the
-# leaves of a field gate reach 190 um along the column and one trunk for all of them gave its leaves up to 177 ps of
-# input slew at SS by the placement estimate.
+# A gate with more than one leaf drives them through one BUFx12f trunk beside it, because the leaves of a field gate
+# reach 190 um along the column. A trunk for every 8 leaves at their centre cut the leaves' input slew but made the
+# gated flops up to 144 ps later than the ungated ones, since the ICGx1 then drives the trunks across the column.
 set gated_leaf_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
 set gated_span_limit [expr {40 * [$block getDbUnitsPerMicron]}]
 set gated_trunk_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
@@ -131,18 +131,15 @@ dict for {gate tree} $gated_trees {
   foreach group $groups { lappend centres [list [llength $centres] {*}[centre_of $group]] }
   set trunks [list [list $gated_net $centres]]
   if {[llength $groups] > 1} {
-    set trunks {}
-    foreach trunk_group [bisect $centres [expr {int(ceil([llength $groups] / 8.0))}]] {
-      set trunk [odb::dbInst_create $block $gated_trunk_master "clkbuf_gated_trunk_$trunk_buffers"]
-      set trunk_net [odb::dbNet_create $block "clknet_gated_trunk_$trunk_buffers"]
-      $trunk_net setSigType CLOCK
-      [$trunk findITerm A] connect $gated_net
-      [$trunk findITerm Y] connect $trunk_net
-      $trunk setLocation {*}[centre_of $trunk_group]
-      $trunk setPlacementStatus PLACED
-      lappend trunks [list $trunk_net $trunk_group]
-      incr trunk_buffers
-    }
+    set trunk [odb::dbInst_create $block $gated_trunk_master "clkbuf_gated_trunk_$trunk_buffers"]
+    set trunk_net [odb::dbNet_create $block "clknet_gated_trunk_$trunk_buffers"]
+    $trunk_net setSigType CLOCK
+    [$trunk findITerm A] connect $gated_net
+    [$trunk findITerm Y] connect $trunk_net
+    $trunk setLocation {*}[$gate getLocation]
+    $trunk setPlacementStatus PLACED
+    set trunks [list [list $trunk_net $centres]]
+    incr trunk_buffers
   }
   foreach entry $trunks {
     lassign $entry driver_net leaves
