@@ -21,6 +21,7 @@ class aob_txn;
   bit [9:0]    tag;
   bit [27:0]   reserved;
   int          ack_delay;
+  bit          ack_held;            // fabric holds its acknowledgment
   int          pre_gap;             // idle header cycles before it is offered
   int          fab_stall;           // fabric stall started when it is offered
   int          bad_last_beat;       // beat with a wrong tl_dat_last, -1 for none

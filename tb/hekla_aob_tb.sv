@@ -573,6 +573,12 @@ module hekla_aob_tb;
     return w.sent && !w.acked;
   endfunction
 
+  function automatic bit ack_blocked(int id);
+    if (id_busy[id] == null)
+      return 0;
+    return id_busy[id].ack_held;
+  endfunction
+
   // MONITOR: fab_own
 
   task automatic own_monitor(longint now);
@@ -1239,7 +1245,7 @@ module hekla_aob_tb;
       return;
     best = -1;
     foreach (ack_q[i])
-      if (ack_q[i].due <= cycle && (best < 0 || ack_q[i].due < ack_q[best].due))
+      if (ack_q[i].due <= cycle && !ack_blocked(ack_q[i].id) && (best < 0 || ack_q[i].due < ack_q[best].due))
         best = i;
     if (best >= 0) begin
       fab_ack_valid <= 1;
@@ -2097,6 +2103,8 @@ module hekla_aob_tb;
         fail($sformatf("atomic %0d of a burst sent %0d cycles after the one before", i, atomic_sends[i] - atomic_sends[i - 1]));
     $display("INFO 32 back-to-back atomics sent in %0d cycles", atomic_sends[31] - atomic_sends[0]);
 
+    overlap_sweep();
+
     // late operand beats
     late_operand_worst = 0;
     for (int i = 0; i < 8; i++)
@@ -2265,6 +2273,159 @@ module hekla_aob_tb;
       foreach (intervals[i])
         atomic_burst_run(intervals[i]);
     finish_checks();
+  endtask
+
+  // OVERLAP IN EVERY ENTRY
+  // The table takes the lowest free entry, so behind k held disjoint fillers a batch of write and atomic pairs puts
+  // its writes in entries k and up. Each write is acknowledged only after its atomic has waited a few cycles as the
+  // oldest without ownership, so every entry holds a write that an atomic must wait for (O5). The pages differ only
+  // in their low 12 bits, which keeps their tags apart.
+
+  localparam int SWEEP_BATCH = 32;
+
+  function automatic aob_txn held_write(bit [35:0] page, int line0, int nbeats);
+    aob_txn t;
+    t = make_write_lines(page, line0, nbeats);
+    t.ack_delay = urange(1, 4);
+    t.ack_held = 1;
+    return t;
+  endfunction
+
+  task automatic overlap_sweep();
+    aob_txn    fillers[$];
+    aob_txn    writes[$];
+    aob_txn    atomics[$];
+    aob_txn    w;
+    aob_txn    a;
+    bit [35:0] base;
+    int        nbeats;
+    int        line0;
+    int        free_line;
+    int        covered;
+    longint    start;
+    bit        entry_met[256];
+
+    req_stall_pct = 0;
+    long_stall_pm = 0;
+    own_ready_pct = 100;
+    base = {rnd(), 4'h0} & ~36'hfff;
+    covered = 0;
+    foreach (entry_met[i])
+      entry_met[i] = 0;
+
+    for (int first = 0; first < range_entries; first += SWEEP_BATCH) begin
+      fillers.delete();
+      writes.delete();
+      atomics.delete();
+
+      // The entry for the next write is picked when the write before it is loaded, so the table may hold back an
+      // entry above a lower one freed since. One acknowledged write first makes the next pick the lowest free entry.
+      push(make_write_lines(base + 36'hfff, urange(0, 63), 1));
+      wait_quiet();
+
+      // disjoint fillers for the lower entries, then the pairs
+      for (int i = 0; i < first; i++) begin
+        w = held_write(base + 36'hfff, urange(0, 63), 1);
+        fillers.push_back(w);
+        push(w);
+      end
+      for (int e = first; e < first + SWEEP_BATCH && e < range_entries; e++) begin
+        nbeats = urange(1, 8);
+        line0 = urange(0, 64 - nbeats);
+        w = held_write(base + 36'(e), line0, nbeats);
+        case (urange(0, 2))
+          0: a = rand_atomic(base + 36'(e), line0);
+          1: a = rand_atomic(base + 36'(e), line0 + nbeats - 1);
+          default: a = rand_atomic(base + 36'(e), urange(line0, line0 + nbeats - 1));
+        endcase
+        a.hdr_cycle = -1;
+        writes.push_back(w);
+        atomics.push_back(a);
+        push(w);
+        push(a);
+      end
+
+      // Release each write once its atomic is the oldest without ownership, and only after every header is in, so
+      // that no freed entry is taken again. With every entry in use the last atomic of the batch is accepted only
+      // after the first releases.
+      while (gen_q.size() > 0 || (hdr_busy() && unacked_w.size() < range_entries))
+        @(posedge clk);
+      foreach (writes[i]) begin
+        start = cycle;
+        while (i > 0 && !atomics[i - 1].own_done) begin
+          @(posedge clk);
+          if (cycle - start > 200)
+            fail($sformatf("atomic #%0d has no ownership 200 cycles after its overlapping write's release",
+                           atomics[i - 1].num));
+        end
+        while (atomics[i].hdr_cycle < 0) begin
+          @(posedge clk);
+          if (cycle - start > 200)
+            fail($sformatf("atomic header %0d of the batch at entry %0d not accepted 200 cycles after a release", i, first));
+        end
+        wait_cycles(urange(6, 12));
+        if (atomics[i].own_seen)
+          fail($sformatf("atomic #%0d requested ownership before its overlapping write #%0d was acknowledged",
+                         atomics[i].num, writes[i].num));
+        writes[i].ack_held = 0;
+      end
+      start = cycle;
+      while (!atomics[atomics.size() - 1].own_done) begin
+        @(posedge clk);
+        if (cycle - start > 200)
+          fail($sformatf("atomic #%0d has no ownership 200 cycles after its overlapping write's release",
+                         atomics[atomics.size() - 1].num));
+      end
+
+      // the atomics are sent once the fillers are acknowledged (O2)
+      if (first > 0 && atom_q.size() != atomics.size())
+        fail($sformatf("%0d atomics of the batch at entry %0d were sent before the earlier fillers were acknowledged",
+                       atomics.size() - atom_q.size(), first));
+      foreach (fillers[i])
+        fillers[i].ack_held = 0;
+      wait_quiet();
+      foreach (writes[i])
+        if (!entry_met[writes[i].id]) begin
+          entry_met[writes[i].id] = 1;
+          covered++;
+        end
+    end
+    $display("INFO overlap sweep: atomics met an unacknowledged overlapping write in %0d of %0d range entries",
+             covered, range_entries);
+
+    // Every entry but one held by writes on one page that end just below a free line or start just above it, in
+    // alternate entries and then the other way round. A lone atomic on the free line must have its ownership by
+    // cycle 6 (O5), and one on a neighbouring line must wait for its write.
+    for (int round = 0; round < 2; round++) begin
+      push(make_write_lines(base + 36'hfff, urange(0, 63), 1));
+      wait_quiet();
+      hold_acks = 1;
+      free_line = urange(4, 59);
+      for (int i = 0; i < range_entries - 1; i++) begin
+        nbeats = urange(1, 4);
+        if (i % 2 == round)
+          w = make_write_lines(base + 36'hffe, free_line - nbeats, nbeats);
+        else
+          w = make_write_lines(base + 36'hffe, free_line + 1, nbeats);
+        push(w);
+      end
+      wait_tl_idle();
+      while (unsent_w.size() > 0 || cur_busy())
+        @(posedge clk);
+      a = rand_atomic(base + 36'hffe, free_line);
+      push(a);
+      wait_tl_idle();
+      if (a.own_deadline < 0)
+        fail($sformatf("atomic #%0d on a free line was not accepted as a lone disjoint atomic", a.num));
+      push(rand_atomic(base + 36'hffe, (round == 0) ? free_line - 1 : free_line + 1));
+      wait_tl_idle();
+      wait_cycles(20);
+      if (owned_count != 1)
+        fail($sformatf("%0d atomics have ownership with every range entry but one held, 1 expected", owned_count));
+      hold_acks = 0;
+      wait_quiet();
+    end
+    profile_default();
   endtask
 
   task automatic wait_quiet_tl_only();
