@@ -1,6 +1,6 @@
 --- a/tb/aob_tb_pkg.sv
 +++ b/tb/aob_tb_pkg.sv
-@@ -58,6 +58,9 @@
+@@ -59,6 +59,9 @@
    bit          own_done;
    longint      own_cycle;
    longint      own_deadline;
@@ -121,8 +121,8 @@
    endtask
  
    // Class handles are tested only in plain if statements: in compound
-@@ -573,6 +623,100 @@
-     return w.sent && !w.acked;
+@@ -579,6 +629,100 @@
+     return id_busy[id].ack_held;
    endfunction
  
 +  // ANTI-STARVATION RULE
@@ -222,7 +222,7 @@
    // MONITOR: fab_own
  
    task automatic own_monitor(longint now);
-@@ -592,6 +736,8 @@
+@@ -598,6 +742,8 @@
                       fab_own_id, fab_own_addr, a.num, a.slot, a.addr[45:4]));
      if (!a.own_seen) begin
        a.own_seen = 1;
@@ -231,7 +231,7 @@
        if (a.hdr_cycle >= now)
          fail("fab_own before the atomic's header handshake");
        foreach (unacked_w[i]) begin
-@@ -668,6 +814,15 @@
+@@ -674,6 +820,15 @@
                           w.num, unsent_w[j].num, w.page_tag, w.start_line, w.end_line,
                           unsent_w[j].start_line, unsent_w[j].end_line));
  
@@ -247,7 +247,7 @@
        // O8: window of four, and the beats of younger started writes within the pass limit
        if (idx > 0) begin
          if (!ooo_enable_any())
-@@ -944,23 +1099,36 @@
+@@ -950,23 +1105,36 @@
      bit could;
      bit did;
      bit atomic_on_req;
@@ -294,7 +294,7 @@
    endtask
  
    function automatic int figure();
-@@ -1075,6 +1243,7 @@
+@@ -1081,6 +1249,7 @@
      measure(now);
      ack_monitor(now);
      own_monitor(now);
@@ -302,7 +302,7 @@
      req_monitor(now);
      if (tl_hdr_valid && tl_hdr_ready)
        hdr_accept(now);
-@@ -1098,6 +1267,14 @@
+@@ -1104,6 +1273,14 @@
      prev_own_ready = fab_own_ready;
      prev_own_addr = fab_own_addr;
      prev_own_id = fab_own_id;
@@ -317,7 +317,7 @@
    endtask
  
    always @(posedge clk) begin
-@@ -2104,6 +2281,8 @@
+@@ -2112,6 +2289,8 @@
      $display("INFO late operands: atomic on fab_req at most %0d cycles after its operand beat", late_operand_worst);
      profile_default();
  
@@ -326,7 +326,7 @@
      // atomics in a stream with overlapping writes
      for (int i = 0; i < 300; i++)
        if (chance(50))
-@@ -2283,6 +2462,161 @@
+@@ -2444,6 +2623,161 @@
        fail($sformatf("OCCUPANCY %h, expected %0d entries and %0d atomics", value, entries, atomics));
    endtask
  
@@ -488,7 +488,7 @@
    task automatic test_acks();
      aob_txn t;
      bit [31:0] value;
-@@ -2661,6 +2995,20 @@
+@@ -2822,6 +3156,20 @@
      out_did = 0;
      max_passed = 0;
      entries_max = 0;
@@ -509,7 +509,7 @@
      last_progress = 0;
      last_status_event = -100;
      last_count_event = -100;
-@@ -2703,9 +3051,15 @@
+@@ -2864,9 +3212,15 @@
        "reset_cfg":   test_reset_cfg();
        "reset_both":  test_reset_both();
        "soak":        test_soak();
