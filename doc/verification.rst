@@ -136,8 +136,9 @@ Runs
    * - ``+test=atomics +seed=4``
      - Lone disjoint atomics (O5 latency), every op and size with aligned and misaligned addresses, a burst of 64 behind
        an unacknowledged write with 40 writes after it, the backlog send rate, a burst of 64 without ownership with 40
-       writes after it, a burst of 32 with no write pending, eight atomics whose operand beat is held back 10 to 59
-       cycles after the header, and then the atomic bursts.
+       writes after it, a burst of 32 with no write pending, an overlapping write for an atomic in every range entry
+       (section Overlap in every range entry), eight atomics whose operand beat is held back 10 to 59 cycles after the
+       header, 300 requests on 16 lines of four pages, and then the atomic bursts.
    * - ``+test=acks +seed=6``
      - Acknowledgment latency 1 to 300 with 10% at 400 to 700, every range entry filled, stray acknowledgments for free
        entries, an id beyond the table, entries mid-transfer and writes in the cycle of their last beat.
@@ -192,11 +193,10 @@ The bench reads the table size from the ID register but may not override the des
 bench-256`` builds it on a copy of the RTL with ``RANGE_ENTRIES`` at 256 and runs ``+test=atomic_burst +seed=4``. CI
 does not run that target.
 
-The current RTL fails the bursts with a header every 1, 2 and 3 cycles, at 128 and at 256 range entries, so the
-``atomics`` run fails in A0's bench and in B0's (``make test-b0-bench``). Every header was taken at once and
-``tl_dat_ready`` stayed high. Cycles count from the first header transfer.
+Every burst passes on the current RTL, in which the atomic send has the atomic SRAMs ahead of ingress writes (chapter
+Pipeline). Cycles count from the first header transfer.
 
-.. list-table:: Atomic bursts on the current RTL
+.. list-table:: Atomic bursts in the ``atomics`` run
    :header-rows: 1
    :widths: 16 14 22 22 26
 
@@ -204,27 +204,56 @@ The current RTL fails the bursts with a header every 1, 2 and 3 cycles, at 128 a
      - First send
      - Last send (after its header)
      - Spacing behind a backlog
-     - Result
+     - ``tl_dat_ready`` low
    * - 1 cycle
-     - 52
-     - 240 (193)
+     - 7
+     - 195 (133)
      - 4
-     - fails, the first atomic is due by cycle 10
+     - 15 single cycles
    * - 2 cycles
-     - 99
-     - 287 (193)
+     - 7
+     - 195 (101)
      - 4
-     - fails, the first atomic is due by cycle 10
+     - never
    * - 3 cycles
-     - 8
-     - 242 (101)
-     - 4 to 6
-     - fails, the second atomic is sent 11 cycles after its header
+     - 7
+     - 195 (54)
+     - 4
+     - 12 single cycles
    * - 5 cycles
      - 7
      - 242 (7)
      - no backlog
-     - passes
+     - never
+
+Overlap in every range entry
+----------------------------
+
+The head atomic is compared with every range entry, and each entry has its own compare, so the ``atomics`` run makes
+an atomic wait for an overlapping write in each entry. The table takes the lowest free entry, but it picks the entry
+for the next write when the write before it is loaded, so after acknowledgments it may hold back a higher entry. The
+run works through the table in batches of 32 entries. For the batch from entry k it does the following:
+
+- One write is sent and acknowledged, so that the next pick is the lowest free entry.
+- k one-beat fillers on a page of their own fill entries 0 to k - 1.
+- 32 pairs follow, each a write of 1 to 8 beats on a page of its own and an atomic on its first line, its last line
+  or a line between. The pages differ only in their low 12 bits, so their tags differ.
+- The fabric holds every acknowledgment of the batch. A pair's write is acknowledged once its atomic has waited 6 to
+  12 cycles as the oldest atomic without ownership, and the fillers once every atomic of the batch has ownership.
+
+The scoreboard's O5 check fails an ownership request while the atomic's write is unacknowledged. The run also fails
+when an atomic still has no ownership 200 cycles after its write was released, and when an atomic of a batch behind
+fillers is sent before they are acknowledged (O2). It prints the number of entries in which an atomic met its write,
+which is 128 of 128.
+
+Two rounds then fill every entry but one with writes of 1 to 4 beats on one page, which alternately end at line L - 1
+and start at line L + 1, and the other way round in the second round. A lone atomic on line L must have
+``fab_own_valid`` by cycle 6 (O5). An atomic on the neighbouring line held by the writes must not get ownership while
+their acknowledgments are held.
+
+The run fails on the current draw's mutant of entry 70's ``overlap`` (inverted). On copies of the RTL it also fails with
+``overlap`` inverted in entry 0 or 127, stuck at 1 in entry 100, and with the start-line compare of entry 40 one line
+low.
 
 Review cases and runs
 ---------------------
@@ -352,7 +381,7 @@ and fails if these exceed 512 slots or 128 entries, the smallest size the specif
      - 859
      - 73
      - 89
-     - 1000
+     - 999
    * - ``single_beat`` seed 7
      - 762
      - 852
@@ -379,42 +408,57 @@ revisions.
 Coverage and mutants
 --------------------
 
-``signoff run --only coverage`` over the twelve runs reached 98.3% of the RTL's lines (701 of 713) and 97.9% of its
-branches (286 of 292) on the RTL with the header store's prefetch bypass (698 of 710 and 280 of 286 on commit 905e88e),
-with no exclusion. Every point missed lies in the drain's passing branches (below). The runs now add idle cycles inside
-ring packets, header-store rows written one half at a time, a burst of atomics with no write pending and atomics whose
-operand beat comes late. The last mutant run (``--only mutants,coverage``, on the same RTL) caught 27 of 30 drawn
-mutants and 19 of 20 control mutants (26 of 30 and 19 of 20 on commit 905e88e). A mutant of the bypass condition (a bit
-of ``read_q`` stuck at 1 in ``store_drained``) fails the ``acks`` run. The late operand case catches an operand-ready
-flag stuck at 1, which sent the stale operand, and a completion-valid count that wraps instead of holding at 3
-(``completion_age_q``). With that count an atomic may leave in only one cycle of four, so an operand beat that lands in
-another phase is presented 5 to 7 cycles after its transfer. We checked that the burst-rate and late-operand checks fail
-on a bench with a tightened limit and on the operand-ready mutant with the data compare disabled.
+``signoff run --only coverage`` over the twelve runs reached 98.3% of the RTL's lines (715 of 727) and 98.0% of its
+branches (294 of 300), with no exclusion. The six branches missed are the drain's passing branches (below). The runs
+include idle cycles inside ring packets, header-store rows written one half at a time, a burst of atomics with no write
+pending and atomics whose operand beat comes late. ``make function`` (``--only lock,design,bench,mutants,coverage``)
+caught 27 of 30 drawn mutants and 19 of 20 control mutants. A mutant of the bypass condition (a bit of ``read_q`` stuck
+at 1 in ``store_drained``) fails the ``acks`` run. The late operand case catches an operand-ready flag stuck at 1, which
+sent the stale operand, and a completion-valid count that wraps instead of holding at 3 (``completion_age_q``). With
+that count an atomic may leave in only one cycle of four, so an operand beat that lands in another phase is presented 5
+to 7 cycles after its transfer. We checked that the burst-rate and late-operand checks fail on a bench with a
+tightened limit and on the operand-ready mutant with the data compare disabled.
 
 The points that no run reaches are the drain's passing branches (the choice of window positions 1 and 2, and the start
 from a position above 0 with its pass count). No input reaches them, as the drain pass proof shows (section Drain pass
 proof). The runs print the most beats that passed the oldest range, 0 in every run.
 
-Four mutants survive the current draw, and a fifth (``window_filled[130]``) survived the draw on commit 905e88e. Each is
-equivalent, because no input sequence from reset changes an output:
+The draw changed with the atomic send's priority on the atomic SRAMs. One new mutant, ``g_entry[70].overlap`` inverted
+in the range table, was not equivalent: only an atomic behind an unacknowledged overlapping write held in entry 70 shows
+it. The overlap sweep of the ``atomics`` run now catches it (section Overlap in every range entry). Four mutants
+survive, and each is equivalent, because no input sequence from reset changes an output.
 
-- ``complete`` with bit 9 of its slot-distance sum inverted (window position 2, second-to-last slot in group 1), and
-  ``valid_filled[3]`` inverted in ``fit_kept``, change only ``start_ok`` of younger positions (through ``complete[2]``,
-  or through ``pass_fit_q`` of positions 2 and 3). The drain pass proof also passes on a copy of the RTL with each of
-  these mutants, so neither the RTL nor the mutant ever starts a range other than the oldest one. Both then start a
-  range exactly when the drain is idle, has room and ``start_ok[0]`` is set, which the mutants do not touch, and the
-  position chosen matters only with a start. From reset the two designs take the same decisions in every cycle.
-- ``window_filled[130]`` stuck at 0 clears a page bit of position 3 only when a start shifts the window down and leaves
-  that place invalid. Nothing reads an invalid place, and a place becomes valid only through a fill, which writes all of
-  it.
-- A bit of ``low_half_q`` inverted at the load is inverted again at every edge without a load. The header store loads
-  and reads that register only in its write cycles, which are every other cycle, so the bit has been inverted an even
-  number of times whenever it is read. A reset clears the write pointer, so a load always comes before the next read.
-- The drain's atomic capture with its condition inverted loads the fields of the slot at the send pointer in every
-  cycle except the capture cycle, so they are right from the second cycle after the capture. A send comes 3 cycles
-  after the capture at the earliest. The capture is in the cycle after the atomic's header transfer, whose ownership
-  handshake is at least 4 cycles later, or in the cycle after the previous send, and the completion-valid count then
-  needs 3 cycles.
+.. list-table:: Surviving mutants
+   :header-rows: 1
+   :widths: 24 22 54
+
+   * - Mutant
+     - Line
+     - Why no output changes
+   * - Bit 9 of the slot-distance sum inverted in ``complete`` (window position 2, second-to-last slot in group 1)
+     - ``aob_pkg.sv`` 57
+     - See below. The change reaches only ``start_ok[2]``.
+   * - ``valid_filled[3]`` inverted in ``fit_kept``
+     - ``aob_drain.sv`` 421
+     - See below. The change reaches only ``pass_fit_q`` of positions 2 and 3.
+   * - Bit 5 of ``low_half_q`` inverted at its enable mux
+     - ``aob_header_store.sv`` 130
+     - The bit is inverted at the load and again at every edge without one. The header store loads and reads the
+       register only in its write cycles, which are every other cycle, so the bit has been inverted an even number of
+       times whenever it is read. A reset clears the write pointer, so a load always comes before the next read.
+   * - The drain's atomic capture with its condition inverted (control, ``atomic_op_q``)
+     - ``aob_drain.sv`` 483
+     - The register then loads the fields of the slot at the send pointer in every cycle except the capture cycle,
+       so it is right from the second cycle after the capture. A send comes 3 cycles after the capture at the earliest.
+       The capture is in the cycle after the atomic's header transfer, whose ownership handshake is at least 4 cycles
+       later, or in the cycle after the previous send, and the completion-valid count then needs 3 cycles. The SRAM
+       priority removed only a term that held the send back, and changed neither the capture nor these counts.
+
+The first two lie in the passing logic and change only ``start_ok`` of younger positions. The drain pass proof also
+passes on a copy of the RTL with each of them (47 s for ``fit_kept`` and 106 s for ``complete`` on the current RTL), so
+neither the RTL nor the mutant ever starts a range other than the oldest one. Both then start a range exactly when the
+drain is idle, has room and ``start_ok[0]`` is set, which the mutants do not touch, and the position chosen matters
+only with a start. From reset the two designs take the same decisions in every cycle.
 
 Drain pass proof
 ----------------
