@@ -244,7 +244,8 @@ run works through the table in batches of 32 entries. For the batch from entry k
 The scoreboard's O5 check fails an ownership request while the atomic's write is unacknowledged. The run also fails
 when an atomic still has no ownership 200 cycles after its write was released, and when an atomic of a batch behind
 fillers is sent before they are acknowledged (O2). It prints the number of entries in which an atomic met its write,
-which is 128 of 128.
+which is 128 of 128, and 256 of 256 on the copy with 256 entries (``make bench-256
+BENCH_ENTRIES_RUNS='"+test=atomics +seed=4"'``).
 
 Two rounds then fill every entry but one with writes of 1 to 4 beats on one page, which alternately end at line L - 1
 and start at line L + 1, and the other way round in the second round. A lone atomic on line L must have
