@@ -67,9 +67,12 @@ timing_line "before repair:"
 
 # CLOCK LEAVES
 # Sign-off bounds the clock slew at TT, and the routed wires of a leaf can read twice the estimate that the tree
-# stage built it by (a 57 um leaf read 30.6 ps at SS before the route and 62.8 ps at TT after it). A leaf with a
-# register clock pin over 54 ps at TT is halved: its buffer moves to the centre of one half and a copy of it on the
-# same input drives the other, so the leaf keeps its depth. The changed nets are routed again with the rest.
+# stage built it by (a 57 um leaf read 30.6 ps at SS before the route and 62.8 ps at TT after it). A leaf of registers
+# only with a clock pin over 54 ps at TT is halved: its buffer moves to the centre of one half and a copy of it on the
+# same input drives the other. On a net that also drives clock gates or buffers, the registers over 54 ps move to a
+# copy of the driver at their centre instead (the enable flop of a range entry's field gate read 63.1 ps at TT on an
+# 81 um net of the gates' tree). Either way the registers keep their depth in the tree. The changed nets are routed
+# again with the rest.
 proc typical_slew {pin} {
   sta::redirect_string_begin
   report_slews -scenes typical $pin
@@ -80,41 +83,53 @@ proc typical_slew {pin} {
 }
 set leaf_limit 54.0
 set halved 0
+set split 0
 set worst_leaf 0.0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
   set driver ""
   set points {}
-  set slow_pins 0
+  set slow_points {}
+  set other 0
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} { set driver [$iterm getInst]; continue }
     set inst [$iterm getInst]
-    if {[[$iterm getMTerm] getName] ne "CLK" || ![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} continue
+    if {[[$iterm getMTerm] getName] ne "CLK" || ![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} { incr other; continue }
     set slew [typical_slew [get_pins "[$inst getName]/CLK"]]
     set worst_leaf [expr {max($worst_leaf, $slew)}]
-    if {$slew > $leaf_limit} { incr slow_pins }
     lappend points [pin_point $iterm]
+    if {$slew > $leaf_limit} { lappend slow_points [lindex $points end] }
   }
-  if {$slow_pins == 0 || $driver eq "" || [llength $points] < 2} continue
-  if {![regexp {^BUF} [[$driver getMaster] getName]]} continue
-  lassign [bisect $points 2] first second
-  set copy [odb::dbInst_create $block [$driver getMaster] "clkbuf_eco_${out}_$halved"]
-  set copy_net [odb::dbNet_create $block "clknet_eco_${out}_$halved"]
+  if {[llength $slow_points] == 0 || $driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} continue
+  if {$other == 0 && [llength $points] >= 2} {
+    lassign [bisect $points 2] kept moved
+  } else {
+    set kept {}
+    set moved $slow_points
+  }
+  set index [expr {$halved + $split}]
+  set copy [odb::dbInst_create $block [$driver getMaster] "clkbuf_eco_${out}_$index"]
+  set copy_net [odb::dbNet_create $block "clknet_eco_${out}_$index"]
   $copy_net setSigType CLOCK
   [$copy findITerm A] connect [[$driver findITerm A] getNet]
   [$copy findITerm Y] connect $copy_net
-  foreach point $second {
+  foreach point $moved {
     [lindex $point 0] disconnect
     [lindex $point 0] connect $copy_net
   }
-  foreach {inst group} [list $driver $first $copy $second] {
-    $inst setLocation {*}[centre_of $group]
-    $inst setPlacementStatus PLACED
+  $copy setLocation {*}[centre_of $moved]
+  $copy setPlacementStatus PLACED
+  if {[llength $kept]} {
+    $driver setLocation {*}[centre_of $kept]
+    $driver setPlacementStatus PLACED
+    incr halved
+    puts "eco: clock leaf [$net getName] of [llength $points] registers halved, [llength $slow_points] over $leaf_limit ps at TT"
+  } else {
+    incr split
+    puts "eco: [llength $moved] registers over $leaf_limit ps at TT moved from [$net getName] to a copy of [$driver getName]"
   }
-  puts "eco: clock leaf [$net getName] of [llength $points] registers halved, $slow_pins over $leaf_limit ps at TT"
-  incr halved
 }
-puts "eco: $halved clock leaves halved, worst register clock slew [format %.1f $worst_leaf] ps at TT before"
+puts "eco: $halved clock leaves halved and $split nets' slow registers split off, worst register clock slew [format %.1f $worst_leaf] ps at TT before"
 
 # PORT BUFFERS
 # Placement gives every switching port its buffer; this finds any port that repair has left unbuffered

@@ -5,7 +5,7 @@ It sits between one root port's transaction layer and the processor's fabric sto
 256x128 SRAM banks, drains them to the fabric by bank group, and lets an AtomicOp (FetchAdd, Swap, CAS up to 128 bits)
 request line ownership ahead of earlier posted writes whose addresses it does not overlap. It completes an atomic only
 after every earlier write has been acknowledged. The block is one flat ASAP7 design at 800 MHz with 128 range entries,
-about 62,300 cells and eleven SRAMs.
+about 63,500 cells and eleven SRAMs.
 
 <img src="doc/images/routed.png" width="180" alt="Routed Hekla-AOB of release 1.0.1, west edge on the left: the two bank columns with the header store and atomic SRAMs at the north end, logic in the west band, the channel and the east band, with the long signal wires coloured by layer">
 
@@ -17,7 +17,14 @@ its wire density, over the placed cells in grey (fill and taps left out) with th
 `doc/images/placement.png` (`make picture`). B0's layout differs from A0's by the 64 cells that its ECO adds and the
 nets that it routes again.
 
-**Status: release 1.0.1 is signed off at commit 814decf, the release commit.** `make signoff THREADS=8
+**Status: the current RTL and shift constraints are not signed off yet.** Since release 1.0.1 the atomic send has
+priority on the two atomic SRAMs (section RTL freeze), and mode `shift` leaves `scan_en` free, so that the flops
+behind the clock gates are timed. `make signoff THREADS=8 SIGNOFF_FLAGS=--release` of the current design is under
+way from an empty build folder, with the stage inputs of commit RUNCOMMIT (run record Atomic send priority and timed
+gated flops in shift, which gives the stages reached so far). Until it ends, the figures below and the views in
+`handoff/` are those of release 1.0.1, whose RTL and shift constraints are the earlier ones.
+
+**Release 1.0.1 is signed off at commit 814decf, the release commit.** `make signoff THREADS=8
 SIGNOFF_FLAGS=--release` built every stage of A0 and B0 from an empty build folder, with the stage inputs of commit
 1e8f175, which no later commit up to 814decf changes. It was stopped once at a session's end, between A0's views and
 its first own check, and resumed from the saved stages at commit f2e6aba. B0's views followed in commit 00549f4 before
@@ -40,7 +47,8 @@ with the flow's own mirroring and its views. Commits after the release commit ch
 
 ## Targets and measured results
 
-Both columns are from the release 1.0.1 run with signoff 1.6d (SIGNOFF PASS for each; runs/release-1.0.1.rst). The
+Both columns are from the release 1.0.1 run with signoff 1.6d (SIGNOFF PASS for each; runs/release-1.0.1.rst), with
+the RTL before the atomic-send change and mode `shift` holding `scan_en` at 1. The
 figures equal those of sign-off's `report.json` of each configuration.
 
 | Target | Specification | A0 | B0 |
@@ -163,7 +171,7 @@ thread count (8 by default).
 - In release 1.0.1 a leaf of the `scan_en` tree can lose a sink that the clock tree stage moves away after the tree is
   built; the ECO opens the kept tree nets for its electrical repair, which mends it. The flow after the release builds
   the tree again at the clock tree stage.
-- The block is about 62,300 cells against the plan's 50,000, at the smallest allowed table of 128 entries. The wide
+- The block is about 63,500 cells against the plan's 50,000, at the smallest allowed table of 128 entries. The wide
   entry read mux and the atomic slots' line addresses in flops are the largest causes.
 - The ingress hold registers absorb every bank-group collision, so the drain never passes the oldest range. `make
   prove-drain` proves it by k-induction with SymbiYosys (run record Drain pass proof). The passing branch of the drain
@@ -174,8 +182,9 @@ thread count (8 by default).
 - The M8 straps are drawn by `flow/pdn.tcl` after pdngen, since pdngen drops every rail stack near an M8 strap of either
   net (runs/power-grid-rework.rst). The SRAM stack pads beside the straps are joined to them before fill
   (`flow/m8_pads.tcl`).
-- The mutant survivors of the current draw are argued equivalent in `doc/verification.rst`. The two in the passing
-  logic rest on the drain pass proof, which also passes on a copy with each of them. One bench check (an atomic sent
+- The three mutant survivors of the current draw (27 of 30 killed, 19 of 20 control) are argued equivalent in
+  `doc/verification.rst`. The two in the passing logic rest on the drain pass proof, which also passes on a copy with
+  each of them. One bench check (an atomic sent
   by the fourth cycle after its late operand beat) reads the
   throughput section's bound as covering operand beats.
 - tool: `signoff`'s rtl check leaves 9 registers of each revision to its random runs (A0 17,292 of 17,301 proved,
@@ -189,8 +198,17 @@ thread count (8 by default).
   at commit 3603dee, again at 021e781, in the runs at 1450bec and 179a171, in the release run at a5d5087 and in the release 1.0.1 run), and the script's two bad-input tests fail as they must.
   The same 9 points were left to random runs again by signoff 1.6d on the fifth A0 build, and on both revisions in the
   release runs of 1.0 and 1.0.1.
-- B0's four mutant survivors are A0's four at shifted lines. Two of the arguments rest on the drain pass proof, which
-  `make prove-drain-b0` also passes on B0's RTL, and its bad-input test `make test-prove-drain-b0` fails as it must.
+- The interface says that the range table takes the lowest free entry. The RTL picks the entry for the next write when
+  the write before it is loaded, so after acknowledgments it can hand out a higher entry while a lower one is free. The
+  bench does not check the allocation order, and its overlap sweep resets the pick before each batch.
+- The atomic bursts run at 128 entries in the bench and at 256 only by `make bench-256`, which CI does not run. They
+  cover header intervals of 1, 2, 3 and 5 cycles, with no write pending and the fabric always ready.
+- The next-state proofs' lemma test (`make test-prove-points-lemma`) now spoils only the two `written_slot` lemmas.
+  The lemma of a flop with the same next-state function as another (`header_atomic_q`) is no longer in the cone of any
+  proof, so that kind of lemma has no bad-input test.
+- B0's mutants have not been run on the current RTL. At release 1.0.1 its four survivors were A0's four at shifted
+  lines, two of them argued on the drain pass proof, which `make prove-drain-b0` also passes on B0's RTL (its bad-input
+  test `make test-prove-drain-b0` fails as it must).
 
 ## Release 1.1
 
