@@ -96,3 +96,56 @@ pin over 54 ps at TT in the extraction before its repair, with a copy of the lea
 Global placement of the new RTL stopped at RSZ-3006: the timing-driven repair had to buffer the net in front of
 ``fab_req_hdr[50]``'s kept port buffer. The port buffers are now open to that repair, as they already were in the ECO,
 and a port that it leaves unbuffered is buffered again (none was).
+
+On the routed database of the run below, the only register clock pin over 50 ps at TT was the enable flop of range
+entry 124's field gate, at 63.1 ps on an 81 um net of the gates' tree that a BUFx12f drives with clock gates beside
+that one flop. The ECO step now moves such registers to a copy of the net's driver at their centre. On that database
+it moved the one register, and its new leaf read 11.5 ps by the placement estimate.
+
+Layout run
+----------
+
+We cloned main into a fresh working copy, linked its ``build`` to an empty folder and started ``make signoff THREADS=8
+SIGNOFF_FLAGS=--release`` at 20:27:46 UTC on 2026-12-26, pinned to cores 0 to 7, at commit 106e706. It was stopped and
+started again at later commits three times, each time before the first stage whose inputs the new commit changed:
+after global placement stopped at RSZ-3006 (commit 8d9f57c), at the tree stage to take the trunks at the leaves' centre
+out again (commit 95168ee), and in the first ECO round to add the split of registers off the gates' tree (commit
+dbb698f). The stages up to the scan chains were built at 106e706, global placement and placement at 8d9f57c, the tree
+stage to the detailed route at 95168ee, and the ECO from dbb698f on. No later commit changed an earlier stage's inputs.
+Cores 8 to 14 ran the project's CI and the other checks meanwhile.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 60
+
+   * - Stage
+     - Wall time
+     - Result
+   * - synthesis
+     - 58 s
+     - 63,494 cells, 57,636 logic cells without buffers and ties, 11 SRAMs
+   * - floorplan, grid, scan
+     - 35 s
+     - 52.26% utilization; 17,231 flops in 16 chains of 1,076 and 1,077
+   * - global placement
+     - 341 s
+     -
+   * - placement
+     - 137 s
+     - worst setup slack -2.8 ps on the ideal clock (``u_range_table.valid_q[1]`` to ``alloc_q[26]``)
+   * - clock tree, functional session
+     - 715 s
+     - 320 gated trees rebuilt into 192 trunk and 2,747 leaf buffers, groups up to 40.0 um; 27 chains of 41 buffers
+       in front of the gates; mean arrival 417.1 ps at SS, ungated flops 397.5 to 466.0 ps, gated flops 370.5 to
+       456.9 ps
+   * - clock tree, shift-mode hold session
+     - 132 s
+     -
+   * - global route with repair
+     - 416 s
+     - worst setup slack +3.7 ps at SS, TNS 0; worst hold slack -18.5 ps at SS and -54.1 ps at FF with the global-route
+       estimate; port registers within 48.8 ps (SS) and 42.5 ps (FF) of the mean by the placement estimate
+   * - detailed route
+     - 4,946 s
+     - 6 router violations and 0 antenna violations after six iterations; violations per iteration 36,259 / 7,736 /
+       6,184 / 314 / 19 / 6 / 6; peak memory 35.2 GB. CI ran beside it on the other cores.
