@@ -14,14 +14,6 @@ proc bisect {points count} {
   set cut [expr {min($left * 8, max([llength $points] - ($count - $left) * 8, round([llength $points] * double($left) / $count)))}]
   return [concat [bisect [lrange $points 0 [expr {$cut - 1}]] $left] [bisect [lrange $points $cut end] [expr {$count - $left}]]]
 }
-proc halve_to_span {points limit} {
-  set xs [lmap point $points { lindex $point 1 }]
-  set ys [lmap point $points { lindex $point 2 }]
-  set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {$span <= $limit || [llength $points] < 2} { return [list $points] }
-  lassign [bisect $points 2] first second
-  return [concat [halve_to_span $first $limit] [halve_to_span $second $limit]]
-}
 proc centre_of {points} {
   set sum_x 0
   set sum_y 0

@@ -49,21 +49,24 @@ set_max_fanout 1000000 [current_design]
 # The builder clusters sinks only on nets of more than 200, so the gate of each range entry and atomic-queue slot got
 # a bare H-tree: 3 buffers for an entry's 7 epoch flops, and 11 to 13 for the 50 fields, whose leaves held 4 flops on
 # average and were split again where they spread over 40 um. Those trees are rebuilt here as one level of leaves.
-# The flops are cut at the middle of their longer side into groups of at most 8, each halved again until it spans at
-# most 40 um (half perimeter of its clock pins), and a BUFx4f at each group's centre drives it. The flops stay where
-# placement put them: an entry's fields follow their read ORs across the table. Gathering each group into two columns
-# at its centre packed up to 45 flops into a 4 um square, and the detailed route of that placement still had 2,409
-# violations, all in the table column, after its last iteration (release 1.0.1's route, without the rebuilt subtrees,
-# had 1). Gathering whole entries in global placement raised the wirelength by a quarter to a half and did not converge.
-# Leaves by count alone spanned up to 90 um. After the route, BUFx4f leaves up to 50 um read at most 53.5 ps of clock
-# slew at TT (the limit is 60 ps), while 21 wider ones reached 75.5 ps, and a BUFx12f on a 57 um leaf still read
-# 62.8 ps (runs at ef2255b and 24dff20). The gated groups are idle for most of the workload run (their 1,472 leaves drew
-# 0.011 mW), so the extra leaves cost area rather than power.
-# A gate with more than one leaf drives them through one BUFx12f trunk beside it, because the leaves of a field gate
-# reach 190 um along the column. A trunk for every 8 leaves at their centre cut the leaves' input slew but made the
-# gated flops up to 144 ps later than the ungated ones, since the ICGx1 then drives the trunks across the column.
+# The flops are cut at the middle of their longer side into groups of at most 8, and a BUFx4f at each group's centre
+# drives it. The flops stay where placement put them: an entry's fields follow their read ORs across the table, so a
+# group spans up to 25 um by 30 um. Gathering each group into two columns at its centre packed up to 45 flops into a
+# 4 um square, and the detailed route of that placement still had 2,409 violations, all in the table column, after its
+# last iteration (release 1.0.1's route, without the rebuilt subtrees, had 1). Gathering whole entries in global placement raised the wirelength by a quarter
+# to a half and did not converge. A gate with more than one leaf drives them through one BUFx12f beside it, because
+# the leaves of a field gate reach 190 um along the column.
 set gated_leaf_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
-set gated_span_limit [expr {40 * [$block getDbUnitsPerMicron]}]
+# A group wider than 45 um (half perimeter of its clock pins) gets a BUFx12f. In the 1.1 release run at ef2255b, 21
+# BUFx4f leaves of 7 flops, each over 57 um, gave 45 clock pins 60.1 to 75.5 ps of slew at TT after the route
+# (the limit is 60 ps); the 896 leaves up to 50 um stayed at or below 53.5 ps. With the routed wires kept, a BUFx12f on
+# those 21 leaves read 35.8 to 56.9 ps, a BUFx6f up to 65.2 ps, and a BUFx16f at their trunks changed nothing. The
+# gated groups are idle for most of the workload run (their 1,472 leaves drew 0.011 mW), so the size costs area
+# rather than power. Groups halved to at most 40 um instead (2,747 leaves) left each trunk up to 18 leaves over up to
+# 240 um, which read 355 ps at their leaves' inputs at TT after the route and put port registers 84.5 ps off the mean,
+# so a routed leaf that still reads over 54 ps is halved by the ECO instead (flow/eco.tcl).
+set gated_wide_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set gated_wide_span [expr {45 * [$block getDbUnitsPerMicron]}]
 set gated_trunk_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 proc clock_subtree {net} {
   set buffers {}
@@ -110,6 +113,7 @@ foreach inst [$block getInsts] {
 }
 set removed 0
 set widest_group 0
+set wide_leaves 0
 set leaf_buffers 0
 set trunk_buffers 0
 dict for {gate tree} $gated_trees {
@@ -123,13 +127,7 @@ dict for {gate tree} $gated_trees {
     if {$output ne "NULL" && $output ne $gated_net} { odb::dbNet_destroy $output }
     incr removed
   }
-  set groups {}
-  foreach group [bisect $points [expr {int(ceil([llength $points] / 8.0))}]] {
-    lappend groups {*}[halve_to_span $group $gated_span_limit]
-  }
-  set centres {}
-  foreach group $groups { lappend centres [list [llength $centres] {*}[centre_of $group]] }
-  set trunks [list [list $gated_net $centres]]
+  set groups [bisect $points [expr {int(ceil([llength $points] / 8.0))}]]
   if {[llength $groups] > 1} {
     set trunk [odb::dbInst_create $block $gated_trunk_master "clkbuf_gated_trunk_$trunk_buffers"]
     set trunk_net [odb::dbNet_create $block "clknet_gated_trunk_$trunk_buffers"]
@@ -138,31 +136,29 @@ dict for {gate tree} $gated_trees {
     [$trunk findITerm Y] connect $trunk_net
     $trunk setLocation {*}[$gate getLocation]
     $trunk setPlacementStatus PLACED
-    set trunks [list [list $trunk_net $centres]]
+    set gated_net $trunk_net
     incr trunk_buffers
   }
-  foreach entry $trunks {
-    lassign $entry driver_net leaves
-    foreach leaf $leaves {
-      set group [lindex $groups [lindex $leaf 0]]
-      set xs [lmap point $group { lindex $point 1 }]
-      set ys [lmap point $group { lindex $point 2 }]
-      set group_span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-      if {$group_span > $widest_group} { set widest_group $group_span }
-      set buffer [odb::dbInst_create $block $gated_leaf_master "clkbuf_gated_$leaf_buffers"]
-      set leaf_net [odb::dbNet_create $block "clknet_gated_$leaf_buffers"]
-      $leaf_net setSigType CLOCK
-      [$buffer findITerm A] connect $driver_net
-      [$buffer findITerm Y] connect $leaf_net
-      foreach point $group { [lindex $point 0] connect $leaf_net }
-      $buffer setLocation {*}[lrange $leaf 1 2]
-      $buffer setPlacementStatus PLACED
-      incr leaf_buffers
-    }
+  foreach group $groups {
+    set xs [lmap point $group { lindex $point 1 }]
+    set ys [lmap point $group { lindex $point 2 }]
+    set group_span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$group_span > $widest_group} { set widest_group $group_span }
+    set master [expr {$group_span > $gated_wide_span ? $gated_wide_master : $gated_leaf_master}]
+    if {$master eq $gated_wide_master} { incr wide_leaves }
+    set buffer [odb::dbInst_create $block $master "clkbuf_gated_$leaf_buffers"]
+    set leaf_net [odb::dbNet_create $block "clknet_gated_$leaf_buffers"]
+    $leaf_net setSigType CLOCK
+    [$buffer findITerm A] connect $gated_net
+    [$buffer findITerm Y] connect $leaf_net
+    foreach point $group { [lindex $point 0] connect $leaf_net }
+    $buffer setLocation {*}[centre_of $group]
+    $buffer setPlacementStatus PLACED
+    incr leaf_buffers
   }
 }
 puts "cts: [dict size $gated_trees] gated trees rebuilt, $removed buffers and loads removed, $trunk_buffers trunk and $leaf_buffers leaf buffers,\
-  widest group [format %.1f [expr {double($widest_group) / [$block getDbUnitsPerMicron]}]] um (half perimeter)"
+  widest group [format %.1f [expr {double($widest_group) / [$block getDbUnitsPerMicron]}]] um (half perimeter), $wide_leaves leaves over 45 um given a BUFx12f"
 
 # BUILDER LEAVES
 # The builder's leaves that drive at most 8 flops and nothing else within 20 um (half perimeter, buffer included),

@@ -71,8 +71,9 @@ timing_line "before repair:"
 # only with a clock pin over 54 ps at TT is halved: its buffer moves to the centre of one half and a copy of it on the
 # same input drives the other. On a net that also drives clock gates or buffers, the registers over 54 ps move to a
 # copy of the driver at their centre instead (the enable flop of a range entry's field gate read 63.1 ps at TT on an
-# 81 um net of the gates' tree). Either way the registers keep their depth in the tree. The changed nets are routed
-# again with the rest.
+# 81 um net of the gates' tree). Either way the registers keep their depth in the tree. An SRAM's own clock buffer
+# over 54 ps at its pin moves onto the pin, for legalization to place it beside (the tree stage's legalization had put
+# one 37.6 um away, and its pin read 80.8 ps at TT). The changed nets are routed again with the rest.
 proc typical_slew {pin} {
   sta::redirect_string_begin
   report_slews -scenes typical $pin
@@ -84,6 +85,7 @@ proc typical_slew {pin} {
 set leaf_limit 54.0
 set halved 0
 set split 0
+set moved_to_sram 0
 set worst_leaf 0.0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
@@ -91,16 +93,30 @@ foreach net [$block getNets] {
   set points {}
   set slow_points {}
   set other 0
+  set sram_pin ""
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} { set driver [$iterm getInst]; continue }
     set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock] && [[$iterm getMTerm] getName] eq "clk"} {
+      set slew [typical_slew [get_pins "[$inst getName]/clk"]]
+      set worst_leaf [expr {max($worst_leaf, $slew)}]
+      if {$slew > $leaf_limit} { set sram_pin $iterm }
+    }
     if {[[$iterm getMTerm] getName] ne "CLK" || ![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} { incr other; continue }
     set slew [typical_slew [get_pins "[$inst getName]/CLK"]]
     set worst_leaf [expr {max($worst_leaf, $slew)}]
     lappend points [pin_point $iterm]
     if {$slew > $leaf_limit} { lappend slow_points [lindex $points end] }
   }
-  if {[llength $slow_points] == 0 || $driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} continue
+  if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} continue
+  if {$sram_pin ne "" && [llength [$net getITerms]] == 2} {
+    $driver setLocation {*}[lrange [pin_point $sram_pin] 1 2]
+    $driver setPlacementStatus PLACED
+    incr moved_to_sram
+    puts "eco: [$driver getName] moved to the clock pin of [[$sram_pin getInst] getName]"
+    continue
+  }
+  if {[llength $slow_points] == 0} continue
   if {$other == 0 && [llength $points] >= 2} {
     lassign [bisect $points 2] kept moved
   } else {
@@ -129,7 +145,8 @@ foreach net [$block getNets] {
     puts "eco: [llength $moved] registers over $leaf_limit ps at TT moved from [$net getName] to a copy of [$driver getName]"
   }
 }
-puts "eco: $halved clock leaves halved and $split nets' slow registers split off, worst register clock slew [format %.1f $worst_leaf] ps at TT before"
+puts "eco: $halved clock leaves halved, $split nets' slow registers split off and $moved_to_sram SRAM clock buffers moved to their pins,\
+  worst register or SRAM clock slew [format %.1f $worst_leaf] ps at TT before"
 
 # PORT BUFFERS
 # Placement gives every switching port its buffer; this finds any port that repair has left unbuffered
