@@ -3,7 +3,7 @@ Atomic send priority and timed gated flops in shift
 
 Two faults needed a change to the laid-out design. A burst of atomic headers at one every one to three cycles held the
 atomic sends back, and mode ``shift`` gave no setup or hold check to any flop behind a clock gate. This record covers
-both mends, the clock tree changes that the layout run needed on the way, and the layout run of the new RTL.
+both mends, the clock tree changes that the layout of the new RTL needed on the way, and its layout runs.
 
 Atomic sends
 ------------
@@ -63,9 +63,9 @@ Clock tree
 
 The run at commit 24dff20 (run record Release 1.1 run) left one gated leaf of 57 um (BUFx12f, 7 flops) at 62.8 ps of
 clock slew at TT after the route, against sign-off's 60 ps, while the placement estimate at SS had given it 30.6 ps.
-The gated groups are now halved until each spans at most 40 um (half perimeter of its clock pins), which gave 2,747
-leaves in the run below against 1,472 at 24dff20. We tried three trunk arrangements on the old RTL's placement, by the placement
-estimate at SS after the tree stage:
+The first layout run of the new RTL (below) therefore halved the gated groups until each spanned at most 40 um (half
+perimeter of its clock pins), which gave 2,747 leaves against 1,472. Three trunk arrangements were tried on the old
+RTL's placement first, by the placement estimate at SS after the tree stage:
 
 .. list-table::
    :header-rows: 1
@@ -75,7 +75,7 @@ estimate at SS after the tree stage:
      - Gated flops' arrival
      - Worst trunk slew
      - Worst leaf slew
-   * - one BUFx12f beside each gate (kept)
+   * - one BUFx12f beside each gate
      - 400.1 to 485.9 ps
      - 176.9 ps
      - 51.1 ps
@@ -89,9 +89,28 @@ estimate at SS after the tree stage:
      - 50.5 ps
 
 The ungated flops arrive at 434.7 to 485.6 ps. Trunks at the leaves' centre make the ICGx1 drive them across the
-column, which made the gated flops up to 144 ps late. Trunks beside the gate cut the trunk slew but barely moved the
-leaves' own slew, so the flow keeps one trunk. As a second measure, each ECO round halves any leaf with a register clock
-pin over 54 ps at TT in the extraction before its repair, with a copy of the leaf buffer on the same input.
+column, which made the gated flops up to 144 ps late. The run kept one trunk beside each gate. After its detailed
+route, timed at TT from the extraction in a session of its own, the trunks failed where the estimate had not:
+
+- 85 of the 192 trunks read over 150 ps at their leaves' inputs, up to 355.1 ps on a trunk of 15 leaves over 165 um
+  (placement estimate 154.2 ps at SS), and 5 leaf inputs were over the Liberty limit of 320 ps.
+- 15 port registers at SS and 19 at FF lay more than 62.5 ps from the mean arrival, the worst 84.5 ps
+  (``u_atomic_queue.g_slot[38].fields_q[29]``), against 48.8 ps by the estimate at global route.
+- Every gated leaf read 50 ps or less. The only register over 50 ps was the enable flop of range entry 124's field
+  gate, at 63.1 ps on an 81 um net of the gates' tree that a BUFx12f drives with clock gates beside it.
+- Five SRAM clock pins read over 54 ps, the worst 80.8 ps at bank 0 of group 0, whose own clock buffer the tree stage's
+  legalization had put 37.6 um from the pin.
+
+The tree stage went back to the groups of commit 24dff20 (at most 8 flops by count, BUFx12f over 45 um, one trunk
+beside each gate), and each ECO round now mends what the routed extraction shows at TT before its repair:
+
+- a leaf of registers only with a clock pin over 54 ps is halved, its buffer at the centre of one half and a copy on
+  the same input at the centre of the other,
+- registers over 54 ps on a net that also drives gates or buffers move to a copy of the driver at their centre,
+- an SRAM's own clock buffer over 54 ps at its pin moves onto the pin, and legalization places it beside.
+
+On the routed database of the first run, the step moved the one register (its new leaf read 11.5 ps by the placement
+estimate) and the five SRAM buffers, which the ECO's legalization placed 1.9 to 2.9 um from their pins.
 
 Global placement of the new RTL stopped at RSZ-3006: the timing-driven repair had to buffer the net in front of
 ``fab_req_hdr[50]``'s kept port buffer. The port buffers are now open to that repair, as they already were in the ECO,
@@ -102,16 +121,17 @@ entry 124's field gate, at 63.1 ps on an 81 um net of the gates' tree that a BUF
 that one flop. The ECO step now moves such registers to a copy of the net's driver at their centre. On that database
 it moved the one register, and its new leaf read 11.5 ps by the placement estimate.
 
-Layout run
-----------
+First layout run
+----------------
 
 We cloned main into a fresh working copy, linked its ``build`` to an empty folder and started ``make signoff THREADS=8
 SIGNOFF_FLAGS=--release`` at 20:27:46 UTC on 2026-12-26, pinned to cores 0 to 7, at commit 106e706. It was stopped and
-started again at later commits three times, each time before the first stage whose inputs the new commit changed:
-after global placement stopped at RSZ-3006 (commit 8d9f57c), at the tree stage to take the trunks at the leaves' centre
-out again (commit 95168ee), and in the first ECO round to add the split of registers off the gates' tree (commit
-dbb698f). The stages up to the scan chains were built at 106e706, global placement and placement at 8d9f57c, the tree
-stage to the detailed route at 95168ee, and the ECO from dbb698f on. No later commit changed an earlier stage's inputs.
+started again at later commits, each time before the first stage whose inputs the new commit changed: after global
+placement stopped at RSZ-3006 (commit 8d9f57c), at the tree stage to take the trunks at the leaves' centre out again
+(commit 95168ee), and in the first ECO round to add the split of registers off the gates' tree (commit dbb698f). The
+stages up to the scan chains were built at 106e706, global placement and placement at 8d9f57c, and the tree stage to
+the detailed route at 95168ee. That routed database failed at the clock trunks (section Clock tree), so the run was
+stopped in its first ECO round again and started from the tree stage at commit e13e551 (section Second layout run).
 Cores 8 to 14 ran the project's CI and the other checks meanwhile.
 
 .. list-table::

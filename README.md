@@ -19,9 +19,10 @@ nets that it routes again.
 
 **Status: the current RTL and shift constraints are not signed off yet.** Since release 1.0.1 the atomic send has
 priority on the two atomic SRAMs (section RTL freeze), and mode `shift` leaves `scan_en` free, so that the flops
-behind the clock gates are timed. `make signoff THREADS=8 SIGNOFF_FLAGS=--release` of the current design is under
-way from an empty build folder, with the stage inputs of commit RUNCOMMIT (run record Atomic send priority and timed
-gated flops in shift, which gives the stages reached so far). Until it ends, the figures below and the views in
+behind the clock gates are timed. `make signoff THREADS=8 SIGNOFF_FLAGS=--release` of the current design was started
+from an empty build folder. Its stages to placement have the inputs of the current commit, and its tree stage and
+later ones are being built again at commit e13e551, after the first routed database failed at the gated trees' trunks
+(run record Atomic send priority and timed gated flops in shift, which gives the stages reached so far). Until it ends, the figures below and the views in
 `handoff/` are those of release 1.0.1, whose RTL and shift constraints are the earlier ones.
 
 **Release 1.0.1 is signed off at commit 814decf, the release commit.** `make signoff THREADS=8
@@ -126,9 +127,8 @@ on the placed database, the gate-level scan shift simulation of all 16 chains (`
 the floorplan target check (utilization, outline, SRAM placement and orientation, keep-outs, pin sides, layers, scan
 chains, SLVT share) with its bad-input test, and the next-state proofs of the 9 registers that sign-off's rtl check
 leaves to random runs (`make prove-points-a0`) on the synthesized netlist, with their two bad-input tests. `.ci/run`
-installs what these use and calls it. `.ci/run` on a clean clone of commit a79e74f, with an empty HOME and `THREADS=4`, passed in
-1,245 s on this machine, pinned to 7 cores beside a detailed route (at ef2255b, beside the stages from synthesis to
-global route: 1,132 s).
+installs what these use and calls it. `.ci/run` on a clean clone of commit 59aedaa, with an empty HOME and `THREADS=7`, passed in
+1,967 s on this machine, pinned to 7 cores beside a detailed route.
 
 Other targets: `make synth`, `floorplan`, `pdn`, `scan`, `gpl`, `place` (stages, each with a saved database under
 `build/flow`), `make cts`, `groute`, `route`, `eco`, `final` (clock tree, global and detailed routing, the post-route
@@ -261,9 +261,10 @@ run, section Power of the ungated tree).
 
 Commit 24dff20 gives gated leaves wider than 45 um a BUFx12f, which on the 21 leaves with the routed wires kept read
 at most 56.9 ps, and mends B0's scan-chain walk, which stopped B0's ECO placement at ef2255b. The release run at
-24dff20 reached its first ECO round; its routed database reads 62.8 ps of clock slew at TT on 2 pins of one leaf that
-the new size did not hold, so a clock-leaf repair in the ECO stage is still needed before A0 can pass. The port
-registers have no subtree of their own yet.
+24dff20 reached its first ECO round; its routed database read 62.8 ps of clock slew at TT on 2 pins of one leaf that
+the new size did not hold. Each ECO round now halves such a leaf, and moves slow registers off the gates' tree and slow
+SRAM clock buffers onto their pins, from the extraction at TT (run record Atomic send priority and timed gated flops
+in shift). The port registers have no subtree of their own yet.
 
 ## RTL freeze
 
