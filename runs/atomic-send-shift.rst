@@ -169,3 +169,29 @@ Cores 8 to 14 ran the project's CI and the other checks meanwhile.
      - 4,946 s
      - 6 router violations and 0 antenna violations after six iterations; violations per iteration 36,259 / 7,736 /
        6,184 / 314 / 19 / 6 / 6; peak memory 35.2 GB. CI ran beside it on the other cores.
+
+Second layout run
+-----------------
+
+The same ``make signoff`` was started again in the same build folder at 23:23:40 UTC at commit e13e551, which changes
+the inputs of the tree stage and of the ECO only. It built the tree stage and everything after it again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 60
+
+   * - Stage
+     - Wall time
+     - Result
+   * - clock tree, functional session
+     - 554 s
+     - 320 gated trees rebuilt into 192 trunk and 1,472 leaf buffers, groups up to 115.9 um, 742 of them over 45 um
+       with a BUFx12f; 35 chains of 49 buffers in front of the gates; mean arrival 414.1 ps at SS, ungated flops 397.5
+       to 466.0 ps, gated flops 377.1 to 448.5 ps
+   * - clock tree, shift-mode hold session
+     - 122 s
+     -
+   * - global route with repair
+     - 386 s
+     - worst setup slack +10.5 ps at SS, TNS 0; worst hold slack +10.2 ps at SS and -17.1 ps at FF with the global-route
+       estimate; port registers within 50.0 ps (SS) and 44.1 ps (FF) of the mean by the placement estimate
