@@ -195,3 +195,10 @@ the inputs of the tree stage and of the ECO only. It built the tree stage and ev
      - 386 s
      - worst setup slack +10.5 ps at SS, TNS 0; worst hold slack +10.2 ps at SS and -17.1 ps at FF with the global-route
        estimate; port registers within 50.0 ps (SS) and 44.1 ps (FF) of the mean by the placement estimate
+   * - detailed route
+     - not finished
+     - started at 23:46 UTC; 36,077 violations after the first iteration and 7,491 after the second (the first run had
+       36,259 and 7,736), when the session ended during the third
+
+Not run yet: the second run's detailed route to its end, its ECO rounds (so the clock-leaf step has not been seen on
+its own routed database), the views, the project's own checks on the final database, B0's ECO and both sign-offs.

@@ -62,3 +62,6 @@ release-1.1-ef2255b (make signoff at ef2255b from an empty folder; first ECO rou
 release-1.1-24dff20 (make signoff at 24dff20 from an empty folder; wide gated leaves as BUFx12f; stopped in the first ECO round),6_groute,+18.9,0.0,-13.7 FF / -6.7 SS,0,not routed,not measured,not measured,not measured,24dff20,2026-12-26
 release-1.1-24dff20 (detailed route of that 6_groute at 8 threads),6_route,not measured,not measured,not measured,0,6 router,not measured,not measured,not measured,24dff20,2026-12-26
 tree-power (delay buffers as BUFx4f; cts and groute on the 24dff20 run's 4_place at 7 threads),6_groute,+16.7,0.0,-9.1 FF / +3.5 SS,0,not routed,not measured,not measured,not measured,tree-power branch,2026-12-26
+atomic-send-1 (make signoff of the atomic-send RTL from an empty folder; gated groups halved to 40 um; stopped in the first ECO round),6_groute,+3.7,0.0,-54.1 FF / -18.5 SS,0,not routed,not measured,not measured,not measured,95168ee,2026-12-26
+atomic-send-1 (its detailed route at 8 threads; trunks up to 355 ps and port registers up to 84.5 ps off the mean at TT from the extraction),6_route,not measured,not measured,-54.1 FF (shift; TT -37.7),0,6 router,not measured,not measured,not measured,95168ee,2026-12-26
+atomic-send-2 (the same run again from the tree stage with the groups of 24dff20; detailed route stopped at the session end),6_groute,+10.5,0.0,-17.1 FF / +10.2 SS,0,not routed,not measured,not measured,not measured,e13e551,2026-12-26
