@@ -605,6 +605,15 @@ applies to B0 as it stands. The patch adds what B0 shows beyond A0:
 - While the rule is active, only the oldest unstarted write may start on ``fab_req`` (O11).
 - The ``atomics`` run gets an anti-starvation phase before its last stream.
 
+Mutants on B0
+~~~~~~~~~~~~~
+
+Sign-off's mutant and coverage checks on B0's RTL and bench (``signoff run signoff/hekla_aob_b0.toml --only
+lock,design,bench,mutants,coverage`` at commit 5574bc1, signoff 1.6d) caught 27 of 30 mutants and 19 of 20 control
+mutants, with 98.4% of lines and 98.0% of branches covered. The four survivors are A0's four (section Coverage and mutants), at B0's
+line numbers in ``aob_drain.sv`` (443 and 505). The drain pass proof on copies of the RTL with the two passing-logic
+mutants was run on A0's RTL only.
+
 STATUS.starve from the ports
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -703,6 +712,8 @@ other signal into the drain from another unit. The k-induction passed in 40 s an
 direct write) into a copy of B0's RTL, and the proof failed on it from reset in 13 s, as it must. Those figures are from
 runs of the two targets on their own. ``make signoff`` runs both, and in the release run at commit a5d5087 the proof
 passed in 136 s, the cover task in 10 s, and the broken copy failed in 34 s.
+On the current RTL (commit 5574bc1, beside a layout run) the proof passed in 79 s, the cover task in 6 s, and the
+broken copy failed in 16 s.
 
 Not checked on B0
 ~~~~~~~~~~~~~~~~~

@@ -206,9 +206,11 @@ thread count (8 by default).
 - The next-state proofs' lemma test (`make test-prove-points-lemma`) now spoils only the two `written_slot` lemmas.
   The lemma of a flop with the same next-state function as another (`header_atomic_q`) is no longer in the cone of any
   proof, so that kind of lemma has no bad-input test.
-- B0's mutants have not been run on the current RTL. At release 1.0.1 its four survivors were A0's four at shifted
-  lines, two of them argued on the drain pass proof, which `make prove-drain-b0` also passes on B0's RTL (its bad-input
-  test `make test-prove-drain-b0` fails as it must).
+- B0's mutants on the current RTL (`signoff run signoff/hekla_aob_b0.toml --only lock,design,bench,mutants,coverage`
+  at commit 5574bc1, signoff 1.6d): 27 of 30 and 19 of 20 control caught, lines 98.4%, branches 98.0%. The four
+  survivors are A0's four at B0's line numbers. The drain pass proof passes on B0's RTL (`make prove-drain-b0`, and
+  its bad-input test fails as it must), but the two passing-logic survivors were put into a copy of the RTL and proved
+  unreachable on A0's RTL only.
 
 ## Release 1.1
 
