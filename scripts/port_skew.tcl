@@ -31,21 +31,8 @@ set limit_ps [expr {max(0.05 * $period_ps, 30.0)}]
 if {[info exists ::env(SKEW_LIMIT_PS)] && $::env(SKEW_LIMIT_PS) ne ""} { set limit_ps $::env(SKEW_LIMIT_PS) }
 
 # PORT REGISTERS
-# clk is the source, the resets are bounded by set_max_delay, and scan_en is held in either mode
-set skipped {clk rst_n cfg_rst_n scan_en}
-set inputs [lmap port [all_inputs] { if {[get_full_name $port] in $skipped} continue; set port }]
-set clock_pin_of {}
-foreach pin [all_registers -clock_pins] { dict set clock_pin_of [get_full_name [$pin instance]] [get_full_name $pin] }
-set at_ports {}
-foreach pin [get_fanout -from $inputs -endpoints_only -flat] {
-  if {[$pin is_top_level_port]} continue
-  set instance [get_full_name [$pin instance]]
-  if {[dict exists $clock_pin_of $instance]} { dict set at_ports [dict get $clock_pin_of $instance] 1 }
-}
-foreach pin [get_fanin -to [all_outputs] -startpoints_only -flat] {
-  if {[$pin is_top_level_port]} continue
-  dict set at_ports [get_full_name $pin] 1
-}
+source flow/port_registers.tcl
+set at_ports [port_register_clock_pins]
 
 # ARRIVALS
 # The register latencies are those that the port budgets count from (at_mean_arrival): the mean of
