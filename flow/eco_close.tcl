@@ -85,6 +85,17 @@ proc leaf_driver {pin} {
   }
   return ""
 }
+# The instance that a clock net's tree starts from: the first driver above it that is not a buffer (the root port's
+# net, a clock gate or a tree's own source). A leaf takes a donor's input only when both start from the same one.
+proc tree_root {net} {
+  while {1} {
+    set driver ""
+    foreach other [$net getITerms] { if {[$other isOutputSignal]} { set driver [$other getInst] } }
+    if {$driver eq ""} { return "net [$net getName]" }
+    if {![string match BUF* [[$driver getMaster] getName]]} { return "inst [$driver getName]" }
+    set net [[$driver findITerm A] getNet]
+  }
+}
 # The worst offset of each leaf's registers, and the leaves that clock a port register beyond the limit
 set leaf_worst {}
 set late_leaves {}
@@ -113,9 +124,11 @@ foreach leaf [lsort [dict keys $late_leaves]] {
   lassign [$driver getLocation] x y
   set best ""
   set best_distance [expr {$donor_reach * 1000}]
+  set root [tree_root [[$driver findITerm A] getNet]]
   foreach donor $donors {
     set donor_inst [$block findInst $donor]
     set donor_net [[$donor_inst findITerm A] getNet]
+    if {[tree_root $donor_net] ne $root} continue
     if {[dict exists $donor_use [$donor_net getName]] && [dict get $donor_use [$donor_net getName]] >= 2} continue
     lassign [$donor_inst getLocation] dx dy
     set distance [expr {abs($dx - $x) + abs($dy - $y)}]
