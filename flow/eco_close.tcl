@@ -161,6 +161,11 @@ proc sram_setup_uncertainty {} {
   set_clock_uncertainty -setup 38 [get_pins -of_objects [get_cells -filter "is_memory" *] -filter "name == clk"]
 }
 sram_setup_uncertainty
+# repair_design runs first, as in flow/eco.tcl. Without it, the first cell swap of repair_timing stopped the session
+# with a segmentation fault in the global router's callback (GlobalRouter::addDirtyNet) on the second round's
+# database, with or without the leaf moves.
+repair_design -slew_margin 10 -cap_margin 10
+timing_line "after repair_design:"
 # The endpoints under the usual margin are repaired to that margin plus the gap that the second round showed
 # between its estimate and the extraction (+20.0 against -24.1 ps). repair_timing repairs the worst share of the
 # endpoints under its margin, so the share is set to reach those under the usual margin and no more.
