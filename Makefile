@@ -41,6 +41,7 @@ $(eval $(call stamp,groute,flow/groute.tcl flow/margins.tcl flow/layer_rc.tcl $(
 $(eval $(call stamp,route,flow/route.tcl $(LIBRARIES) $(SDC)))
 $(eval $(call stamp,eco,flow/eco.tcl flow/clock_groups.tcl flow/eco_route.tcl flow/margins.tcl flow/layer_rc.tcl flow/port_buffers.tcl scripts/extract_spef.tcl scripts/corner_timing.tcl $(SDC) constraints/hekla_aob_shift.sdc))
 $(eval $(call stamp,close,flow/eco_close.tcl flow/port_registers.tcl flow/eco_route.tcl flow/margins.tcl flow/layer_rc.tcl scripts/extract_spef.tcl scripts/corner_timing.tcl $(SDC) constraints/hekla_aob_shift.sdc))
+$(eval $(call stamp,hold,flow/eco_hold.tcl flow/eco_route.tcl flow/margins.tcl flow/layer_rc.tcl scripts/extract_spef.tcl scripts/corner_timing.tcl $(SDC) constraints/hekla_aob_shift.sdc))
 $(eval $(call stamp,fix,flow/route_fix.tcl flow/drc_fix.tcl flow/eco_route.tcl flow/layer_rc.tcl flow/libraries.tcl))
 $(eval $(call stamp,final,flow/finish.tcl flow/m8_pads.tcl $(LIBRARIES) $(SDC)))
 $(eval $(call stamp,gds,scripts/stream_gds.py))
@@ -213,7 +214,7 @@ define eco_round
 $$(BUILD)/$(2).odb: $$(BUILD)/$(1).odb $(3) $$(STAMPS)/$(6).sum
 	@$$(STAGE_START); $(4) \
 	  ECO_FROM=$(1) ECO_OUT=$(2) $$(OPENROAD) -no_init -exit -threads $$(THREADS) $(5) > $$(LOGS)/$(2).log 2>&1 || { tail -20 $$(LOGS)/$(2).log; exit 1; }; $$(STAGE_TIME)
-	@grep "^\(eco\|fix\|drc_fix\|close\):" $$(LOGS)/$(2).log
+	@grep "^\(eco\|fix\|drc_fix\|close\|hold\):" $$(LOGS)/$(2).log
 	@$$(STAGE_START); mkdir -p $$(ECO_TIMING); EXTRACT_ODB=$$@ EXTRACT_SPEF=$$(BUILD)/$(2).spef \
 	  $$(OPENROAD) -no_init -exit -threads $$(THREADS) scripts/extract_spef.tcl > $$(LOGS)/$(2)_extract.log 2>&1 || { tail -20 $$(LOGS)/$(2)_extract.log; exit 1; }; \
 	for mode in func shift; do for corner in SS FF TT; do \
@@ -238,14 +239,17 @@ eco2: $(BUILD)/6_fix2.odb
 # arrival, and repairs the endpoints that the second round's estimates left short, then is rerouted the same way
 $(eval $(call eco_round,6_fix2,6_close,,,flow/eco_close.tcl,close))
 $(eval $(call eco_round,6_close,6_fix3,,,flow/route_fix.tcl,fix))
-close: $(BUILD)/6_fix3.odb
+# The hold round (flow/eco_hold.tcl) repairs hold alone on the closing round's routed extraction, and is rerouted
+$(eval $(call eco_round,6_fix3,6_hold,,,flow/eco_hold.tcl,hold))
+$(eval $(call eco_round,6_hold,6_fix4,,,flow/route_fix.tcl,fix))
+close: $(BUILD)/6_fix4.odb
 
 # Fill, the database and DEF, and a timing report. FINAL_FROM=6_route finishes the routed database without
 # the ECO, and FINAL_FROM=6_fix after the first round only.
 # The first round of the 1.1 release run repaired to +20.6 ps of setup slack on its estimates and timed -8.9 ps
 # at SS, with one port-buffer input at 326 ps of slew, after its route (run record Release 1.1 run), so the
 # final stage starts from the second round.
-FINAL_FROM ?= 6_fix3
+FINAL_FROM ?= 6_fix4
 $(BUILD)/6_final.odb: $(BUILD)/$(FINAL_FROM).odb $(STAMPS)/final.sum
 	@$(STAGE_START); FINAL_FROM=$(FINAL_FROM) $(OPENROAD) -no_init -exit -threads $(THREADS) flow/finish.tcl > $(LOGS)/6_final.log 2>&1 || { tail -20 $(LOGS)/6_final.log; exit 1; }; $(STAGE_TIME)
 
