@@ -200,5 +200,110 @@ the inputs of the tree stage and of the ECO only. It built the tree stage and ev
      - started at 23:46 UTC; 36,077 violations after the first iteration and 7,491 after the second (the first run had
        36,259 and 7,736), when the session ended during the third
 
-Not run yet: the second run's detailed route to its end, its ECO rounds (so the clock-leaf step has not been seen on
-its own routed database), the views, the project's own checks on the final database, B0's ECO and both sign-offs.
+The second run was not finished: the machine was replaced during its first ECO round, and its build folder was lost.
+
+Third layout run
+----------------
+
+``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` was started again from an empty build folder at 04:09 UTC on
+2026-12-27, at commit d390058, whose stage inputs equal those of e13e551, pinned to cores 0 to 7 of a new machine.
+Every stage to the first ECO round gave the figures of the second run (place -2.8 ps; global route +10.49 ps setup,
++10.20 ps hold at SS and -17.12 ps at FF; route violations per iteration 36,077 / 7,491 / 6,001 / 318 / 37 / 5 / 2),
+and this machine ran each stage in about 0.6 of the earlier time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 60
+
+   * - Stage
+     - Wall time
+     - Result
+   * - synthesis to placement
+     - 250 s
+     - 63,494 cells; 52.26% utilization; 17,231 flops in 16 chains
+   * - clock tree, both sessions
+     - 320 s, 69 s
+     - 320 gated trees rebuilt, 192 trunk and 1,472 leaf buffers; slow mean 414.1 ps
+   * - global route with repair
+     - 231 s
+     - setup +10.49 ps at SS; hold +10.20 ps at SS and -17.12 ps at FF
+   * - detailed route
+     - 3,048 s
+     - 2 router violations and 0 antenna violations; violations per iteration as above; peak memory about 34 GB
+   * - first ECO round (``6_eco``) and its timing
+     - 1,880 s, 66 s
+     - before repair -81.7 ps on 95 endpoints and hold -19.0 ps; the clock-leaf step moved 1 register and 2 SRAM
+       clock buffers and halved 3 leaves; repaired to +20.4 ps and +10.0 ps on the estimate; 930 cells changed, 1,859
+       nets and 64 tile-edge nets routed with 0 violations. Extracted: setup -30.6 ps at SS on 30 endpoints, hold
+       -12.1 ps at FF on 4 and -1.3 ps at TT on 1
+   * - second ECO round (``6_eco2``) and its timing
+     - 1,621 s, 66 s
+     - repaired to +20.0 ps and +10.1 ps on the estimate; 39 cells changed, 93 nets and 26 tile-edge nets routed with
+       0 violations. Extracted: setup -24.1 ps at SS on 5 endpoints, hold 0 failing (FF +9.4 ps); clock pin slew at
+       TT at most 53.0 ps
+   * - finish, GDS and views of ``6_fix2``
+     - 85 s, 9 s, about 6 min
+     -
+   * - port skew (``make port-skew``) on those views
+     -
+     - SS: mean 434.6 ps, worst 69.5 ps off at ``u_ingress.input_data_q[408]``, 22 of 6,748 port registers over
+       62.5 ps; FF: worst 58.5 ps, none over
+
+The five setup misses are clock-gate enables of range entries 58, 44, 62, 68 and 63 (``u_gate.u_icg/ENA``), on the
+write enable from ``tl_hdr_data[0]`` through an AND3x4 in the channel and a chain of four buffers (34, 17, 43 and 38
+loads) down the west band. The second round had resized one buffer of that chain and judged its two nets by their
+placement estimates: it read +20.0 ps on the estimate and -24.1 ps on the same endpoint after the route, with the
+same cells and the extracted wires. The late port registers all hang on ten builder leaves (``clkbuf_leaf_69`` to
+``74`` and ``131`` to ``137``) whose parent nets reach them 45 to 55 ps after their neighbours; the leaves beside them
+arrive within 20 ps of the mean.
+
+A closing ECO round (``flow/eco_close.tcl``, ``6_close`` then ``6_fix3``) was added for both, and the run was started
+again from ``6_fix2`` at commit 9a2e556:
+
+- a builder leaf that clocks a port register more than 45 ps from the mean at SS or FF takes its input from the input
+  net of the nearest builder leaf within 60 um whose registers all lie within 20 ps of the mean and whose tree starts
+  at the same source (a clock gate or the clock port), at most two leaves to a donor net;
+- the endpoints under 20 ps of extracted slack (46 of them) are repaired to 65 ps on the estimate, the usual 20 ps
+  plus the 45 ps by which the second round's estimate missed;
+- hold in both modes, legalization and the route of the changed nets as in ``flow/eco.tcl``.
+
+Its first try moved a gated leaf of drain output 1 onto a leaf net of output 2's gate, which would have changed the
+logic; it was stopped, and a donor's tree must now start at the leaf's own source. Its second try stopped with a
+segmentation fault in the global router's callback (``GlobalRouter::addDirtyNet`` from ``dbInst::swapMaster``) at the
+first cell swap of ``repair_timing``. The same session stopped there without the leaf moves too, and went through
+with ``repair_design`` run first, as ``flow/eco.tcl`` does, which the script now does.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 60
+
+   * - Stage
+     - Wall time
+     - Result
+   * - closing round (``6_close``) and its timing
+     - 1,940 s, 92 s
+     - 14 leaves moved (13 late ungated leaves of port registers, from +49.7 to +69.5 ps, and one early gated leaf of
+       drain output 1 at -45.2 ps onto another leaf of the same gate); 46 endpoints under 20 ps and 553 under 65 ps,
+       the worst 9% repaired to +39.8 ps on the estimate; hold after the moves -24.1 ps, repaired to +10.1 ps; 734
+       cells changed; 1,740 nets and 17 tile-edge nets routed with 0 violations. Extracted: setup +1.1 ps at SS,
+       0 failing; hold +4.5 ps at SS, -17.4 ps at FF and -9.9 ps at TT on one endpoint; port registers within 59.4 ps
+       (SS, ``u_atomic_queue.g_slot[39]`` on a gated leaf) and 50.2 ps (FF) of the mean
+
+The one hold miss is the scan input of ``u_drain.g_out[1].entry_q[176]``, on the gated leaf of drain output 1 that the
+round had moved to a later input 44.5 um away: its new wire made the leaf 62 ps later at FF than the leaf of the
+launching flop, and the round's hold repair had judged that wire by its placement estimate. A hold round
+(``flow/eco_hold.tcl``, ``6_hold`` then ``6_fix4``) repairs hold alone on the closing round's extraction, with every
+wire but those it changes kept, and the final stage starts from ``6_fix4``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 60
+
+   * - Stage
+     - Wall time
+     - Result
+   * - hold round (``6_hold``) and its timing
+     - 1,872 s, 67 s
+     - the scan input at -17.4 ps repaired to +10.0 ps on the estimate; 40 cells changed; 79 nets and 17 tile-edge
+       nets routed with 0 violations. Extracted: setup +2.1 ps at SS (TT +125.0, FF +170.2 ps), hold +17.0 ps at
+       SS, +9.6 ps at FF and +16.1 ps at TT, in both modes; clock pin slew at TT at most 53.1 ps
