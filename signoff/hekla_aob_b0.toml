@@ -117,9 +117,12 @@ from = ["rst_n", "cfg_rst_n"]
 modes = ["func"]
 reason = "asynchronous resets from outside, each through a two-flop synchronizer; the raw reset also clears the port-gate flop"
 
+# An entry for one mode comes first in that mode, so the shift entry names the synchronizers' first stages, and the
+# port-gate flops fall to the entry above in shift as they do in func
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "cfg_rst_n"]
+to = ["u_data_reset.first_stage", "u_cfg_reset.first_stage"]
 modes = ["shift"]
 reason = "the synchronizer and port-gate flops stay out of the chains, so shift keeps the functional reset structure"
 
