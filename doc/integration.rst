@@ -356,12 +356,9 @@ and SPEF are written to ``handoff/`` under B0's build folder (``build/flow/b0``)
 whole: B0's abstract and constraints equal A0's, so a top that was closed on A0 needs only B0's timing models and netlist
 to be timed again.
 
-The committed views are those of release 1.0.1, A0's and B0's from one ``make signoff`` run from an empty build folder
-(stage inputs of commit 1e8f175, release commit 814decf), which gave SIGNOFF PASS for both. Release 1.0's views came
-from a build folder made at three commits, and its flow did not repeat its layout exactly, because
-``optimize_mirroring`` decided a few tied flips differently from run to run (run record Rebuild repeatability). A
-rebuild of release 1.0's commit on another machine gave an A0 whose three timing models differed from 1.0's in about
-2,900 entries each (the SS setup constraint of ``cfg_in_sop`` 305.4 ps against 298.8 ps). The flow of release 1.0.1
-flips cells by its own ``flow/mirror.tcl``, and every stage repeated so far gave a byte-identical database from the same
-input. The detailed route and the ECO's route have not been repeated, so a rebuild elsewhere is not shown to give the
-same views. An integrator should time against the committed views, which are the signed-off ones.
+The committed A0 views are those of the third layout run of the atomic-send RTL (``make signoff`` from an empty build
+folder at commit d390058, with the closing and hold ECO rounds of commit fab21f2), which gave SIGNOFF PASS at commit
+1565dcc. The committed B0 views are release 1.0.1's, with the RTL before the atomic-send change, and do not belong to
+the same A0: B0 of the current RTL has not been laid out. The flow repeats its stages from the same input, but its
+closing and hold rounds have run once, so a rebuild elsewhere is not shown to give the same views; A0's final
+database is kept in ``eco/a0/``. An integrator should time against the committed views, which are the signed-off ones.

@@ -307,3 +307,51 @@ wire but those it changes kept, and the final stage starts from ``6_fix4``.
      - the scan input at -17.4 ps repaired to +10.0 ps on the estimate; 40 cells changed; 79 nets and 17 tile-edge
        nets routed with 0 violations. Extracted: setup +2.1 ps at SS (TT +125.0, FF +170.2 ps), hold +17.0 ps at
        SS, +9.6 ps at FF and +16.1 ps at TT, in both modes; clock pin slew at TT at most 53.1 ps
+
+The finish, GDS and views of ``6_fix4`` took 85 s, 9 s and about 6 minutes. The project's own checks on the final
+database all passed, and each bad-input test failed as it must: the placed-design check in both modes, port skew (SS
+59.4 ps at ``u_atomic_queue.g_slot[39].fields_q[3]``, FF 50.2 ps, 0 of 6,748 over 62.5 ps), the reset simulation, the
+drain pass proof, the floorplan check and the scan shift of all 16 chains on the routed netlist.
+
+Sign-off of A0
+--------------
+
+``signoff run signoff/hekla_aob.toml -j 7 -D build=<this build> --record`` at commit 260f71d (signoff 1.6d, views
+copied into ``handoff/``) took 1,440 s and gave SIGNOFF FAIL with 28 checks passed and one failed, crossings: in mode
+``shift``, the shift-only reset entry came first and took the port-gate flops, which in ``func`` fall to their
+``other`` entry. With ``scan_en`` held at 1, as before, the check had passed. Commit 9ab83dd names the synchronizers'
+first stages in that entry (``crossings`` alone then passed 7 of 7), and commit 1565dcc records the run's figures in
+``runs/signoff.csv``. ``signoff run signoff/hekla_aob.toml -j 14 -D build=<this build> --release`` at 1565dcc then gave
+SIGNOFF PASS in 1,078 s: 30 checks passed, and frozen, antenna, levels and faults were not applicable.
+Its figures equal those of the first run, and its record check passed 19 of 19 against them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Figure (``report.json`` of the release run)
+     - Value
+   * - setup, func, SS / TT / FF
+     - +2.1 / +161.2 / +248.8 ps, ``tl_hdr_data[0]`` to the clock-gate enable of range entry 62
+   * - hold, both modes, SS / TT / FF
+     - +17.0 / +16.1 / +9.6 ps
+   * - port registers against the mean, SS / TT / FF
+     - 59.4 / 52.8 / 50.2 ps (limit 62.5)
+   * - clock slew at TT
+     - 52.5 ps (limit 60)
+   * - routing, DRC, LVS
+     - 0 opens in 76,582 nets, 0 violations; pass; pass
+   * - IR drop
+     - VSS 1.32%, VDD 1.03%
+   * - cells, cell area, power
+     - 74,582 placed; 12,651 um2; 78.58 mW at TT on the workload run
+   * - rtl check
+     - 17,294 of 17,303 registers proved, the same 9 on random cycles as before
+
+B0's ECO on this A0 (``make b0`` inside ``make signoff``) added 11 flops, 47 gates and 5 tap buffers and removed 11
+dead gates; its placement session then read -22.2 ps of hold at FF on a new path (``starve_active`` to
+``u_drain.starve_count_q[0]``), before and after its repair, and added no hold cell. The log shows the hold loop
+stopping in its first pass. Its first pass times the paths before it reads the extraction again, after
+``repair_design`` has estimated the changed nets from placement; that the path passed on those estimates is the likely
+cause, and was not confirmed. The ECO's route was stopped so that A0's sign-off had the
+memory, and B0 was not laid out in this run.

@@ -65,3 +65,8 @@ tree-power (delay buffers as BUFx4f; cts and groute on the 24dff20 run's 4_place
 atomic-send-1 (make signoff of the atomic-send RTL from an empty folder; gated groups halved to 40 um; stopped in the first ECO round),6_groute,+3.7,0.0,-54.1 FF / -18.5 SS,0,not routed,not measured,not measured,not measured,95168ee,2026-12-26
 atomic-send-1 (its detailed route at 8 threads; trunks up to 355 ps and port registers up to 84.5 ps off the mean at TT from the extraction),6_route,not measured,not measured,-54.1 FF (shift; TT -37.7),0,6 router,not measured,not measured,not measured,95168ee,2026-12-26
 atomic-send-2 (the same run again from the tree stage with the groups of 24dff20; detailed route stopped at the session end),6_groute,+10.5,0.0,-17.1 FF / +10.2 SS,0,not routed,not measured,not measured,not measured,e13e551,2026-12-26
+atomic-send-3 (make signoff of the atomic-send RTL from an empty folder on a new machine; two repair rounds),6_fix2,-24.1 (extracted),-50.9,+9.4 FF,0,0 router,not measured,not measured,not measured,d390058,2026-12-27
+atomic-send-3 (closing round: 14 clock leaves given an on-time input; 46 endpoints repaired to 65 ps on the estimate),6_fix3,+1.1 (extracted),0.0,-17.4 FF (one scan input),0,0 router,not measured,not measured,not measured,9a2e556,2026-12-27
+atomic-send-3 (hold round),6_fix4,+2.1 (extracted),0.0,+9.6 FF,0,0 router,not measured,not measured,not measured,fab21f2,2026-12-27
+signoff-a0-atomic-send (signoff --record on the views of atomic-send-3; failed crossings only),6_final,+2.1,0.0,+9.6,0,0 routing; DRC pass,12651,74582,58.79,260f71d,2026-12-27
+signoff-a0-atomic-send-release (signoff --release on the views of atomic-send-3; SIGNOFF PASS),6_final,+2.1,0.0,+9.6,0,0 routing; DRC pass,12651,74582,58.79,1565dcc,2026-12-27

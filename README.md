@@ -7,86 +7,71 @@ request line ownership ahead of earlier posted writes whose addresses it does no
 after every earlier write has been acknowledged. The block is one flat ASAP7 design at 800 MHz with 128 range entries,
 about 63,500 cells and eleven SRAMs.
 
-<img src="doc/images/routed.png" width="180" alt="Routed Hekla-AOB of release 1.0.1, west edge on the left: the two bank columns with the header store and atomic SRAMs at the north end, logic in the west band, the channel and the east band, with the long signal wires coloured by layer">
+<img src="doc/images/routed.png" width="180" alt="Routed Hekla-AOB, revision A0 of the atomic-send RTL, west edge on the left: the two bank columns with the header store and atomic SRAMs at the north end, logic in the west band, the channel and the east band, with the long signal wires coloured by layer">
 
-The routed database of A0 from the release 1.0.1 run (`make signoff` from an empty build folder, stage inputs of
-commit 1e8f175). Every signal wire segment
-of 8 um or more is drawn, M2 blue, M3 red, M4 green, M5 orange, M6 purple and M7 cyan, each layer's opacity following
-its wire density, over the placed cells in grey (fill and taps left out) with the SRAMs outlined. It is drawn by
-`scripts/routed_picture.py` (`make picture-routed`). The placed database of the same run is in
-`doc/images/placement.png` (`make picture`). B0's layout differs from A0's by the 64 cells that its ECO adds and the
-nets that it routes again.
+The routed database of A0 from the third layout run of the atomic-send RTL (`make signoff` from an empty build folder
+at commit d390058, with the closing and hold ECO rounds of commit fab21f2; run record Atomic send priority and timed
+gated flops in shift). Every signal wire segment of 8 um or more is drawn, M2 blue, M3 red, M4 green, M5 orange, M6
+purple and M7 cyan, each layer's opacity following its wire density, over the placed cells in grey (fill and taps left
+out) with the SRAMs outlined. It is drawn by `scripts/routed_picture.py` (`make picture-routed`). The placed database
+of the same run is in `doc/images/placement.png` (`make picture`).
 
-**Status: the current RTL and shift constraints are not signed off yet.** Since release 1.0.1 the atomic send has
-priority on the two atomic SRAMs (section RTL freeze), and mode `shift` leaves `scan_en` free, so that the flops
-behind the clock gates are timed. `make signoff THREADS=8 SIGNOFF_FLAGS=--release` of the current design was started
-from an empty build folder. Its stages to placement have the inputs of the current commit, and its tree stage and
-later ones are being built again at commit e13e551, after the first routed database failed at the gated trees' trunks
-(run record Atomic send priority and timed gated flops in shift, which gives the stages reached so far). Until it ends, the figures below and the views in
-`handoff/` are those of release 1.0.1, whose RTL and shift constraints are the earlier ones.
+**Status: A0 of the current RTL is signed off; B0 of the current RTL is not.** The atomic send has priority on the two
+atomic SRAMs (section RTL freeze), and mode `shift` leaves `scan_en` free, so that the flops behind the clock gates are
+timed. A0 was laid out from an empty build folder by `make signoff THREADS=8 SIGNOFF_FLAGS=--release` and closed by
+two ECO rounds after the two of the default flow: a closing round that gives 14 clock leaves of late or early port
+registers the input of an on-time leaf and repairs the setup that the second round's estimates left short, and a
+hold round (`flow/eco_close.tcl`, `flow/eco_hold.tcl`). `signoff run signoff/hekla_aob.toml --release` on that build at
+commit 1565dcc gave **SIGNOFF PASS** (30 checks passed; frozen, antenna, levels and faults not applicable); the project's own checks on the final database
+passed. B0 (the anti-starvation rule, specification section B0 anti-starvation rule) has not been laid out on this A0
+yet: its ECO was started on A0's final database and stopped before its route, and its repair left a new hold path at
+-22.2 ps by its own timing (Open items). A0's final database is kept in `eco/a0/`, and `make signoff-b0` is meant to
+build, check and sign off B0 from it without building A0 again; only its restore and the restore's bad-input test have
+been run so far.
 
-**Release 1.0.1 is signed off at commit 814decf, the release commit.** `make signoff THREADS=8
-SIGNOFF_FLAGS=--release` built every stage of A0 and B0 from an empty build folder, with the stage inputs of commit
-1e8f175, which no later commit up to 814decf changes. It was stopped once at a session's end, between A0's views and
-its first own check, and resumed from the saved stages at commit f2e6aba. B0's views followed in commit 00549f4 before
-B0's sign-off began. Every own check passed. A0 (`signoff/hekla_aob.toml`) gave **SIGNOFF PASS** with 30 checks
-passed. B0's sign-off in that run failed only its record check, because its ECO added 64 instances against the 66
-recorded for release 1.0 (more than 2% off). Commit 814decf renews that one figure (`signoff run
-signoff/hekla_aob_b0.toml --only frozen,goals --record`), and B0's sign-off, run again alone on the same build with the
-command of `make signoff`, gave **SIGNOFF PASS** with 31 checks passed (runs/release-1.0.1.rst). B0 is the
-anti-starvation rule (specification, section B0 anti-starvation rule), placed and routed as an ECO on A0's final
-database by `make b0`. Its ECO adds 64 cells, removes 9, and moves or resizes none; it reroutes 176 nets and leaves the
-clock tree, pins, pin order and outline unchanged. Targets that the sign-off limits do not hold, and the known
-weaknesses, are listed under Open items: the cell count is 62,300 against the plan's 50,000, and sign-off's rtl check
-leaves 9 registers of each revision to random runs, which the project's own next-state proofs close.
-
-Release 1.0 (commit a5d5087, runs/release-1.0.rst) was signed off on a build folder made at three earlier commits. Its
-clock tree stage used `optimize_mirroring`, which does not repeat from one database (run record Rebuild
-repeatability), so a rebuild of that commit gives another layout than its committed views. Release 1.0.1 replaces it
-with the flow's own mirroring and its views. Commits after the release commit change the flow toward release 1.1
-(power and area recovery) and are not signed off; their figures are in the run records that they name.
+Release 1.0.1 (commit 814decf, runs/release-1.0.1.rst) is the last release with both revisions signed off. Its RTL is
+the one before the atomic-send change, and its mode `shift` held `scan_en` at 1, which left the gated flops without a
+shift check. B0's column below and `handoff/b0/` are release 1.0.1's.
 
 ## Targets and measured results
 
-Both columns are from the release 1.0.1 run with signoff 1.6d (SIGNOFF PASS for each; runs/release-1.0.1.rst), with
-the RTL before the atomic-send change and mode `shift` holding `scan_en` at 1. The
-figures equal those of sign-off's `report.json` of each configuration.
+The A0 column is from sign-off's `report.json` of the release run named above (signoff 1.6d). The B0 column is release
+1.0.1's (SIGNOFF PASS; runs/release-1.0.1.rst), with the earlier RTL and mode `shift` holding `scan_en` at 1.
 
-| Target | Specification | A0 | B0 |
+| Target | Specification | A0 | B0 (release 1.0.1) |
 |---|---|---|---|
-| Setup, func, SS, 5% derates, 38 ps uncertainty | 1,250 ps, slack >= 0 | estimate: +16.3 ps (`u_ingress.hold_valid_q[1]` to the write data of bank 0 of group 1); TT +190.1, FF +224.5 ps on output paths, +233.0, +324.0 ps on register paths | estimate: +15.0 ps, same path; TT +190.1, FF +224.5 ps on output paths, +208.7, +310.1 ps on register paths |
-| Setup, shift | slack >= 0 | +1,172.0 / +1,194.5 / +1,206.9 ps at SS / TT / FF | +1,172.0 / +1,194.5 / +1,206.9 ps |
-| Hold, 8 ps uncertainty | slack >= 0 | estimate: FF +8.6 ps (`record_fields[3]` to the scan input of `u_range_table.entry_fields[2800]`), TT +12.9, SS +13.9 ps, both modes | estimate: FF +8.7 ps, same path; TT +13.0, SS +14.1 ps, both modes |
+| Setup, func, SS, 5% derates, 38 ps uncertainty | 1,250 ps, slack >= 0 | +2.1 ps (`tl_hdr_data[0]` to the clock-gate enable of range entry 62); TT +161.2, FF +248.8 ps on the same path | estimate: +15.0 ps (`u_ingress.hold_valid_q[1]` to the write data of bank 0 of group 1); TT +190.1, FF +224.5 ps on output paths |
+| Setup, shift | slack >= 0 | +1,186.1 / +1,205.2 / +1,215.0 ps at SS / TT / FF, every gated flop timed | +1,172.0 / +1,194.5 / +1,206.9 ps, gated flops untimed |
+| Hold, 8 ps uncertainty | slack >= 0 | FF +9.6 ps (`tl_hdr_data[25]` to `record_fields[47]`), TT +16.1, SS +17.0 ps, both modes | estimate: FF +8.7 ps; TT +13.0, SS +14.1 ps, both modes |
 | TNS, every mode and corner | 0 | 0 | 0 |
-| Port registers' clock against the mean arrival | within 62.5 ps | 41.1 / 30.7 / 28.8 ps at SS / TT / FF over 6,708 port registers | 41.2 / 30.6 / 28.8 ps over 6,709 |
-| Clock slew at TT | at most 60 ps | 31.7 ps, 0 of 17,221 pins over | 31.7 ps, 0 of 17,232 pins over |
-| Signal slew | at most 320 ps | 0 pins over; worst 288.7 ps (`u_range_table.entry_fields[1024]`, SS) | 0 pins over; worst 288.7 ps, the same pin |
-| Routing | no open, short or spacing violation | 0 opens in 80,858 nets, 0 shorts, 0 violations | 0 opens in 80,913 nets, 0 shorts, 0 violations |
+| Port registers' clock against the mean arrival | within 62.5 ps | 59.4 / 52.8 / 50.2 ps at SS / TT / FF over 6,748 port registers | 41.2 / 30.6 / 28.8 ps over 6,709 |
+| Clock slew at TT | at most 60 ps | 52.5 ps, 0 of 17,237 pins over | 31.7 ps, 0 of 17,232 pins over |
+| Signal slew | at most 320 ps | 0 pins over; worst 286.8 ps (`place19493/A`, SS) | 0 pins over; worst 288.7 ps |
+| Routing | no open, short or spacing violation | 0 opens in 76,582 nets, 0 shorts, 0 violations | 0 opens in 80,913 nets, 0 shorts, 0 violations |
 | DRC (ASAP7 deck) and LVS (metal traced to pins) | pass | pass, pass | pass, pass |
-| Static IR drop per rail | within 3% | VSS 1.31%, VDD 1.12% | VSS 1.31%, VDD 1.12% |
-| Equivalence of the final netlist with its synthesis | proved | 791 of 791 outputs, 17,221 of 17,221 registers | 791 of 791 outputs, 17,232 of 17,232 registers |
-| Final netlist against the RTL | proved | 17,292 of 17,301 registers proved, 9 on random cycles only | 17,303 of 17,312 proved, the same 9 on random cycles only |
-| Throughput, workload run | 1000 beats per kcycle | 1000 | 1000, and 1000 in the starve run |
-| Cells | about 50,000 | 62,280 synthesized; 79,852 placed and routed | 62,942 synthesized; 79,907 placed and routed |
+| Static IR drop per rail | within 3% | VSS 1.32%, VDD 1.03% | VSS 1.31%, VDD 1.12% |
+| Equivalence of the final netlist with its synthesis | proved | 791 of 791 outputs, 17,237 of 17,237 registers | 791 of 791 outputs, 17,232 of 17,232 registers |
+| Final netlist against the RTL | proved | 17,294 of 17,303 registers proved, 9 on random cycles only | 17,303 of 17,312 proved, the same 9 on random cycles only |
+| Throughput, workload run | 1000 beats per kcycle | 1000 (atomic mix 999, single beat 1000) | 1000, and 1000 in the starve run |
+| Cells | about 50,000 | 63,483 synthesized; 74,582 placed and routed | 62,942 synthesized; 79,907 placed and routed |
 | ECO instances added plus moved | at most 200 | | 64 (64 added, 0 moved) |
 | Clock tree, pins, pin order, outline | frozen in B0 | | 0 changes; the 11 new flops are the tree's only new sinks |
-| Outline | 4:1, 52% at the start | die 46,240 um2 (goal at most 46,241), 52.01% at the floorplan | the same |
-| Power at 800 MHz, workload activity | none stated | estimate: 79.8 mW (TT, seed 5) | estimate: 79.8 mW |
+| Outline | 4:1, 52% at the start | die 46,240 um2 (goal at most 46,241), 52.26% at the floorplan | die 46,240 um2, 52.01% at the floorplan |
+| Power at 800 MHz, workload activity | none stated | estimate: 78.58 mW (TT, seed 5) | estimate: 79.8 mW |
 | Mutants | 85% of 30, 70% of 20 control | 27 of 30, 19 of 20 | 27 of 30, 19 of 20 |
-| Line and branch coverage | 90% | 98.3%, 97.9% | 98.3%, 98.0% |
-| Scan | 16 chains through every scan flop | 17,215 flops in 16 chains, shift simulated on the routed netlist | 17,226 flops in 16 chains, shift simulated on B0's routed netlist |
+| Line and branch coverage | 90% | 98.3%, 98.0% | 98.3%, 98.0% |
+| Scan | 16 chains through every scan flop | 17,231 flops in 16 chains, shift simulated on the routed netlist | 17,226 flops in 16 chains, shift simulated on B0's routed netlist |
 | Control outputs after reset | never X | pass (`make reset-x`) | pass (`make b0-reset-x`) |
 
-The figures marked as estimates rest on the kit's SRAM placeholder views, which have one typical corner (0.7 V, 25 C)
-with flat setup and hold times that the SDC's 10% derate does not scale. The worst setup path ends at an SRAM write-data
-pin, the hold repair at the SRAM inputs is sized against the same typical hold time, and the power includes the
-placeholders' Liberty power.
+The figures marked as estimates, and A0's power, rest on the kit's SRAM placeholder views, which have one typical
+corner (0.7 V, 25 C) with flat setup and hold times that the SDC's 10% derate does not scale. Sign-off marks every path
+that touches an SRAM as an estimate for the same reason; A0's worst setup and hold paths touch none.
 
-Other figures of the same databases (`scripts/stage_figures.tcl` on each `6_final.odb`, and `make check-floorplan
-CHECK_STAGE=6_final` in the run): cell area 14,204 um2 (B0 14,212 um2), 1,512 port buffers, 2,076 cells in the
-`scan_en` tree, 8,065 hold cells (B0 8,068) and 5,232 clock buffers; SLVT 356 of 79,852 cells, 0.4% (limit 32%);
-signals on M2 to M7 and power straps on M8 and M9. The atomic ownership request of a disjoint atomic comes at cycle 4
-(limit 6), asserted in the bench run `atomics`.
+Other figures of A0's final database (`scripts/stage_figures.tcl` on `6_final.odb`, and `make check-floorplan
+CHECK_STAGE=6_final` in the run): cell area 12,651 um2 (goal at most 13,400), 1,512 port buffers, 2,095 cells in the
+`scan_en` tree, 4,098 hold cells and 3,110 clock buffers; SLVT 1,050 of 74,582 cells, 1.4% (limit 32%); signals on M2
+to M7 and power straps on M8 and M9. The atomic ownership request of a disjoint atomic comes at cycle 4 (limit 6),
+asserted in the bench run `atomics`.
 
 ## Repository
 
@@ -132,15 +117,18 @@ installs what these use and calls it. `.ci/run` on a clean clone of commit 5bbf0
 
 Other targets: `make synth`, `floorplan`, `pdn`, `scan`, `gpl`, `place` (stages, each with a saved database under
 `build/flow`), `make cts`, `groute`, `route`, `eco`, `final` (clock tree, global and detailed routing, the post-route
-ECO in two rounds, each followed by the reroute of the nets that its route left with a violation (`6_eco`, `6_fix`,
-then `6_eco2`, `6_fix2`; `make eco2` stops after the second), GDS and hand-off views; `FINAL_FROM=6_route` finishes
-without the ECO and `FINAL_FROM=6_fix` after the first round only), `make views` (GDS, netlist, LEF, SPEF and
+ECO in two repair rounds, a closing round and a hold round, each followed by the reroute of the nets that its route
+left with a violation (`6_eco`, `6_fix`, then `6_eco2`, `6_fix2`, then `6_close`, `6_fix3`, then `6_hold`, `6_fix4`;
+`make eco2` stops after the second round and `make close` after the hold round), GDS and hand-off views;
+`FINAL_FROM=6_route` finishes without the ECO and `FINAL_FROM=6_fix2` after the two repair rounds), `make views` (GDS, netlist, LEF, SPEF and
 Liberty at SS, TT and FF and the SDC of each mode in `build/flow/handoff`, from `6_final.odb` alone), `make handoff`
 (copies the small views into `handoff/`, which sign-off's rebuilt check holds equal to the built ones), `make landing-points` (the drop
 analysis' landing points from the grid), `make model`, `make b0-rtl` and `b0-synth` (B0's patched RTL under `build/b0`
 with its design description for `signoff/hekla_aob_b0.toml`, and its synthesis), `make b0` (B0's functional ECO on
 `$(BUILD)/6_final.odb`, or `B0_FROM`, into `$(BUILD)/b0`: database, GDS, views and timing of each mode and corner),
-`make b0-handoff` (copies B0's small views into `handoff/b0/`), `make prove-drain-b0` and `make test-prove-drain-b0` (the drain pass proof on B0's RTL and on a broken copy of it), `make prove-points` (the next-state proofs on both revisions' netlists), `make prove-drain` and `make test-prove-drain` (the drain pass
+`make b0-handoff` (copies B0's small views into `handoff/b0/`), `make a0-archive` (writes A0's final database and its
+SHA-256 into `eco/a0/`), `make signoff-b0` (restores that database into `build/a0`, checks its SHA-256, and runs B0's
+ECO, B0's own checks and B0's sign-off on it; `make test-a0-restore` shows the check rejecting a changed byte), `make prove-drain-b0` and `make test-prove-drain-b0` (the drain pass proof on B0's RTL and on a broken copy of it), `make prove-points` (the next-state proofs on both revisions' netlists), `make prove-drain` and `make test-prove-drain` (the drain pass
 proof with SymbiYosys, and the same proof failing on a broken copy of the RTL), `make figures` (cells, area and buffer
 counts of a stage), `make stage-digest` (checksums of a stage's database by DEF section, `DIGEST_STAGE`, for comparing two builds of one stage), `make power-classes` (sign-off's instance power and the cell area by class, the hold cells by the
 endpoint they serve and the clock tree's leaves, from a routed database and a sign-off run's folder, `CLASSES_SIGNOFF`), and `make signoff`, which rebuilds everything from a clean checkout, runs the project's own checks
@@ -154,23 +142,24 @@ thread count (8 by default).
 
 ## Open items
 
-- Release 1.0.1's stages repeat byte for byte from their own inputs at a fixed thread count through global route,
-  and so do the ECO's repair and the finish (run record Rebuild repeatability). In the 1.1 work, the detailed route of
-  one global-route database at 8 threads gave the same database three times, once on another machine (run record
-  Release 1.1 run). The ECO's route has not been repeated from one input, and two whole `make signoff` runs from empty
-  build folders have not been compared, so a rebuild is not shown to give the committed views. The committed views are the release 1.0.1 run's
-  (`handoff/README.md`, `doc/integration.rst`).
-- Release 1.0.1's clock tree, its shift-mode hold step and global route repair ran with the SRAM clock pins' setup
-  uncertainty lost (`flow/margins.tcl` set a hold uncertainty on those pins, which replaces the clock's 38 ps for
-  setup too). Only the ECO restored it. The flow after the release sets both.
-- Hold closes by 8.6 ps on A0 and 8.7 ps on B0 (FF), and signal slew by 31.3 ps on both.
-- Release 1.0.1 carries 8,065 hold delay cells, and its tree has 5,232 buffers and 1,113 balancing loads for 17,221
-  sinks in 4,007 leaves (79.8 mW, cell area 14,204 um2). The port registers' skew is 41.1 ps from the mean at SS. No
-  designed subtree for the port registers was built. Release 1.1 aims at 3,500 tree cells, 5.0 mW in them, 4,000 hold
-  cells, 13,400 um2 and 76.0 mW; the work toward it is under Release 1.1 below.
-- In release 1.0.1 a leaf of the `scan_en` tree can lose a sink that the clock tree stage moves away after the tree is
-  built; the ECO opens the kept tree nets for its electrical repair, which mends it. The flow after the release builds
-  the tree again at the clock tree stage.
+- B0 of the current RTL is not laid out or signed off. Its ECO was started on A0's final database in the run above
+  (63 cells added, 5 tap buffers, 11 flops and 47 gates) and stopped before its route, when A0's sign-off needed the
+  memory. Its repair left a new path at -22.2 ps of hold at FF by its own timing (`starve_active` to
+  `u_drain.starve_count_q[0]`, whose leaf `clkbuf_leaf_155` gained new flops), with no hold cell added. The hold loop of `flow/eco_b0.tcl`
+  stopped in its first pass, which times the paths before the extraction is read again; that the path passed on the
+  placement estimate of the changed nets there is the likely cause, not yet confirmed. This is open, and B0's column is release 1.0.1's.
+- A0's stages gave the same figures at 8 threads (slacks to 0.01 ps, router violations in each iteration, the first
+  ECO round's repair) in three runs on three machines (run record Atomic send priority and timed gated flops in
+  shift); their databases were not compared byte for byte. The closing and hold rounds ran once, so a rebuild
+  is not shown to give the committed views; `eco/a0/` keeps the signed-off database itself.
+- The closing round is fitted to this layout: its 45 ps gap between the second round's estimate and the extraction
+  was read off this build, and it moved 14 clock leaves by their extracted arrivals. Setup closes by 2.1 ps at SS and
+  hold by 9.6 ps at FF; the port registers lie within 59.4 ps of the mean at SS against 62.5 ps, the latest on the
+  gated leaves of atomic slot 39, which the round does not move. Each repair round judges the nets it changes by their
+  placement estimates, which read up to 45 ps optimistic on the long nets of the range table's write enable.
+- A0 carries 4,098 hold delay cells, and its tree 3,110 clock buffers for 17,237 sinks (78.58 mW, cell area
+  12,651 um2). No designed subtree for the port registers was built. The release 1.1 targets for the clock tree's
+  power (5.0 mW) and the block's power (76.0 mW) are not met (section Release 1.1).
 - The block is about 63,500 cells against the plan's 50,000, at the smallest allowed table of 128 entries. The wide
   entry read mux and the atomic slots' line addresses in flops are the largest causes.
 - The ingress hold registers absorb every bank-group collision, so the drain never passes the oldest range. `make
@@ -187,8 +176,8 @@ thread count (8 by default).
   each of them. One bench check (an atomic sent
   by the fourth cycle after its late operand beat) reads the
   throughput section's bound as covering operand beats.
-- tool: `signoff`'s rtl check leaves 9 registers of each revision to its random runs (A0 17,292 of 17,301 proved,
-  B0 17,303 of 17,312): `u_drain.window_filled[0]` and bit 6 (`last_stored[6]`) of the eight `u_ingress.ahead_q`
+- tool: `signoff`'s rtl check leaves 9 registers of each revision to its random runs (A0 of the current RTL 17,294
+  of 17,303 proved in the sign-off named under Status; release 1.0.1's A0 17,292 of 17,301 and B0 17,303 of 17,312): `u_drain.window_filled[0]` and bit 6 (`last_stored[6]`) of the eight `u_ingress.ahead_q`
   entries. The check passes, as its rules allow, but the release requirement that B0's checks prove with no undecided
   point is not met by it. The row cannot stand in `signoff/pending`, since a row under which nothing fails must be
   removed. The project's own `make prove-points` stands in. It proves each of the 9 next-state functions of the
@@ -218,8 +207,10 @@ Release 1.1 is A0 with its excess clock buffers and hold cells taken out, and B0
 both revisions unchanged. Its targets for A0 are at most 3,500 clock tree cells (buffers and balancing loads), 5.0 mW
 in those cells, 4,000 hold delay cells, 13,400 um2 of cells and 76.0 mW at TT on the workload run. The cell area is a
 goal in `signoff/hekla_aob.toml`. The power target is not, since the requirements state no power bound and the release
-is not pursued further for now. `handoff/` still holds release 1.0.1's views. The flow after the
-release commit contains these changes, none of them built beyond global route yet:
+is not pursued further for now. `handoff/` holds A0's views of the atomic-send layout and `handoff/b0/` release
+1.0.1's B0 views. The flow after the
+release commit contains these changes, and A0's atomic-send layout was built with them (A0 at 12,651 um2 of cells
+and 78.58 mW, with 4,098 hold cells and 3,110 clock buffers):
 
 - The gated trees of the range entries and atomic-queue slots are built by the flow as one level of leaves of at most
   8 flops with a buffer at their centre (run record Clock tree of the gated groups). Gathering each leaf's flops at its
@@ -277,5 +268,5 @@ specification's 1000 (runs/throughput-seed9.rst). Synthesis of the changed RTL g
 freeze. The second A0 build contains it. Commit 9b3437e gives the atomic send priority on the 128x64 and the 64x256,
 because a burst of atomics at one header every one or two cycles held every send back to the end of the burst. A row or
 operand write in the send's cycle waits one cycle in its ingress register. Synthesis of that RTL gives 63,494 cells, and
-no layout contains it yet. The bench changed after the freeze: commit 41dd1aa added a bound on an atomic's send
+A0's layout under Status contains it. The bench changed after the freeze: commit 41dd1aa added a bound on an atomic's send
 after a late operand beat, and commit 4d99a0c judges reset-held outputs from the first clock edge on.
