@@ -245,10 +245,12 @@ $(eval $(call eco_round,6_hold,6_fix4,,,flow/route_fix.tcl,fix))
 close: $(BUILD)/6_fix4.odb
 
 # Fill, the database and DEF, and a timing report. FINAL_FROM=6_route finishes the routed database without
-# the ECO, and FINAL_FROM=6_fix after the first round only.
+# the ECO, FINAL_FROM=6_fix after the first round only and FINAL_FROM=6_fix2 after the two repair rounds.
 # The first round of the 1.1 release run repaired to +20.6 ps of setup slack on its estimates and timed -8.9 ps
-# at SS, with one port-buffer input at 326 ps of slew, after its route (run record Release 1.1 run), so the
-# final stage starts from the second round.
+# at SS, with one port-buffer input at 326 ps of slew, after its route (run record Release 1.1 run). On the
+# atomic-send layout the second round left -24.1 ps at SS and 22 port registers over the skew limit, and the
+# closing round one hold miss (run record Atomic send priority and timed gated flops in shift), so the final stage
+# starts from the hold round.
 FINAL_FROM ?= 6_fix4
 $(BUILD)/6_final.odb: $(BUILD)/$(FINAL_FROM).odb $(STAMPS)/final.sum
 	@$(STAGE_START); FINAL_FROM=$(FINAL_FROM) $(OPENROAD) -no_init -exit -threads $(THREADS) flow/finish.tcl > $(LOGS)/6_final.log 2>&1 || { tail -20 $(LOGS)/6_final.log; exit 1; }; $(STAGE_TIME)
