@@ -352,6 +352,6 @@ B0's ECO on this A0 (``make b0`` inside ``make signoff``) added 11 flops, 47 gat
 dead gates; its placement session then read -22.2 ps of hold at FF on a new path (``starve_active`` to
 ``u_drain.starve_count_q[0]``), before and after its repair, and added no hold cell. The log shows the hold loop
 stopping in its first pass. Its first pass times the paths before it reads the extraction again, after
-``repair_design`` has estimated the changed nets from placement; that the path passed on those estimates is the likely
-cause, and was not confirmed. The ECO's route was stopped so that A0's sign-off had the
+``repair_design`` has estimated the changed nets from placement. A session on B0's unrouted database read the path at
++61.7 ps on the placement estimate alone and at -22.2 ps with A0's SPEF read over it, so the loop saw a pass. The ECO's route was stopped so that A0's sign-off had the
 memory, and B0 was not laid out in this run.

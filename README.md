@@ -146,8 +146,9 @@ thread count (8 by default).
   (63 cells added, 5 tap buffers, 11 flops and 47 gates) and stopped before its route, when A0's sign-off needed the
   memory. Its repair left a new path at -22.2 ps of hold at FF by its own timing (`starve_active` to
   `u_drain.starve_count_q[0]`, whose leaf `clkbuf_leaf_155` gained new flops), with no hold cell added. The hold loop of `flow/eco_b0.tcl`
-  stopped in its first pass, which times the paths before the extraction is read again; that the path passed on the
-  placement estimate of the changed nets there is the likely cause, not yet confirmed. This is open, and B0's column is release 1.0.1's.
+  stopped in its first pass, which times the paths before A0's extraction is read again: on B0's unrouted database the
+  path reads +61.7 ps on the placement estimate alone and -22.2 ps with A0's SPEF read over it (the new flop's output
+  and the capture leaf change most). Which of the two the route confirms is not known. This is open, and B0's column is release 1.0.1's.
 - A0's stages gave the same figures at 8 threads (slacks to 0.01 ps, router violations in each iteration, the first
   ECO round's repair) in three runs on three machines (run record Atomic send priority and timed gated flops in
   shift); their databases were not compared byte for byte. The closing and hold rounds ran once, so a rebuild
