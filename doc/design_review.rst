@@ -39,7 +39,7 @@ aliasing can only delay an atomic, and found B0's anti-starvation rule safe as l
      - serious
      - With entries allocated as a ring, one acknowledgment in 100 that takes 400 cycles stops allocation from 192 to 400
        cycles after each slow range, and single-beat writes fall to 480 beats per kcycle.
-     - The table allocates the lowest free entry, keeps arrival order in a separate queue of entry indices, and finds
+     - The table allocates any free entry, keeps arrival order in a separate queue of entry indices, and finds
        completion from a sticky per-entry flag ORed over the table.
      - Bench runs workload (out-of-order and slow acknowledgments, ``beats_per_kcycle``) and acks.
    * - R4

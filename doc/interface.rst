@@ -301,8 +301,8 @@ the last beat. Valid may drop between beats, but no other request comes between 
 The write sequence number counts accepted writes only, modulo 1024, starting at 0 after ``rst_n``. A write carries its own
 number and an atomic carries the number that the next write will get, so the fabric stop can tell a missing write from an
 atomic that has not been sent. Atomic queue slots are taken in ring order, so an atomic's slot is the number of atomics
-accepted since ``rst_n``, modulo 64. A write's id is a range entry that is not in use. The block takes the lowest free entry, and an entry freed by an
-acknowledgment is not allocated before the next cycle, but the testbench checks only that the id is not in use. An entry is
+accepted since ``rst_n``, modulo 64. A write's id is a free range entry, and an entry freed by an
+acknowledgment is not allocated before the next cycle. The testbench checks only that the id is not in use. An entry is
 in use from its header transfer to its acknowledgment.
 
 Write beats

@@ -23,7 +23,7 @@ Units
        register per bank group, ring accept pointer and per-group write pointers, ready registers, event flops
    * - ``aob_range_table``
      - ``RANGE_ENTRIES`` entries of fields and epoch behind two clock gates each, valid and waiting-for-acknowledgment
-       bits, head hit bits, completion flags and their two OR stages, lowest-free allocation, acknowledgment register,
+       bits, head hit bits, completion flags and their two OR stages, allocation register refilled with the lowest other free entry, acknowledgment register,
        one-hot read select
    * - ``aob_order_check``
      - Next-head and head registers, issue-or-hold decision, ownership output register and skid register, ownership count,

@@ -70,7 +70,7 @@ Posted writes
 ~~~~~~~~~~~~~
 
 A write header is decoded in the cycle of its handshake. The ingress hashes the 36-bit page number into a 12-bit tag and
-loads the lowest free range entry at the same clock edge, so the write takes part in the order check from the next cycle
+loads a free range entry at the same clock edge, so the write takes part in the order check from the next cycle
 on. The entry holds valid, tag, start line, end line, epoch, two sticky flags and the drain state, together with the header
 fields that the drain needs and the header store does not keep. The entry index joins the arrival-order queue, and 32 bits
 of the header go to the header store.
@@ -487,8 +487,8 @@ Range entries
 An entry is held from the header to the acknowledgment, so the table sets how many writes can be in flight, not the beat rate.
 With single-beat writes one range is allocated per cycle, and the table covers an acknowledgment latency of about
 ``RANGE_ENTRIES`` cycles less the few entries that slow acknowledgments hold (128 entries cover about 115 cycles, 145 ns).
-Longer writes need fewer entries for the same latency. Lowest-free allocation means that a slow acknowledgment holds only its
-own entry.
+Longer writes need fewer entries for the same latency. Allocation from any free entry means that a slow acknowledgment holds
+only its own entry.
 
 The table is also the main part of the area. ``RANGE_ENTRIES`` is a top-level parameter, planned at 192 and allowed from 128
 to 256, and the entry id is 8 bits wide. It is set after trial synthesis to bring the block nearest 50,000 cells, which gave

@@ -230,8 +230,8 @@ Overlap in every range entry
 ----------------------------
 
 The head atomic is compared with every range entry, and each entry has its own compare, so the ``atomics`` run makes
-an atomic wait for an overlapping write in each entry. The table takes the lowest free entry, but it picks the entry
-for the next write when the write before it is loaded, so after acknowledgments it may hold back a higher entry. The
+an atomic wait for an overlapping write in each entry. The table picks the entry for the next write when the write
+before it is loaded, so after acknowledgments a write can get a higher entry while a lower one is free. The
 run works through the table in batches of 32 entries. For the batch from entry k it does the following:
 
 - One write is sent and acknowledged, so that the next pick is the lowest free entry.

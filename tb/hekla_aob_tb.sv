@@ -2276,7 +2276,7 @@ module hekla_aob_tb;
   endtask
 
   // OVERLAP IN EVERY ENTRY
-  // The table takes the lowest free entry, so behind k held disjoint fillers a batch of write and atomic pairs puts
+  // With the allocation pick made on an otherwise empty table (below), behind k held disjoint fillers a batch puts
   // its writes in entries k and up. Each write is acknowledged only after its atomic has waited a few cycles as the
   // oldest without ownership, so every entry holds a write that an atomic must wait for (O5). The pages differ only
   // in their low 12 bits, which keeps their tags apart.

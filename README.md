@@ -188,9 +188,6 @@ thread count (8 by default).
   at commit 3603dee, again at 021e781, in the runs at 1450bec and 179a171, in the release run at a5d5087 and in the release 1.0.1 run), and the script's two bad-input tests fail as they must.
   The same 9 points were left to random runs again by signoff 1.6d on the fifth A0 build, and on both revisions in the
   release runs of 1.0 and 1.0.1.
-- The interface says that the range table takes the lowest free entry. The RTL picks the entry for the next write when
-  the write before it is loaded, so after acknowledgments it can hand out a higher entry while a lower one is free. The
-  bench does not check the allocation order, and its overlap sweep resets the pick before each batch.
 - The atomic bursts run at 128 entries in the bench and at 256 only by `make bench-256`, which CI does not run. They
   cover header intervals of 1, 2, 3 and 5 cycles, with no write pending and the fabric always ready.
 - The next-state proofs' lemma test (`make test-prove-points-lemma`) now spoils only the two `written_slot` lemmas.
