@@ -415,8 +415,10 @@ foreach inst [$block getInsts] {
 # that a new cell drives, such as an old flop's scan input behind a new flop; the startpoint is left alone.
 # The cell is HB1, HB2 or HB4 by the amount missing against the 8 ps margin at the fast corner.
 set hold_cells 0
+# Each round reads the start database's extraction again first, since repair re-estimates the nets it visits
+# from placement, and a path judged on those estimates alone can read far from its extracted figure.
 for {set round 0} {$round < 8} {incr round} {
-  if {$round} { eco_parasitics }
+  eco_parasitics
   set path [lindex [find_timing_paths -path_delay min -through $new_pins -group_path_count 1] 0]
   if {$path eq "" || [$path slack] >= 8e-12} break
   set load ""
