@@ -349,14 +349,28 @@ set locked [eco_legalize $block $cells_before]
 puts "eco_b0: $locked unchanged cells held in place"
 
 # REPAIR OF THE NEW PATHS
-# Wires of the unchanged nets come from the extraction of the start database, each corner's own, and new
-# nets are estimated from their placement. Every old cell and every old net is dont_touch meanwhile, so
-# repair sizes and buffers only the patch's own cells and nets. Old nets stay out because repair's margins
-# would otherwise reach old nets that pass sign-off near their limit (RSZ-3006 on a kept port buffer's net).
+# Wires of the unchanged nets come from the extraction of the start database, each corner's own, and the
+# nets that the ECO adds or changes are estimated from their placement. read_spef replaces all of a
+# corner's parasitics, so the estimate of those nets is merged into a copy of the extraction first
+# (flow/spef_merge.py); read over the estimate, the extraction alone had left the new nets with their pin
+# loads only. Every old cell and every old net is dont_touch meanwhile, so repair sizes and buffers only
+# the patch's own cells and nets. Old nets stay out because repair's margins would otherwise reach old nets
+# that pass sign-off near their limit (RSZ-3006 on a kept port buffer's net).
 proc eco_parasitics {} {
-  estimate_parasitics -placement
-  read_spef -corner slow $::env(B0_SPEF)
-  read_spef -corner fast $::env(B0_FAST_SPEF)
+  lassign [eco_changed_nets $::block $::cells_before $::pins_before] cells nets
+  set handle [open $::out/parasitics_nets.txt w]
+  foreach name $nets { puts $handle [string map {\\ ""} $name] }
+  close $handle
+  estimate_parasitics -placement -spef_file $::out/parasitics_estimate.spef
+  foreach {corner spef} [list slow $::env(B0_SPEF) fast $::env(B0_FAST_SPEF)] {
+    set merged $::out/parasitics_$corner.spef
+    if {[catch {exec python3 flow/spef_merge.py --base $spef --estimate $::out/parasitics_estimate_$corner.spef \
+                  --nets $::out/parasitics_nets.txt --out $merged} message]} {
+      error "eco_b0: parasitics of corner $corner not merged: $message"
+    }
+    puts "eco_b0: $corner, $message"
+    read_spef -corner $corner $merged
+  }
 }
 eco_parasitics
 set ::clock_tree_built 1
@@ -395,9 +409,13 @@ foreach net [$block getNets] {
 puts "eco_b0: [llength $old_insts] old cells and [llength $held_nets] old nets held from repair"
 set_dont_use {*x1p*_SL* *xp*_SL* SDF* ICG* DFFHQNx4*}
 unset_dont_use {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R}
+# The routed new paths read up to 59 ps slower than their merged estimate (B0 on the atomic-send A0:
+# starve_active's input path, +44.3 ps estimated and -15.0 ps routed, at SS), since their long new wires are
+# routed longer than their Steiner trees; repair keeps 65 ps of setup margin on the paths it may change.
+set setup_margin 65
 foreach step {
   {repair_design -slew_margin 10 -cap_margin 10}
-  {repair_timing -setup -setup_margin 10 -repair_tns 0 -max_passes 20}
+  {repair_timing -setup -setup_margin $setup_margin -repair_tns 0 -max_passes 20}
 } {
   if {[catch $step message]} { error "eco_b0: [lindex $step 0] stopped: $message" }
 }
