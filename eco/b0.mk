@@ -156,52 +156,3 @@ $(B0_ECO_TIMING)/summary.txt: $(B0_ECO)/6_final.odb $(B0_STAMPS)/b0_timing.sum
 	  grep -q "^corner_timing: .* slew violators" $(B0_ECO)/logs/b0_timing_$${mode}_$$corner.log || { tail -20 $(B0_ECO)/logs/b0_timing_$${mode}_$$corner.log; exit 1; }; \
 	  grep "^corner_timing:" $(B0_ECO)/logs/b0_timing_$${mode}_$$corner.log; \
 	done; done > $@.new; mv $@.new $@; cat $@; $(STAGE_TIME)
-
-# A0'S DATABASE AS SIGNED OFF
-# B0's ECO starts from A0's final database byte for byte. eco/a0/ keeps that database (xz) and its SHA-256, written by
-# make a0-archive from $(BUILD)/6_final.odb once A0 is signed off, so that B0 can be built and signed off again without
-# building A0 first. make signoff-b0 restores the database into $(A0_RESTORED) and checks its SHA-256, extracts its
-# parasitics as make views does, runs make b0 on it with B0_FROM, then B0's own checks and its sign-off, with the
-# restored folder as sign-off's A0 build.
-A0_ARCHIVE = eco/a0
-A0_RESTORED = $(BUILD)/../a0
-A0_RESTORED_FROM = B0_FROM=$(A0_RESTORED)/6_final.odb B0_FROM_SPEF=$(A0_RESTORED)/hekla_aob_ss.spef \
-  B0_FROM_FAST_SPEF=$(A0_RESTORED)/hekla_aob_ff.spef
-# $(call a0_sum_check,FILE): FILE must have the SHA-256 that the archive records for 6_final.odb
-a0_sum_check = (cd $(dir $(1)) && sed 's/  6_final\.odb$$/  $(notdir $(1))/' $(abspath $(A0_ARCHIVE))/6_final.odb.sha256 | sha256sum --check --strict -)
-.PHONY: a0-archive a0-restore test-a0-restore b0-from-archive signoff-b0
-# Not a prerequisite, so that the archive never starts a build of A0
-a0-archive:
-	@test -f $(BUILD)/6_final.odb || { echo "a0-archive: $(BUILD)/6_final.odb is missing"; exit 1; }
-	mkdir -p $(A0_ARCHIVE)
-	xz -T4 -9 -c $(BUILD)/6_final.odb > $(A0_ARCHIVE)/6_final.odb.xz
-	cd $(BUILD) && sha256sum 6_final.odb > $(abspath $(A0_ARCHIVE))/6_final.odb.sha256
-	cat $(A0_ARCHIVE)/6_final.odb.sha256
-a0-restore: $(A0_RESTORED)/6_final.odb $(A0_RESTORED)/hekla_aob_ss.spef $(A0_RESTORED)/hekla_aob_ff.spef
-$(A0_RESTORED)/6_final.odb: $(A0_ARCHIVE)/6_final.odb.xz $(A0_ARCHIVE)/6_final.odb.sha256
-	@mkdir -p $(A0_RESTORED)
-	xz -dc $< > $@.new
-	$(call a0_sum_check,$@.new)
-	mv $@.new $@
-$(A0_RESTORED)/hekla_aob_ss.spef: $(A0_RESTORED)/6_final.odb scripts/extract_spef.tcl
-	@$(STAGE_START); EXTRACT_ODB=$< EXTRACT_SPEF=$@ $(OPENROAD) -no_init -exit -threads $(THREADS) scripts/extract_spef.tcl \
-	  > $(A0_RESTORED)/extract.log 2>&1 || { tail -20 $(A0_RESTORED)/extract.log; exit 1; }; $(STAGE_TIME)
-$(A0_RESTORED)/hekla_aob_ff.spef: $(A0_RESTORED)/hekla_aob_ss.spef
-	cp $< $@
-# The check must reject a copy of the restored database with one byte changed
-test-a0-restore: $(A0_RESTORED)/6_final.odb
-	@cp $< $(A0_RESTORED)/bad.odb
-	@python3 -c "import sys; f = open(sys.argv[1], 'r+b'); f.seek(4096); b = f.read(1); f.seek(4096); f.write(bytes([b[0] ^ 1]))" $(A0_RESTORED)/bad.odb
-	@if cmp -s $< $(A0_RESTORED)/bad.odb; then echo "test-a0-restore: the edit changed nothing"; exit 1; fi
-	@if $(call a0_sum_check,$(A0_RESTORED)/bad.odb); then echo "test-a0-restore: a changed database passed"; exit 1; fi
-	@rm -f $(A0_RESTORED)/bad.odb; echo "test-a0-restore: the changed database was rejected, as it must be"
-b0-from-archive: a0-restore
-	$(MAKE) b0 $(A0_RESTORED_FROM)
-# B0's layout, own checks and sign-off from the archive, as make signoff runs them after A0's
-signoff-b0: b0-from-archive
-	@status=0; \
-	$(MAKE) test-a0-restore b0-reset-x test-b0-bench prove-drain-b0 test-prove-drain-b0 prove-points-b0 || status=1; \
-	$(MAKE) scan-shift BUILD=$(B0_ECO) SCAN_STAGE=6_final SCAN_SHIFT=build/scan-shift-b0 -o $(B0_ECO)/6_final.odb || status=1; \
-	signoff run signoff/hekla_aob_b0.toml -j $(SIGNOFF_JOBS) -D build=$(A0_RESTORED) -D eco=$(B0_ECO) $(SIGNOFF_FLAGS) \
-	  --out build/signoff/full-b0 || status=1; \
-	exit $$status

@@ -348,10 +348,41 @@ Its figures equal those of the first run, and its record check passed 19 of 19 a
    * - rtl check
      - 17,294 of 17,303 registers proved, the same 9 on random cycles as before
 
-B0's ECO on this A0 (``make b0`` inside ``make signoff``) added 11 flops, 47 gates and 5 tap buffers and removed 11
-dead gates; its placement session then read -22.2 ps of hold at FF on a new path (``starve_active`` to
-``u_drain.starve_count_q[0]``), before and after its repair, and added no hold cell. The log shows the hold loop
-stopping in its first pass. Its first pass times the paths before it reads the extraction again, after
-``repair_design`` has estimated the changed nets from placement. A session on B0's unrouted database read the path at
-+61.7 ps on the placement estimate alone and at -22.2 ps with A0's SPEF read over it, so the loop saw a pass. The ECO's route was stopped so that A0's sign-off had the
-memory, and B0 was not laid out in this run.
+B0 of the atomic-send RTL
+-------------------------
+
+B0's ECO on this A0 (``make b0`` inside ``make signoff`` at commit d390058) added 11 flops, 47 gates and 5 tap buffers
+and removed 11 dead gates. Its placement session then read -22.2 ps of hold at FF on a new path (``starve_active`` to
+``u_drain.starve_count_q[0]``), before and after its repair, and its hold loop added no cell, because its first pass
+timed the paths on the placement estimate of the nets that repair had visited (+61.7 ps). The route of that ECO was
+stopped so that A0's sign-off had the memory.
+
+Reading the extraction in each hold round (commit 7e35e74) made the loop add seven delay cells, and the ECO then
+routed with 0 violations, but its own timing of the routed database gave -15.0 ps of setup at SS on
+``u_range_table.hit_q[99]`` to ``starve_active``, a path that the placement session had put above +176 ps. The
+cause was in how the session timed the new nets: it estimated every net from placement and then read A0's SPEF of
+each corner, and ``read_spef`` replaces all of a corner's parasitics, so the nets that A0's SPEF does not hold were
+timed on their pin loads alone (0.96 fF on the 80 um net from the new tap buffer on ``_029131_``, 17.4 fF routed).
+The same error had made the -22.2 ps of hold. Commit bc9abca merges the placement estimate of the ECO's added and
+changed nets into a copy of A0's SPEF before each read (``flow/spef_merge.py``, which stops on a listed net that the
+estimate lacks; it did so on a net name given wrongly while it was written). With that merge the unrouted database
+read the ``starve_active`` path at +44.3 ps against -15.0 ps routed, so the repair keeps 65 ps of setup margin.
+
+The run at bc9abca (``make b0 THREADS=12`` on the A0 build above) read +17.8 ps of hold on the new paths before
+repair, so no delay cell was needed, and +82.9 ps of setup after it. It added 63 cells (11 flops, 47 gates, 5 tap
+buffers), routed 122 changed nets and 15 nets with a wire end on a tile edge, 7 of them clock nets, in 1,001 s with 0
+router and 0 antenna violations. Its own timing of the routed database (``scripts/corner_timing.tcl``, each mode and
+corner in a session of its own):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Figure
+     - B0 at bc9abca
+   * - setup, func, SS / TT / FF
+     - +4.3 / +125.0 / +170.2 ps
+   * - hold, both modes, SS / TT / FF
+     - +19.4 / +16.1 / +7.8 ps
+   * - setup, shift, SS / TT / FF
+     - +1,186.1 / +1,205.2 / +1,215.0 ps
