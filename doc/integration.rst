@@ -353,12 +353,11 @@ Revisions A0 and B0
 The views in ``handoff/`` are those of revision A0 and those in ``handoff/b0/`` are those of revision B0, each generated
 from its own final database (``make views handoff`` for A0, ``make b0`` and ``make b0-handoff`` for B0). B0's GDS, netlist
 and SPEF are written to ``handoff/`` under B0's build folder (``build/flow/b0``). An integrator takes one revision's set
-whole: B0's abstract and constraints equal A0's, so a top that was closed on A0 needs only B0's timing models and netlist
-to be timed again.
+whole: B0's abstract equals A0's, and its constraints differ only in the port register whose clock pin the input and
+output delays reference (the register nearest the mean arrival, a different one in B0), so a top that was closed on A0
+needs only B0's timing models, constraints and netlist to be timed again.
 
-The committed A0 views are those of the third layout run of the atomic-send RTL (``make signoff`` from an empty build
-folder at commit d390058, with the closing and hold ECO rounds of commit fab21f2), which gave SIGNOFF PASS at commit
-1565dcc. The committed B0 views are release 1.0.1's, with the RTL before the atomic-send change, and do not belong to
-the same A0: B0 of the current RTL has not been laid out. The flow repeats its stages from the same input, but its
-closing and hold rounds have run once, so a rebuild elsewhere is not shown to give the same views; A0's final
-database is kept in ``eco/a0/``. An integrator should time against the committed views, which are the signed-off ones.
+The committed views of both revisions are those of the release run named in the README (``make signoff`` with the
+release bars, SIGNOFF PASS for each revision). B0's are from its ECO on the same A0 database as A0's views. The flow
+repeats its stages from the same input, but its closing and hold rounds and B0's ECO have run once each, so a rebuild
+from an empty build folder is not shown to give the same views. An integrator should time against the committed views, which are the signed-off ones.

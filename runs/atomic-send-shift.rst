@@ -386,3 +386,51 @@ corner in a session of its own):
      - +19.4 / +16.1 / +7.8 ps
    * - setup, shift, SS / TT / FF
      - +1,186.1 / +1,205.2 / +1,215.0 ps
+
+``signoff run signoff/hekla_aob_b0.toml -j 14 -D build=<A0 build> -D eco=<B0 build> --record`` on that build, with
+its views copied into ``handoff/b0/``, gave SIGNOFF PASS in 1,005 s: 30 checks passed, and antenna, levels, faults
+and record were not applicable (record because the run wrote B0's figures into ``runs/signoff.csv``). Commit 95c80d2
+holds those views and figures.
+
+A0's database in the tree
+-------------------------
+
+Commit 881f638 had put A0's final database into ``eco/a0/`` (xz, 25 MB, with its SHA-256), with make targets that
+restored it and built, checked and signed off B0 from the copy without building A0. Only the restore and its
+bad-input test were ever run. A routed database is not a source of the project, and B0 must come from the A0 that the
+same ``make signoff`` builds, so commit 95c80d2 removed the archive, its README and the targets ``a0-archive``,
+``a0-restore``, ``test-a0-restore``, ``b0-from-archive`` and ``signoff-b0``. B0 is built from ``$(BUILD)/6_final.odb``,
+as ``make signoff`` always did.
+
+Release run
+-----------
+
+``make signoff THREADS=12 SIGNOFF_JOBS=10 SIGNOFF_FLAGS=--release`` ran in a clean clone of commit 95c80d2 whose build
+folder was the one above. A0's stages and B0's ECO stages found their inputs' content unchanged and did not run again;
+B0's patch derivation ran again from its new copy of the RTL and gave the same patch, so B0's ECO stayed as built. The
+run took 49 minutes and ended with exit code 0. Its own checks, from its log:
+
+- ``check_placed: PASS`` on ``4_gpl.odb`` in each mode, and its two bad-input tests rejected the unmatched constraint
+  and the shift mode with its clock gates held (13,663 of 17,248 registers without a hold check);
+- ``port_skew: PASS`` in each mode at both corners, worst 59.4 ps at SS over 6,748 port registers, and the 1 ps limit
+  rejected;
+- ``reset_x: PASS`` in its three reset orders on A0 and on B0, and the RTL without the reset of ``fab_own_valid``
+  rejected;
+- ``prove-drain: PASS`` and ``prove-drain-b0: PASS``, with the broken copies failing;
+- the floorplan check on ``6_final`` passing, and the spoiled floorplan rejected;
+- ``scan_shift: PASS`` on A0 (17,231 scan flops) and on B0 (17,242 of 17,242 in 16 chains, lengths 1,071 to 1,085), and
+  the spoiled chains rejected;
+- B0's bench runs and its four spoiled benches caught (threshold, no clear, pause, pass);
+- ``prove-points: 9 of 9 next-state functions proved equal`` on B0, with its lemmas.
+
+Sign-off verdicts (``build/signoff/full.log`` and the B0 run's output):
+
+.. code-block:: text
+
+   SIGNOFF PASS hekla_aob: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+   SIGNOFF PASS hekla_aob_b0: 30 passed; not applicable: lock, antenna, levels, faults
+
+Lock was not applicable because the clone had no locked copy of the limits beside it; ``signoff lock`` in the
+project's checkout passed. The record check passed for both revisions (19 of 19 and 21 of 21 figures). The figures equal those of the earlier runs:
+A0 setup +2.1 ps and hold +9.6 ps, B0 setup +4.3 ps and hold +7.8 ps, power 78.58 and 78.61 mW, cell area 12,651 and
+12,659 um2.

@@ -70,3 +70,7 @@ atomic-send-3 (closing round: 14 clock leaves given an on-time input; 46 endpoin
 atomic-send-3 (hold round),6_fix4,+2.1 (extracted),0.0,+9.6 FF,0,0 router,not measured,not measured,not measured,fab21f2,2026-12-27
 signoff-a0-atomic-send (signoff --record on the views of atomic-send-3; failed crossings only),6_final,+2.1,0.0,+9.6,0,0 routing; DRC pass,12651,74582,58.79,260f71d,2026-12-27
 signoff-a0-atomic-send-release (signoff --release on the views of atomic-send-3; SIGNOFF PASS),6_final,+2.1,0.0,+9.6,0,0 routing; DRC pass,12651,74582,58.79,1565dcc,2026-12-27
+b0-atomic-send-1 (B0's ECO on atomic-send-3's A0; hold loop times on A0's SPEF; new nets on pin loads alone),6_final (B0),-15.0 (own timing; starve_active),-15.0,+7.8 FF,0,0 router,not measured,not measured,not measured,7e35e74,2026-12-27
+b0-atomic-send-2 (new and changed nets on their estimate merged into A0's SPEF; 65 ps setup margin),6_final (B0),+4.3 (own timing),0.0,+7.8 FF,0,0 router,12659,74634,58.80,bc9abca,2026-12-27
+signoff-b0-atomic-send (signoff --record on B0 of b0-atomic-send-2; SIGNOFF PASS),6_final (B0),+4.3,0.0,+7.8,0,0 routing; DRC pass,12659,74634,58.80,95c80d2 (its tree before the commit),2026-12-27
+release-atomic-send (make signoff --release in a clean clone; A0 and B0 stages up to date by content; SIGNOFF PASS for A0 and B0),6_final (A0; B0),+2.1; +4.3,0.0,+9.6; +7.8,0,0 routing; DRC pass,12651; 12659,74582; 74634,58.79; 58.80,95c80d2,2026-12-27

@@ -16,51 +16,51 @@ purple and M7 cyan, each layer's opacity following its wire density, over the pl
 out) with the SRAMs outlined. It is drawn by `scripts/routed_picture.py` (`make picture-routed`). The placed database
 of the same run is in `doc/images/placement.png` (`make picture`).
 
-**Status: A0 of the current RTL is signed off; B0 of the current RTL is not.** The atomic send has priority on the two
-atomic SRAMs (section RTL freeze), and mode `shift` leaves `scan_en` free, so that the flops behind the clock gates are
-timed. A0 was laid out from an empty build folder by `make signoff THREADS=8 SIGNOFF_FLAGS=--release` and closed by
-two ECO rounds after the two of the default flow: a closing round that gives 14 clock leaves of late or early port
-registers the input of an on-time leaf and repairs the setup that the second round's estimates left short, and a
-hold round (`flow/eco_close.tcl`, `flow/eco_hold.tcl`). `signoff run signoff/hekla_aob.toml --release` on that build at
-commit 1565dcc gave **SIGNOFF PASS** (30 checks passed; frozen, antenna, levels and faults not applicable); the project's own checks on the final database
-passed. B0 (the anti-starvation rule, specification section B0 anti-starvation rule) has not been laid out on this A0
-yet: its ECO was started on A0's final database and stopped before its route, and its repair left a new hold path at
--22.2 ps by its own timing (Open items). A0's final database is kept in `eco/a0/`, and `make signoff-b0` is meant to
-build, check and sign off B0 from it without building A0 again; only its restore and the restore's bad-input test have
-been run so far.
+**Status: A0 and B0 of the current RTL are signed off.** The atomic send has priority on the two atomic SRAMs
+(section RTL freeze), and mode `shift` leaves `scan_en` free, so that the flops behind the clock gates are timed. A0
+is laid out by the flow from synthesis to its views, with two ECO rounds after the two of the default flow: a closing
+round that gives 14 clock leaves of late or early port registers the input of an on-time leaf and repairs the setup
+that the second round's estimates left short, and a hold round (`flow/eco_close.tcl`, `flow/eco_hold.tcl`). B0 (the
+anti-starvation rule, specification section B0 anti-starvation rule) is `make b0`'s functional ECO on A0's final
+database: 63 instances added and none moved, with the clock tree, pins and outline unchanged.
 
-Release 1.0.1 (commit 814decf, runs/release-1.0.1.rst) is the last release with both revisions signed off. Its RTL is
-the one before the atomic-send change, and its mode `shift` held `scan_en` at 1, which left the gated flops without a
-shift check. B0's column below and `handoff/b0/` are release 1.0.1's.
+The release run is `make signoff THREADS=12 SIGNOFF_JOBS=10 SIGNOFF_FLAGS=--release` in a clean clone of commit
+95c80d2 (run record Atomic send priority and timed gated flops in shift, section Release run). Its build folder
+held A0's stages from `make signoff THREADS=8` at commit d390058 with the closing and hold rounds of commit fab21f2, and
+B0's from `make b0 THREADS=12` at commit bc9abca; their inputs had the same content at 95c80d2, so the run did
+not build them again. It ran the project's own checks on both revisions and gave **SIGNOFF PASS** for
+`signoff/hekla_aob.toml` and for `signoff/hekla_aob_b0.toml` (signoff 1.6d; A0 29 checks passed, B0 30). The clone lies outside
+the project's workspace, so the lock check had no locked copy to compare and was not applicable there; `signoff lock`
+in the project's checkout, whose `signoff/` is that commit's, passed.
+`handoff/` and `handoff/b0/` hold the views of that build.
 
 ## Targets and measured results
 
-The A0 column is from sign-off's `report.json` of the release run named above (signoff 1.6d). The B0 column is release
-1.0.1's (SIGNOFF PASS; runs/release-1.0.1.rst), with the earlier RTL and mode `shift` holding `scan_en` at 1.
+Both columns are from sign-off's `report.json` of the release run named above (signoff 1.6d).
 
-| Target | Specification | A0 | B0 (release 1.0.1) |
+| Target | Specification | A0 | B0 |
 |---|---|---|---|
-| Setup, func, SS, 5% derates, 38 ps uncertainty | 1,250 ps, slack >= 0 | +2.1 ps (`tl_hdr_data[0]` to the clock-gate enable of range entry 62); TT +161.2, FF +248.8 ps on the same path | estimate: +15.0 ps (`u_ingress.hold_valid_q[1]` to the write data of bank 0 of group 1); TT +190.1, FF +224.5 ps on output paths |
-| Setup, shift | slack >= 0 | +1,186.1 / +1,205.2 / +1,215.0 ps at SS / TT / FF, every gated flop timed | +1,172.0 / +1,194.5 / +1,206.9 ps, gated flops untimed |
-| Hold, 8 ps uncertainty | slack >= 0 | FF +9.6 ps (`tl_hdr_data[25]` to `record_fields[47]`), TT +16.1, SS +17.0 ps, both modes | estimate: FF +8.7 ps; TT +13.0, SS +14.1 ps, both modes |
+| Setup, func, SS, 5% derates, 38 ps uncertainty | 1,250 ps, slack >= 0 | +2.1 ps (`tl_hdr_data[0]` to the clock-gate enable of range entry 62); TT +161.2, FF +248.8 ps on the same path | +4.3 ps (the same path); TT +162.2, FF +248.7 ps |
+| Setup, shift | slack >= 0 | +1,186.1 / +1,205.2 / +1,215.0 ps at SS / TT / FF, every gated flop timed | +1,186.1 / +1,205.2 / +1,215.0 ps, every gated flop timed |
+| Hold, 8 ps uncertainty | slack >= 0 | FF +9.6 ps (`tl_hdr_data[25]` to `record_fields[47]`), TT +16.1, SS +17.0 ps, both modes | FF +7.8 ps (`epoch_q[5]` of range entry 99 to `completion_flag_q[99]`), TT +16.1, SS +19.4 ps, both modes |
 | TNS, every mode and corner | 0 | 0 | 0 |
-| Port registers' clock against the mean arrival | within 62.5 ps | 59.4 / 52.8 / 50.2 ps at SS / TT / FF over 6,748 port registers | 41.2 / 30.6 / 28.8 ps over 6,709 |
-| Clock slew at TT | at most 60 ps | 52.5 ps, 0 of 17,237 pins over | 31.7 ps, 0 of 17,232 pins over |
-| Signal slew | at most 320 ps | 0 pins over; worst 286.8 ps (`place19493/A`, SS) | 0 pins over; worst 288.7 ps |
-| Routing | no open, short or spacing violation | 0 opens in 76,582 nets, 0 shorts, 0 violations | 0 opens in 80,913 nets, 0 shorts, 0 violations |
+| Port registers' clock against the mean arrival | within 62.5 ps | 59.4 / 52.8 / 50.2 ps at SS / TT / FF over 6,748 port registers | 59.3 / 52.8 / 50.1 ps over 6,749 port registers |
+| Clock slew at TT | at most 60 ps | 52.5 ps, 0 of 17,237 pins over | 52.5 ps, 0 of 17,248 pins over |
+| Signal slew | at most 320 ps | 0 pins over; worst 286.8 ps (`place19493/A`, SS) | 0 pins over; worst 288.9 ps (`place16326/A`, SS) |
+| Routing | no open, short or spacing violation | 0 opens in 76,582 nets, 0 shorts, 0 violations | 0 opens in 76,634 nets, 0 shorts, 0 violations |
 | DRC (ASAP7 deck) and LVS (metal traced to pins) | pass | pass, pass | pass, pass |
-| Static IR drop per rail | within 3% | VSS 1.32%, VDD 1.03% | VSS 1.31%, VDD 1.12% |
-| Equivalence of the final netlist with its synthesis | proved | 791 of 791 outputs, 17,237 of 17,237 registers | 791 of 791 outputs, 17,232 of 17,232 registers |
-| Final netlist against the RTL | proved | 17,294 of 17,303 registers proved, 9 on random cycles only | 17,303 of 17,312 proved, the same 9 on random cycles only |
-| Throughput, workload run | 1000 beats per kcycle | 1000 (atomic mix 999, single beat 1000) | 1000, and 1000 in the starve run |
-| Cells | about 50,000 | 63,483 synthesized; 74,582 placed and routed | 62,942 synthesized; 79,907 placed and routed |
-| ECO instances added plus moved | at most 200 | | 64 (64 added, 0 moved) |
-| Clock tree, pins, pin order, outline | frozen in B0 | | 0 changes; the 11 new flops are the tree's only new sinks |
-| Outline | 4:1, 52% at the start | die 46,240 um2 (goal at most 46,241), 52.26% at the floorplan | die 46,240 um2, 52.01% at the floorplan |
-| Power at 800 MHz, workload activity | none stated | estimate: 78.58 mW (TT, seed 5) | estimate: 79.8 mW |
+| Static IR drop per rail | within 3% | VSS 1.32%, VDD 1.03% | VSS 1.32%, VDD 1.03% |
+| Equivalence of the final netlist with its synthesis | proved | 791 of 791 outputs, 17,237 of 17,237 registers | 791 of 791 outputs, 17,248 of 17,248 registers |
+| Final netlist against the RTL | proved | 17,294 of 17,303 registers proved, 9 on random cycles only | 17,305 of 17,314 registers proved, the same 9 on random cycles only |
+| Throughput, workload run | 1000 beats per kcycle | 1000 (atomic mix 999, single beat 1000) | 1000 (atomic mix 999, single beat 1000), and 1000 in the starve run |
+| Cells | about 50,000 | 63,483 synthesized; 74,582 placed and routed | 63,185 synthesized; 74,634 placed and routed |
+| ECO instances added plus moved | at most 200 | | 63 (63 added, 0 moved) |
+| Clock tree, pins, pin order, outline | frozen in B0 | | 0 changes |
+| Outline | 4:1, 52% at the start | die 46,240 um2 (goal at most 46,241), 52.26% at the floorplan | die 46,240 um2, as A0 |
+| Power at 800 MHz, workload activity | none stated | estimate: 78.58 mW (TT, seed 5) | estimate: 78.61 mW (TT, seed 5) |
 | Mutants | 85% of 30, 70% of 20 control | 27 of 30, 19 of 20 | 27 of 30, 19 of 20 |
-| Line and branch coverage | 90% | 98.3%, 98.0% | 98.3%, 98.0% |
-| Scan | 16 chains through every scan flop | 17,231 flops in 16 chains, shift simulated on the routed netlist | 17,226 flops in 16 chains, shift simulated on B0's routed netlist |
+| Line and branch coverage | 90% | 98.3%, 98.0% | 98.4%, 98.0% |
+| Scan | 16 chains through every scan flop | 17,231 flops in 16 chains, shift simulated on the routed netlist | 17,242 flops in 16 chains, shift simulated on the routed netlist |
 | Control outputs after reset | never X | pass (`make reset-x`) | pass (`make b0-reset-x`) |
 
 The figures marked as estimates, and A0's power, rest on the kit's SRAM placeholder views, which have one typical
@@ -126,9 +126,7 @@ Liberty at SS, TT and FF and the SDC of each mode in `build/flow/handoff`, from 
 analysis' landing points from the grid), `make model`, `make b0-rtl` and `b0-synth` (B0's patched RTL under `build/b0`
 with its design description for `signoff/hekla_aob_b0.toml`, and its synthesis), `make b0` (B0's functional ECO on
 `$(BUILD)/6_final.odb`, or `B0_FROM`, into `$(BUILD)/b0`: database, GDS, views and timing of each mode and corner),
-`make b0-handoff` (copies B0's small views into `handoff/b0/`), `make a0-archive` (writes A0's final database and its
-SHA-256 into `eco/a0/`), `make signoff-b0` (restores that database into `build/a0`, checks its SHA-256, and runs B0's
-ECO, B0's own checks and B0's sign-off on it; `make test-a0-restore` shows the check rejecting a changed byte), `make prove-drain-b0` and `make test-prove-drain-b0` (the drain pass proof on B0's RTL and on a broken copy of it), `make prove-points` (the next-state proofs on both revisions' netlists), `make prove-drain` and `make test-prove-drain` (the drain pass
+`make b0-handoff` (copies B0's small views into `handoff/b0/`), `make prove-drain-b0` and `make test-prove-drain-b0` (the drain pass proof on B0's RTL and on a broken copy of it), `make prove-points` (the next-state proofs on both revisions' netlists), `make prove-drain` and `make test-prove-drain` (the drain pass
 proof with SymbiYosys, and the same proof failing on a broken copy of the RTL), `make figures` (cells, area and buffer
 counts of a stage), `make stage-digest` (checksums of a stage's database by DEF section, `DIGEST_STAGE`, for comparing two builds of one stage), `make power-classes` (sign-off's instance power and the cell area by class, the hold cells by the
 endpoint they serve and the clock tree's leaves, from a routed database and a sign-off run's folder, `CLASSES_SIGNOFF`), and `make signoff`, which rebuilds everything from a clean checkout, runs the project's own checks
@@ -142,22 +140,19 @@ thread count (8 by default).
 
 ## Open items
 
-- B0 of the current RTL is not laid out or signed off. Its ECO was started on A0's final database in the run above
-  (63 cells added, 5 tap buffers, 11 flops and 47 gates) and stopped before its route, when A0's sign-off needed the
-  memory. Its repair left a new path at -22.2 ps of hold at FF by its own timing (`starve_active` to
-  `u_drain.starve_count_q[0]`, whose leaf `clkbuf_leaf_155` gained new flops), with no hold cell added. The hold loop of `flow/eco_b0.tcl`
-  stopped in its first pass, which times the paths before A0's extraction is read again: on B0's unrouted database the
-  path reads +61.7 ps on the placement estimate alone and -22.2 ps with A0's SPEF read over it (the new flop's output
-  and the capture leaf change most). Which of the two the route confirms is not known. This is open, and B0's column is release 1.0.1's.
 - A0's stages gave the same figures at 8 threads (slacks to 0.01 ps, router violations in each iteration, the first
   ECO round's repair) in three runs on three machines (run record Atomic send priority and timed gated flops in
-  shift); their databases were not compared byte for byte. The closing and hold rounds ran once, so a rebuild
-  is not shown to give the committed views; `eco/a0/` keeps the signed-off database itself.
+  shift); their databases were not compared byte for byte. The closing and hold rounds, and B0's ECO with its
+  merged parasitics, ran once each, so a rebuild from an empty build folder is not shown to give the committed views.
 - The closing round is fitted to this layout: its 45 ps gap between the second round's estimate and the extraction
   was read off this build, and it moved 14 clock leaves by their extracted arrivals. Setup closes by 2.1 ps at SS and
   hold by 9.6 ps at FF; the port registers lie within 59.4 ps of the mean at SS against 62.5 ps, the latest on the
   gated leaves of atomic slot 39, which the round does not move. Each repair round judges the nets it changes by their
   placement estimates, which read up to 45 ps optimistic on the long nets of the range table's write enable.
+- B0's ECO times its added and changed nets on their placement estimate merged into A0's extraction
+  (`flow/spef_merge.py`) and repairs them with 65 ps of setup margin, because the routed `starve_active` path read
+  59 ps slower than its estimate. That margin was read off this one ECO. B0 closes setup by 4.3 ps at SS, on the same input path as
+  A0, and hold by 7.8 ps at FF.
 - A0 carries 4,098 hold delay cells, and its tree 3,110 clock buffers for 17,237 sinks (78.58 mW, cell area
   12,651 um2). No designed subtree for the port registers was built. The release 1.1 targets for the clock tree's
   power (5.0 mW) and the block's power (76.0 mW) are not met (section Release 1.1).
@@ -177,24 +172,21 @@ thread count (8 by default).
   each of them. One bench check (an atomic sent
   by the fourth cycle after its late operand beat) reads the
   throughput section's bound as covering operand beats.
-- tool: `signoff`'s rtl check leaves 9 registers of each revision to its random runs (A0 of the current RTL 17,294
-  of 17,303 proved in the sign-off named under Status; release 1.0.1's A0 17,292 of 17,301 and B0 17,303 of 17,312): `u_drain.window_filled[0]` and bit 6 (`last_stored[6]`) of the eight `u_ingress.ahead_q`
+- tool: `signoff`'s rtl check leaves 9 registers of each revision to its random runs (A0 17,294 of 17,303 and B0
+  17,305 of 17,314 proved in the release run named under Status): `u_drain.window_filled[0]` and bit 6 (`last_stored[6]`) of the eight `u_ingress.ahead_q`
   entries. The check passes, as its rules allow, but the release requirement that B0's checks prove with no undecided
   point is not met by it. The row cannot stand in `signoff/pending`, since a row under which nothing fails must be
   removed. The project's own `make prove-points` stands in. It proves each of the 9 next-state functions of the
   synthesized netlist against the RTL's. Synthesis merged `u_ingress.header_atomic_q` into `u_ingress.event_atomic`
   and replaced bit 0 of `u_ingress.written_slot[0]` by a constant, and the script proves both facts as lemmas in the
   same run before it uses them (`doc/verification.rst`, section Next-state proofs). All 9 are proved in each revision (A0 in `make ci`, B0 by `make prove-points-b0`
-  at commit 3603dee, again at 021e781, in the runs at 1450bec and 179a171, in the release run at a5d5087 and in the release 1.0.1 run), and the script's two bad-input tests fail as they must.
-  The same 9 points were left to random runs again by signoff 1.6d on the fifth A0 build, and on both revisions in the
-  release runs of 1.0 and 1.0.1.
+  in the release run), and the script's two bad-input tests fail as they must.
 - The atomic bursts run at 128 entries in the bench and at 256 only by `make bench-256`, which CI does not run. They
   cover header intervals of 1, 2, 3 and 5 cycles, with no write pending and the fabric always ready.
 - The next-state proofs' lemma test (`make test-prove-points-lemma`) now spoils only the two `written_slot` lemmas.
   The lemma of a flop with the same next-state function as another (`header_atomic_q`) is no longer in the cone of any
   proof, so that kind of lemma has no bad-input test.
-- B0's mutants on the current RTL (`signoff run signoff/hekla_aob_b0.toml --only lock,design,bench,mutants,coverage`
-  at commit 5574bc1, signoff 1.6d): 27 of 30 and 19 of 20 control caught, lines 98.4%, branches 98.0%. The four
+- B0's mutants in the release run: 27 of 30 and 19 of 20 control caught, lines 98.4%, branches 98.0%. The four
   survivors are A0's four at B0's line numbers. The drain pass proof passes on B0's RTL (`make prove-drain-b0`, and
   its bad-input test fails as it must), but the two passing-logic survivors were put into a copy of the RTL and proved
   unreachable on A0's RTL only.
@@ -205,8 +197,7 @@ Release 1.1 is A0 with its excess clock buffers and hold cells taken out, and B0
 both revisions unchanged. Its targets for A0 are at most 3,500 clock tree cells (buffers and balancing loads), 5.0 mW
 in those cells, 4,000 hold delay cells, 13,400 um2 of cells and 76.0 mW at TT on the workload run. The cell area is a
 goal in `signoff/hekla_aob.toml`. The power target is not, since the requirements state no power bound and the release
-is not pursued further for now. `handoff/` holds A0's views of the atomic-send layout and `handoff/b0/` release
-1.0.1's B0 views. The flow after the
+is not pursued further for now, and both 1.1 power targets are missed. The flow after the
 release commit contains these changes, and A0's atomic-send layout was built with them (A0 at 12,651 um2 of cells
 and 78.58 mW, with 4,098 hold cells and 3,110 clock buffers):
 

@@ -12,9 +12,7 @@ Each Liberty corner is written in a session of its own. The GDS, the final netli
 built by the same targets under `build/flow/handoff/` and `build/flow/b0/handoff/` and are not committed, for their
 size. The integration notes (`doc/integration.rst`) describe the views, and what differs between A0 and B0.
 
-A0's views here were built by the third layout run of the atomic-send RTL (`make signoff THREADS=8
-SIGNOFF_FLAGS=--release` from an empty build folder at commit d390058, with the closing and hold ECO rounds of commit
-fab21f2; record: runs/atomic-send-shift.rst) and copied by hand in commit 260f71d with the files that `make handoff`
-copies. Sign-off's rebuilt check held them equal to that build's. The database they come from is kept in `eco/a0/`.
-B0's views in `b0/` are release 1.0.1's (`make signoff` at commit 1e8f175, record: runs/release-1.0.1.rst), with the
-RTL before the atomic-send change; B0 of the current RTL has no views yet.
+The views of both revisions here are those of the release run named in the project's README (`make signoff
+SIGNOFF_FLAGS=--release` in a clean clone of commit 95c80d2, SIGNOFF PASS for A0 and for B0; record:
+runs/atomic-send-shift.rst), copied by `make handoff` and `make b0-handoff`. Sign-off's rebuilt check held them equal
+to that build's. B0's views come from its ECO on the same A0 database as A0's.
