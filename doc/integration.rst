@@ -145,7 +145,7 @@ stop above.
      - ``make b0``, the ECO on A0's routed database, with its own sign-off configuration; ``handoff/b0/``
    * - Abstract (LEF) and constraints (SDC)
      - as written from A0's final database
-     - byte for byte the same as A0's
+     - LEF byte for byte the same as A0's; SDC the same but for the register whose clock pin the port delays reference
    * - Timing models (Liberty)
      - A0's
      - B0's own, from B0's routed database: the drain select and the configuration read paths carry the ECO's cells
