@@ -154,8 +154,9 @@ thread count (8 by default).
   59 ps slower than its estimate. That margin was read off this one ECO. B0 closes setup by 4.3 ps at SS, on the same input path as
   A0, and hold by 7.8 ps at FF.
 - A0 carries 4,098 hold delay cells, and its tree 3,110 clock buffers for 17,237 sinks (78.58 mW, cell area
-  12,651 um2). No designed subtree for the port registers was built. The release 1.1 targets for the clock tree's
-  power (5.0 mW) and the block's power (76.0 mW) are not met (section Release 1.1).
+  12,651 um2). No designed subtree for the port registers was built. The release 1.1 targets for hold cells
+  (4,000) and the block's power (76.0 mW) are missed, and the clock tree's power was not measured on this build
+  (section Release 1.1).
 - The block is about 63,500 cells against the plan's 50,000, at the smallest allowed table of 128 entries. The wide
   entry read mux and the atomic slots' line addresses in flops are the largest causes.
 - The ingress hold registers absorb every bank-group collision, so the drain never passes the oldest range. `make
@@ -194,59 +195,26 @@ thread count (8 by default).
 ## Release 1.1
 
 Release 1.1 is A0 with its excess clock buffers and hold cells taken out, and B0's ECO again on it, with the RTL of
-both revisions unchanged. Its targets for A0 are at most 3,500 clock tree cells (buffers and balancing loads), 5.0 mW
-in those cells, 4,000 hold delay cells, 13,400 um2 of cells and 76.0 mW at TT on the workload run. The cell area is a
-goal in `signoff/hekla_aob.toml`. The power target is not, since the requirements state no power bound and the release
-is not pursued further for now, and both 1.1 power targets are missed. The flow after the
-release commit contains these changes, and A0's atomic-send layout was built with them (A0 at 12,651 um2 of cells
-and 78.58 mW, with 4,098 hold cells and 3,110 clock buffers):
+both revisions unchanged. It is deferred. The cell area is a goal in `signoff/hekla_aob.toml`; the power targets are
+not, since the requirements state no power bound, and the measured power is an estimate. The flow holds the release's
+clock tree and hold changes (run records Clock tree of the gated groups, Hold cells at their causes and Release 1.1
+run): the gated trees of the range entries and atomic-queue slots are one level of leaves of at most 8 flops with a
+buffer at their centre, each SRAM is clocked from an earlier net of the register tree, the chains are stitched in the
+order of a walk of the clock tree, the `scan_en` tree is built again after the clock tree, `flow/margins.tcl` restores
+the SRAM clock pins' setup uncertainty, global route estimates the clock wires as the tree stage does before its
+repair, and each ECO round halves a clock leaf over the slew limit and moves slow registers off the gates' tree and
+slow SRAM clock buffers onto their pins. The port registers have no subtree of their own.
 
-- The gated trees of the range entries and atomic-queue slots are built by the flow as one level of leaves of at most
-  8 flops with a buffer at their centre (run record Clock tree of the gated groups). Gathering each leaf's flops at its
-  centre left 2,409 violations after the detailed route and was taken out (run record Detailed route of the gathered
-  groups). Placing each entry compactly in
-  global placement did not converge, because each field bit feeds its own read OR across the table.
-- Each SRAM is clocked from an earlier net of the register tree, the chains are stitched in the order of a walk of the
-  clock tree, the `scan_en` tree is built again after the clock tree, and `flow/margins.tcl` restores the SRAM clock
-  pins' setup uncertainty (run record Hold cells at their causes).
-- Global route estimates the clock wires as the tree stage does before its repair.
+A0 of the release run named under Status against the 1.1 targets (`scripts/stage_figures.tcl` and sign-off's
+figures):
 
-Together, with the groups gathered, on release 1.0.1's placement, they gave 3,270 tree cells, 3,099 hold cells,
-12,263 um2 of cells, setup +0.9 ps and hold -14.5 ps at FF at global route, before the ECO (run record Clock tree and
-hold fixes together, to global route). The first release run of 1.1 (commit 0d95170) stopped after its detailed route
-with those 2,409 violations. Without the gathering (commit 926d13f), global route gave 3,224 tree cells, 3,103 hold
-cells, setup +15.7 ps and hold -8.3 ps at FF (run record Detailed route of the gathered groups).
-
-The release run at commit ef2255b built A0 from an empty build folder to its views (run record Release 1.1 run). The
-detailed route of its global-route database gave the same database, by MD5 sum, in three runs at 8 threads, one of
-them on another machine. The first ECO round left -8.9 ps of setup slack at SS and one signal slew of 326 ps after
-its route, which the second round, now part of the default flow, repaired to +16.7 ps and no violator. A0's sign-off
-of that build (signoff 1.6d, run with `--record`, not with the release bars) gave **SIGNOFF FAIL**: 27 checks passed;
-the clock slew at TT was 75.5 ps against 60 ps on 45 of 17,221 clock pins, all on 21 wide leaves of the rebuilt gated
-trees, and power was 77.97 mW against the goal of 76.0 mW. Its figures against the 1.1 targets:
-
-| Figure | 1.0 | 1.1 build at ef2255b | 1.1 target |
-|---|---|---|---|
-| clock tree cells, buffers and balancing loads | about 6,300 | 3,224 | at most 3,500, met |
-| power of the clock tree's cells | 8.3 mW | 7.40 mW | at most 5.0 mW, missed |
-| hold delay cells | 7,822 | 3,519 | at most 4,000, met |
-| cell area (sign-off's cell_area_um2) | 14,180 um2 | 12,301 um2 | at most 13,400 um2, met |
-| power at TT, workload run (power_mw) | 79.7 mW | 77.97 mW | at most 76.0 mW, missed |
-
-The clock tree's power lies in its ungated part (the builder's upper levels, its leaves and its BUFx24 delay buffers,
-7.3 of the 7.4 mW); the rebuilt gated leaves that took out half of the tree's cells draw 0.016 mW, because the gated
-groups are idle for most of the workload run. The SRAMs (25.3 mW of Liberty power and the limits' 28.5 mW) and the
-flops (8.3 mW) make 62.1 of the 78.0 mW. Both power targets are open; the flow's changes so far
-have moved the block's power by 1.8 mW. The builder's 58 BUFx24 delay buffers as BUFx4f, tried through global route on
-a branch, saved about 0.4 mW of clock power by a static estimate and are not in the flow yet (run record Release 1.1
-run, section Power of the ungated tree).
-
-Commit 24dff20 gives gated leaves wider than 45 um a BUFx12f, which on the 21 leaves with the routed wires kept read
-at most 56.9 ps, and mends B0's scan-chain walk, which stopped B0's ECO placement at ef2255b. The release run at
-24dff20 reached its first ECO round; its routed database read 62.8 ps of clock slew at TT on 2 pins of one leaf that
-the new size did not hold. Each ECO round now halves such a leaf, and moves slow registers off the gates' tree and slow
-SRAM clock buffers onto their pins, from the extraction at TT (run record Atomic send priority and timed gated flops
-in shift). The port registers have no subtree of their own yet.
+| Figure | 1.1 target | A0 |
+|---|---|---|
+| clock tree cells, buffers and balancing loads | at most 3,500 | 3,110 clock buffers; the balancing loads were not counted |
+| power of the clock tree's cells | at most 5.0 mW | not measured on this build |
+| hold delay cells | at most 4,000 | 4,098, missed |
+| cell area (sign-off's cell_area_um2) | at most 13,400 um2 | 12,651 um2, met |
+| power at TT, workload run (power_mw) | at most 76.0 mW | estimate: 78.58 mW, missed |
 
 ## RTL freeze
 
