@@ -358,6 +358,6 @@ output delays reference (the register nearest the mean arrival, a different one 
 needs only B0's timing models, constraints and netlist to be timed again.
 
 The committed views of both revisions are those of the release run named in the README (``make signoff`` with the
-release bars, SIGNOFF PASS for each revision). B0's are from its ECO on the same A0 database as A0's views. The flow
-repeats its stages from the same input, but its closing and hold rounds and B0's ECO have run once each, so a rebuild
-from an empty build folder is not shown to give the same views. An integrator should time against the committed views, which are the signed-off ones.
+release bars, SIGNOFF PASS for each revision). B0's are from its ECO on the same A0 database as A0's views. A0 built
+again from an empty build folder at the same commit and thread count gave the same final database and the same LEF
+and Liberty views; B0's ECO has not been repeated. An integrator should time against the committed views, which are the signed-off ones.

@@ -434,3 +434,14 @@ Lock was not applicable because the clone had no locked copy of the limits besid
 project's checkout passed. The record check passed for both revisions (19 of 19 and 21 of 21 figures). The figures equal those of the earlier runs:
 A0 setup +2.1 ps and hold +9.6 ps, B0 setup +4.3 ps and hold +7.8 ps, power 78.58 and 78.61 mW, cell area 12,651 and
 12,659 um2.
+
+Repeat of A0
+------------
+
+``make final THREADS=8`` ran from an empty build folder in a clean clone of 95c80d2 on the same machine, while the
+release run and CI used other cores (its first detailed route was killed once for memory while the release run's
+sign-off ran, and was started again alone). ``scripts/stage_digest.tcl`` gave the same SHA-256 for every DEF section
+(components, nets, special nets, pins, header) as the release build at ``4_place``, ``6_groute``, ``6_route``,
+``6_fix``, ``6_fix2``, ``6_fix3``, ``6_fix4`` and ``6_final`` (662,174 instances with fill, 76,584 nets). Its LEF and
+its SS, TT and FF Liberty views equal those in ``handoff/`` byte for byte. Detailed route took 3,065 s, and the four
+ECO rounds about two hours. B0's ECO was not run on this build.

@@ -140,10 +140,11 @@ thread count (8 by default).
 
 ## Open items
 
-- A0's stages gave the same figures at 8 threads (slacks to 0.01 ps, router violations in each iteration, the first
-  ECO round's repair) in three runs on three machines (run record Atomic send priority and timed gated flops in
-  shift); their databases were not compared byte for byte. The closing and hold rounds, and B0's ECO with its
-  merged parasitics, ran once each, so a rebuild from an empty build folder is not shown to give the committed views.
+- A0 repeats: `make final THREADS=8` from an empty build folder in a clean clone of 95c80d2 gave the release build's
+  databases at `4_place`, `6_groute`, `6_route`, `6_fix`, `6_fix2`, `6_fix3`, `6_fix4` and `6_final`, equal in every
+  DEF section (`make stage-digest`), and its LEF and Liberty views equal the committed ones byte for byte (run record
+  Atomic send priority and timed gated flops in shift, section Repeat of A0). B0's ECO ran once, on the release
+  build, and was not repeated on the fresh A0.
 - The closing round is fitted to this layout: its 45 ps gap between the second round's estimate and the extraction
   was read off this build, and it moved 14 clock leaves by their extracted arrivals. Setup closes by 2.1 ps at SS and
   hold by 9.6 ps at FF; the port registers lie within 59.4 ps of the mean at SS against 62.5 ps, the latest on the
