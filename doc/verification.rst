@@ -234,8 +234,8 @@ an atomic wait for an overlapping write in each entry. The table picks the entry
 before it is loaded, so after acknowledgments a write can get a higher entry while a lower one is free. The
 run works through the table in batches of 32 entries. For the batch from entry k it does the following:
 
-- One write is sent and acknowledged, so that the next pick is the lowest free entry.
-- k one-beat fillers on a page of their own fill entries 0 to k - 1.
+- One write is sent and acknowledged, so that the next pick is entry 0, or entry 1 when that write took entry 0.
+- k one-beat fillers on a page of their own then take entries 0 to k - 1 between them, in either case.
 - 32 pairs follow, each a write of 1 to 8 beats on a page of its own and an atomic on its first line, its last line
   or a line between. The pages differ only in their low 12 bits, so their tags differ.
 - The fabric holds every acknowledgment of the batch. A pair's write is acknowledged once its atomic has waited 6 to

@@ -2318,8 +2318,8 @@ module hekla_aob_tb;
       writes.delete();
       atomics.delete();
 
-      // The entry for the next write is picked when the write before it is loaded, so the table may hold back an
-      // entry above a lower one freed since. One acknowledged write first makes the next pick the lowest free entry.
+      // The entry for the next write is picked when the write before it is loaded. After one acknowledged write the
+      // pick is entry 0, or entry 1 if that write took entry 0, and the fillers take entries 0 to first - 1 either way.
       push(make_write_lines(base + 36'hfff, urange(0, 63), 1));
       wait_quiet();
 
