@@ -78,6 +78,9 @@ B0_FROM ?= $(BUILD)/6_final.odb
 B0_FROM_SPEF ?= $(BUILD)/handoff/hekla_aob_ss.spef
 B0_FROM_FAST_SPEF ?= $(BUILD)/handoff/hekla_aob_ff.spef
 B0_ECO = $(BUILD)/b0
+# B0's ECO placement, route, final stage and extraction run at their own pinned thread count, the one at which its
+# ECO was closed, since a route repeats exactly only at a fixed count and A0's stages keep THREADS
+B0_THREADS ?= 12
 ROUTE_LOCK ?= $(BUILD)/route.lock
 B0_ECO_TIMING = $(B0_ECO)/reports/timing
 B0_STAMPS = $(B0_ECO)/stamps
@@ -125,17 +128,17 @@ $(B0_ECO)/b0_patch.tcl: $(B0)/flow/1_synth.v $(B0_ECO)/a0_netlist.v eco/cone_pat
 
 $(B0_ECO)/6_eco_unrouted.odb: $(B0_STAMPS)/b0_eco.sum
 	@$(STAGE_START); B0_DIR=$(B0_ECO) B0_FROM=$(B0_FROM) B0_PATCH=$(B0_ECO)/b0_patch.tcl B0_SPEF=$(B0_FROM_SPEF) \
-	  B0_FAST_SPEF=$(B0_FROM_FAST_SPEF) choom -n 1000 -- $(OPENROAD) -no_init -exit -threads $(THREADS) flow/eco_b0.tcl \
+	  B0_FAST_SPEF=$(B0_FROM_FAST_SPEF) choom -n 1000 -- $(OPENROAD) -no_init -exit -threads $(B0_THREADS) flow/eco_b0.tcl \
 	  > $(B0_ECO)/logs/6_eco_b0.log 2>&1 || { tail -20 $(B0_ECO)/logs/6_eco_b0.log; exit 1; }; $(STAGE_TIME)
 	@grep "^eco_b0:" $(B0_ECO)/logs/6_eco_b0.log | grep -v " on leaf "
 
 $(B0_ECO)/6_eco.odb: $(B0_ECO)/6_eco_unrouted.odb $(B0_STAMPS)/b0_route.sum
-	@mkdir -p $(dir $(ROUTE_LOCK)); $(STAGE_START); B0_DIR=$(B0_ECO) flock $(ROUTE_LOCK) choom -n 1000 -- $(OPENROAD) -no_init -exit -threads $(THREADS) \
+	@mkdir -p $(dir $(ROUTE_LOCK)); $(STAGE_START); B0_DIR=$(B0_ECO) flock $(ROUTE_LOCK) choom -n 1000 -- $(OPENROAD) -no_init -exit -threads $(B0_THREADS) \
 	  flow/eco_b0_route.tcl > $(B0_ECO)/logs/6_eco_b0_route.log 2>&1 || { tail -20 $(B0_ECO)/logs/6_eco_b0_route.log; exit 1; }; $(STAGE_TIME)
 	@grep "^eco_b0:" $(B0_ECO)/logs/6_eco_b0_route.log
 
 $(B0_ECO)/6_final.odb: $(B0_ECO)/6_eco.odb $(B0_STAMPS)/b0_final.sum
-	@$(STAGE_START); BUILD_DIR=$(B0_ECO) FINAL_FROM=6_eco $(OPENROAD) -no_init -exit -threads $(THREADS) flow/finish.tcl \
+	@$(STAGE_START); BUILD_DIR=$(B0_ECO) FINAL_FROM=6_eco $(OPENROAD) -no_init -exit -threads $(B0_THREADS) flow/finish.tcl \
 	  > $(B0_ECO)/logs/6_final.log 2>&1 || { tail -20 $(B0_ECO)/logs/6_final.log; exit 1; }; $(STAGE_TIME)
 
 $(B0_ECO)/6_final.gds: $(B0_ECO)/6_final.odb $(B0_STAMPS)/b0_gds.sum
@@ -146,7 +149,7 @@ b0-timing: $(B0_ECO_TIMING)/summary.txt
 $(B0_ECO_TIMING)/summary.txt: $(B0_ECO)/6_final.odb $(B0_STAMPS)/b0_timing.sum
 	@mkdir -p $(B0_ECO_TIMING)
 	@$(STAGE_START); EXTRACT_ODB=$< EXTRACT_SPEF=$(B0_ECO)/6_final_timing.spef \
-	  $(OPENROAD) -no_init -exit -threads $(THREADS) scripts/extract_spef.tcl > $(B0_ECO)/logs/b0_extract.log 2>&1 || { tail -20 $(B0_ECO)/logs/b0_extract.log; exit 1; }; \
+	  $(OPENROAD) -no_init -exit -threads $(B0_THREADS) scripts/extract_spef.tcl > $(B0_ECO)/logs/b0_extract.log 2>&1 || { tail -20 $(B0_ECO)/logs/b0_extract.log; exit 1; }; \
 	for mode in func shift; do for corner in SS FF TT; do \
 	  TIMING_ODB=$< TIMING_SPEF=$(B0_ECO)/6_final_timing.spef TIMING_SDC=constraints/hekla_aob_$$mode.sdc TIMING_CORNER=$$corner \
 	    TIMING_REPORT=$(B0_ECO_TIMING)/$${mode}_$$corner.rpt $(OPENROAD) -no_init -exit scripts/corner_timing.tcl \

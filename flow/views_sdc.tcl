@@ -29,18 +29,35 @@ read_sdc constraints/hekla_aob_$mode.sdc
 set written $handoff/hekla_aob_$mode.sdc
 write_sdc -no_timestamp $written
 
-# The SRAM derates come out once for each corner's copy of the SRAM library, so repeats are dropped
+# The SRAM derates come out once for each corner's copy of the SRAM library, in an order that changes from run to
+# run, so repeats are dropped and the cell derates are sorted by cell and line, which makes the file repeat exactly
 set handle [open $written]
 set lines [split [string trimright [read $handle] \n] \n]
 close $handle
-set handle [open $written w]
-set seen {}
+set derates {}
+set cell_derates {}
+set before {}
+set after {}
 foreach line $lines {
   if {[string match set_timing_derate* $line]} {
-    if {[dict exists $seen $line]} continue
-    dict set seen $line 1
+    if {[llength $after] > 0} { error "views: set_timing_derate after other lines in $written: $line" }
+    if {[string match "*get_lib_cells*" $line]} {
+      if {[lsearch -exact $cell_derates $line] < 0} { lappend cell_derates $line }
+    } elseif {[lsearch -exact $derates $line] < 0} {
+      lappend derates $line
+    }
+  } elseif {[llength $derates] + [llength $cell_derates] == 0} {
+    lappend before $line
+  } else {
+    lappend after $line
   }
-  puts $handle $line
 }
+proc derate_key {line} {
+  regexp {get_lib_cells \{([^\}]*)\}} $line -> cell
+  return "$cell $line"
+}
+set sorted [lmap key [lsort [lmap line $cell_derates { list [derate_key $line] $line }]] { lindex $key 1 }]
+set handle [open $written w]
+foreach line [concat $before $derates $sorted $after] { puts $handle $line }
 close $handle
 puts "views: $written written"
