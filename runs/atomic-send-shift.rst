@@ -445,3 +445,30 @@ sign-off ran, and was started again alone). ``scripts/stage_digest.tcl`` gave th
 ``6_fix``, ``6_fix2``, ``6_fix3``, ``6_fix4`` and ``6_final`` (662,174 instances with fill, 76,584 nets). Its LEF and
 its SS, TT and FF Liberty views equal those in ``handoff/`` byte for byte. Detailed route took 3,065 s, and the four
 ECO rounds about two hours. B0's ECO was not run on this build.
+
+B0 on the repeated A0
+---------------------
+
+``make signoff THREADS=12 SIGNOFF_JOBS=10 SIGNOFF_FLAGS=--release`` then ran at commit 95c80d2 in the clone and build
+folder of the repeat above, so that every stage of A0 came from that commit and from an empty folder. The hand-off SDC
+views were written again at its start, because ``make final`` had written them before the last two SPEF copies. The
+project's own checks on A0 passed as in the release run, with each bad-input test rejected. B0's ECO ran for the first
+time on an A0 that the same commit had built from empty: the patch derivation gave 11 flops and 47 gates with 0 points
+left different (178 s), the ECO placement added 63 instances and moved none (175 s), and its route ended with 0 router
+violations (915 s). Setup closed by 4.3 ps at SS and hold by 7.8 ps at FF. B0's LEF, SS, TT and FF Liberty and the
+SDC of each mode equal the committed ``handoff/b0/`` files byte for byte. B0's reset, bench, spoiled-bench, drain proof
+and scan shift checks passed, and ``prove-points`` proved 9 of 9 next-state functions on B0.
+
+A0's sign-off failed its rebuilt check: ``handoff/hekla_aob_func.sdc`` and ``hekla_aob_shift.sdc`` differed from the
+views just built. The two files held the same lines; only the order of the four SRAM cell derates differed.
+``write_sdc`` writes one derate for each corner's copy of each SRAM library, and their order changed between two
+sessions on the same database and inputs. The 19 checks that had ended by then passed (size, structure, bench,
+placement, design, crossings, equiv, coverage, grid, lvs, rtl, power, electrical, parasitics, slack, corners, gatesim,
+macros, drc); the rtl check again left 9 of 54,098 compare points to random cycles. The run was stopped during A0's
+sign-off, before B0's sign-off, so that a run from an empty folder at the mended commit could start.
+
+``flow/views_sdc.tcl`` now sorts the SRAM cell derates by cell and line after dropping repeats. Two sessions on the
+release build's final database wrote the same func view, with the same set of lines as the committed view, and the committed
+SDC views of A0 and B0 were written again by the script from the release build's final databases. B0's ECO stages
+now run at ``B0_THREADS`` (12 by default), the count at which its ECO was closed and repeated, while A0's stages keep
+``THREADS``.
