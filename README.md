@@ -112,8 +112,8 @@ on the placed database, the gate-level scan shift simulation of all 16 chains (`
 the floorplan target check (utilization, outline, SRAM placement and orientation, keep-outs, pin sides, layers, scan
 chains, SLVT share) with its bad-input test, and the next-state proofs of the 9 registers that sign-off's rtl check
 leaves to random runs (`make prove-points-a0`) on the synthesized netlist, with their two bad-input tests. `.ci/run`
-installs what these use and calls it. `.ci/run` on a clean clone of commit 86f81eb, with an empty HOME and the default `THREADS=8`, passed in
-854 s, pinned to 7 cores while a layout run used the others.
+installs what these use and calls it. `.ci/run` on a clean clone of commit b9aa6af, with an empty HOME and the default `THREADS=8`, passed in
+693 s, pinned to 7 cores while a layout run used the others.
 
 Other targets: `make synth`, `floorplan`, `pdn`, `scan`, `gpl`, `place` (stages, each with a saved database under
 `build/flow`), `make cts`, `groute`, `route`, `eco`, `final` (clock tree, global and detailed routing, the post-route
