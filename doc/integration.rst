@@ -357,7 +357,7 @@ whole: B0's abstract equals A0's, and its constraints differ only in the port re
 output delays reference (the register nearest the mean arrival, a different one in B0), so a top that was closed on A0
 needs only B0's timing models, constraints and netlist to be timed again.
 
-The committed views of both revisions come from the builds named in the README's Status. A0 built again from an
-empty build folder at the same commit and thread count gave the same final database and the same LEF and Liberty views,
-and B0's ECO on that A0 gave the same B0 views. The SDC views list the SRAM cell derates in sorted order, so that a
-rebuild gives the same file. The design is not signed off until one ``make signoff`` from an empty build folder passes.
+The committed views of both revisions are those of the release run named in the README (``make signoff`` from an
+empty build folder with the release bars, SIGNOFF PASS for each revision). B0's are from its ECO on that run's A0
+database. The SDC views list the SRAM cell derates in sorted order, so that a rebuild gives the same file. An integrator
+should time against the committed views, which are the signed-off ones.

@@ -472,3 +472,32 @@ release build's final database wrote the same func view, with the same set of li
 SDC views of A0 and B0 were written again by the script from the release build's final databases. B0's ECO stages
 now run at ``B0_THREADS`` (12 by default), the count at which its ECO was closed and repeated, while A0's stages keep
 ``THREADS``.
+
+Release run from an empty folder
+--------------------------------
+
+``make signoff THREADS=8 SIGNOFF_JOBS=10 SIGNOFF_FLAGS=--release`` ran from an empty build folder in a clean clone of
+commit 44b9e89, beside the project's checkout so that the lock check compared the locked limits. It started at 16:29:40
+UTC on 2026-12-27 and built every stage: A0 at 8 threads and B0's ECO at 12 (``B0_THREADS``). Stage times from its log:
+clock tree 263 s, global route 186 s, detailed route 2,566 s with 2 router violations, the four ECO rounds with their
+reroutes 1,582, 1,290, 1,523 and 1,344 s with 0 router violations after each, final stage 80 s; B0's ECO placement 180 s
+and its route 1,160 s with 0 router violations. CI used 7 other cores during its first 12 minutes.
+
+The route's database equals the release build's in every DEF section (``scripts/stage_digest.tcl`` on ``6_route.odb``
+of both builds). A0's LEF, SS, TT and FF Liberty and the SDC of each mode equal the committed ``handoff/`` files byte for
+byte, and B0's equal ``handoff/b0/`` byte for byte; B0's timing closed by 4.3 ps of setup at SS and 7.8 ps of hold at
+FF, with 63 instances added and none moved. Every own check passed as in the release run above, and each bad-input
+test was rejected: the placed-design check in each mode, port skew (worst 59.4 ps at SS over 6,748 port registers),
+the reset simulation on A0 and B0, the drain proof on A0 and B0, the floorplan check on ``6_final``, the scan shift on
+A0 (17,231 flops) and B0 (17,242 flops), B0's bench runs with its four spoiled benches caught, and ``prove-points`` with
+9 of 9 next-state functions proved on B0.
+
+Sign-off verdicts (``build/signoff/full.log`` and the B0 run's output):
+
+.. code-block:: text
+
+   SIGNOFF PASS hekla_aob: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS hekla_aob_b0: 31 passed; not applicable: antenna, levels, faults
+
+The record check passed for both revisions, and the figures equal those in ``runs/signoff.csv`` at its precision. The
+rtl check left the same 9 compare points of each revision to random cycles (of 54,098 in A0 and 54,131 in B0). The whole run took 3 h 58 min; its largest process held 39.8 GB.

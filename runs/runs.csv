@@ -75,3 +75,4 @@ b0-atomic-send-2 (new and changed nets on their estimate merged into A0's SPEF; 
 signoff-b0-atomic-send (signoff --record on B0 of b0-atomic-send-2; SIGNOFF PASS),6_final (B0),+4.3,0.0,+7.8,0,0 routing; DRC pass,12659,74634,58.80,95c80d2 (its tree before the commit),2026-12-27
 release-atomic-send (make signoff --release in a clean clone; A0 and B0 stages up to date by content; SIGNOFF PASS for A0 and B0),6_final (A0; B0),+2.1; +4.3,0.0,+9.6; +7.8,0,0 routing; DRC pass,12651; 12659,74582; 74634,58.79; 58.80,95c80d2,2026-12-27
 b0-on-repeated-a0 (make signoff --release at 95c80d2 on the build folder of make final from empty; B0 views equal the committed ones; A0 sign-off failed rebuilt on the SDC derate order and was stopped),6_final (B0),+4.3 (own timing),0.0,+7.8 FF,0,0 router,12659,74634,58.80,95c80d2,2026-12-27
+release-empty-folder (make signoff --release from an empty build folder in a clean clone; A0 at 8 threads and B0 at 12; SIGNOFF PASS for A0 and B0; views and figures equal the committed ones),6_final (A0; B0),+2.1; +4.3,0.0,+9.6; +7.8,0,0 routing; DRC pass,12651; 12659,74582; 74634,58.79; 58.80,44b9e89,2026-12-27

@@ -16,9 +16,7 @@ purple and M7 cyan, each layer's opacity following its wire density, over the pl
 out) with the SRAMs outlined. It is drawn by `scripts/routed_picture.py` (`make picture-routed`). The placed database
 of the same run is in `doc/images/placement.png` (`make picture`).
 
-**Status: not signed off.** The release rests on one `make signoff` that builds A0 and B0's ECO from an empty build
-folder at one commit and gives SIGNOFF PASS for `signoff/hekla_aob.toml` and `signoff/hekla_aob_b0.toml`, and no such
-run has passed yet. The atomic send has priority on the two atomic SRAMs (section RTL freeze), and mode `shift` leaves
+**Status: A0 and B0 of the current RTL are signed off.** The atomic send has priority on the two atomic SRAMs (section RTL freeze), and mode `shift` leaves
 `scan_en` free, so that the flops behind the clock gates are timed. A0 is laid out by the flow from synthesis to its
 views, with two ECO rounds after the two of the default flow: a closing round that gives 14 clock leaves of late or
 early port registers the input of an on-time leaf and repairs the setup that the second round's estimates left short,
@@ -26,17 +24,18 @@ and a hold round (`flow/eco_close.tcl`, `flow/eco_hold.tcl`). B0 (the anti-starv
 anti-starvation rule) is `make b0`'s functional ECO on A0's final database: 63 instances added and none moved, with the
 clock tree, pins and outline unchanged.
 
-The figures below are from `make signoff THREADS=12 SIGNOFF_JOBS=10 SIGNOFF_FLAGS=--release` in a clean clone of commit
-95c80d2, which gave SIGNOFF PASS for both revisions (signoff 1.6d) but built no layout stage itself: its build folder
-held stages from earlier commits whose inputs had the same content. At the same commit, A0 built from an empty folder
-gave the same databases, and B0's ECO on it gave the committed B0 views byte for byte; A0's sign-off of that build
-failed only its rebuilt check, on the order of four lines in the hand-off SDC views, which `flow/views_sdc.tcl` now
-sorts (run record Atomic send priority and timed gated flops in shift, sections Release run, Repeat of A0 and B0 on the
-repeated A0). `handoff/` and `handoff/b0/` hold the views of those builds.
+The release run is `make signoff THREADS=8 SIGNOFF_JOBS=10 SIGNOFF_FLAGS=--release` from an empty build folder in a clean
+clone of commit 44b9e89 (run record Atomic send priority and timed gated flops in shift, section Release run from an
+empty folder). It built every stage of A0 at 8 threads and of B0's ECO at 12 (`B0_THREADS`), ran the project's own
+checks on both revisions and gave **SIGNOFF PASS** for `signoff/hekla_aob.toml` (30 checks passed) and for
+`signoff/hekla_aob_b0.toml` (31), with signoff 1.6d and the locked limits compared. `handoff/` and `handoff/b0/` equal
+that run's views byte for byte, and `runs/signoff.csv` holds its figures. Not run by it: `make model`, `make bench-256`
+and A0's next-state proofs (`make prove-points-a0`, which `make ci` runs). The commits after 44b9e89 change documents
+only.
 
 ## Targets and measured results
 
-Both columns are from sign-off's `report.json` of the run at commit 95c80d2 named above (signoff 1.6d).
+Both columns are from sign-off's `report.json` of the release run named above (signoff 1.6d).
 
 | Target | Specification | A0 | B0 |
 |---|---|---|---|
@@ -140,10 +139,6 @@ thread count (8 by default).
 
 ## Open items
 
-- Release: no `make signoff` from an empty build folder at one commit has passed yet (section Status). At 95c80d2,
-  A0 built from empty gave the release build's databases at `4_place`, `6_groute`, `6_route`, `6_fix`, `6_fix2`,
-  `6_fix3`, `6_fix4` and `6_final`, equal in every DEF section (`make stage-digest`), and B0's ECO on it gave the
-  committed B0 views byte for byte.
 - The closing round is fitted to this layout: its 45 ps gap between the second round's estimate and the extraction
   was read off this build, and it moved 14 clock leaves by their extracted arrivals. Setup closes by 2.1 ps at SS and
   hold by 9.6 ps at FF; the port registers lie within 59.4 ps of the mean at SS against 62.5 ps, the latest on the
@@ -174,7 +169,7 @@ thread count (8 by default).
   by the fourth cycle after its late operand beat) reads the
   throughput section's bound as covering operand beats.
 - tool: `signoff`'s rtl check leaves 9 registers of each revision to its random runs (A0 17,294 of 17,303 and B0
-  17,305 of 17,314 proved in the run at commit 95c80d2 named under Status): `u_drain.window_filled[0]` and bit 6 (`last_stored[6]`) of the eight `u_ingress.ahead_q`
+  17,305 of 17,314 proved in the release run named under Status): `u_drain.window_filled[0]` and bit 6 (`last_stored[6]`) of the eight `u_ingress.ahead_q`
   entries. The check passes, as its rules allow, but the release requirement that B0's checks prove with no undecided
   point is not met by it. The row cannot stand in `signoff/pending`, since a row under which nothing fails must be
   removed. The project's own `make prove-points` stands in. It proves each of the 9 next-state functions of the
@@ -205,7 +200,7 @@ the SRAM clock pins' setup uncertainty, global route estimates the clock wires a
 repair, and each ECO round halves a clock leaf over the slew limit and moves slow registers off the gates' tree and
 slow SRAM clock buffers onto their pins. The port registers have no subtree of their own.
 
-A0 of the run at commit 95c80d2 named under Status against the 1.1 targets (`scripts/stage_figures.tcl` and sign-off's
+A0 of the release run named under Status against the 1.1 targets (`scripts/stage_figures.tcl` and sign-off's
 figures):
 
 | Figure | 1.1 target | A0 |

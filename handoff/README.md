@@ -12,9 +12,7 @@ Each Liberty corner is written in a session of its own. The GDS, the final netli
 built by the same targets under `build/flow/handoff/` and `build/flow/b0/handoff/` and are not committed, for their
 size. The integration notes (`doc/integration.rst`) describe the views, and what differs between A0 and B0.
 
-The views of both revisions here come from the builds at commit 95c80d2 named in the project's README, copied by
-`make handoff` and `make b0-handoff`; record: runs/atomic-send-shift.rst. The LEF and Liberty views are that run's. The
-SDC views were written again by `flow/views_sdc.tcl` from the same final databases, with the same lines and the SRAM
-cell derates in sorted order. B0's views come from its ECO on the same A0 database as A0's, and B0's ECO on an A0 built
-again from an empty folder at that commit gave the same B0 views byte for byte. The design is not signed off until one
-`make signoff` from an empty build folder passes (the README's Status).
+The views of both revisions here are those of the release run named in the project's README (`make signoff
+SIGNOFF_FLAGS=--release` from an empty build folder in a clean clone of commit 44b9e89, SIGNOFF PASS for A0 and for B0;
+record: runs/atomic-send-shift.rst). They equal that run's views byte for byte, and sign-off's rebuilt check held them
+equal; `make handoff` and `make b0-handoff` copy them from a build. B0's views come from its ECO on that run's A0 database.
